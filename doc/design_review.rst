@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the requirements and working concrete cases
+through it. A second reading of the plan and the requirements added cases S1 to S5. Each row gives the failing
+case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
+named by their plusargs (``test=workload``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full load a crossing can yield 6 stubs while a port sends 4 words per crossing it serves, so a FIFO fills
+       after about 256 crossings and an 8-bit tag would wrap while a stub waits.
+     - high
+     - Port rate stated as 4 stubs per crossing, FIFOs absorb bursts and count drops, tag widened to 12 bits.
+     - ``test=workload`` compares FIFO drops with the model, ``test=backpressure`` checks the oldest stub's tag and
+       that no tag repeats across crossings.
+   * - R2
+     - A widened flat footprint with ties to the lower bin reports wide clusters one bin low.
+     - high
+     - Each pair adds one vote to its own bin, and widths only mark empty fields, so a lone pair always peaks at its
+       own bend.
+     - ``test=votes``: an isolated pair for every bend and several widths, bend checked against the model.
+   * - R3
+     - A configuration write reaches the classifier at once and changes crossings still in flight.
+     - medium
+     - Configuration takes effect in crossing order. Each partition samples its working copy at a fixed point of
+       its crossing, and the top updates the copy at the same point of the write's slot.
+     - ``test=config``: offsets, limits, vote threshold and masks written during traffic, crossings before and after
+       the write checked against the model.
+   * - R4
+     - One extra register on one partition's path makes crossings n and n+2 overlap at the merge.
+     - medium
+     - A 6-entry queue per merge input, the merge follows ``stub_end``, and all taps and stub buses have equal depth.
+     - Order assertions in the stub merge and at the ports; equal register depth held by the floorplan check.
+   * - R5
+     - A stray start re-locked the receiver and gave a partition two crossings too close together.
+     - high
+     - Superseded by S2: the phase is fixed after lock and a misplaced start voids only its own slot.
+     - ``test=framing`` with stray starts at offsets 1 and 2, a start held high and a missing start; spacing
+       assertions at each partition.
+   * - R6
+     - Reads in consecutive slots dropped the second reply with a single reply register.
+     - medium
+     - 8-entry dual-clock reply queue, one read per slot sustained.
+     - ``test=config`` reads every register back to back, with and without link backpressure.
+   * - R7
+     - A reset of one domain alone left stale replies or lost stubs uncounted.
+     - medium
+     - Reply queue and FIFOs are emptied by either reset, stubs into a held FIFO are dropped and counted.
+     - ``test=reset_core`` and ``test=reset_link``, each with a read just before the reset.
+   * - R8
+     - A core reset cleared stub valid between link edges.
+     - medium
+     - The core reset reaches the link domain only through a synchronizer on ``clk_link``.
+     - Bench assertion that stub valid and data change only at link edges, in ``test=reset_core``.
+   * - R9
+     - Configuration packets after a core reset were dropped with the clusters while the memories cleared.
+     - medium
+     - Configuration packets are executed from slot 0 on.
+     - ``test=reset_core``: a write and a read-back in the first slot after reset.
+   * - R10
+     - Cluster traffic and pipeline traffic crossing a macro row overflowed the macro ends.
+     - high
+     - Both macro pairs stand north of all other logic, and the plan derives the track count per row.
+     - Global route of the partition with no overflow, with its congestion map in the run record (not yet run).
+   * - R11
+     - A larger partition pushes ``TOP_SLOTS`` below the 8 top clusters of the throughput line.
+     - medium
+     - None to the rule, because the requirements accept 6 to 9. The README states the sustained count.
+     - Cell counts at first synthesis in the plan, and ``test=workload`` at ``TOP_SLOTS`` top clusters.
+   * - R12
+     - The locked cell ceilings would pass a partition at three times its estimate.
+     - medium
+     - None to the ceilings. The project's own counts are held against 15,000 and 11,000.
+     - Cell counts of every synthesis in the run table, with the difference explained.
+   * - R13
+     - The 512x32 read is too slow to drive a stub port, and the macro inputs need about 1 ns of hold.
+     - medium
+     - Stub ports are driven from link registers only, and hold padding is planned in the channels.
+     - Sign-off timing of both modes at both corners (not yet run).
+   * - S1
+     - After a core reset in running traffic the first admitted crossing could go to partition 2, so the merges
+       waited for partition 0 and sent crossings out of order.
+     - high
+     - Admission starts at a slot whose number is a multiple of 4, and every slot of any type reaches its partition
+       and returns ``stub_end``.
+     - ``test=admission``: reset released while the bus runs, port order checked.
+   * - S2
+     - One stray start shifted every later crossing tag by one until the next reset.
+     - high
+     - After lock a slot begins every third cycle and the number advances every slot, a misplaced or missing start
+       voids only that slot.
+     - ``test=framing``: tags after each error checked against the model.
+   * - S3
+     - A read soon after a write returned the old value for registers applied late and the new one for masks.
+     - medium
+     - A read returns the latest earlier write. Programmed registers are written in packet order, and the partitions
+       run on working copies updated at the delayed time.
+     - ``test=config``: write then read in the next slot, for every register kind.
+   * - S4
+     - A configuration packet interrupted by an early start had no defined effect.
+     - medium
+     - A packet is executed only when its slot is judged good. Otherwise it is discarded and counted as voided.
+     - ``test=framing``: a configuration packet in a voided slot.
+   * - S5
+     - A one-bit ``stub_dropped`` could not carry the count of a crossing with 39 stubs, of which 33 are dropped.
+     - medium
+     - ``stub_dropped`` is a 6-bit count valid with ``stub_end``, added to the over-cap counter.
+     - ``test=votes``: a crossing with 39 stubs at vote threshold 1, counter checked.
