@@ -1,0 +1,70 @@
+# Event partition layout settings
+
+set sram_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set hard_blocks {}
+set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Floorplan
+set core_utilization 0.53
+set die_margin_x 4.80
+set die_margin_y 3.78
+set macro_halo 4.0
+
+# North-south wires pass the macro rows only beside their two ends, on Metal2
+# and Metal4, because the macros block Metal1 to Metal4 and Metal5 runs
+# east-west. The row next to the logic carries both update pipelines: per
+# parity 32 increment bits, two 8-bit addresses, 32 drain bits and about 5
+# controls, so about 170 signals, and with clock, reset and scan about 185.
+# The global router keeps 35% of Metal2 and 85% of Metal4 (adjustments below),
+# so an end w um wide offers w / 0.48 * 1.2 = 2.5 w tracks, and both ends 5 w.
+# At 70% use that asks for w >= 185 / (0.7 * 5) = 53 um. We take 55.2 um
+# (115 tracks a layer, 276 usable in all, 67% used) and leave the ends free
+# of rows, so no supply vias take tracks there.
+set macro_end_width 55.20
+
+# The face-to-face channel holds one parity's pipeline, its read registers and
+# the hold buffers of about 100 macro inputs: about 25,000 um2, which fills the
+# 15 rows left inside the halos to about 65%.
+set bank_channel_height 68.0
+set bank_pair_gap 4.0
+
+# Partition pins, west to east on the south edge: stub outputs towards the
+# merges, configuration, the clock, then the cluster bus under the distributor
+# tap, ready and the test pins.
+set pin_layer Metal4
+set pin_pitch 2.40
+set pin_group_gap 19.20
+set pin_plan {
+  {stub_data[*] stub_valid stub_end stub_dropped[*]}
+  {vote_threshold[*] region_offset[*] region_limit[*]}
+  {clk_core rst_core_n}
+  {cluster_tag[*] cluster_valid cluster_start cluster_select cluster_data[*]}
+  {ready}
+  {scan_en test_mode scan_in[*] scan_out[*]}
+}
+
+# Power grid
+set rail_width 0.44
+# The straps repeat 12 times in the partition's pitch at the top (its width and
+# the 20.16 um channel), so that the top's straps meet those of every copy.
+set strap_layer TopMetal1
+set strap_width 2.20
+set top_channel 20.16
+set straps_per_top_pitch 12
+set macro_strap_width 2.00
+set macro_strap_pitch 20.00
+set macro_strap_offset 5.00
+
+# Placement
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.62
+
+# Scan: chain index, clock domain, partition chain it passes first
+set scan_chains {
+  {0 clk_core {}}
+  {1 clk_core {}}
+}
+set scan_band_height 20.0
+# Flops of a synchronizer, with the path of its sync_cell
+set sync_pattern {^(.*\mu_\w*sync[./])stage}

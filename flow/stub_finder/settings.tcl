@@ -1,0 +1,71 @@
+# Stub finder top layout settings
+
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set hard_blocks {event_partition}
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Floorplan
+# The partitions stand in one row under the north edge, in the order that puts
+# the two partitions of stub port 1 over FIFO 1 and those of port 0 next to them,
+# which keeps the stub buses to the merges short. The die is 1.6 times as wide
+# as it is high, and the strip below the row takes the rest of the height.
+set aspect_ratio 1.6
+set die_margin_x 4.80
+set die_margin_y 3.78
+set partition_order {u_partition1 u_partition3 u_partition0 u_partition2}
+set partition_channel 20.16
+set partition_halo 10.08
+set macro_halo 4.0
+
+# The FIFOs stand near the south edge with their pins facing north, towards the
+# merges. The band below them carries the stub port wires to their pins.
+set fifo_order {u_fifo1 u_fifo0}
+set fifo_west_space 40.32
+set fifo_gap 40.32
+set fifo_south_space 40.32
+set merge_region_height 200.0
+
+# Pins, west to east on the south edge, in the readout core's order
+set pin_layer Metal4
+set pin_pitch 19.20
+set pin_group_gap 38.40
+set pin_plan {
+  {stub1_data[*] stub1_valid stub1_ready}
+  {clk_link rst_link_n}
+  {stub0_data[*] stub0_valid stub0_ready}
+  {clk_core rst_core_n}
+  {cluster_in[*]}
+  {scan_en test_mode scan_in[*] scan_out[*]}
+}
+
+# Power grid
+# TopMetal1 straps at the partitions' pitch and offset, so that they run on
+# into the partitions' own straps at the row's south edge.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.20
+set macro_strap_width 2.00
+set macro_strap_pitch 20.00
+set macro_strap_offset 5.00
+
+# Placement
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set place_density 0.45
+
+# Scan: chain index, clock domain, partition chain it passes first
+set scan_chains {
+  {0 clk_core {u_partition0 0}}
+  {1 clk_core {u_partition0 1}}
+  {2 clk_core {u_partition1 0}}
+  {3 clk_core {u_partition1 1}}
+  {4 clk_core {u_partition2 0}}
+  {5 clk_core {u_partition2 1}}
+  {6 clk_core {u_partition3 0}}
+  {7 clk_core {u_partition3 1}}
+  {8 clk_link {}}
+}
+set scan_band_height 20.0
+
+# Flops of a synchronizer, with the path of its sync_cell
+set sync_pattern {^(.*\mu_\w*sync[./])stage}
