@@ -3,7 +3,7 @@
 package stub_finder_pkg;
 
   // Top-layer clusters kept per crossing, set from the first synthesis
-  localparam int TOP_SLOTS = 8;
+  localparam int TOP_SLOTS = 9;
 
   localparam int BOTTOM_SLOTS = 6;
   localparam int STUB_CAP = 6;
