@@ -1,0 +1,27 @@
+# Tool commands behind the Makefile's synthesis, layout, simulation and equivalence stages
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Versions go into the stage stamps, so a new tool release redoes the stages
+SYNTHESIS_VERSION = $(shell $(SYNTHESIS_TOOL) --version)
+EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE_TOOL) --version)
+
+# $(call synthesize,LEVEL): netlist, stages and reports in build/LEVEL
+define synthesize
+rm -rf build/$1/stages
+$(SYNTHESIS_TOOL) --run-record build/$1/synth.run.json tools/synth.tcl $1 build/$1 $(CELLS) $(RTL) 2>&1 \
+	| tee build/$1/synth.log
+cat build/$1/synth_counts.txt build/$1/synth_slack.txt
+endef
+
+# Layout stages: $(LAYOUT_TOOL) -exit SCRIPT, with the stage's settings in the environment
+
+# Simulation: $(SIMULATE) -f LIST --top BENCH --seed N compiles and runs in four states
+SIMULATE := $(SIMULATOR) sim
+
+# Equivalence job: LEVEL NETLIST STAGES WORKDIR, with RTL, LIBERTY, BOXES, CLOCKS and RESETS in the environment
+EQUIVALENCE := tools/equivalence.sh
+EQUIVALENCE_FILES := tools/tools.mk tools/eqcheck.yaml tools/equivalence.sh tools/remove_outputs.py
