@@ -1,0 +1,151 @@
+# Stub finder build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+.DEFAULT_GOAL := all
+
+LEVELS := event_partition stub_finder
+
+KIT = $(or $(PDK_ROOT),$(error PDK_ROOT is not set))/ihp-sg13g2/libs.ref
+CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_event_partition = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+MACRO_LIBS_stub_finder = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+BOXES_stub_finder := event_partition
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist event_partition
+CLOCKS_event_partition := clk_core
+CLOCKS_stub_finder := clk_core clk_link
+RESETS_stub_finder := rst_core_n rst_link_n
+
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
+CELLS := build/cells
+
+# $(call stamp,FILE,INPUTS,WORDS): FILE changes only when the contents of INPUTS or the WORDS change, so that the
+# stage behind it is redone by content, not by date
+define stamp
+mkdir -p $(dir $1)
+{ printf '%s\n' $3; sha256sum $2; } > $1.new
+if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi
+endef
+
+include tools/tools.mk
+-include flow/layout.mk
+
+PLACED_NETLIST_event_partition ?= build/event_partition/3_1_gplace.v
+
+.PHONY: all cells synth test test-audit test-cells test-equivalence FORCE
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=audit-%) $(LEVELS:%=equivalence-%) $(LEVELS:%=equivalence-%-synth)
+.PHONY: equivalence-event_partition-place
+
+all: synth $(LEVELS:%=audit-%)
+synth: $(LEVELS:%=synth-%)
+test: test-audit test-cells test-equivalence
+
+# Approved cells
+cells: $(CELLS)/approved.txt $(CELLS)/dont_use.txt
+
+$(CELLS)/inputs.sha: FORCE
+	@$(call stamp,$@,$(CELL_LIB) scripts/approved_cells.py,)
+
+$(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/physical.txt &: $(CELLS)/inputs.sha
+	python3 scripts/approved_cells.py $(CELL_LIB) $(CELLS) | tee $(CELLS)/approved.log
+
+# Synthesis
+$(LEVELS:%=synth-%): synth-%: build/%/1_synth.v
+
+synthesis_inputs = $(RTL) $(RTL_INCLUDES) $(sort $(wildcard constraints/$1_*.sdc)) /opt/signoff/sdc.tcl \
+	tools/synth.tcl tools/tools.mk $(CELLS)/dont_use.txt $(CELLS)/physical.txt $(CELL_LIB) $(MACRO_LIBS_$1)
+
+$(LEVELS:%=build/%/synth.sha): build/%/synth.sha: $(CELLS)/dont_use.txt FORCE
+	@$(call stamp,$@,$(call synthesis_inputs,$*),$(SYNTHESIS_VERSION))
+
+$(LEVELS:%=build/%/1_synth.v): build/%/1_synth.v: build/%/synth.sha
+	$(call synthesize,$*)
+
+# Cell audits: the synthesized netlist and whatever the layout adds to AUDIT_LAYOUT_<level>
+$(LEVELS:%=audit-%): audit-%: build/%/1_synth.v $(CELLS)/approved.txt
+	for design in build/$*/1_synth.v $(AUDIT_LAYOUT_$*); do \
+		python3 scripts/audit_cells.py --approved $(CELLS)/approved.txt --physical $(CELLS)/physical.txt \
+			$(MACROS:%=--macro %) $$design | tee $$design.audit; \
+	done
+
+# The audit must reject every case, naming each instance that the case's "expect:" lines list
+test-audit: $(CELLS)/approved.txt
+	mkdir -p $(CELLS)/tests
+	for case in tests/cases/audit_*; do \
+		report=$(CELLS)/tests/$$(basename $$case).audit; \
+		status=0; \
+		python3 scripts/audit_cells.py --approved $(CELLS)/approved.txt --physical $(CELLS)/physical.txt \
+			$(MACROS:%=--macro %) $$case > $$report 2>&1 || status=$$?; \
+		cat $$report; \
+		if [ $$status -ne 1 ]; then echo "$$case: the audit ended with $$status, not with a rejection"; exit 1; fi; \
+		grep -q 'expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		grep 'expect:' $$case | sed 's/.*expect: *//; s/ *\*\/ *$$//' | while read -r line; do \
+			grep -qF -- "$$line" $$report || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done; \
+	done
+	@echo "test-audit: every case was rejected as expected"
+
+# The cell rule must disagree with the excluded names when a library gains an unlisted four-input cell
+test-cells: $(CELLS)/approved.txt
+	mkdir -p $(CELLS)/tests
+	tail -n 1 $(CELL_LIB) | grep -qx '}'
+	{ sed '$$d' $(CELL_LIB); cat tests/cases/cells_extra_o22ai.lib; echo '}'; } > $(CELLS)/tests/cells_extra_o22ai.lib
+	status=0; \
+	python3 scripts/approved_cells.py $(CELLS)/tests/cells_extra_o22ai.lib $(CELLS)/tests/out \
+		> $(CELLS)/tests/cells_extra_o22ai.log 2>&1 || status=$$?; \
+	cat $(CELLS)/tests/cells_extra_o22ai.log; \
+	if [ $$status -ne 1 ]; then echo "the cell rule ended with $$status, not with a disagreement"; exit 1; fi
+	grep 'expect:' tests/cases/cells_extra_o22ai.lib | sed 's/.*expect: *//; s/ *\*\/ *$$//' | while read -r line; do \
+		grep -qF -- "$$line" $(CELLS)/tests/cells_extra_o22ai.log || { echo "'$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-cells: the rule caught the unlisted cell"
+
+# Equivalence of a netlist with the RTL
+equivalence_environment = RTL="$(RTL)" LIBERTY="$(CELL_LIB) $(MACRO_LIBS_$1)" BOXES="$(BOXES_$1)" \
+	CLOCKS="$(CLOCKS_$1)" RESETS="$(RESETS_$1)"
+equivalence_inputs = $2 $(RTL) $(RTL_INCLUDES) $(EQUIVALENCE_FILES) \
+	$(CELL_LIB) $(MACRO_LIBS_$1)
+equivalence_words = $(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(CLOCKS_$1) $(RESETS_$1)
+
+$(LEVELS:%=equivalence-%-synth): equivalence-%-synth: build/%/equivalence_synth.pass
+
+$(LEVELS:%=build/%/equivalence_synth.sha): build/%/equivalence_synth.sha: build/%/1_synth.v FORCE
+	@$(call stamp,$@,$(call equivalence_inputs,$*,build/$*/1_synth.v),$(call equivalence_words,$*))
+
+$(LEVELS:%=build/%/equivalence_synth.pass): build/%/equivalence_synth.pass: build/%/equivalence_synth.sha
+	$(call equivalence_environment,$*) $(EQUIVALENCE) $* build/$*/1_synth.v build/$*/stages build/$*/equivalence_synth
+	touch $@
+
+equivalence-event_partition-place: build/event_partition/equivalence_place.pass
+
+build/event_partition/equivalence_place.sha: $(PLACED_NETLIST_event_partition) build/event_partition/1_synth.v FORCE
+	@$(call stamp,$@,$(call equivalence_inputs,event_partition,$(PLACED_NETLIST_event_partition)),\
+		$(call equivalence_words,event_partition))
+
+build/event_partition/equivalence_place.pass: build/event_partition/equivalence_place.sha
+	$(call equivalence_environment,event_partition) $(EQUIVALENCE) event_partition $(PLACED_NETLIST_event_partition) \
+		build/event_partition/stages build/event_partition/equivalence_place
+	touch $@
+
+# The partition is proved on its synthesized netlist and, once the layout flow is in, on the placed one
+equivalence-event_partition: equivalence-event_partition-synth $(if $(wildcard flow/layout.mk),equivalence-event_partition-place)
+equivalence-stub_finder: equivalence-stub_finder-synth
+
+# The equivalence job must reject the partition's netlist with one NAND gate turned into a NOR
+FAULT := build/event_partition/fault
+
+test-equivalence: build/event_partition/1_synth.v
+	mkdir -p $(FAULT)
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $< > $(FAULT)/netlist.v
+	! cmp -s $< $(FAULT)/netlist.v
+	status=0; \
+	$(call equivalence_environment,event_partition) $(EQUIVALENCE) event_partition $(FAULT)/netlist.v \
+		build/event_partition/stages $(FAULT)/equivalence || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the equivalence job ended with $$status, not with a difference"; exit 1; fi
+	@echo "test-equivalence: the planted fault was found"
+
+FORCE:
