@@ -9,7 +9,9 @@ MAKEFLAGS += --no-builtin-rules
 
 LEVELS := event_partition stub_finder
 
-KIT = $(or $(PDK_ROOT),$(error PDK_ROOT is not set))/ihp-sg13g2/libs.ref
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_event_partition = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 MACRO_LIBS_stub_finder = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -149,3 +151,26 @@ test-equivalence: build/event_partition/1_synth.v
 	@echo "test-equivalence: the planted fault was found"
 
 FORCE:
+
+# Sign-off command runs
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+CI_CHECKS ?= lock,design,bench,mutants
+EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
+EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
+
+.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%)
+
+$(LEVELS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+
+$(LEVELS:%=early-%): early-%: $(EARLY_INPUT_$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
+
+early-event_partition: $(EARLY_INPUT_event_partition)
+early-stub_finder: $(EARLY_INPUT_stub_finder)
+
+# Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
+# partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
+ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
+		$(LEVELS:%=audit-%) test test-check-floorplan

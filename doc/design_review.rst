@@ -23,7 +23,7 @@ Findings
        after about 256 crossings and an 8-bit tag would wrap while a stub waits.
      - high
      - Port rate stated as 4 stubs per crossing, FIFOs absorb bursts and count drops, tag widened to 12 bits.
-     - ``test=workload`` compares FIFO drops with the model, ``test=backpressure`` checks the oldest stub's tag and
+     - ``test=workload`` compares FIFO drops with the model, ``test=fifo`` checks the oldest stub's tag and
        that no tag repeats across crossings.
    * - R2
      - A widened flat footprint with ties to the lower bin reports wide clusters one bin low.
@@ -58,17 +58,17 @@ Findings
      - A reset of one domain alone left stale replies or lost stubs uncounted.
      - medium
      - Reply queue and FIFOs are emptied by either reset, stubs into a held FIFO are dropped and counted.
-     - ``test=reset_core`` and ``test=reset_link``, each with a read just before the reset.
+     - ``test=core_reset`` and ``test=link_reset``, each with a read just before the reset.
    * - R8
      - A core reset cleared stub valid between link edges.
      - medium
      - The core reset reaches the link domain only through a synchronizer on ``clk_link``.
-     - Bench assertion that stub valid and data change only at link edges, in ``test=reset_core``.
+     - Bench assertion that stub valid and data change only at link edges, in ``test=core_reset``.
    * - R9
      - Configuration packets after a core reset were dropped with the clusters while the memories cleared.
      - medium
      - Configuration packets are executed from slot 0 on.
-     - ``test=reset_core``: a write and a read-back in the first slot after reset.
+     - ``test=core_reset``: a write and a read-back in the first slot after reset.
    * - R10
      - Cluster traffic and pipeline traffic crossing a macro row overflowed the macro ends.
      - high
@@ -95,7 +95,7 @@ Findings
      - high
      - Admission starts at a slot whose number is a multiple of 4, and every slot of any type reaches its partition
        and returns ``stub_end``.
-     - ``test=admission``: reset released while the bus runs, port order checked.
+     - ``test=reset_traffic``: reset released while the bus runs, port order checked.
    * - S2
      - One stray start shifted every later crossing tag by one until the next reset.
      - high

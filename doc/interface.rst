@@ -43,7 +43,8 @@ Bits     Field
 ======== =========================================================
 
 A cluster field holds the half-strip position in bits 11:3 (strip in 11:4, half-strip in bit 3) and the width in
-strips in bits 2:0. Width 0 marks an empty field. The packet type of a slot is taken from its first word. In a
+strips in bits 2:0. Width 0 marks an empty field. A word with valid low carries no clusters, also inside a good
+slot. The packet type of a slot is taken from its first word. In a
 configuration packet, the first word carries the register address in bits 23:16 and the data in bits 15:0, and
 the rest of the slot is ignored.
 
@@ -81,7 +82,7 @@ Masking and truncation
 Each layer has a 256-bit strip mask. A cluster whose strip (bits 11:4) is masked in its layer is removed as if its
 width were 0. In a good cluster slot the receiver then keeps the first ``TOP_SLOTS`` non-empty top clusters in bus
 order (word 0 top clusters 0, 1, 2, then word 1, then word 2) and removes the rest, counting each removed one in
-the truncated top cluster counter. ``TOP_SLOTS`` is fixed at synthesis (see the plan) and is reported in the README.
+the truncated top cluster counter. The count is kept for every good cluster slot, admitted or not. ``TOP_SLOTS`` is fixed at synthesis (see the plan) and is reported in the README.
 A slot carries at most six bottom clusters, which the partitions always accept, so bottom clusters are never
 truncated and have no counter.
 
@@ -173,6 +174,11 @@ Without link backpressure, the last stub of a crossing is written into its FIFO 
 crossing's first word is sampled at ``cluster_in``. Consecutive admitted crossings complete 3 core cycles apart at
 full load.
 
+A stub written into an empty FIFO becomes valid at its port no earlier than five link periods (62.4 ns, 7.5 core
+cycles) after the write, because the write pointer passes a three-stage synchronizer and the word passes a read
+register and the port register. Seen from the ports, the time from a crossing's first word to its last stub at
+the port, less those 7.5 core cycles, is therefore an upper bound of the FIFO latency above.
+
 Configuration
 -------------
 
@@ -261,7 +267,9 @@ Link reset alone
 
 While ``rst_link_n`` is low, both ports hold valid low, and both FIFOs and the reply queue are emptied. The core
 logic keeps running: stubs that reach a FIFO whose write side is held are dropped and counted in that FIFO's drop
-counter, and read replies that arrive while the queue is held are dropped and counted as overruns. After
+counter, and read replies that arrive while the queue is held are dropped and counted as overruns. Stubs and
+replies that are in a FIFO or the queue when a reset empties it are lost without being counted. This includes those
+written in the two core cycles that the link reset takes to reach the write side. After
 ``rst_link_n`` rises, the ports are released two link edges later, and the FIFO write sides a few core cycles after
 that, once the release has crossed into the core domain. A ready in the first link cycle after the release finds
 valid low.

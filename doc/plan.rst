@@ -62,3 +62,161 @@ The partition samples ``vote_threshold``, ``region_offset`` and ``region_limit``
 and uses only those values for that crossing. The top changes its working copies for a write executed in slot n so
 that the new value is first seen at edge T_n + 15, where T_n belongs to slot n. Crossings n-1 and n+1 sample at
 T_n + 12 and T_n + 18, so the write falls exactly between them in crossing order.
+
+Schedule and latency
+--------------------
+
+Every slot runs the same fixed schedule, sized for the worst crossing (six bottom clusters of one parity and six
+stubs), so a crossing's stubs always leave in the same window. Cycles are counted in core edges from the edge that
+samples the slot's first word at ``cluster_in`` (edge 1).
+
+=========================================================== ===========
+Step                                                        Edge
+=========================================================== ===========
+first word in the receiver's input register                 1
+third word in the input register                            3
+slot judged, masks and truncation applied (bus register)    4
+tap register in front of the partition                      5
+third word in the partition's input register (T)            6
+crossing complete in the cluster store                      T+1 = 7
+increment vectors registered, dispatch one bottom per edge  T+2 to T+7
+last write of the accumulate                                T+10 = 16
+drain reads, clears one edge behind                         T+11 to T+17
+working configuration sampled                               T+15 = 21
+windows and suppression complete                            T+19 = 25
+stub window at the partition output, ``stub_end`` at T+26   T+21 to T+26
+merge queue, merge register, FIFO write of the last stub    33 to 35
+=========================================================== ===========
+
+The last stub of a crossing is written into its FIFO at edge 35, against the limit of 40. The five spare cycles are
+kept for register stages that the top's long wires may ask for, added to all four partition paths alike. An event's
+banks are accumulated from T+5 to T+10 and drained until T+17. The partition's next crossing writes the other
+event, so the banks are written again only by the crossing after that, from T+24+5 = T+29, well after the drain.
+
+The working configuration is sampled at T+15 and used until the last stub is classified at T+26. The next crossing
+of the same partition samples at T+27, so each crossing sees exactly one set of values.
+
+Seen from the ports the latency is longer, because the write pointer passes a three-stage synchronizer and the word
+a read register and the port register (five link periods, 7.5 core cycles), and a port sends one word per link
+cycle. The testbench measures at the ports and subtracts those 7.5 cycles, which gives an upper bound of the FIFO
+latency.
+
+Partition ports and budgets
+---------------------------
+
+Every partition input leaves a top register (the tap in front of the partition, the reset synchronizer or the
+configuration working copies), and every output is captured by a merge queue register in the strip. The farthest
+source is the working copies, about 1.8 mm away: 0.40 ns clock-to-output, 1.40 ns of wire repeated every 400 um,
+the 5% derate and up to 0.30 ns of clock offset make 2.2 ns, and we give the outside 3.0 ns. That leaves
+8.3167 - 0.25 - 3.0 = 5.07 ns from a pin to the first register inside. The outputs run up to about 2.8 mm to the
+merges at the west end of the strip, and we give the outside 5.0 ns, which leaves the partition 3.07 ns for a
+register and its wire to the pin.
+
+Clocks, resets and test
+-----------------------
+
+The core tree starts at the ``clk_core`` pin, runs along the strip and feeds the four partition clock pins, the top's
+registers and the FIFOs' write ports. Inside a partition a tree of its own feeds about 1,850 flip-flops, 28 clock
+gates and the eight macro clock pins. The library limits every pin to a fanout of 8 and drive-16 cells are excluded,
+so the trees are built of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` in clusters of 8. About 1,900 sinks therefore need
+four levels of buffers below the root (8^4 = 4,096), and the top's 3,000 core sinks the same four. The top's tree
+delivers each partition's clock pin early by the partition's own insertion delay, which its timing view gives. The
+link tree is small (about 330 registers and the FIFOs' read ports) and stays at the west end of the strip.
+
+Each reset is synchronized in its own domain and also into the other one. The core logic is released two core edges
+after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
+write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain
+have three stages, one more than the reset synchronizer there, so the link side is held before a pointer cleared by
+a core reset can reach it. ``test_mode`` bypasses every reset synchronizer.
+
+Scan is full scan with ``sg13g2_sdfrbpq`` flip-flops, swapped in after the floorplan and stitched by location after
+the first global placement. Each partition has two chains of about 930 flip-flops. The top has nine: chains 0 to 7
+each run through one partition chain and then about 380 top core registers, and chain 8 holds the link domain. No
+chain crosses a clock domain and none ends on a synchronizer's first stage. Register banks with a common enable
+are clock gated with ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``.
+
+Approved cells
+--------------
+
+``scripts/approved_cells.py`` reads the installed slow-corner Liberty at build time and excludes, by the Liberty's
+contents: combinational cells with four or more inputs (``and4``, ``nand4``, ``nor4``, ``or4``, ``a22oi``, ``mux4``),
+the 2-2-1 AOI, latches other than the clock gates, three-state drivers, the bus holder and every drive-16 cell. It
+then checks the result against those names and stops if the rule and the names disagree. The list feeds the
+don't-use setting of synthesis and of every layout step, and ``scripts/audit_cells.py`` holds each netlist and
+placed database to it, macros, fill and tie cells aside.
+
+Size
+----
+
+``TOP_SLOTS`` is the sizing parameter. The first syntheses (approved cells, slow corner, functional SDC) gave:
+
+============================ ============= ============= ===========================
+Netlist                      TOP_SLOTS = 8 TOP_SLOTS = 9 Estimate
+============================ ============= ============= ===========================
+``event_partition``          13,937        14,588        15,000
+``stub_finder`` own cells    9,464         9,488         11,000
+four partitions and the top  65,212        67,840        71,000
+============================ ============= ============= ===========================
+
+``TOP_SLOTS`` = 9 comes nearest 71,000 and is the setting. The design is still 3,160 cells (4.5%) short at its
+largest slot count. The vote generator, about 45% of a partition, is what the parameter moves. The rest of the gap
+is that the registers behind the clock gates need no enable multiplexers and that the top's masks and working
+copies map to fewer cells than estimated. The layout adds the clock trees, repair and hold buffers. No logic was
+added to reach a size. The block sustains 6 bottom and 9 top clusters per crossing.
+
+Floorplan
+---------
+
+The partition macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.8 x 137.0 um) have every pin on one long edge. They
+stand in two face-to-face pairs north of the logic:
+
+=========================================== ==============================================
+From north to south                         Contents
+=========================================== ==============================================
+``u_bank_1_0`` R0, 68 um channel,           even update pipeline and its read registers
+``u_bank_0_0`` MX                           in the channel
+``u_bank_1_1`` R0, 68 um channel,           odd update pipeline in the channel
+``u_bank_0_1`` MX
+logic region                                cluster store, vote generator, touched lists,
+                                            peak finder, classifier, stub output, every pin
+=========================================== ==============================================
+
+The macros block Metal1 to Metal4 and Metal5 runs east-west, so north-south wires pass a macro row only beside its
+two ends, on Metal2 and Metal4. The row next to the logic carries both update pipelines (per parity 32 increment
+bits, two 8-bit addresses, 32 drain bits and about 5 controls), about 170 signals, and with clock, reset and scan
+about 185. The global router keeps 35% of Metal2 and 85% of Metal4, so an end w um wide offers w / 0.48 x 1.2 = 2.5w
+tracks, and both ends 5w. At 70% use this asks for w >= 185 / (0.7 x 5) = 53 um, and we take 55.2 um on each side.
+The core is therefore 702.8 + 2 x 55.2 = 813.6 um wide (the macro width fixes it, not the area).
+
+The core height follows from the required 53% starting utilization. With the synthesized cells counted as their
+scan twins (about 227,000 um2 at ``TOP_SLOTS`` = 8) and the four macros (385,067 um2), the core is
+(227,000 + 385,067) / 0.53 / 813.6 = 1,421 um high, and the partition die 823.2 x 1,428.8 um. Each channel holds one
+parity's pipeline and the hold buffers of about 100 macro inputs, about 25,000 um2, which fills the 15 rows inside
+the halos to about 65%.
+
+The top is a rectangle of 1.6:1 with the long side south. The four partitions stand in one row with 20.16 um
+channels (at most 25 are allowed), so the row is 4 x 823.2 + 3 x 20.16 plus the margins, and the die
+3,362.9 x 2,101.7 um. The strip under the row is then about 665 um high, more than the top's own logic needs
+(about 210,000 um2 of cells and two 685.5 x 219.8 um FIFO macros), because the ratio and the partition's width fix
+the height. From west to east the strip holds FIFO 1 and FIFO 0 (both MX, pins facing the merges), the merges,
+the configuration registers and masks, and the receiver and taps under the cluster bus pins. The partition order in
+the row, west to east ``u_partition1``, ``u_partition3``, ``u_partition0``, ``u_partition2``, gives the shortest
+stub buses to the FIFOs.
+
+Pin plan
+--------
+
+Every top pin is on the south edge, west to east in the readout core's order: stub port 1 (data 31 down to 0, valid,
+ready), ``clk_link`` and ``rst_link_n``, stub port 0, ``clk_core`` and ``rst_core_n``, ``cluster_in[63]`` down to
+``cluster_in[0]``, and the test pins. The partition pins are all on its south edge, facing the strip, west to east:
+stub outputs, configuration, clock and reset, the cluster bus, ``ready`` and the test pins.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the macros (whose
+supply pins run upright on Metal4) and TopMetal1 straps, which are the partition's supply pins. The TopMetal1 pitch is
+a twelfth of the partition's pitch in the row, (823.2 + 20.16) / 12 = 70.28 um, so the top's straps meet those of
+every copy. The top uses the same layers, adds TopMetal1 signals in the strip only, and leaves TopMetal2 to the chip.
+The static drop limit of 2.5% per rail is shared equally, 1.25% inside a partition and 1.25% in the top, because the
+two add.

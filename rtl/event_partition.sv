@@ -382,15 +382,18 @@ module event_partition import stub_finder_pkg::*; (
   // registered three edges before T, and the delays are split because each step of a past value is a register.
   localparam int END_LATENCY = STUB_END_DELAY + 3;
 
+  // A reset in between loses the slot's end. Ready stays low for 256 cycles after a reset, so ready at both ends
+  // of the window shows that none came.
   property end_follows_slot;
     @(posedge clk_core) disable iff (!rst_core_n)
-      $past($past($past(slot_accepted, 10), 10), END_LATENCY - 20) |-> stub_end;
+      ready && $past($past($past(slot_accepted && ready, 10), 10), END_LATENCY - 20) |-> stub_end;
   endproperty
   assert_end_follows_slot: assert property (end_follows_slot);
 
   property end_has_slot;
     @(posedge clk_core) disable iff (!rst_core_n)
-      stub_end |-> $past($past($past(slot_accepted, 10), 10), END_LATENCY - 20);
+      stub_end && $past($past($past(ready, 10), 10), END_LATENCY - 20) |->
+        $past($past($past(slot_accepted, 10), 10), END_LATENCY - 20);
   endproperty
   assert_end_has_slot: assert property (end_has_slot);
 

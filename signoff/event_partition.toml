@@ -1,0 +1,44 @@
+include = "signoff/event_partition.limits.toml"
+design = "designs/event_partition.json"
+
+[files]
+synth = "build/event_partition/1_synth.v"
+def = "build/event_partition/6_final.def"
+gds = "build/event_partition/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/event_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/event_partition_shift.sdc"]
+
+# Partition ports: inputs come from a top register in front of the partition and outputs go to a top queue
+# register, so each side keeps the budget that the strip's wires leave (derived in the plan)
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, and keeps the port so that every level has the same test interface"
+
+# The stub FIFOs' memory stands in the top's RTL, which the bench runs around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
