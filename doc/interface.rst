@@ -46,7 +46,7 @@ A cluster field holds the half-strip position in bits 11:3 (strip in 11:4, half-
 strips in bits 2:0. Width 0 marks an empty field. A word with valid low carries no clusters, also inside a good
 slot. The packet type of a slot is taken from its first word. In a
 configuration packet, the first word carries the register address in bits 23:16 and the data in bits 15:0, and
-the rest of the slot is ignored.
+the rest of the slot is ignored. A good slot of the reserved type is an empty crossing and has no other effect.
 
 Framing
 ~~~~~~~
@@ -82,14 +82,17 @@ Masking and truncation
 Each layer has a 256-bit strip mask. A cluster whose strip (bits 11:4) is masked in its layer is removed as if its
 width were 0. In a good cluster slot the receiver then keeps the first ``TOP_SLOTS`` non-empty top clusters in bus
 order (word 0 top clusters 0, 1, 2, then word 1, then word 2) and removes the rest, counting each removed one in
-the truncated top cluster counter. The count is kept for every good cluster slot, admitted or not. ``TOP_SLOTS`` is fixed at synthesis (see the plan) and is reported in the README.
+the truncated top cluster counter. The count is kept for every good cluster slot, admitted or not. As built,
+``TOP_SLOTS`` is 9, the number of top fields in a slot, so every top cluster is kept and the counter stays at 0. The
+cap acts at the smaller settings that the design also supports (6 to 8). ``TOP_SLOTS`` is fixed at synthesis (see the plan) and is reported in the README.
 A slot carries at most six bottom clusters, which the partitions always accept, so bottom clusters are never
 truncated and have no counter.
 
 Admission after reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset each partition clears its vote memories (256 cycles) and then reports ready. Until all four
+After a core reset each partition clears its vote memories (256 cycles) and then reports ready, 258 core edges
+after the core logic is released. Until all four
 partitions are ready, and after that until the first slot whose number is a multiple of 4, cluster slots are not
 admitted: each good cluster slot in that time increments the lost crossing counter and produces no stubs.
 Configuration packets are executed from slot 0 on, also while the partitions clear. From the first admitted slot on
@@ -152,7 +155,8 @@ Ready may be held high, and then a port sends one word per link cycle.
 Crossings with an even tag leave on port 0, odd ones on port 1, each port in crossing order, and within a crossing
 in the stub order above. A stub that finds its port's FIFO full is dropped and counted in that FIFO's drop counter.
 The ports sustain 4 stubs per crossing each. The FIFOs (512 words each) absorb bursts up to six stubs per crossing,
-and sustained traffic above four stubs per crossing fills them.
+and sustained traffic above four stubs per crossing fills them. A stalled port holds up to 515 stubs before the
+first drop: 512 in the FIFO, two in its read buffer and one in the port register.
 
 Stub word
 ~~~~~~~~~
@@ -183,7 +187,8 @@ Configuration
 -------------
 
 A configuration write packet writes 16 bits to one register. A configuration read packet returns a reply word on
-stub port 0. A packet is executed only when its slot is judged good. A packet in a voided slot is discarded with
+stub port 0. A packet is executed only when its slot is judged good, one core edge after its third word is
+sampled. A packet in a voided slot is discarded with
 no reply and is counted as a voided crossing.
 
 Registers
@@ -222,7 +227,8 @@ Read-back
 ~~~~~~~~~
 
 The reply to a read is the word {1, 7'b0, address, data}. Replies pass through an 8-entry reply queue into the link
-domain and leave on port 0 in the order of the reads. When port 0 loads its next word, a waiting reply goes before
+domain and leave on port 0 in the order of the reads. Together with port 0's output register, nine replies can wait
+before an overrun. When port 0 loads its next word, a waiting reply goes before
 the next stub of the FIFO. One read per slot is sustained. A read that finds the reply queue full, which happens
 only under link backpressure, is dropped and counted in ``count_overrun``.
 
@@ -254,8 +260,8 @@ Core reset alone
 
 While ``rst_core_n`` is low, the receiver ignores ``cluster_in``, the registers and counters return to their reset
 values, and every crossing in flight is lost. Both stub FIFOs and the reply queue are emptied. In the link domain
-the core reset acts only through a synchronizer on ``clk_link`` edges, so ``stub0_valid`` and ``stub1_valid`` fall
-at a link edge and never between two. Stub valid stays low while either domain is held.
+the core reset acts only through a two-stage synchronizer on ``clk_link`` edges, so ``stub0_valid`` and
+``stub1_valid`` fall at the second or third link edge after ``rst_core_n`` falls, and never between two edges. Stub valid stays low while either domain is held.
 
 After ``rst_core_n`` rises, the synchronizer releases the core logic two core edges later. The receiver then looks
 for the first start, exactly as after power-up. A word sampled in the first cycle after the release can be that
@@ -271,7 +277,7 @@ counter, and read replies that arrive while the queue is held are dropped and co
 replies that are in a FIFO or the queue when a reset empties it are lost without being counted. This includes those
 written in the two core cycles that the link reset takes to reach the write side. After
 ``rst_link_n`` rises, the ports are released two link edges later, and the FIFO write sides a few core cycles after
-that, once the release has crossed into the core domain. A ready in the first link cycle after the release finds
+that, once the release has crossed into the core domain (two core edges after the ports). A ready in the first link cycle after the release finds
 valid low.
 
 Test ports

@@ -1,0 +1,1639 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the stub finder
+
+module stub_finder_tb;
+
+  import stub_finder_pkg::TOP_SLOTS;
+  import stub_model_pkg::*;
+  import stub_scoreboard_pkg::*;
+
+  localparam real CORE_PERIOD_NS = 8.3167;
+  localparam real LINK_PERIOD_NS = 12.475;
+
+  // A stub written into an empty FIFO reaches its port no earlier than this many link periods later
+  localparam int FIFO_TO_PORT_LINK_PERIODS = 5;
+  localparam real WATCHDOG_NS = 2_000_000.0;
+
+  // Testbench marks carried with the words into the model's records
+  localparam int LABEL_NONE = 0;
+  localparam int LABEL_LATENCY = 1;
+  localparam int LABEL_SUSTAINED = 2;
+  localparam int LABEL_WINDOW_OPEN = 3;
+  localparam int LABEL_WINDOW_CLOSE = 4;
+  localparam int LABEL_TRIGGER = 100;
+
+  localparam int SUSTAINED_SLOTS = 1100;
+
+  typedef logic [2:0][63:0] slot_t;
+
+  typedef struct packed {
+    logic [63:0] word;
+    logic reset_n;
+    logic [15:0] label;
+  } drive_entry_t;
+
+  // Design ports
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+  logic [63:0] cluster_in = '0;
+  logic [31:0] stub0_data;
+  logic stub0_valid;
+  logic stub0_ready = 1'b0;
+  logic [31:0] stub1_data;
+  logic stub1_valid;
+  logic stub1_ready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  stub_finder dut (
+    .clk_core(clk_core),
+    .clk_link(clk_link),
+    .rst_core_n(rst_core_n),
+    .rst_link_n(rst_link_n),
+    .cluster_in(cluster_in),
+    .stub0_data(stub0_data),
+    .stub0_valid(stub0_valid),
+    .stub0_ready(stub0_ready),
+    .stub1_data(stub1_data),
+    .stub1_valid(stub1_valid),
+    .stub1_ready(stub1_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = CORE_PERIOD_NS;
+  stub_finder_model model;
+  scoreboard board;
+  model_random stimulus;
+  model_random noise;
+  model_random link_random;
+
+  // Core side: one entry per core cycle, its word sampled at the next edge and its reset level
+  // applied at the falling edge in between
+  drive_entry_t drive_queue [$];
+  logic drive_reset_n = 1'b0;
+  logic [15:0] drive_label = '0;
+  bit idle_noise;
+  longint core_cycle;
+  int release_count;
+  longint label_judged [int];
+
+  // Link side
+  int ready_percent [2] = '{100, 100};
+  longint link_cycle;
+  real last_link_rise = -1.0;
+  int core_held_edges;
+  int core_released_edges = 99;
+  int link_release_edges = 99;
+  bit reset_seen;
+  bit checks_on;
+  logic previous_valid [2];
+  logic previous_ready [2];
+  logic [31:0] previous_data [2];
+  real change_time [2];
+  longint change_cycle [2];
+  real take_time [2];
+  longint take_cycle [2];
+  longint last_transfer_cycle;
+  int last_tag [2] = '{-1, -1};
+  slot_record last_record [2];
+  int expiry_epochs [$];
+  longint expiry_link_cycles [$];
+  bit window_open;
+  int window_edges;
+  int window_idle_edges [2];
+  longint trace_from = 0;
+  longint trace_to = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Clocks and run settings
+
+  initial begin
+    real link_phase_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    stimulus = new(seed);
+    noise = new(seed * 7 + 3);
+    link_random = new(seed * 13 + 5);
+    model = new();
+    board = new(model);
+    board.trace = $test$plusargs("trace");
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    link_phase_ns = real'(link_random.range(0, 999)) * LINK_PERIOD_NS / 1000.0;
+    $display("NOTE test %s seed %0d core period %.4f ns link period %.3f ns link phase %.3f ns", test_name, seed,
+             core_period_ns, LINK_PERIOD_NS, link_phase_ns);
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(link_phase_ns);
+        forever #(LINK_PERIOD_NS / 2.0) clk_link = ~clk_link;
+      end
+      begin
+        #(WATCHDOG_NS);
+        bench_error($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    run_test();
+  end
+
+  // Core side driver
+
+  function automatic logic [63:0] idle_word();
+    logic [63:0] word = '0;
+    if (idle_noise) begin
+      word = noise.next();
+      word[60] = 1'b0;
+    end
+    return word;
+  endfunction
+
+  always @(posedge clk_core) begin
+    drive_entry_t entry;
+    if (drive_queue.size() == 0)
+      for (int i = 0; i < 3; i++)
+        drive_queue.push_back('{word: idle_word(), reset_n: drive_reset_n, label: 16'd0});
+    entry = drive_queue.pop_front();
+    cluster_in <= entry.word;
+    drive_label <= entry.label;
+    drive_reset_n <= entry.reset_n;
+  end
+
+  always @(negedge clk_core)
+    rst_core_n = drive_reset_n;
+
+  // Model feed: the core logic runs from the second edge after the reset rises
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (model != null) begin
+      if (!rst_core_n)
+        release_count = 0;
+      else if (release_count < 3)
+        release_count++;
+      if (rst_core_n && release_count == 2)
+        model.release_core(core_cycle);
+      if (rst_core_n && release_count == 3) begin
+        model.sample(core_cycle, $realtime, cluster_in, int'(drive_label));
+        while (model.records.size() > 0) begin
+          slot_record record;
+          record = model.records.pop_front();
+          board.add_record(record, core_cycle);
+          if (record.label != LABEL_NONE)
+            label_judged[record.label] = core_cycle;
+          if (record.label == LABEL_WINDOW_OPEN)
+            window_open = 1;
+          if (record.label == LABEL_WINDOW_CLOSE)
+            window_open = 0;
+        end
+      end
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    reset_seen = 1;
+    core_released_edges = 0;
+    if (model != null) begin
+      $display("NOTE core reset asserted at core cycle %0d", core_cycle);
+      model.core_reset();
+      expiry_epochs.push_back(model.epoch);
+      expiry_link_cycles.push_back(link_cycle + 3);
+    end
+  end
+
+  // Link side: ready, port checks and transfers
+
+  always @(negedge rst_link_n) begin
+    reset_seen = 1;
+    if (board != null) begin
+      board.link_reset_assert(core_cycle);
+      $display("NOTE link reset asserted at core cycle %0d", core_cycle);
+    end
+  end
+
+  always @(posedge rst_link_n) begin
+    link_release_edges = 0;
+    if (board != null) begin
+      board.link_reset_release(core_cycle);
+      $display("NOTE link reset released at core cycle %0d", core_cycle);
+    end
+  end
+
+  always @(negedge clk_link) begin
+    while (expiry_epochs.size() > 0 && expiry_link_cycles[0] <= link_cycle) begin
+      board.expire_epoch(expiry_epochs[0]);
+      last_tag = '{-1, -1};
+      void'(expiry_epochs.pop_front());
+      void'(expiry_link_cycles.pop_front());
+    end
+  end
+
+  always @(posedge clk_link) begin
+    logic valid [2];
+    logic ready [2];
+    logic [31:0] data [2];
+    bit exempt;
+    link_cycle++;
+    last_link_rise = $realtime;
+    valid[0] = stub0_valid;
+    valid[1] = stub1_valid;
+    ready[0] = stub0_ready;
+    ready[1] = stub1_ready;
+    data[0] = stub0_data;
+    data[1] = stub1_data;
+    if (!rst_core_n) begin
+      core_held_edges++;
+      core_released_edges = 0;
+    end else begin
+      core_held_edges = 0;
+      if (core_released_edges < 99)
+        core_released_edges++;
+    end
+    if (rst_link_n && link_release_edges < 99)
+      link_release_edges++;
+    // The core reset reaches the ports through a link-domain synchronizer, so it may clear them a
+    // few link edges after a short pulse has already ended
+    exempt = reset_seen || !rst_core_n || !rst_link_n || core_released_edges < 4;
+    reset_seen = 0;
+    if (board != null && board.trace && core_cycle >= trace_from && core_cycle <= trace_to)
+      $display("TRACE cycle %0d link %0d: port 0 valid %b ready %b data %08h, port 1 valid %b ready %b data %08h",
+               core_cycle, link_cycle, valid[0], ready[0], data[0], valid[1], ready[1], data[1]);
+    if (checks_on) begin
+      if (window_open)
+        window_edges++;
+      for (int p = 0; p < 2; p++)
+        check_port(p, valid[p], ready[p], data[p], exempt);
+    end
+    for (int p = 0; p < 2; p++) begin
+      previous_valid[p] = valid[p];
+      previous_ready[p] = ready[p];
+      previous_data[p] = data[p];
+    end
+    if (link_random != null) begin
+      stub0_ready <= link_random.chance(ready_percent[0]);
+      stub1_ready <= link_random.chance(ready_percent[1]);
+    end
+  end
+
+  function automatic void check_port(int p, logic valid, logic ready, logic [31:0] data, bit exempt);
+    if ($isunknown(valid) || (valid === 1'b1 && $isunknown(data)))
+      bench_error($sformatf("port %0d valid or data unknown at link cycle %0d", p, link_cycle));
+    if (!rst_link_n && valid === 1'b1)
+      bench_error($sformatf("port %0d valid during the link reset at link cycle %0d", p, link_cycle));
+    if (core_held_edges >= 4 && valid === 1'b1)
+      bench_error($sformatf("port %0d valid while the core is held in reset at link cycle %0d", p, link_cycle));
+    if (link_release_edges >= 1 && link_release_edges <= 3 && valid === 1'b1)
+      bench_error($sformatf("port %0d valid %0d link edges after the link reset rose", p, link_release_edges));
+    if (previous_valid[p] === 1'b1 && previous_ready[p] !== 1'b1 && !exempt) begin
+      if (valid !== 1'b1)
+        bench_error($sformatf("port %0d dropped valid before its word %08h was taken, link cycle %0d", p,
+                              previous_data[p], link_cycle));
+      else if (data !== previous_data[p])
+        bench_error($sformatf("port %0d changed its waiting word %08h to %08h, link cycle %0d", p,
+                              previous_data[p], data, link_cycle));
+    end
+    if (valid === 1'b1 && ready === 1'b1)
+      take(p, data);
+    else if (window_open && valid !== 1'b1)
+      window_idle_edges[p]++;
+  endfunction
+
+  function automatic void take(int p, logic [31:0] data);
+    real appear_time = change_time[p] > take_time[p] ? change_time[p] : take_time[p];
+    longint appear_cycle = change_time[p] > take_time[p] ? change_cycle[p] : take_cycle[p];
+    port_item item;
+    if (p == 0 && !data[31])
+      board.check_reply_priority(appear_cycle, data);
+    item = board.observe(p, data, appear_time, appear_cycle);
+    if (!data[31])
+      check_order(p, data, item);
+    take_time[p] = $realtime;
+    take_cycle[p] = core_cycle;
+    last_transfer_cycle = core_cycle;
+  endfunction
+
+  // Each port in crossing order, and a tag never shared by two crossings
+  function automatic void check_order(int p, logic [31:0] data, port_item item);
+    int tag = int'(stub_tag(data));
+    if (tag % 2 != p)
+      bench_error($sformatf("port %0d sent %s, whose tag belongs to the other port", p, stub_text(data)));
+    if (last_tag[p] >= 0 && tag != last_tag[p] && (tag - last_tag[p] + TAG_MODULO) % TAG_MODULO >= TAG_MODULO / 2)
+      bench_error($sformatf("port %0d sent tag %0d after tag %0d", p, tag, last_tag[p]));
+    if (item != null && last_record[p] != null && tag == last_tag[p] && item.record != last_record[p])
+      bench_error($sformatf("port %0d sent tag %0d for two crossings (%s and %s)", p, tag,
+                            last_record[p].describe(), item.record.describe()));
+    last_tag[p] = tag;
+    if (item != null)
+      last_record[p] = item.record;
+  endfunction
+
+  // Outputs may change only at a link edge, or when the link reset clears them
+  function automatic void port_changed(int p);
+    change_time[p] = $realtime;
+    change_cycle[p] = core_cycle;
+    if (checks_on && rst_link_n === 1'b1 && $realtime != last_link_rise)
+      bench_error($sformatf("port %0d valid or data changed at %.3f ns, between link edges (last edge %.3f ns)", p,
+                            $realtime, last_link_rise));
+  endfunction
+
+  always @(stub0_valid or stub0_data)
+    port_changed(0);
+
+  always @(stub1_valid or stub1_data)
+    port_changed(1);
+
+  // Stimulus
+
+  function automatic int clamp_position(int position);
+    return position < 0 ? 0 : position >= POSITIONS ? POSITIONS - 1 : position;
+  endfunction
+
+  function automatic bit [11:0] cluster(int position, int width = 0);
+    if (width == 0)
+      width = stimulus.range(1, 7);
+    return {9'(clamp_position(position)), 3'(width)};
+  endfunction
+
+  // Empty fields carry a random position, which must be ignored
+  function automatic bit [11:0] empty_field();
+    return {9'(stimulus.range(0, POSITIONS - 1)), 3'd0};
+  endfunction
+
+  function automatic bit [11:0] field_at(bit [11:0] fields [$], int index);
+    return index < fields.size() ? fields[index] : empty_field();
+  endfunction
+
+  function automatic slot_t fields_slot(bit [11:0] bottom [$], bit [11:0] top [$]);
+    slot_t slot;
+    for (int w = 0; w < 3; w++) begin
+      logic [63:0] word = '0;
+      word[63:62] = w == 0 ? PACKET_CLUSTERS : 2'(stimulus.range(0, 3));
+      word[61] = w == 0;
+      word[60] = 1'b1;
+      word[59:48] = field_at(bottom, 2 * w);
+      word[47:36] = field_at(bottom, 2 * w + 1);
+      word[35:24] = field_at(top, 3 * w);
+      word[23:12] = field_at(top, 3 * w + 1);
+      word[11:0] = field_at(top, 3 * w + 2);
+      slot[w] = word;
+    end
+    return slot;
+  endfunction
+
+  // Clusters spread over random fields of the slot
+  function automatic slot_t crossing(int bottom [$], int top [$]);
+    bit [11:0] bottom_fields [$];
+    bit [11:0] top_fields [$];
+    for (int i = 0; i < 6; i++)
+      bottom_fields.push_back(empty_field());
+    for (int i = 0; i < 9; i++)
+      top_fields.push_back(empty_field());
+    foreach (bottom[i])
+      place(bottom_fields, cluster(bottom[i]), 6);
+    if (top.size() <= TOP_SLOTS) begin
+      foreach (top[i])
+        place(top_fields, cluster(top[i]), 9);
+    end else begin
+      foreach (top[i])
+        if (i < 9)
+          top_fields[i] = cluster(top[i]);
+    end
+    return fields_slot(bottom_fields, top_fields);
+  endfunction
+
+  function automatic void place(ref bit [11:0] fields [$], input bit [11:0] field, input int count);
+    int start = stimulus.range(0, count - 1);
+    for (int k = 0; k < count; k++) begin
+      int index = (start + k) % count;
+      if (fields[index][2:0] == 3'd0) begin
+        fields[index] = field;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic slot_t random_crossing(int bottoms, int tops, int spread);
+    int bottom [$];
+    int top [$];
+    int center = stimulus.range(0, POSITIONS - 1);
+    for (int i = 0; i < bottoms; i++)
+      bottom.push_back(clamp_position(center + stimulus.range(-spread, spread)));
+    for (int j = 0; j < tops; j++) begin
+      int base = bottoms > 0 ? bottom[stimulus.range(0, bottoms - 1)] : center;
+      top.push_back(clamp_position(base + stimulus.range(-9, 8)));
+    end
+    return crossing(bottom, top);
+  endfunction
+
+  // Bottom clusters spaced so that no top reaches a second bottom, each with its own top
+  function automatic slot_t isolated_crossing(int pairs, bit even_only);
+    int bottom [$];
+    int top [$];
+    int base = stimulus.range(0, POSITIONS - 1 - 18 * pairs);
+    for (int i = 0; i < pairs; i++) begin
+      int position = base + 18 * i;
+      if (even_only)
+        position = position & ~1;
+      bottom.push_back(position);
+      top.push_back(clamp_position(position + stimulus.range(-8, 7)));
+    end
+    return crossing(bottom, top);
+  endfunction
+
+  // At least one stub, plus a little random company
+  function automatic slot_t marked_crossing();
+    int bottom [$];
+    int top [$];
+    int position = stimulus.range(0, 300);
+    int company;
+    bottom.push_back(position);
+    top.push_back(position + stimulus.range(-8, 7));
+    company = stimulus.range(0, 3);
+    for (int i = 0; i < company; i++) begin
+      int other = stimulus.range(340, POSITIONS - 1);
+      bottom.push_back(other);
+      top.push_back(clamp_position(other + stimulus.range(-9, 8)));
+    end
+    return crossing(bottom, top);
+  endfunction
+
+  // Six bottom clusters of one parity and TOP_SLOTS tops, the partition's worst crossing
+  function automatic slot_t worst_crossing();
+    int bottom [$];
+    int top [$];
+    int base = stimulus.range(0, POSITIONS - 1 - 18 * 6);
+    for (int i = 0; i < 6; i++) begin
+      int position = (base + 18 * i) & ~1;
+      bottom.push_back(position);
+      top.push_back(clamp_position(position + stimulus.range(-8, 7)));
+    end
+    for (int j = 6; j < TOP_SLOTS; j++)
+      top.push_back(clamp_position(bottom[j - 6] + stimulus.range(-8, 7)));
+    return crossing(bottom, top);
+  endfunction
+
+  function automatic slot_t config_slot(bit [1:0] packet, bit [7:0] address, bit [15:0] data);
+    slot_t slot;
+    slot[0] = {packet, 1'b1, 1'b1, 36'(stimulus.next()), address, data};
+    for (int w = 1; w < 3; w++) begin
+      logic [63:0] word = stimulus.next();
+      word[61] = 1'b0;
+      slot[w] = word;
+    end
+    return slot;
+  endfunction
+
+  function automatic slot_t idle_slot();
+    slot_t slot;
+    for (int w = 0; w < 3; w++)
+      slot[w] = idle_word();
+    return slot;
+  endfunction
+
+  function automatic logic [63:0] garbage_word();
+    return noise.next();
+  endfunction
+
+  task automatic push_word(logic [63:0] word, logic reset_n = 1'b1, int label = LABEL_NONE);
+    drive_queue.push_back('{word: word, reset_n: reset_n, label: 16'(label)});
+  endtask
+
+  task automatic push_slot(slot_t slot, int label = LABEL_NONE);
+    for (int w = 0; w < 3; w++)
+      push_word(slot[w], 1'b1, label);
+    while (drive_queue.size() > 45)
+      @(posedge clk_core);
+  endtask
+
+  task automatic idle_slots(int count);
+    repeat (count)
+      push_slot(idle_slot());
+  endtask
+
+  task automatic write_register(bit [7:0] address, bit [15:0] data, int label = LABEL_NONE);
+    push_slot(config_slot(PACKET_WRITE, address, data), label);
+  endtask
+
+  task automatic read_register(bit [7:0] address, int label = LABEL_NONE);
+    push_slot(config_slot(PACKET_READ, address, 16'(stimulus.next())), label);
+  endtask
+
+  task automatic wait_drive_empty();
+    while (drive_queue.size() > 0)
+      @(posedge clk_core);
+    repeat (4)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_label(int label);
+    while (!label_judged.exists(label))
+      @(posedge clk_core);
+  endtask
+
+  // Resets
+
+  task automatic initial_reset();
+    repeat (8)
+      @(posedge clk_link);
+    checks_on = 1;
+    @(negedge clk_link);
+    rst_link_n = 1'b1;
+    repeat (4)
+      @(posedge clk_core);
+    push_word(idle_word());
+    push_word(idle_word());
+  endtask
+
+  // Wait until the partitions are surely ready before the first start
+  task automatic wait_admission();
+    repeat (300)
+      push_word(idle_word());
+  endtask
+
+  // Core reset through the word stream: the next pushed slot starts in the first cycle after release
+  task automatic core_reset_pulse(int held_cycles);
+    for (int i = 0; i < held_cycles; i++)
+      push_word(garbage_word(), 1'b0);
+    push_word(idle_word());
+    push_word(idle_word());
+  endtask
+
+  task automatic link_reset_pulse(int held_link_cycles);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    repeat (held_link_cycles)
+      @(negedge clk_link);
+    rst_link_n = 1'b1;
+  endtask
+
+  task automatic link_reset_after(int label, int delay_cycles, int held_link_cycles);
+    wait_label(label);
+    repeat (delay_cycles)
+      @(posedge clk_core);
+    link_reset_pulse(held_link_cycles);
+  endtask
+
+  // Idle until every expected word has left or nothing has moved for a while
+  task automatic settle(int limit_cycles);
+    longint start;
+    wait_drive_empty();
+    start = core_cycle;
+    last_transfer_cycle = core_cycle;
+    while (core_cycle - start < limit_cycles) begin
+      if (board.pending_count() == 0)
+        break;
+      if (core_cycle - last_transfer_cycle > 400)
+        break;
+      @(posedge clk_core);
+    end
+    if (ready_percent[0] == 100 && ready_percent[1] == 100)
+      board.check_overdue(core_cycle, 1500);
+  endtask
+
+  function automatic void expect_model(bit condition, string text);
+    if (!condition)
+      bench_error($sformatf("stimulus did not reach its case: %s", text));
+  endfunction
+
+  // Tests
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "votes": test_votes();
+      "config": test_config();
+      "truncation": test_truncation();
+      "fifo": test_fifo();
+      "core_reset": test_core_reset();
+      "link_reset": test_link_reset();
+      "framing": test_framing();
+      "reset_traffic": test_reset_traffic();
+      "random": test_random();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    settle(6000);
+    for (int k = 0; k < COUNTERS; k++)
+      read_register(8'(ADDRESS_COUNTERS + k));
+    settle(2000);
+    board.finish();
+    if (board.expected_count(QUEUE_STUBS0) + board.expected_count(QUEUE_STUBS1) == 0)
+      bench_error("no stub was expected, so the run checked nothing");
+    if (board.observed_count(QUEUE_STUBS0) + board.observed_count(QUEUE_STUBS1) == 0)
+      bench_error("no stub was received, so the run checked nothing");
+    if (board.observed_count(QUEUE_REPLIES) < COUNTERS)
+      bench_error("the final counter reads were not all answered");
+    if (test_name == "workload")
+      report_workload();
+    $display("NOTE %0d core cycles, %0d errors", core_cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Workload: sustained full load at one crossing per slot, and the latency of lone crossings
+  task automatic test_workload();
+    board.allow_stub_drops = '{1'b1, 1'b1};
+    initial_reset();
+    wait_admission();
+
+    // Two worst-case crossings in every four slots, so each port is idle when its crossing arrives
+    for (int n = 0; n < 64; n++) begin
+      if (n % 4 < 2)
+        push_slot(worst_crossing(), LABEL_LATENCY);
+      else
+        push_slot(idle_slot());
+    end
+    idle_slots(12);
+
+    for (int n = 0; n < SUSTAINED_SLOTS; n++) begin
+      int label = n == 100 ? LABEL_WINDOW_OPEN : n == SUSTAINED_SLOTS - 1 ? LABEL_WINDOW_CLOSE : LABEL_SUSTAINED;
+      push_slot(random_crossing(6, TOP_SLOTS, 24), label);
+    end
+  endtask
+
+  // The latency limit applies up to the FIFO write, which the ports do not show. A stub appears at
+  // its port at least five link periods after its write, so the time to the last stub's
+  // appearance less those periods bounds the FIFO latency from above.
+  task automatic report_workload();
+    real worst_latency = 0.0;
+    real worst_first_latency = 0.0;
+    real first_completion = -1.0;
+    real last_completion = -1.0;
+    longint first_number = 0;
+    longint last_number = 0;
+    real completion [longint];
+    int records_seen [longint];
+    int expected_stubs = 0;
+    int sustained_crossings = 0;
+    longint first_drop [2] = '{-1, -1};
+    longint steady_from;
+    real interval;
+
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      if (record.label >= LABEL_SUSTAINED && record.label <= LABEL_WINDOW_CLOSE) begin
+        expected_stubs += record.stubs.size() + record.over_cap;
+        sustained_crossings++;
+      end
+    end
+    foreach (board.items[i]) begin
+      port_item item = board.items[i];
+      int label = item.record.label;
+      if (item.reply)
+        continue;
+      if (label == LABEL_LATENCY) begin
+        real latency = (item.appear_time - item.record.first_time) / core_period_ns;
+        if (item.state != ITEM_OBSERVED)
+          bench_error($sformatf("latency crossing lost %s", item.describe()));
+        else if (latency > worst_latency)
+          worst_latency = latency;
+        if (item.state == ITEM_OBSERVED && item.index == 0 && latency > worst_first_latency)
+          worst_first_latency = latency;
+      end
+      if (label >= LABEL_SUSTAINED && label <= LABEL_WINDOW_CLOSE && item.state == ITEM_OBSERVED) begin
+        if (!completion.exists(item.record.number) || completion[item.record.number] < item.appear_time)
+          completion[item.record.number] = item.appear_time;
+      end
+    end
+    // Completions are timed once both FIFOs are full, when a stub waits a constant time in them
+    foreach (board.items[i]) begin
+      port_item item = board.items[i];
+      if (!item.reply && item.state == ITEM_MISSING && item.record.label >= LABEL_SUSTAINED &&
+          item.record.label <= LABEL_WINDOW_CLOSE && first_drop[item.queue] < 0)
+        first_drop[item.queue] = item.record.number;
+    end
+    if (first_drop[0] < 0 || first_drop[1] < 0) begin
+      bench_error("workload never filled both FIFOs, so the steady state was not reached");
+      return;
+    end
+    steady_from = (first_drop[0] > first_drop[1] ? first_drop[0] : first_drop[1]) + 20;
+    foreach (completion[number]) begin
+      if (number < steady_from)
+        continue;
+      if (first_completion < 0.0) begin
+        first_completion = completion[number];
+        first_number = number;
+      end
+      last_completion = completion[number];
+      last_number = number;
+    end
+    if (worst_latency == 0.0 || last_number - first_number < 300) begin
+      bench_error($sformatf("workload figures could not be measured (steady state from slot %0d to %0d)",
+                            first_number, last_number));
+      return;
+    end
+    $display("NOTE workload: throughput timed over slots %0d to %0d at the ports", first_number, last_number);
+    $display("NOTE workload: %0d sustained crossings with %0.2f stubs each before the cap, %0d completed at the ports",
+             sustained_crossings, real'(expected_stubs) / real'(sustained_crossings), completion.num());
+    $display("NOTE workload: link cycles with no word while backlogged, port 0 %0d, port 1 %0d, of %0d",
+             window_idle_edges[0], window_idle_edges[1], window_edges);
+    if (window_edges < 1000)
+      bench_error("workload backlog window too short to judge the port rate");
+    for (int p = 0; p < 2; p++)
+      if (window_idle_edges[p] != 0)
+        bench_error($sformatf("port %0d left %0d link cycles empty while its FIFO was backlogged", p,
+                              window_idle_edges[p]));
+    interval = (last_completion - first_completion) / core_period_ns / real'(last_number - first_number);
+    $display("NOTE workload: %.4f core cycles between completed crossings", interval);
+    $display("NOTE workload: first word to first stub at the port %.2f, to last stub %.2f core cycles",
+             worst_first_latency, worst_latency);
+    worst_latency -= real'(FIFO_TO_PORT_LINK_PERIODS) * LINK_PERIOD_NS / core_period_ns;
+    $display("FIGURE crossing_cycles %.1f", interval);
+    $display("FIGURE latency_cycles %0d", int'($ceil(worst_latency - 1.0e-6)));
+  endtask
+
+  // Votes, saturation, bends, widths, ties and the stub cap
+  task automatic test_votes();
+    int bottom [$];
+    int top [$];
+    bit [11:0] bottom_fields [$];
+    bit [11:0] top_fields [$];
+    int width_pairs [5][2] = '{'{1, 1}, '{2, 3}, '{3, 5}, '{7, 7}, '{5, 1}};
+    int bends [$];
+    int saturated = 0;
+    int capped = 0;
+    int edges = 0;
+
+    initial_reset();
+    wait_admission();
+
+    // Two bottoms at one position, at 2a and 2a+1, and both twice
+    for (int i = 0; i < 8; i++) begin
+      int p = stimulus.range(8, 500);
+      int a = 2 * stimulus.range(4, 250);
+      bottom = {p, p};
+      top = {p + stimulus.range(-8, 7)};
+      push_slot(crossing(bottom, top));
+      bottom = {a, a + 1};
+      top = {a + 2, a + 9};
+      push_slot(crossing(bottom, top));
+      bottom = {a, a + 1, a, a + 1};
+      top = {};
+      top.push_back(a + stimulus.range(-6, 6));
+      top.push_back(a + stimulus.range(-6, 6));
+      push_slot(crossing(bottom, top));
+    end
+
+    // Saturation at three votes
+    for (int votes = 2; votes <= 6; votes++) begin
+      int p = stimulus.range(8, 500);
+      bottom = {};
+      top = {p + stimulus.range(-8, 7)};
+      for (int i = 0; i < votes; i++)
+        bottom.push_back(p);
+      push_slot(crossing(bottom, top));
+      bottom = {p, p};
+      top = {p + 1, p + 1};
+      push_slot(crossing(bottom, top));
+    end
+
+    // One word in consecutive crossings of every partition, saturated every fourth time
+    for (int round = 0; round < 2; round++) begin
+      int p = stimulus.range(8, 500);
+      for (int n = 0; n < 16; n++) begin
+        if (n % 4 == round)
+          bottom = {p, p, p, p};
+        else
+          bottom = {p};
+        top = {p + 3};
+        push_slot(crossing(bottom, top));
+      end
+    end
+
+    // Every bend in and next to the window, with several widths
+    for (int b = -9; b <= 8; b++)
+      bends.push_back(b);
+    foreach (width_pairs[w]) begin
+      for (int i = 0; i < bends.size(); i += 6) begin
+        int base = stimulus.range(9, POSITIONS - 10 - 18 * 6);
+        bottom_fields = {};
+        top_fields = {};
+        for (int k = 0; k < 6 && i + k < bends.size(); k++) begin
+          bottom_fields.push_back(cluster(base + 18 * k, width_pairs[w][0]));
+          top_fields.push_back(cluster(base + 18 * k + bends[i + k], width_pairs[w][1]));
+        end
+        push_slot(fields_slot(bottom_fields, top_fields));
+      end
+    end
+
+    // Edges of the position range and of the regions
+    bottom = {0, 511};
+    top = {0, 7, 503, 511};
+    push_slot(crossing(bottom, top));
+    bottom = {1, 510};
+    top = {0, 8, 502, 511};
+    push_slot(crossing(bottom, top));
+    for (int r = 1; r < REGIONS; r++) begin
+      bottom = {64 * r - 1, 64 * r};
+      top = {64 * r + 4};
+      top.push_back(64 * r - 1 + stimulus.range(-8, 7));
+      push_slot(crossing(bottom, top));
+    end
+
+    // Plateaus and ties
+    for (int i = 0; i < 6; i++) begin
+      int p = stimulus.range(10, 490);
+      int q = p + stimulus.range(-6, 4);
+      bottom = {p};
+      top = {q, q + 1};
+      push_slot(crossing(bottom, top));
+      bottom = {p};
+      top = {q, q + 1, q + 2};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p + 1};
+      top = {q};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p + 1};
+      top = {q, q + 1};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p + 1, p + 2};
+      top = {q};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p};
+      top = {q, q + 1};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p, p + 1};
+      top = {q};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p + 1, p + 1};
+      top = {q};
+      push_slot(crossing(bottom, top));
+      bottom = {p, p + 2};
+      top = {q, q + 2};
+      push_slot(crossing(bottom, top));
+    end
+
+    // Dense crossings with many overlapping footprints
+    for (int n = 0; n < 120; n++) begin
+      int bottoms = stimulus.range(1, 6);
+      int tops = stimulus.range(1, TOP_SLOTS);
+      push_slot(random_crossing(bottoms, tops, stimulus.range(1, 4)));
+    end
+
+    // More than six stubs
+    for (int n = 0; n < 10; n++) begin
+      int base = stimulus.range(9, 300);
+      bottom = {base, base + 40, base + 80};
+      top = {base - 8, base - 5, base - 2, base + 1, base + 4, base + 40 - 6, base + 40 - 1, base + 40 + 4};
+      push_slot(crossing(bottom, top));
+      push_slot(isolated_crossing(6, 0));
+    end
+
+    // Vote threshold
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDRESS_VOTE_THRESHOLD, 16'(i == 3 ? 1 : (i + 2) % 4));
+      for (int n = 0; n < 16; n++)
+        push_slot(random_crossing(6, TOP_SLOTS, 3));
+    end
+
+    settle(3000);
+    foreach (board.records[r]) begin
+      for (int s = 0; s < board.records[r].stubs.size(); s++) begin
+        if (board.records[r].stubs[s][1:0] == 2'd3)
+          saturated++;
+        if (stub_position(board.records[r].stubs[s]) == 0 || stub_position(board.records[r].stubs[s]) == 511)
+          edges++;
+      end
+      if (board.records[r].over_cap > 0)
+        capped++;
+    end
+    expect_model(saturated > 0, "saturated stubs");
+    expect_model(capped > 0, "crossings over the stub cap");
+    expect_model(edges > 0, "stubs at the ends of the position range");
+  endtask
+
+  function automatic bit [15:0] random_register_value(bit [7:0] address);
+    if (address < ADDRESS_REGION_OFFSET)
+      return 16'(stimulus.next()) & 16'(stimulus.next());
+    if (address == ADDRESS_VOTE_THRESHOLD) begin
+      bit [15:0] value = 16'(stimulus.next());
+      value[1:0] = 2'(stimulus.range(1, 2));
+      return value;
+    end
+    return 16'(stimulus.next());
+  endfunction
+
+  // Hot mask registers that the configuration traffic lands in
+  function automatic int hot_position();
+    int hot [4] = '{2, 5, 9, 14};
+    int register = hot[stimulus.range(0, 3)];
+    return 32 * register + stimulus.range(0, 31);
+  endfunction
+
+  function automatic slot_t config_traffic_crossing();
+    int bottom [$];
+    int top [$];
+    for (int i = 0; i < 4; i++) begin
+      int position = hot_position();
+      bottom.push_back(position);
+      top.push_back(clamp_position(position + stimulus.range(-8, 7)));
+    end
+    bottom.push_back(bottom[0]);
+    bottom.push_back(bottom[stimulus.range(0, 1)]);
+    top.push_back(clamp_position(bottom[1] + stimulus.range(-8, 7)));
+    return crossing(bottom, top);
+  endfunction
+
+  task automatic random_config_write();
+    int choice = stimulus.range(0, 5);
+    bit [7:0] address;
+    bit [15:0] data;
+    case (choice)
+      0: begin
+        address = ADDRESS_REGION_OFFSET + 8'(stimulus.range(0, 7));
+        data = 16'(stimulus.next());
+      end
+      1: begin
+        address = ADDRESS_REGION_LIMIT + 8'(stimulus.range(0, 7));
+        data = 16'(stimulus.next());
+        data[12:8] = 5'(stimulus.range(0, 12));
+        data[4:0] = 5'(stimulus.range(0, 7));
+      end
+      2: begin
+        address = ADDRESS_VOTE_THRESHOLD;
+        data = 16'(stimulus.range(0, 3));
+      end
+      3: begin
+        int hot [4] = '{2, 5, 9, 14};
+        address = ADDRESS_MASK_BOTTOM + 8'(hot[stimulus.range(0, 3)]);
+        data = stimulus.chance(50) ? 16'h0000 : 16'(stimulus.next());
+      end
+      4: begin
+        int hot [4] = '{2, 5, 9, 14};
+        address = ADDRESS_MASK_TOP + 8'(hot[stimulus.range(0, 3)]);
+        data = stimulus.chance(50) ? 16'h0000 : 16'(stimulus.next());
+      end
+      default: begin
+        address = ADDRESS_VOTE_THRESHOLD;
+        data = 16'd1;
+      end
+    endcase
+    write_register(address, data);
+  endtask
+
+  // Counter replies carry data that the model only bounds, so where replies may be lost the
+  // stimulus reads other registers, and each reply is matched to its own read
+  function automatic bit [7:0] random_mapped_address(bit counters = 1'b1);
+    int choice = stimulus.range(0, 9);
+    if (!counters && choice >= 7 && choice < 9)
+      choice = 2;
+    if (choice < 3)
+      return 8'(stimulus.range(0, 31));
+    if (choice < 7)
+      return 8'(stimulus.range(32, 48));
+    if (choice < 9)
+      return 8'(ADDRESS_COUNTERS + stimulus.range(0, COUNTERS - 1));
+    return 8'(stimulus.range(49, 255));
+  endfunction
+
+  // Nine top clusters: the last one in bus order pairs with its own bottom
+  function automatic slot_t nine_top_crossing();
+    bit [11:0] bottom_fields [$];
+    bit [11:0] top_fields [$];
+    int a = stimulus.range(8, 120);
+    int b = stimulus.range(400, 503);
+    bottom_fields.push_back(cluster(a));
+    bottom_fields.push_back(cluster(b));
+    for (int j = 0; j < 9; j++) begin
+      if (j == 8)
+        top_fields.push_back(cluster(b + stimulus.range(-8, 7)));
+      else if (j < 4)
+        top_fields.push_back(cluster(a - 8 + 4 * j));
+      else
+        top_fields.push_back(cluster(200 + 16 * j + stimulus.range(0, 7)));
+    end
+    return fields_slot(bottom_fields, top_fields);
+  endfunction
+
+  // Block read while port 0 is held off: eight replies wait, the rest overrun
+  task automatic block_read_held_off();
+    int mark = board.observed_count(QUEUE_REPLIES);
+    bit allowed = board.allow_reply_drops;
+    board.allow_reply_drops = 1;
+    ready_percent[0] = 0;
+    repeat (3)
+      @(posedge clk_link);
+    for (int i = 0; i < 20; i++)
+      read_register(random_mapped_address(1'b0));
+    wait_drive_empty();
+    repeat (40)
+      @(posedge clk_core);
+    ready_percent[0] = 100;
+    settle(2000);
+    board.allow_reply_drops = allowed;
+    read_register(ADDRESS_COUNTERS + COUNTER_OVERRUN);
+    settle(1000);
+    begin
+      int gap = board.first_gap_after(QUEUE_REPLIES, mark);
+      if (gap < 0)
+        expect_model(0, "reply overrun under backpressure");
+      else if (gap - mark < 8)
+        bench_error($sformatf("reply queue kept only %0d replies under backpressure", gap - mark));
+      else
+        $display("NOTE port 0 delivered %0d replies in order before the first overrun", gap - mark);
+    end
+  endtask
+
+  // Register access, read-back under backpressure and configuration in crossing order
+  task automatic test_config();
+    initial_reset();
+    wait_admission();
+
+    // Reset values, read back to back
+    for (int a = 0; a < 8'h50; a++)
+      read_register(8'(a));
+    read_register(8'h7F);
+    read_register(8'h80);
+    read_register(8'hA5);
+    read_register(8'hFF);
+
+    // Every register written, unused addresses too, then read back to back
+    for (int a = 0; a < 8'h50; a++)
+      write_register(8'(a), 16'(stimulus.next()));
+    write_register(8'hFF, 16'hFFFF);
+    write_register(8'h80, 16'h1234);
+    for (int a = 0; a < 8'h50; a++)
+      read_register(8'(a));
+    read_register(8'h80);
+    read_register(8'hFF);
+
+    // A write followed by a read of the same register in the next slot
+    for (int i = 0; i < 32; i++) begin
+      bit [7:0] address = random_mapped_address();
+      write_register(address, random_register_value(address));
+      read_register(address);
+    end
+    settle(2000);
+
+    block_read_held_off();
+
+    // Block read with random backpressure
+    board.allow_reply_drops = 1;
+    ready_percent[0] = 40;
+    for (int i = 0; i < 40; i++)
+      read_register(random_mapped_address(1'b0));
+    ready_percent[0] = 100;
+    settle(2000);
+    board.allow_reply_drops = 0;
+    read_register(ADDRESS_COUNTERS + COUNTER_OVERRUN);
+    write_register(ADDRESS_COUNTERS + COUNTER_OVERRUN, 16'hFFFF);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVERRUN);
+
+    // Back to working values, then writes during traffic
+    for (int k = 0; k < 32; k++)
+      write_register(8'(k), 16'h0000);
+    for (int r = 0; r < REGIONS; r++) begin
+      write_register(ADDRESS_REGION_OFFSET + 8'(r), 16'h0000);
+      write_register(ADDRESS_REGION_LIMIT + 8'(r), REGION_LIMIT_RESET);
+    end
+    write_register(ADDRESS_VOTE_THRESHOLD, 16'h0001);
+    for (int n = 0; n < 360; n++) begin
+      push_slot(config_traffic_crossing());
+      if (n % 3 == 1)
+        random_config_write();
+      if (n % 7 == 3)
+        read_register(random_mapped_address());
+      if (n % 11 == 5) begin
+        bit [7:0] address = 8'(stimulus.range(0, 48));
+        write_register(address, random_register_value(address));
+        read_register(address);
+      end
+    end
+    write_register(ADDRESS_VOTE_THRESHOLD, 16'h0001);
+    for (int k = 0; k < 32; k++)
+      write_register(8'(k), 16'h0000);
+
+    // Counters cleared by a write, when quiet and during traffic
+    for (int n = 0; n < 12; n++)
+      push_slot(nine_top_crossing());
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    write_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED, 16'(stimulus.next()));
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    for (int n = 0; n < 40; n++) begin
+      push_slot(nine_top_crossing());
+      if (n == 20)
+        write_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED, 16'h0000);
+      if (n % 5 == 2)
+        read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    end
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP);
+    for (int k = 0; k < COUNTERS; k++)
+      write_register(8'(ADDRESS_COUNTERS + k), 16'(stimulus.next()));
+    for (int k = 0; k < COUNTERS; k++)
+      read_register(8'(ADDRESS_COUNTERS + k));
+  endtask
+
+  // Truncation of top clusters beyond TOP_SLOTS, with masks, and stubs beyond the cap
+  task automatic test_truncation();
+    int bottom [$];
+    int top [$];
+    int truncated = 0;
+    int capped = 0;
+    initial_reset();
+    wait_admission();
+
+    for (int n = 0; n < 24; n++)
+      push_slot(nine_top_crossing());
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+
+    // A masked top among the first ones lets the last one in
+    for (int n = 0; n < 12; n++) begin
+      slot_t slot = nine_top_crossing();
+      int strip = int'(slot[1][35:28]);
+      write_register(ADDRESS_MASK_TOP + 8'(strip / 16), 16'(1 << (strip % 16)));
+      push_slot(slot);
+      write_register(ADDRESS_MASK_TOP + 8'(strip / 16), 16'h0000);
+      push_slot(slot);
+    end
+
+    // Empty fields first, then nine tops spread over the words
+    for (int n = 0; n < 12; n++) begin
+      bit [11:0] bottom_fields [$];
+      bit [11:0] top_fields [$];
+      int a = stimulus.range(20, 480);
+      bottom_fields.push_back(cluster(a));
+      bottom_fields.push_back(empty_field());
+      bottom_fields.push_back(cluster(a + stimulus.range(-3, 3)));
+      for (int j = 0; j < 9; j++)
+        top_fields.push_back(j < 2 && n % 2 == 0 ? empty_field() : cluster(a + stimulus.range(-9, 8)));
+      push_slot(fields_slot(bottom_fields, top_fields));
+    end
+
+    // Random crossings with every top field in use
+    for (int n = 0; n < 40; n++) begin
+      int center = stimulus.range(0, 511);
+      bottom = {};
+      top = {};
+      for (int i = 0; i < 6; i++)
+        bottom.push_back(clamp_position(center + stimulus.range(-20, 20)));
+      for (int j = 0; j < 9; j++) begin
+        int base = bottom[stimulus.range(0, 5)];
+        top.push_back(clamp_position(base + stimulus.range(-9, 8)));
+      end
+      push_slot(crossing(bottom, top));
+    end
+
+    // Seven to twelve stubs
+    for (int n = 0; n < 16; n++) begin
+      int base = stimulus.range(9, 300);
+      bottom = {base, base + 40, base + 80};
+      top = {base - 8, base - 5, base - 2, base + 1, base + 4, base + 40 - 6, base + 40 - 1, base + 80 + 4};
+      push_slot(crossing(bottom, top));
+      bottom = {};
+      top = {};
+      for (int i = 0; i < 6; i++) begin
+        bottom.push_back(base + 18 * i);
+        top.push_back(base + 18 * i + stimulus.range(-8, 7));
+      end
+      push_slot(crossing(bottom, top));
+    end
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP);
+    write_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, 16'h5A5A);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP);
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED);
+    for (int n = 0; n < 8; n++)
+      push_slot(nine_top_crossing());
+    settle(1000);
+
+    foreach (board.records[r]) begin
+      truncated += board.records[r].truncated;
+      capped += board.records[r].over_cap;
+    end
+    expect_model(TOP_SLOTS >= 9 || truncated > 0, "truncated top clusters");
+    expect_model(capped > 0, "stubs over the cap");
+  endtask
+
+  function automatic slot_t six_stub_crossing();
+    return isolated_crossing(6, 0);
+  endfunction
+
+  // FIFO full under link backpressure, drops, and the oldest stub
+  task automatic test_fifo();
+    int mark;
+    board.allow_stub_drops = '{1'b1, 1'b1};
+    initial_reset();
+    wait_admission();
+
+    // Port 1 held off while both ports receive six stubs per crossing
+    ready_percent[1] = 0;
+    repeat (3)
+      @(posedge clk_link);
+    mark = board.observed_count(QUEUE_STUBS1);
+    for (int n = 0; n < 400; n++)
+      push_slot(six_stub_crossing());
+    wait_drive_empty();
+    repeat (60)
+      @(posedge clk_core);
+    ready_percent[1] = 100;
+    settle(3000);
+    for (int n = 0; n < 4; n++)
+      push_slot(six_stub_crossing());
+    settle(1000);
+    if (board.first_gap_after(QUEUE_STUBS1, mark) < 0) begin
+      bench_error("port 1 lost nothing although its FIFO overflowed");
+    end else begin
+      int kept = board.first_gap_after(QUEUE_STUBS1, mark) - mark;
+      $display("NOTE port 1 delivered %0d stubs in order before its first drop", kept);
+      if (kept < 512 || kept > 516)
+        bench_error($sformatf("port 1 kept %0d stubs while held off, expected the 512 of its FIFO and at most 4 more",
+                              kept));
+    end
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP);
+
+    // Random backpressure on both ports with sustained traffic
+    ready_percent[0] = 60;
+    ready_percent[1] = 35;
+    for (int n = 0; n < 300; n++) begin
+      push_slot(random_crossing(6, TOP_SLOTS, 24));
+      if (n % 40 == 7)
+        read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP + 8'(n % 2));
+    end
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    settle(3000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP);
+    write_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, 16'h0000);
+    write_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP, 16'h0000);
+
+    // Port 0 held off with stubs waiting: replies go ahead of them
+    ready_percent[0] = 0;
+    for (int n = 0; n < 40; n++) begin
+      push_slot(six_stub_crossing());
+      if (n % 10 == 9)
+        read_register(8'(stimulus.range(0, 48)));
+    end
+    wait_drive_empty();
+    repeat (60)
+      @(posedge clk_core);
+    ready_percent[0] = 100;
+    settle(2000);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    initial_reset();
+    wait_admission();
+    ready_percent[0] = 70;
+    write_register(ADDRESS_REGION_OFFSET + 2, 16'h001D);
+    write_register(ADDRESS_MASK_BOTTOM + 5, 16'h00F0);
+    write_register(ADDRESS_VOTE_THRESHOLD, 16'h0001);
+    for (int n = 0; n < 60; n++)
+      push_slot(random_crossing(3, 4, 16));
+
+    // A read just before the reset, then the reset with the bus still running
+    read_register(ADDRESS_REGION_OFFSET + 2);
+    read_register(ADDRESS_MASK_BOTTOM + 5);
+    core_reset_pulse(20);
+
+    // First slot after release: a write and its read-back, registers back at reset values
+    write_register(ADDRESS_REGION_OFFSET + 3, 16'h0015);
+    read_register(ADDRESS_REGION_OFFSET + 3);
+    read_register(ADDRESS_REGION_OFFSET + 2);
+    read_register(ADDRESS_MASK_BOTTOM + 5);
+    read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+
+    // Crossings through the memory clear: lost until the first admitted slot, then in order
+    for (int n = 0; n < 120; n++) begin
+      push_slot(marked_crossing());
+      if (n % 16 == 7)
+        read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+    end
+    settle(1500);
+    read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+
+    // Reset while port 0 holds a waiting word, then a late first start
+    ready_percent[0] = 0;
+    for (int n = 0; n < 30; n++)
+      push_slot(isolated_crossing(4, 0));
+    core_reset_pulse(12);
+    for (int i = 0; i < 50; i++)
+      push_word(idle_word());
+    ready_percent[0] = 100;
+    read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+    for (int n = 0; n < 110; n++)
+      push_slot(marked_crossing());
+    settle(1500);
+
+    // A short reset during a block read
+    for (int i = 0; i < 6; i++)
+      read_register(ADDRESS_REGION_LIMIT + 8'(i));
+    core_reset_pulse(10);
+    wait_admission();
+    for (int n = 0; n < 20; n++)
+      push_slot(isolated_crossing(3, 0));
+  endtask
+
+  // Link reset alone in mid-traffic
+  task automatic test_link_reset();
+    int reads = 0;
+    board.allow_stub_drops = '{1'b0, 1'b0};
+    initial_reset();
+    wait_admission();
+    write_register(ADDRESS_MASK_TOP + 3, 16'hA5A5);
+
+    // Reads walk through the registers so that every reply word differs from its neighbours
+    for (int n = 0; n < 420; n++) begin
+      int label = LABEL_NONE;
+      if (n == 60 || n == 150 || n == 260 || n == 340)
+        label = LABEL_TRIGGER + n;
+      if (n % 9 == 4) begin
+        read_register(8'(reads % 49));
+        reads++;
+      end
+      push_slot(isolated_crossing(stimulus.range(2, 4), 0), label);
+
+      // A read and a short link reset right behind it
+      if (n == 60) begin
+        read_register(ADDRESS_MASK_TOP + 3, LABEL_TRIGGER + 1);
+        fork
+          link_reset_after(LABEL_TRIGGER + 1, 2, 6);
+        join_none
+      end
+
+      // Port 1 held off so that its FIFO holds words when the reset comes
+      if (n == 150) begin
+        fork
+          begin
+            wait_label(LABEL_TRIGGER + 150);
+            ready_percent[1] = 0;
+            repeat (60)
+              @(posedge clk_core);
+            link_reset_pulse(10);
+            repeat (40)
+              @(posedge clk_core);
+            ready_percent[1] = 100;
+          end
+        join_none
+      end
+
+      // A long reset: whole crossings reach the held FIFOs and are counted
+      if (n == 260)
+        fork
+          link_reset_after(LABEL_TRIGGER + 260, 5, 90);
+        join_none
+
+      // Reset while port 0 holds replies back
+      if (n == 340) begin
+        read_register(ADDRESS_REGION_LIMIT + 5);
+        read_register(ADDRESS_MASK_TOP + 3);
+        fork
+          begin
+            wait_label(LABEL_TRIGGER + 340);
+            ready_percent[0] = 0;
+            repeat (30)
+              @(posedge clk_core);
+            link_reset_pulse(4);
+            ready_percent[0] = 100;
+          end
+        join_none
+      end
+    end
+    settle(2000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVERRUN);
+    settle(1000);
+
+    // The reply queue still holds eight replies after the resets
+    block_read_held_off();
+  endtask
+
+  function automatic slot_t with_starts(slot_t slot, bit [2:0] valid, bit [2:0] start);
+    for (int w = 0; w < 3; w++) begin
+      slot[w][60] = valid[w];
+      slot[w][61] = start[w];
+    end
+    return slot;
+  endfunction
+
+  // Framing errors, voided slots and numbering
+  task automatic test_framing();
+    slot_t slot;
+    initial_reset();
+
+    // Valid words without start before the first start are ignored
+    for (int i = 0; i < 7; i++) begin
+      logic [63:0] word = garbage_word();
+      word[61] = 1'b0;
+      word[60] = 1'b1;
+      push_word(word);
+    end
+    wait_admission();
+    idle_noise = 1;
+
+    // The first start fixes the phase, here one word into our slot, and later starts never move it
+    slot = with_starts(marked_crossing(), 3'b110, 3'b010);
+    push_slot(slot);
+    slot = with_starts(marked_crossing(), 3'b111, 3'b000);
+    push_word(slot[0]);
+    for (int n = 0; n < 12; n++) begin
+      push_slot(marked_crossing());
+      if (n % 4 == 1)
+        push_slot(with_starts(marked_crossing(), 3'b111, 3'b011));
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      // Stray start at offset 1, at offset 2, and at both
+      push_slot(marked_crossing());
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b011));
+      push_slot(marked_crossing());
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b101));
+      push_slot(marked_crossing());
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b111));
+      push_slot(marked_crossing());
+
+      // Missing start, alone and with a start in the second word
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b000));
+      push_slot(marked_crossing());
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b010));
+      push_slot(marked_crossing());
+
+      // Partly valid slots
+      push_slot(with_starts(marked_crossing(), 3'b010, 3'b000));
+      push_slot(with_starts(marked_crossing(), 3'b100, 3'b100));
+      push_slot(with_starts(marked_crossing(), 3'b110, 3'b110));
+      push_slot(marked_crossing());
+
+      // Start bits on words without valid do not count
+      push_slot(with_starts(idle_slot(), 3'b000, 3'b111));
+      push_slot(with_starts(marked_crossing(), 3'b011, 3'b101));
+      push_slot(with_starts(marked_crossing(), 3'b101, 3'b001));
+      push_slot(with_starts(isolated_crossing(6, 0), 3'b001, 3'b001));
+      push_slot(marked_crossing());
+
+      // Start held high for several cycles
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b111));
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b111));
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b001));
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b110));
+      push_slot(with_starts(marked_crossing(), 3'b111, 3'b111));
+      push_slot(marked_crossing());
+
+      // Configuration packets in voided slots are discarded, with no reply
+      slot = config_slot(PACKET_WRITE, ADDRESS_REGION_OFFSET + 8'(round), 16'h000F);
+      push_slot(with_starts(slot, 3'b111, 3'b011));
+      read_register(ADDRESS_REGION_OFFSET + 8'(round));
+      slot = config_slot(PACKET_READ, ADDRESS_REGION_LIMIT, 16'h0000);
+      push_slot(with_starts(slot, 3'b111, 3'b101));
+      slot = config_slot(PACKET_WRITE, ADDRESS_VOTE_THRESHOLD, 16'h0003);
+      push_slot(with_starts(slot, 3'b111, 3'b000));
+      read_register(ADDRESS_VOTE_THRESHOLD);
+
+      // A reserved packet type does nothing
+      slot = config_slot(PACKET_RESERVED, ADDRESS_VOTE_THRESHOLD, 16'h0002);
+      push_slot(slot);
+      read_register(ADDRESS_VOTE_THRESHOLD);
+      push_slot(marked_crossing());
+      idle_slots(2);
+      settle(600);
+      read_register(ADDRESS_COUNTERS + COUNTER_FRAMING);
+      read_register(ADDRESS_COUNTERS + COUNTER_VOIDED);
+    end
+
+    // Random framing over a stretch of traffic
+    for (int n = 0; n < 150; n++) begin
+      slot = marked_crossing();
+      if (stimulus.chance(30)) begin
+        bit [2:0] valid = 3'(stimulus.next());
+        bit [2:0] start = 3'(stimulus.next());
+        slot = with_starts(slot, valid, start);
+      end
+      push_slot(slot);
+    end
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FRAMING);
+    read_register(ADDRESS_COUNTERS + COUNTER_VOIDED);
+
+    // Framing counter up to saturation, with three errors in every slot, then cleared
+    write_register(ADDRESS_COUNTERS + COUNTER_FRAMING, 16'h0000);
+    slot = with_starts(marked_crossing(), 3'b111, 3'b110);
+    for (int n = 0; n < 21850; n++)
+      push_slot(slot);
+    read_register(ADDRESS_COUNTERS + COUNTER_FRAMING);
+    read_register(ADDRESS_COUNTERS + COUNTER_VOIDED);
+    write_register(ADDRESS_COUNTERS + COUNTER_FRAMING, 16'h0000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FRAMING);
+    push_slot(slot);
+    push_slot(marked_crossing());
+    read_register(ADDRESS_COUNTERS + COUNTER_FRAMING);
+  endtask
+
+  // Core reset released while the bus runs, so that early crossings are lost until admission
+  task automatic test_reset_traffic();
+    initial_reset();
+    for (int n = 0; n < 130; n++) begin
+      push_slot(marked_crossing());
+      if (n % 20 == 10)
+        read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+    end
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+
+    ready_percent[0] = 60;
+    ready_percent[1] = 80;
+    for (int n = 0; n < 20; n++)
+      push_slot(random_crossing(2, 3, 10));
+    core_reset_pulse(16);
+    for (int n = 0; n < 130; n++)
+      push_slot(marked_crossing());
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+  endtask
+
+  // Random mixes of everything
+  task automatic test_random();
+    board.allow_stub_drops = '{1'b1, 1'b1};
+    board.allow_reply_drops = 1;
+    initial_reset();
+    if (stimulus.chance(50))
+      wait_admission();
+    idle_noise = stimulus.chance(50);
+
+    // The first start after a reset fixes the phase for good, so it comes from a well-formed slot
+    push_slot(marked_crossing());
+
+    for (int n = 0; n < 4000; n++) begin
+      int choice = stimulus.range(0, 99);
+      slot_t slot;
+      if (choice < 55) begin
+        int bottoms = stimulus.range(0, 6);
+        int tops = stimulus.range(0, 9);
+        slot = random_crossing(bottoms, tops, stimulus.range(2, 40));
+      end else if (choice < 65) begin
+        slot = idle_slot();
+      end else if (choice < 74) begin
+        bit [7:0] address = random_mapped_address();
+        slot = config_slot(PACKET_WRITE, address, random_register_value(address));
+      end else if (choice < 84) begin
+        bit [7:0] address = random_mapped_address(ready_percent[0] == 100 && (n % 600 < 260 || n % 600 > 350));
+        slot = config_slot(PACKET_READ, address, 16'(stimulus.next()));
+      end else if (choice < 89) begin
+        bit [2:0] valid;
+        bit [2:0] start;
+        slot = random_crossing(3, 4, 10);
+        valid = 3'(stimulus.next());
+        start = 3'(stimulus.next());
+        slot = with_starts(slot, valid, start);
+      end else if (choice < 90) begin
+        bit [7:0] address = 8'(stimulus.next());
+        slot = config_slot(PACKET_RESERVED, address, 16'(stimulus.next()));
+      end else begin
+        slot = isolated_crossing(stimulus.range(1, 6), 0);
+      end
+      push_slot(slot);
+
+      if (n % 150 == 75) begin
+        for (int p = 0; p < 2; p++) begin
+          ready_percent[p] = 100;
+          if (stimulus.chance(50))
+            ready_percent[p] = stimulus.range(0, 100);
+        end
+      end
+      if (n % 600 == 300) begin
+        if (stimulus.chance(50)) begin
+          fork
+            link_reset_pulse(stimulus.range(1, 40));
+          join_none
+        end else begin
+          core_reset_pulse(stimulus.range(4, 30));
+          if (stimulus.chance(50))
+            wait_admission();
+          push_slot(marked_crossing());
+        end
+      end
+    end
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    settle(3000);
+  endtask
+
+endmodule
