@@ -4,6 +4,8 @@
     "rtl/stub_finder_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/gated_register.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/memory_clear.sv",
     "rtl/cluster_store.sv",
@@ -32,8 +34,6 @@
   "bench": {
     "top": "stub_finder_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_sync.sv",
       "rtl/event_counter.sv",
       "rtl/cluster_receiver.sv",
       "rtl/config_registers.sv",

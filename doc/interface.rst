@@ -91,7 +91,7 @@ truncated and have no counter.
 Admission after reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset each partition clears its vote memories (256 cycles) and then reports ready, 258 core edges
+After a core reset each partition clears its vote memories (256 cycles) and then reports ready, 260 core edges
 after the core logic is released. Until all four
 partitions are ready, and after that until the first slot whose number is a multiple of 4, cluster slots are not
 admitted: each good cluster slot in that time increments the lost crossing counter and produces no stubs.

@@ -127,7 +127,10 @@ Each reset is synchronized in its own domain and also into the other one. The co
 after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
 write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain
 have three stages, one more than the reset synchronizer there, so the link side is held before a pointer cleared by
-a core reset can reach it. ``test_mode`` bypasses every reset synchronizer.
+a core reset can reach it. Each partition passes the reset from the top through two local stages of its own,
+because the buffer tree to its 1,900 flip-flops took 3.3 ns at placement and, behind the 3.0 ns input budget,
+missed the recovery check by 2.7 ns. The local stages give that tree a whole cycle and delay the partition's
+release by two cycles. ``test_mode`` bypasses every reset synchronizer.
 
 Scan is full scan with ``sg13g2_sdfrbpq`` flip-flops, swapped in after the floorplan and stitched by location after
 the first global placement. Each partition has two chains of about 930 flip-flops. The top has nine: chains 0 to 7

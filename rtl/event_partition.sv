@@ -28,6 +28,24 @@ module event_partition import stub_finder_pkg::*; (
   output logic [1:0]               scan_out
 );
 
+  // Local reset
+  // The reset from the top is already released on our clock, but it reaches every flop here through a tree that
+  // is longer than what the port budget leaves of the cycle. Two local stages give the tree a full cycle, and
+  // test mode hands the pin straight through.
+  logic rst_synced_n;
+  logic rst_n;
+
+  reset_sync #(
+    .STAGES(2)
+  ) u_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .release_n(1'b1),
+    .test_mode(test_mode),
+    .synced_n(rst_synced_n),
+    .rst_out_n(rst_n)
+  );
+
   // Schedule, in edges after T. The increments are registered at T+2 and dispatched one bottom cluster per
   // edge, so the last write lands at T+10 and the first drain read follows at T+11. A drained word reaches the
   // result array four edges after its read step, the stubs are selected from T+20 on after the threshold sampled
@@ -47,7 +65,7 @@ module event_partition import stub_finder_pkg::*; (
 
   memory_clear u_memory_clear (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .clear_active(clear_active),
     .clear_address(clear_counter),
     .ready(ready)
@@ -64,7 +82,7 @@ module event_partition import stub_finder_pkg::*; (
 
   cluster_store u_cluster_store (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .accept(ready),
     .cluster_select(cluster_select),
@@ -85,8 +103,8 @@ module event_partition import stub_finder_pkg::*; (
   logic [STUB_END_DELAY-1:0] crossing_phase;
   logic [STUB_END_DELAY-1:1] phase_register;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       phase_register <= '0;
     end else begin
       phase_register <= crossing_phase[STUB_END_DELAY-2:0];
@@ -116,8 +134,8 @@ module event_partition import stub_finder_pkg::*; (
   // Event being accumulated
   logic accumulate_event;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       accumulate_event <= 1'b0;
     end else if (vote_load) begin
       accumulate_event <= crossing_event;
@@ -132,7 +150,7 @@ module event_partition import stub_finder_pkg::*; (
 
   vote_generator u_vote_generator (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .load(vote_load),
     .bottom_position(bottom_position),
@@ -202,7 +220,7 @@ module event_partition import stub_finder_pkg::*; (
   for (genvar p = 0; p < 2; p++) begin : g_parity
     bank_update u_bank_update (
       .clk(clk_core),
-      .rst_n(rst_core_n),
+      .rst_n(rst_n),
       .scan_en(scan_en),
       .update_valid(head_valid & (head_parity == 1'(p))),
       .update_address(head_address),
@@ -224,7 +242,7 @@ module event_partition import stub_finder_pkg::*; (
     for (genvar p = 0; p < 2; p++) begin : g_parity
       touched_list u_touched_list (
         .clk(clk_core),
-        .rst_n(rst_core_n),
+        .rst_n(rst_n),
         .scan_en(scan_en),
         .insert_valid(head_valid & (head_parity == 1'(p)) & (accumulate_event == 1'(e))),
         .insert_address(head_address),
@@ -250,7 +268,7 @@ module event_partition import stub_finder_pkg::*; (
 
   drain_sequencer u_drain_sequencer (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .prepare(drain_prepare),
     .active(drain_active),
     .crossing_event(accumulate_event),
@@ -317,7 +335,7 @@ module event_partition import stub_finder_pkg::*; (
 
   peak_finder u_peak_finder (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .step_valid(clear_valid),
     .step_parity(clear_parity),
@@ -338,7 +356,7 @@ module event_partition import stub_finder_pkg::*; (
   // Classification and output
   stub_output u_stub_output (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .config_sample(config_sample),
     .vote_threshold(vote_threshold),
@@ -366,14 +384,14 @@ module event_partition import stub_finder_pkg::*; (
 
   for (genvar k = 1; k <= 10; k++) begin : g_spacing
     property slot_spacing;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_n)
         slot_accepted |-> !$past(slot_accepted, k);
     endproperty
     assert_slot_spacing: assert property (slot_spacing);
   end
 
   property slot_spacing_last;
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_n)
       slot_accepted |-> !$past($past(slot_accepted, 10), 1);
   endproperty
   assert_slot_spacing_last: assert property (slot_spacing_last);
@@ -385,13 +403,13 @@ module event_partition import stub_finder_pkg::*; (
   // A reset in between loses the slot's end. Ready stays low for 256 cycles after a reset, so ready at both ends
   // of the window shows that none came.
   property end_follows_slot;
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_n)
       ready && $past($past($past(slot_accepted && ready, 10), 10), END_LATENCY - 20) |-> stub_end;
   endproperty
   assert_end_follows_slot: assert property (end_follows_slot);
 
   property end_has_slot;
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_n)
       stub_end && $past($past($past(ready, 10), 10), END_LATENCY - 20) |->
         $past($past($past(slot_accepted, 10), 10), END_LATENCY - 20);
   endproperty
@@ -402,7 +420,7 @@ module event_partition import stub_finder_pkg::*; (
 
   for (genvar k = 0; k < STUB_CAP; k++) begin : g_window
     property stub_tag;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_n)
         (stub_valid && $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + k - 20))
           |-> stub_data[30:19] == $past($past($past(cluster_tag, 10), 10), WINDOW_LATENCY + k - 20);
     endproperty
@@ -410,7 +428,7 @@ module event_partition import stub_finder_pkg::*; (
   end
 
   property stub_in_window;
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_n)
       stub_valid |-> $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY - 20)
                   || $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + 1 - 20)
                   || $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + 2 - 20)
@@ -423,7 +441,7 @@ module event_partition import stub_finder_pkg::*; (
   // An event's banks never accumulate and drain in the same cycle
   for (genvar e = 0; e < 2; e++) begin : g_event_use
     property accumulate_apart_from_drain;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_n)
         !((accumulate_event == 1'(e)) && (head_valid || (|update_busy))
           && (drain_event == 1'(e)) && (read_valid || clear_valid));
     endproperty

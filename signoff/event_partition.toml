@@ -34,11 +34,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer to bypass, and keeps the port so that every level has the same test interface"
-
 # The stub FIFOs' memory stands in the top's RTL, which the bench runs around the partition
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
