@@ -1,18 +1,33 @@
-# Abstract of a placed level: LEF once, Liberty for the corner of this session
+# Views of the routed partition: LEF once, Liberty for the corner of this session
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/3_2_place.odb
-set view_dir $build_dir/abstract
+read_db $build_dir/6_final.odb
+set view_dir $::env(BLOCK_VIEWS)
 file mkdir $view_dir
 
-# A driving cell at the inputs would be counted into every arc of the model,
-# so the view is timed with ideal drivers in its place.
-read_constraints $::env(SDC)
-set_drive 0 [all_inputs]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Constraints without driving cells
+# A driving cell at the inputs, the clock's too, would be counted into every
+# arc of the model, so the views are timed from copies of the constraints
+# without those lines.
+set sdc_dir $build_dir/views_constraints
+file mkdir $sdc_dir
+foreach name [glob [file dirname $::env(SDC)]/${level}_*.sdc] {
+  set source [open $name]
+  set copy [open $sdc_dir/[file tail $name] w]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+set ::clock_tree_built 1
+read_constraints $sdc_dir/[file tail $::env(SDC)]
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+extract_for_timing $report_dir/views_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -26,34 +26,45 @@ set clock_passing_cells {
 source $flow_dir/$level/settings.tcl
 
 # Corner libraries
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
-} else {
-  set corner slow
+# CORNERS names the corners of a session, slow first; the hold and the final
+# stages load slow and fast together, so that repairs see setup and hold at once.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-set stdcell_corner [dict get {
+set corner [lindex $corners 0]
+set stdcell_corners {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
   fast fast_1p32V_m40C
-} $corner]
-set sram_corner [dict get {
+}
+set sram_corners {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
-} $corner]
-
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
-foreach macro $sram_macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
-foreach block $hard_blocks {
-  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+
+define_corners {*}$corners
+foreach library_corner $corners {
+  read_liberty -corner $library_corner \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_corners $library_corner].lib
+  foreach macro $sram_macros {
+    read_liberty -corner $library_corner \
+      $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $library_corner].lib
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $library_corner $::env(BLOCK_VIEWS)/${block}_$library_corner.lib
+  }
 }
 
 proc read_physical_views {} {
   global kit sram_macros hard_blocks
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  # The flow platform's technology and cell LEF are the ones that sign-off
+  # reads. The kit's own technology LEF names its via rules differently, so a
+  # DEF written against it cannot be read back there.
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+  read_lef $platform/sg13g2_tech.lef
+  read_lef $platform/sg13g2_stdcell.lef
   foreach macro $sram_macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
@@ -118,3 +129,11 @@ proc compare_bits {a b} {
   if {$index_b eq ""} {set index_b -1}
   return [expr {$index_a - $index_b}]
 }
+
+# Extracted parasitics for the timer, through a SPEF file in the reports
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+

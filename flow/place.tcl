@@ -11,12 +11,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Functional constraints hold scan_en at 0, which would leave its net with all
-# its loads, so the case is lifted while the design rules are repaired.
+# Port buffers and design rules
+# Functional constraints hold scan_en and test_mode at 0, which would leave
+# their ports unbuffered and their nets with all their loads, so the cases are
+# lifted while the ports are buffered and the design rules repaired.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -15,8 +15,8 @@ set clock_passing_cells {
   sg13g2_lgcp_1  CLK
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

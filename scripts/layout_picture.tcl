@@ -5,8 +5,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source $root/flow/$level/settings.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

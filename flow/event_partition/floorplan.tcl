@@ -96,6 +96,16 @@ foreach inst [dict values $banks] {
 }
 cut_rows -halo_width_x [expr {$macro_x - $die_margin_x + $site_width}] -halo_width_y $macro_halo
 
+# The channels' rows run on into the end columns, where the placer would put
+# cells in the mouths of the channels, across the north-south wires. The end
+# columns are kept free of cells over the whole height of the stack.
+set stack_bottom [expr {$y - $macro_halo}]
+foreach {x0 x1} [list \
+  [microns [$core xMin]] [expr {$macro_x - $macro_halo}] \
+  [expr {$macro_x + $macro_width + $macro_halo}] [microns [$core xMax]]] {
+  create_blockage -region [list $x0 $stack_bottom $x1 [microns [$core yMax]]]
+}
+
 source $flow_dir/pins.tcl
 
 write_db $build_dir/2_1_floorplan.odb

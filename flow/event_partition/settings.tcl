@@ -56,8 +56,13 @@ set macro_strap_pitch 20.00
 set macro_strap_offset 5.00
 
 # Placement
+# Metal2 keeps back 0.5 and Metal3 0.25, less than on other designs. Every
+# channel net drops onto the macros' Metal2 pins along their long edges, and
+# the east part of the odd channel runs at about 95% of its Metal3 tracks.
+# With 0.65 and 0.5 a few gcells there overflowed by a track at global route,
+# and with 0.5 and 0.4 they did so again after a change of the netlist.
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set place_density 0.62
 
 # Scan: chain index, clock domain, partition chain it passes first
@@ -68,3 +73,39 @@ set scan_chains {
 set scan_band_height 20.0
 # Flops of a synchronizer, with the path of its sync_cell
 set sync_pattern {^(.*\mu_\w*sync[./])stage}
+
+# Clock tree
+# The library limits every pin to a fanout of 8, clock buffers too, and drive-16
+# cells are barred, so the tree is built of buf_2 to buf_8 in clusters of 8.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_buffer_distance 160.0
+set clock_layers Metal3-Metal5
+# Skew stays inside the 2% of the period (0.17 ns) that port registers may
+# stand from the mean arrival.
+set clock_max_skew 0.15
+
+# Hold
+# The SRAM inputs need 0.85 to 1.4 ns of hold at the slow corner and the
+# extraction at sign-off reads about a tenth lower than ours, so hold is
+# repaired to 0.1 ns at both corners.
+set hold_margin 0.10
+
+# Routing
+# Antenna repair keeps a tenth below the rules' ratios
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# ECO
+# Hold is fixed again on extracted wires where it falls under this margin.
+set eco_hold_margin 0.05
+
+# Design rules
+# Slew and load are repaired to a fifth below their limits, from the tree on.
+# Our extraction reads wires lighter than sign-off does at the slow corner,
+# where long top nets came out 9% over a slew limit that we had met by 4%.
+set limit_margin 20
+
+# Finish
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -76,23 +76,10 @@ foreach name $fifo_order {
   set x [expr {$x + $fifo_width + $fifo_gap}]
 }
 
-# Merge regions
-# Each stub merge is held over the east half of its FIFO, whose write pins face
-# it, so that the FIFOs, the merges, the configuration and the receiver follow
-# each other from west to east along the strip.
-foreach name $fifo_order {
-  set index [string index $name end]
-  set box [[dict get $fifos $name] getBBox]
-  set region [odb::dbRegion_create $block u_merge${index}_region]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [um $macro_halo]}] \
-    [$box xMax] [expr {[$box yMax] + [um $merge_region_height]}]
-  foreach inst [$block getInsts] {
-    if {[string match "u_merge$index.*" [$inst getName]]} {
-      $region addInst $inst
-    }
-  }
-}
+# The stub merges have no region of their own. Held in bands over the FIFOs,
+# they left the tie, hold and repair cells that join no region packed along the
+# bands' edges, which overflowed at global route. The timing-driven placer puts
+# them beside the FIFOs' pins unaided.
 
 # Keep-outs
 # The rows in the channels between partitions are cut away, as the partitions'

@@ -23,7 +23,6 @@ set fifo_order {u_fifo1 u_fifo0}
 set fifo_west_space 40.32
 set fifo_gap 40.32
 set fifo_south_space 40.32
-set merge_region_height 200.0
 
 # Pins, west to east on the south edge, in the readout core's order
 set pin_layer Metal4
@@ -49,8 +48,12 @@ set macro_strap_pitch 20.00
 set macro_strap_offset 5.00
 
 # Placement
+# The layers keep back as much as in the partition, and TopMetal1 nothing,
+# since its few signal tracks in the strip run between the supply straps. With
+# Metal3 at 0.4 to 0.5 and TopMetal1 at 0.15, a few gcell edges below the
+# partitions' pins overflowed by a track at global route.
 set signal_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set place_density 0.45
 
 # Scan: chain index, clock domain, partition chain it passes first
@@ -69,3 +72,33 @@ set scan_band_height 20.0
 
 # Flops of a synchronizer, with the path of its sync_cell
 set sync_pattern {^(.*\mu_\w*sync[./])stage}
+
+# Clock tree
+# As in the partition: buf_2 to buf_8 in clusters of 8. The partitions' clock
+# pins are sinks whose insertion delay the tree takes from their timing views.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_buffer_distance 160.0
+set clock_layers Metal3-TopMetal1
+set clock_max_skew 0.15
+
+# Hold
+set hold_margin 0.10
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# ECO
+# Hold is fixed again on extracted wires where it falls under this margin.
+set eco_hold_margin 0.05
+
+# Design rules
+# Slew and load are repaired to a fifth below their limits, from the tree on.
+# Our extraction reads wires lighter than sign-off does at the slow corner,
+# where long top nets came out 9% over a slew limit that we had met by 4%.
+set limit_margin 20
+
+# Finish
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
