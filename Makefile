@@ -174,3 +174,5 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
 		$(LEVELS:%=audit-%) test test-check-floorplan
+
+-include checks.mk

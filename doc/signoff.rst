@@ -1,0 +1,150 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level of the stub finder on its own, and some things fall between its checks.
+It never shifts the scan chains, it doesn't look for unknown values at the ports, it times the top against the
+partition's Liberty view instead of through the partition's netlist, and several targets of the specification
+(the floorplan's shape, the split of the IR drop budget, the crossing latency) have no check there. We cover these
+with four short checks of our own. ``make signoff-checks`` runs all four and fails if any of them fails, and
+``make test-checks`` runs each one on a bad input that it must reject. Everything they write goes to
+``build/checks/``.
+
+============================ ==================================================== ==============================
+Target                       What it checks                                       Failing case
+============================ ==================================================== ==============================
+``check-scan``               every chain of both levels shifts a pattern through  ``test-scan``
+                             in exactly its length
+``check-xcheck``             no stub port control output is unknown after reset   ``test-xcheck``
+``check-flat-timing``        setup and hold of the top with the four partitions   ``test-flat-timing``
+                             linked in, both modes, slow and fast corners
+``check-targets``            floorplan, IR drop, clock and latency targets        ``test-targets``
+============================ ==================================================== ==============================
+
+The checks read the final netlists, DEFs and parasitics of both levels, so they follow the layout flow
+(``build/<level>/6_final.*`` and ``reports/5_3_eco.spef``). Only ``check-xcheck`` runs on the RTL alone.
+
+Scan shift
+----------
+
+``check-scan-event_partition`` and ``check-scan-stub_finder`` simulate the stitched netlist of each level in four
+states, with the kit's cell and SRAM models at zero delay. At the top the partition's final netlist stands in for
+each of the four instances, so chains 0 to 7 shift through a partition chain and then through the top's own flops.
+The bench (``tests/scan/scan_shift_tb.sv``) holds ``scan_en`` and ``test_mode`` at 1 and the resets off, drives one
+scan clock of 25 MHz into both clock pins and starts every flop unknown. It feeds each chain its own pseudo-random
+sequence and requires that every scan output repeats its input after exactly the chain's length, for 200 shifts
+past the point where the chain has filled. No unknown bit may come out in that window. When a chain fails, the
+bench also finds the delay at which the pattern does come out, which tells a short or long chain from a broken one.
+
+The lengths come from the chain lists that the layout flow writes (``scan_chains.txt``).
+``scripts/scan_lengths.py`` adds the partition chain to each top chain that passes one, and it fails unless every
+flip-flop of the netlist stands in exactly one chain of the list.
+
+``test-scan`` applies ``tests/cases/scan_event_partition_skip.txt`` to a copy of the partition's netlist
+(``scripts/plant_scan_skip.py``). Flop 500 of partition chain 1 takes the scan data of flop 499, which drops that
+flop out of the chain. The partition then fails on chain 1 ("the pattern comes out after 927 shifts"), and the top
+fails on chains 1, 3, 5 and 7, the ones that pass chain 1 of a partition, with 1,265 or 1,266 shifts against 1,266 or
+1,267.
+
+Unknown outputs after reset
+---------------------------
+
+``check-xcheck`` runs the RTL in four states (``tests/xcheck/xcheck_tb.sv``). Both resets are held for 12 core cycles
+with the clocks running and then released, link first. The bench then sends 900 core cycles of traffic: a write of
+the vote threshold, cluster slots whose top clusters mostly lie inside the bend window of a bottom cluster, empty
+slots, further configuration writes and a read every 16 slots. Ready on both stub ports is random at 75%, so the
+port registers also hold words under backpressure. From the third link edge on, at every falling link edge,
+``stub0_valid`` and ``stub1_valid`` must be known, and the stub data of a port must be known while its valid is high.
+The run must also carry stubs on both ports and at least one read-back reply, or it fails as too light to judge.
+``scan_out`` is not a control output and is not checked.
+
+``test-xcheck`` runs the same bench on a copy of the RTL edited by ``tests/cases/xcheck_fifo_buffer_count.sed``,
+which takes the reset off the read buffer count of the stub FIFOs. The count then starts unknown and never settles,
+and the check fails on ``stub0_valid`` and ``stub1_valid`` from 167 ns on.
+
+Flat timing
+-----------
+
+``check-flat-timing`` runs ``scripts/flat_timing.tcl`` in the layout tool, one session for each mode (``func``,
+``shift``) and corner (slow, fast). Each session reads both final netlists and links the top hierarchically, so that
+each of ``u_partition0`` to ``u_partition3`` is the partition's netlist. It reads the top's parasitics and, with
+``read_spef -path``, the partition's for each instance, then the top's constraints of that mode with the clocks
+propagated. The extraction is nominal, so, as in the sign-off timing, the slow corner takes the capacitance 12%
+higher and the fast corner 12% lower. A session fails on negative setup or hold slack, on a warning while the
+constraints are read, and on any driver of a loaded net without parasitics. Macro outputs that are left open (the
+write ports' read data) drive nets with no load, which the extraction skips, and are only counted.
+
+``test-flat-timing`` sources ``tests/cases/flat_timing_partition_clock_late.tcl`` into the ``func`` session at the
+slow corner. It gives the clock root buffer inside ``u_partition0`` 3 ns of extra delay, as a partition view with a
+wrong insertion delay would hide, and the session fails with a hold slack of -2.336 ns on paths from the top into
+that partition.
+
+Targets
+-------
+
+``check-targets`` (``scripts/check_targets.py``) prints a table and fails on any target that is missed or whose
+figure can't be read:
+
+============================ ============================================================ =================
+Target                       Read from                                                    Limit
+============================ ============================================================ =================
+Partition utilization        cells and macros of the floorplan DEF with scan flops        53% +/- 1
+                             (``2_2_scan.def``) over the die less the rows' margin
+Channel between partitions   partition places in the top's final DEF, widths from the     at most 25 um
+                             partition's final DEF
+Outline ratio                die of the top's final DEF, long side south (wider than      1.6:1 within 1%
+                             high)
+Static IR drop, each level   ``ir_drop_pct`` of the level's sign-off report               1.25% (limits)
+Clock insertion and skew     the flow's last clock report of each level, the flat         listed
+                             sessions' clock reports and sign-off's figures where present
+Crossing latency             ``bench_max_latency_cycles`` of the top's sign-off report,   40 cycles (goal)
+                             else of its bench run
+============================ ============================================================ =================
+
+The IR drop and latency limits are read from ``signoff/<level>.limits.toml``. A sign-off figure counts only if its
+check ran (and, for the bench, passed) and if none of the files that the report lists under its inputs, within the
+level's build, the RTL or the bench, has changed since. The sign-off reports are taken from
+``build/signoff/<level>/report.json``, and ``SIGNOFF_REPORT_<level>`` and ``BENCH_REPORT`` name others.
+
+``test-targets`` gives the check ``tests/cases/targets_top_wide_channel.def``, a top of 1.5:1 whose middle channel
+is 30 um wide, and it must report both misses.
+
+Results
+-------
+
+The figures below are from the routed layouts of 21 December 2026 (``6_final.def`` of the partition
+``86b700b3e59c``, of the top ``f3afc9a5882c``), on the RTL of commit ``1219f57``.
+
+=============================== ==================================================================== ========
+Check                           Figures                                                              Result
+=============================== ==================================================================== ========
+Scan shift, partition           2 chains of 928 flops, 1,856 flops in all                            pass
+Scan shift, top                 chains 0 to 7 of 1,266 or 1,267 flops (928 in the partition), chain  pass
+                                8 of 328, 3,034 top flops in all
+Unknown outputs                 651 link edges, 301 stubs and 19 replies on port 0, 282 stubs on     pass
+                                port 1, no unknown valid or data
+Flat timing, func slow          setup +1.323 ns (SRAM read to the peak finder in ``u_partition3``),  pass
+                                hold +0.205 ns
+Flat timing, func fast          setup +3.959 ns, hold +0.075 ns (``stub1_valid`` output)             pass
+Flat timing, shift slow         setup +1.153 ns (``rst_core_n`` to a partition register, recovery),  pass
+                                hold +0.205 ns
+Flat timing, shift fast         setup +5.481 ns, hold +0.075 ns                                      pass
+Partition utilization           52.92%                                                               pass
+Channels                        20.16 um, all three                                                  pass
+Outline                         3362.88 x 2101.68 um, 1.6001:1                                       pass
+Crossing latency                38 cycles (the top's bench run)                                    pass
+Static IR drop, partition       0.038% (0.45 mV on VSS at 8.69 mW), estimate                         pass
+Static IR drop, top             0.039% (0.47 mV on VDD at 18.8 mW), estimate                         pass
+=============================== ==================================================================== ========
+
+No whole sign-off run of either level exists yet, so ``make signoff-checks`` fails on the IR drop as not run. The
+two IR figures above come from runs of sign-off's power and IR checks alone (``--only power,ir``, reports in
+``build/signoff/<level>.ir/``, read with ``SIGNOFF_REPORT_<level>``). Both are estimates: the drop is taken with
+ideal supplies over every TopMetal1 pin shape of the level, and the top's power leaves out the partitions, which
+have no whole run for it to take their power from. The crossing latency comes from the top's bench run
+(``make bench-stub_finder`` with ``CI_CHECKS=lock,design,bench``).
+
+Two figures of the flat timing show what the levels alone don't. In ``shift`` the test mode takes ``rst_core_n``
+straight to every register, through the top's reset tree and then the partition's, and that path of 6.9 ns is the
+worst setup in the mode, against the bound of one core period. The top's own sign-off sees it only to the partition
+pin. The clock insertion delay of ``clk_core`` at the slow corner is 3.924 to 4.710 ns flat (0.786 ns of skew with
+the derates), where the top's own report reads 2.450 to 4.586 ns, because it takes the partition pin as a sink.
