@@ -173,6 +173,18 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
-		$(LEVELS:%=audit-%) test test-check-floorplan
+		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck
 
 -include checks.mk
+
+# Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
+# step runs, and the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-event_partition views-event_partition gds-stub_finder
+	failed=""; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -21,6 +21,8 @@ module stub_finder_tb;
   localparam int LABEL_SUSTAINED = 2;
   localparam int LABEL_WINDOW_OPEN = 3;
   localparam int LABEL_WINDOW_CLOSE = 4;
+  localparam int LABEL_REVIEW_CASE = 5;
+  localparam int LABEL_REVIEW_READ = 6;
   localparam int LABEL_TRIGGER = 100;
 
   localparam int SUSTAINED_SLOTS = 1100;
@@ -685,6 +687,7 @@ module stub_finder_tb;
     int expected_stubs = 0;
     int sustained_crossings = 0;
     longint first_drop [2] = '{-1, -1};
+    int dropped = 0;
     longint steady_from;
     real interval;
 
@@ -717,6 +720,8 @@ module stub_finder_tb;
     // Completions are timed once both FIFOs are full, when a stub waits a constant time in them
     foreach (board.items[i]) begin
       port_item item = board.items[i];
+      if (!item.reply && item.state == ITEM_MISSING)
+        dropped++;
       if (!item.reply && item.state == ITEM_MISSING && item.record.label >= LABEL_SUSTAINED &&
           item.record.label <= LABEL_WINDOW_CLOSE && first_drop[item.queue] < 0)
         first_drop[item.queue] = item.record.number;
@@ -759,7 +764,38 @@ module stub_finder_tb;
     worst_latency -= real'(FIFO_TO_PORT_LINK_PERIODS) * LINK_PERIOD_NS / core_period_ns;
     $display("FIGURE crossing_cycles %.1f", interval);
     $display("FIGURE latency_cycles %0d", int'($ceil(worst_latency - 1.0e-6)));
+
+    // Stubs lost at the full FIFOs, which the final counter reads have already matched
+    $display("FIGURE drops %0d", dropped);
   endtask
+
+  // Review case S5 in the model, at the port and in the over-cap counter
+  function automatic void check_review_case();
+    int crossings = 0;
+    int reads = 0;
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      if (record.label != LABEL_REVIEW_CASE || record.kind != SLOT_CLUSTERS)
+        continue;
+      crossings++;
+      expect_model(record.stubs.size() == 6 && record.over_cap == 33,
+                   $sformatf("review case S5 gives %0d stubs sent and %0d over the cap, expected 6 and 33",
+                             record.stubs.size(), record.over_cap));
+    end
+    foreach (board.items[i]) begin
+      port_item item = board.items[i];
+      if (!item.reply && item.record.label == LABEL_REVIEW_CASE && item.state != ITEM_OBSERVED)
+        bench_error($sformatf("review case S5 lost %s", item.describe()));
+      if (item.reply && item.record.label == LABEL_REVIEW_READ && item.state == ITEM_OBSERVED) begin
+        reads++;
+        if (item.observed_data != 16'd33)
+          bench_error($sformatf("review case S5: count_over_cap read %0d, expected 33", item.observed_data));
+      end
+    end
+    if (crossings != 1 || reads != 1)
+      bench_error($sformatf("review case S5 ran %0d crossings and %0d counter reads, expected one of each", crossings,
+                            reads));
+  endfunction
 
   // Votes, saturation, bends, widths, ties and the stub cap
   task automatic test_votes();
@@ -882,6 +918,33 @@ module stub_finder_tb;
       push_slot(crossing(bottom, top));
     end
 
+    // Bottom clusters of one parity in descending bus order, then mixed parities in shuffled order, so that each
+    // touched list must sort its inserts and may fill up. Eight slots in a row reach both events of every
+    // partition.
+    for (int order = 0; order < 3; order++) begin
+      for (int n = 0; n < 8; n++) begin
+        int base = stimulus.range(9, POSITIONS - 10 - 18 * 6) & ~1;
+        int rank [6] = '{5, 4, 3, 2, 1, 0};
+        if (order == 2) begin
+          for (int k = 5; k > 0; k--) begin
+            int other = stimulus.range(0, k);
+            int swap = rank[k];
+            rank[k] = rank[other];
+            rank[other] = swap;
+          end
+        end
+        bottom_fields = {};
+        top_fields = {};
+        for (int k = 0; k < 6; k++) begin
+          int parity = order == 2 ? stimulus.range(0, 1) : order;
+          int position = base + 18 * rank[k] + parity;
+          bottom_fields.push_back(cluster(position));
+          top_fields.push_back(cluster(position + stimulus.range(-8, 7)));
+        end
+        push_slot(fields_slot(bottom_fields, top_fields));
+      end
+    end
+
     // Dense crossings with many overlapping footprints
     for (int n = 0; n < 120; n++) begin
       int bottoms = stimulus.range(1, 6);
@@ -904,6 +967,23 @@ module stub_finder_tb;
       for (int n = 0; n < 16; n++)
         push_slot(random_crossing(6, TOP_SLOTS, 3));
     end
+
+    // Review case S5. Six bottoms at 100 to 110 and eight tops at 98 to 112, every second half-strip, give 39 lone
+    // votes, of which six are sent and 33 counted over the cap.
+    write_register(ADDRESS_VOTE_THRESHOLD, 16'h0001);
+    settle(1000);
+    write_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, 16'h0000);
+    bottom = {};
+    top = {};
+    for (int i = 0; i < 6; i++)
+      bottom.push_back(100 + 2 * i);
+    for (int j = 0; j < 8; j++)
+      top.push_back(98 + 2 * j);
+    push_slot(crossing(bottom, top), LABEL_REVIEW_CASE);
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, LABEL_REVIEW_READ);
+    settle(1000);
+    check_review_case();
 
     settle(3000);
     foreach (board.records[r]) begin
@@ -1348,6 +1428,95 @@ module stub_finder_tb;
     wait_admission();
     for (int n = 0; n < 20; n++)
       push_slot(isolated_crossing(3, 0));
+    settle(1500);
+
+    // Resets while votes wait in the memories, each between the last vote write and the first drain clear of
+    // two crossings. The same words are voted again after admission and must count afresh.
+    core_reset_pulse(8);
+    wait_admission();
+    reset_with_votes(0, 0, 0);
+    reset_with_votes(2, 8, 34);
+    settle(1500);
+
+    // Test mode with both resets high, where bypassing the reset synchronizers must change nothing
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    for (int n = 0; n < 40; n++)
+      push_slot(isolated_crossing(3, 0));
+    settle(1500);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    for (int n = 0; n < 8; n++)
+      push_slot(isolated_crossing(3, 0));
+  endtask
+
+  // Bottom clusters in bus order from the first field
+  function automatic slot_t ordered_crossing(int bottom [$], int top [$]);
+    bit [11:0] bottom_fields [$];
+    bit [11:0] top_fields [$];
+    foreach (bottom[i])
+      bottom_fields.push_back(cluster(bottom[i]));
+    foreach (top[j])
+      top_fields.push_back(cluster(top[j]));
+    return fields_slot(bottom_fields, top_fields);
+  endfunction
+
+  // Crossings of one partition around a reset: the one caught by the reset, and the one that votes in the same
+  // words after admission. Partition 2 also leaves its even touched list holding word 100, so that an entry kept
+  // through the reset would push the last of the later crossing's words out of the drain.
+  function automatic slot_t held_crossing(int partition, bit after_reset);
+    int bottom [$];
+    int top [$];
+    case (partition % 4)
+      0: begin
+        bottom = {2, 3, 4, 5};
+        top = {6};
+      end
+      1: begin
+        bottom = {3, 4};
+        top = {7};
+      end
+      2: begin
+        if (after_reset) begin
+          bottom = {2, 3, 4, 5, 300, 302};
+          top = {6, 303};
+        end else begin
+          bottom = {2, 3, 4, 5, 200};
+          top = {6, 202};
+        end
+      end
+      default: begin
+        bottom = {4, 3};
+        top = {7};
+      end
+    endcase
+    return ordered_crossing(bottom, top);
+  endfunction
+
+  // A partition writes a crossing's votes from T+5 to T+10, one bus field per edge, and its drain clears nothing
+  // before T+12, where T is the fifth edge after the slot's first word is sampled. The reset falls 15 words after
+  // the first held crossing's first word, at T+9.5 of that crossing and T+6.5 of the second, so both leave votes
+  // behind. Counting from the first admitted slot 0, slot n goes to partition n mod 4 and votes in event
+  // (n / 4) mod 2, so held slots 8j + first and 8j + first + 1 both use event 0. After admission the same words
+  // are voted again in both events. Fillers are empty cluster slots, because idle words before the first start
+  // open no slot.
+  task automatic reset_with_votes(int first, int next_slot, int held_slot);
+    bit [11:0] none [$];
+    expect_model(held_slot % 8 == first && held_slot >= next_slot, "held crossings in event 0");
+    for (int n = next_slot; n < held_slot; n++)
+      push_slot(fields_slot(none, none));
+    push_slot(held_crossing(first, 1'b0));
+    push_slot(held_crossing(first + 1, 1'b0));
+    for (int i = 0; i < 9; i++)
+      push_word(idle_word());
+    core_reset_pulse(8);
+    wait_admission();
+    for (int n = 0; n < 8; n++) begin
+      if (n % 4 == first || n % 4 == first + 1)
+        push_slot(held_crossing(n % 4, 1'b1));
+      else
+        push_slot(fields_slot(none, none));
+    end
   endtask
 
   // Link reset alone in mid-traffic
@@ -1567,6 +1736,19 @@ module stub_finder_tb;
     ready_percent[1] = 100;
     settle(1000);
     read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+
+    // The first start at each of twelve phases after the release, so that the partitions become ready in every
+    // word of a slot and in slots of every number mod 4. Admission may open only at the first word of a slot whose
+    // number is a multiple of 4, and every slot carries a stub, so a crossing admitted early or lost late shows.
+    for (int phase = 0; phase < 12; phase++) begin
+      core_reset_pulse(6);
+      for (int i = 0; i < phase; i++)
+        push_word(idle_word());
+      for (int n = 0; n < 100; n++)
+        push_slot(marked_crossing());
+      settle(1000);
+      read_register(ADDRESS_COUNTERS + COUNTER_LOST);
+    end
   endtask
 
   // Random mixes of everything
