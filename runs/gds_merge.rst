@@ -23,7 +23,8 @@ top GDS: partition's SRAM under the kit's name            no          yes
 partition GDS rebuilt from the same DEF: same bytes       no          yes
 sign-off lvs of the partition GDS                                     PASS
 sign-off drc of the partition GDS (906 s, density left out)           PASS
+sign-off lvs of the top GDS                                           PASS
 ========================================================  ==========  ==========
 
-The partition's checks ran on the GDS before the date change, which only touches the file header. DRC and LVS of
-the top were not finished when this was written.
+The partition's checks ran on the GDS before the date change, which only touches the file header. LVS of the top
+passed on its merged GDS, and its DRC had not finished when this was written (``top_to_gds.rst``).

@@ -28,7 +28,7 @@ No region                              233,389      1            3
 No region, Metal3 0.4, TopMetal1 0     231,616      0            0
 =====================================  ===========  ===========  ==========
 
-All rows keep Metal2 0.65, Metal4 and Metal5 0.15 back; the first four keep Metal3 0.5 and TopMetal1 0.15. After the
+All rows keep Metal2 0.65, Metal4 and Metal5 0.15 back, and the first four keep Metal3 0.5 and TopMetal1 0.15. After the
 partition's next netlist the same top setting overflowed by two edges below the partitions' pins, and the top now
 keeps back what the partition does (Metal2 0.5, Metal3 0.25) and nothing on TopMetal1. Detailed routing was run only
 on the regionless placements, and was clean.

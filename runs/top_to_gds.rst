@@ -34,7 +34,10 @@ clock skew (ns)                                           0.23
 port registers from the mean (ns)                         0.09
 ========================================  ==============  ==============
 
-The sign-off column is the same partial run as for the partition, and all eight groups passed. The top is timed by
-the partition's views, not flat. The flow's own fanout count includes the antenna diodes, which sign-off leaves out,
+The sign-off column is the same partial run as for the partition, and all eight groups passed. A second partial
+run, ``--only drc,lvs``, passed LVS (717 s, the partition and the FIFOs as black boxes, the partition's own run
+taken from ``build/signoff_try``). Its DRC had found no marker in the front-end, back-end, well and four of the six
+extra rule groups after 30 minutes, and two extra groups were still running when this was written. The top is timed
+by the partition's views, not flat. The flow's own fanout count includes the antenna diodes, which sign-off leaves out,
 so its reports show four pins over the limit of 8, among them ``stub_end`` of two partitions, which drives six
-gates and their six diodes. DRC, LVS, flat timing, power and IR drop were not run.
+gates and their six diodes. Flat timing, power and IR drop were not run.
