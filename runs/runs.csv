@@ -17,3 +17,7 @@ top_slew_margin_after,stub_finder,signoff_try,0.000,0.000,0.092,0,0,,fe72fa7
 partition_to_gds,event_partition,signoff_try,0.000,0.000,0.118,0,0,660970,fe72fa7
 top_to_gds,stub_finder,signoff_try,0.000,0.000,0.092,0,0,5404411,fe72fa7
 gds_merge,event_partition,signoff_try,,,,0,0,,before fe72fa7
+first_synthesis_slots8,event_partition,synthesis,0.337,0.000,,,,,e0bfd9a
+first_synthesis_slots9,event_partition,synthesis,0.046,0.000,,,,208900,1bb060f
+first_synthesis_top,stub_finder,synthesis,0.372,0.000,,,,210500,afd8ab1
+partition_reset_recovery_before,event_partition,place,-2.720,-2.720,-0.360,,,643695,1bb060f
