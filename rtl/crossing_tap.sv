@@ -59,6 +59,6 @@ module crossing_tap (
     end
   end
 
-  assert property (@(posedge clk) cluster_start |-> since_start >= 4'd11);
+  assert property (@(posedge clk) disable iff (!rst_n) cluster_start |-> since_start >= 4'd11);
 
 endmodule

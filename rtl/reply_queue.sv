@@ -110,6 +110,6 @@ module reply_queue (
     end
   end
 
-  assert property (@(posedge read_clk) take |-> head_valid);
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) take |-> head_valid);
 
 endmodule

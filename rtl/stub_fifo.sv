@@ -152,7 +152,7 @@ module stub_fifo (
   assign read_valid = buffered != 2'd0;
   assign read_data = buffer[buffer_read_index];
 
-  assert property (@(posedge read_clk) read_take |-> read_valid);
-  assert property (@(posedge read_clk) in_flight |-> (buffered < 2'd2) || read_take);
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) read_take |-> read_valid);
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) in_flight |-> (buffered < 2'd2) || read_take);
 
 endmodule

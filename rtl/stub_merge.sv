@@ -145,8 +145,8 @@ module stub_merge #(
     end
   end
 
-  assert property (@(posedge clk) (head_ready && head.valid) |-> head_tag[0] == 1'(PORT));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n) (head_ready && head.valid) |-> head_tag[0] == 1'(PORT));
+  assert property (@(posedge clk) disable iff (!rst_n)
                    (head_ready && head.valid && expected_known) |-> head_tag == expected_tag);
 
 endmodule

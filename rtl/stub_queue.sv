@@ -66,7 +66,7 @@ module stub_queue #(
   end
 
   // The merge keeps up with the partitions by construction
-  assert property (@(posedge clk) push |-> (fill < (POINTER_BITS + 1)'(DEPTH)) || pop);
-  assert property (@(posedge clk) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (fill < (POINTER_BITS + 1)'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
 
 endmodule

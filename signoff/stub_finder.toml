@@ -38,3 +38,28 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's registers join the chains after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo0.read_gray", "u_fifo0.write_gray", "u_fifo1.read_gray", "u_fifo1.write_gray", "u_reply_queue.read_gray", "u_reply_queue.write_gray"]
+reason = "Gray-coded FIFO and reply queue pointers, one bit changing per step, through two or three stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_link_n"]
+to = ["u_core_reset.u_sync.stage", "u_core_queue_reset.u_sync.stage", "u_link_reset.u_sync.stage", "u_link_queue_reset.u_sync.stage"]
+reason = "outside reset pins, asserted at once and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.u_sync.stage[1]", "u_link_reset.u_sync.stage[1]"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset empties both sides of the FIFOs and the reply queue"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reply_queue.g_entry[*].word"]
+to = ["u_port0.u_data.q"]
+reason = "reply words are written before the write pointer advances and read only once the synchronized Gray pointer shows them"

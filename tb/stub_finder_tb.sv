@@ -38,8 +38,8 @@ module stub_finder_tb;
   // Design ports
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_link_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_link_n = 1'b1;
   logic [63:0] cluster_in = '0;
   logic [31:0] stub0_data;
   logic stub0_valid;
@@ -136,6 +136,13 @@ module stub_finder_tb;
     $display("NOTE test %s seed %0d core period %.4f ns link period %.3f ns link phase %.3f ns", test_name, seed,
              core_period_ns, LINK_PERIOD_NS, link_phase_ns);
     fork
+      // Both resets fall 1 ns in, before any clock edge, so that a flip-flop that starts in an arbitrary state sees
+      // the edge of its asynchronous reset instead of waiting for a clock edge to notice a level
+      begin
+        #1;
+        rst_core_n = 1'b0;
+        rst_link_n = 1'b0;
+      end
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
       begin
         #(link_phase_ns);
