@@ -137,16 +137,16 @@ correlation between two sensors consistent with a high-momentum track. The offse
 Stub ports
 ----------
 
-=================== ========= ===========================================================
-Port                Direction Description
-=================== ========= ===========================================================
-``stub0_data[31:0]`` out      Stub port 0 word (even crossings and read-back replies)
-``stub0_valid``      out      Port 0 word valid
-``stub0_ready``      in       Port 0 word accepted
-``stub1_data[31:0]`` out      Stub port 1 word (odd crossings)
-``stub1_valid``      out      Port 1 word valid
-``stub1_ready``      in       Port 1 word accepted
-=================== ========= ===========================================================
+==================== ========= ===========================================================
+Port                 Direction Description
+==================== ========= ===========================================================
+``stub0_data[31:0]`` out       Stub port 0 word (even crossings and read-back replies)
+``stub0_valid``      out       Port 0 word valid
+``stub0_ready``      in        Port 0 word accepted
+``stub1_data[31:0]`` out       Stub port 1 word (odd crossings)
+``stub1_valid``      out       Port 1 word valid
+``stub1_ready``      in        Port 1 word accepted
+==================== ========= ===========================================================
 
 All six are in the link clock domain. A word is transferred at a rising edge of ``clk_link`` where valid and ready
 are both high. Once valid is raised, valid and data hold until the word is taken or a reset clears the port.
@@ -283,14 +283,14 @@ valid low.
 Test ports
 ----------
 
-================ ========= ==================================================================
-Port             Direction Description
-================ ========= ==================================================================
-``scan_en``      in        Scan shift enable, 0 in functional mode
-``test_mode``    in        Bypasses the reset synchronizers, 0 in functional mode
-``scan_in[8:0]`` in        Scan chain inputs
-``scan_out[8:0]`` out      Scan chain outputs
-================ ========= ==================================================================
+================= ========= ==================================================================
+Port              Direction Description
+================= ========= ==================================================================
+``scan_en``       in        Scan shift enable, 0 in functional mode
+``test_mode``     in        Bypasses the reset synchronizers, 0 in functional mode
+``scan_in[8:0]``  in        Scan chain inputs
+``scan_out[8:0]`` out       Scan chain outputs
+================= ========= ==================================================================
 
 In shift mode both clock ports carry the 25 MHz scan clock and ``scan_en`` and ``test_mode`` are 1. Chains 0 to 7
 each run through one chain of a partition and then through core registers of the top. Chain 8 holds the link

@@ -123,6 +123,23 @@ four levels of buffers below the root (8^4 = 4,096), and the top's 3,000 core si
 delivers each partition's clock pin early by the partition's own insertion delay, which its timing view gives. The
 link tree is small (about 330 registers and the FIFOs' read ports) and stays at the west end of the strip.
 
+The routed trees (runs ``partition_to_gds`` and ``top_to_gds``, layout commit fe72fa7) came out as follows. The
+figures are sign-off's partial runs at the slow corner, where skew is the spread of the registers' arrivals.
+
+================================= ================ ===========================================
+Tree                              Buffers          Insertion delay, skew
+================================= ================ ===========================================
+partition, ``clk_core``           539              1.59 ns mean (1.39 to 1.72 ns), 0.20 ns
+top, ``clk_core``                 1,003            4.28 ns mean at the top's registers, 0.23 ns,
+                                                   partition pins reached at 2.45 ns
+top, ``clk_link``                 199              included in the top's figures
+================================= ================ ===========================================
+
+Flat timing through the partitions' netlists (``make check-flat-timing``) puts the partitions' registers at 3.92 to
+4.71 ns at the slow corner, so the top's tree and the partitions' trees end within 0.79 ns of each other. The top's
+tree is deep (up to 20 levels) because the fanout limit of 8 and the missing drive-16 buffers leave no strong root
+driver, and it still passes the clock checks.
+
 Each reset is synchronized in its own domain and also into the other one. The core logic is released two core edges
 after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
 write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain
@@ -192,14 +209,15 @@ tracks, and both ends 5w. At 70% use this asks for w >= 185 / (0.7 x 5) = 53 um,
 The core is therefore 702.8 + 2 x 55.2 = 813.6 um wide (the macro width fixes it, not the area).
 
 The core height follows from the required 53% starting utilization. With the synthesized cells counted as their
-scan twins (about 227,000 um2 at ``TOP_SLOTS`` = 8) and the four macros (385,067 um2), the core is
-(227,000 + 385,067) / 0.53 / 813.6 = 1,421 um high, and the partition die 823.2 x 1,428.8 um. Each channel holds one
+scan twins (236,618 um2 at ``TOP_SLOTS`` = 9) and the four macros (385,067 um2), the core is
+(236,618 + 385,067) / 0.53 / 813.6 = 1,442 um high, rounded to 1,443.96 um of whole rows, and the partition die
+823.2 x 1,451.5 um with its margins. The floorplan stage reports 52.9%. Each channel holds one
 parity's pipeline and the hold buffers of about 100 macro inputs, about 25,000 um2, which fills the 15 rows inside
 the halos to about 65%.
 
 The top is a rectangle of 1.6:1 with the long side south. The four partitions stand in one row with 20.16 um
 channels (at most 25 are allowed), so the row is 4 x 823.2 + 3 x 20.16 plus the margins, and the die
-3,362.9 x 2,101.7 um. The strip under the row is then about 665 um high, more than the top's own logic needs
+3,362.9 x 2,101.7 um. The strip under the row is then 642.6 um high, more than the top's own logic needs
 (about 210,000 um2 of cells and two 685.5 x 219.8 um FIFO macros), because the ratio and the partition's width fix
 the height. From west to east the strip holds FIFO 1 and FIFO 0 (both MX, pins facing the merges), the merges,
 the configuration registers and masks, and the receiver and taps under the cluster bus pins. The partition order in
@@ -223,3 +241,29 @@ a twelfth of the partition's pitch in the row, (823.2 + 20.16) / 12 = 70.28 um, 
 every copy. The top uses the same layers, adds TopMetal1 signals in the strip only, and leaves TopMetal2 to the chip.
 The static drop limit of 2.5% per rail is shared equally, 1.25% inside a partition and 1.25% in the top, because the
 two add.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit cbe32c5. Both levels were routed from it to GDS, the partition passed every check of a
+whole sign-off run but the two that it then lacked inputs for (gate-level runs and the record), and the testbench,
+coverage and mutant checks passed at both levels. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The outline proposed for the lock follows from the routed results:
+
+=================== ======================= ================================================================
+Level               Die (um)                Derivation
+=================== ======================= ================================================================
+``event_partition`` 823.20 x 1,451.52       width: macro 702.8 um and two 55.2 um end columns for the
+                                            north-south wires, plus 4.8 um margins; height: 53% starting
+                                            utilization of the nine-slot netlist and the four macros, plus
+                                            3.78 um margins
+``stub_finder``     3,362.88 x 2,101.68     width: four partitions and three 20.16 um channels, plus 4.8 um
+                                            margins; height: the width over 1.6, in whole rows, long side
+                                            south
+=================== ======================= ================================================================
+
+The partition's outline leaves no room in width, because the end columns carry the pipelines' wires past the
+macros. If the partition's logic grows, the partition grows in height. The top's width, and with it the top's
+height, then stay as they are, and the strip under the row becomes lower by the same amount.

@@ -131,7 +131,7 @@ Flat timing, shift fast         setup +5.481 ns, hold +0.075 ns                 
 Partition utilization           52.92%                                                               pass
 Channels                        20.16 um, all three                                                  pass
 Outline                         3362.88 x 2101.68 um, 1.6001:1                                       pass
-Crossing latency                38 cycles (the top's bench run)                                    pass
+Crossing latency                38 cycles (the top's bench run)                                      pass
 Static IR drop, partition       0.038% (0.45 mV on VSS at 8.69 mW), estimate                         pass
 Static IR drop, top             0.039% (0.47 mV on VDD at 18.8 mW), estimate                         pass
 =============================== ==================================================================== ========

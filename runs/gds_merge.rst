@@ -16,15 +16,15 @@ that they share by name are the same. Only the partition's own via cells are ren
 KLayout wrote the date into each GDS, so a rebuilt partition GDS hashed differently and remade the top's. The merge
 now writes no dates, and a rebuilt GDS is the same file.
 
-========================================================  ==========  ==========
-                                                          before      after
-========================================================  ==========  ==========
-top GDS: partition's SRAM under the kit's name            no          yes
-partition GDS rebuilt from the same DEF: same bytes       no          yes
-sign-off lvs of the partition GDS                                     PASS
-sign-off drc of the partition GDS (906 s, density left out)           PASS
-sign-off lvs of the top GDS                                           PASS
-========================================================  ==========  ==========
+===========================================================  ==========  ==========
+                                                             before      after
+===========================================================  ==========  ==========
+top GDS: partition's SRAM under the kit's name               no          yes
+partition GDS rebuilt from the same DEF: same bytes          no          yes
+sign-off lvs of the partition GDS                                        PASS
+sign-off drc of the partition GDS (906 s, density left out)              PASS
+sign-off lvs of the top GDS                                              PASS
+===========================================================  ==========  ==========
 
 The partition's checks ran on the GDS before the date change, which only touches the file header. LVS of the top
 passed on its merged GDS, and its DRC had not finished when this was written (``top_to_gds.rst``).

@@ -17,22 +17,22 @@ input registers, and came within 0.05 ns at the slow corner. The ECO mended both
     ECO: hold below 0.05 ns at 2 corners, worst slew or load 29% below its limit
     ECO: 243 nets routed again
 
-========================================  ==============  ==============
-Figure                                    flow            sign-off try
-========================================  ==============  ==============
-setup WNS / TNS, slow (ns)                0 / 0           0 / 0
-worst setup slack, slow (ns)              2.142           2.312
-worst hold slack, fast (ns)               0.092           0.092
+========================================  ===============  ==============
+Figure                                    flow             sign-off try
+========================================  ===============  ==============
+setup WNS / TNS, slow (ns)                0 / 0            0 / 0
+worst setup slack, slow (ns)              2.142            2.312
+worst hold slack, fast (ns)               0.092            0.092
 global route overflow (gcell edges)       0
-router violations                         0               0
-antenna violations                        0               0
-cell area, fill excluded (um2)                            323,546
+router violations                         0                0
+antenna violations                        0                0
+cell area, fill excluded (um2)                             323,546
 cell and macro area (um2)                 5,404,411
 die (um)                                  3362.9 x 2101.7
-clock latency, slow (ns)                  up to 4.59      4.28 (mean)
-clock skew (ns)                                           0.23
-port registers from the mean (ns)                         0.09
-========================================  ==============  ==============
+clock latency, slow (ns)                  up to 4.59       4.28 (mean)
+clock skew (ns)                                            0.23
+port registers from the mean (ns)                          0.09
+========================================  ===============  ==============
 
 The sign-off column is the same partial run as for the partition, and all eight groups passed. A second partial
 run, ``--only drc,lvs``, passed LVS (717 s, the partition and the FIFOs as black boxes, the partition's own run
