@@ -155,7 +155,7 @@ FORCE:
 # Sign-off command runs
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
 

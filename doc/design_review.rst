@@ -42,7 +42,8 @@ Findings
      - One extra register on one partition's path makes crossings n and n+2 overlap at the merge.
      - medium
      - A 6-entry queue per merge input, the merge follows ``stub_end``, and all taps and stub buses have equal depth.
-     - Order assertions in the stub merge and at the ports; equal register depth held by the floorplan check.
+     - Tag order assertions in the stub merges and at the ports in every run; equal register depth (3 on every
+       tap, 2 on every stub bus) held by ``make check-floorplan`` on the placed top.
    * - R5
      - A stray start re-locked the receiver and gave a partition two crossings too close together.
      - high
@@ -73,7 +74,8 @@ Findings
      - Cluster traffic and pipeline traffic crossing a macro row overflowed the macro ends.
      - high
      - Both macro pairs stand north of all other logic, and the plan derives the track count per row.
-     - Global route of the partition with no overflow, with its congestion map in the run record (not yet run).
+     - Global route of the partition with no overflow (``runs/partition_to_gds.rst``, with its congestion map), and
+       the routed partition's sign-off routing check.
    * - R11
      - A larger partition pushes ``TOP_SLOTS`` below the 8 top clusters of the throughput line.
      - medium
@@ -88,7 +90,8 @@ Findings
      - The 512x32 read is too slow to drive a stub port, and the macro inputs need about 1 ns of hold.
      - medium
      - Stub ports are driven from link registers only, and hold padding is planned in the channels.
-     - Sign-off timing of both modes at both corners (not yet run).
+     - Sign-off timing of both modes at both corners (whole runs of both levels), with the FIFO read paths in
+       ``runs/top_to_gds.rst``, and hold repaired to 0.1 ns at the macro inputs.
    * - S1
      - After a core reset in running traffic the first admitted crossing could go to partition 2, so the merges
        waited for partition 0 and sent crossings out of order.

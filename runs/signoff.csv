@@ -1,0 +1,16 @@
+name,figure,value
+event_partition,bench_crossing_cycles,3
+event_partition,bench_drops,1179
+event_partition,bench_latency_cycles,38
+event_partition,cell_area_um2,275903
+event_partition,core_area_um2,1.05794e+06
+event_partition,die_area_um2,1.19489e+06
+event_partition,excepted_endpoints,0
+event_partition,exceptions,4
+event_partition,hold_slack_ns,0.117997
+event_partition,period_ns,8.3167
+event_partition,power_mw,8.69279
+event_partition,setup_slack_ns,1.32197
+event_partition,synth_cells,14722
+event_partition,timed_endpoints,11690
+event_partition,wire_length_um,912875
