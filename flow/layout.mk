@@ -183,3 +183,19 @@ $(LAYOUT_PICTURES): build/%.png: build/%.png.sha
 	LEVEL=$(firstword $(subst /, ,$*)) DEF=build/$*.def PICTURE=$@ BLOCK_VIEWS=$(PARTITION_VIEWS) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > build/$*_picture.log 2>&1 \
 		|| { tail -n 20 build/$*_picture.log; exit 1; }
+
+# Routing congestion map of the partition after global route
+# The router draws no pictures, so OpenROAD routes the clock tree DEF again with the flow's settings.
+CONGESTION_MAP := build/event_partition/5_1_grt_congestion.png
+.PHONY: congestion-map-event_partition
+congestion-map-event_partition: $(CONGESTION_MAP)
+
+$(CONGESTION_MAP).sha: build/event_partition/4_cts.done FORCE
+	@$(call stamp,$@,scripts/congestion_map.tcl $(call LAYOUT_COMMON,event_partition) \
+		$(call layout_constraints,event_partition) build/event_partition/4_cts.done,$(shell $(OPENROAD) -version))
+
+$(CONGESTION_MAP): $(CONGESTION_MAP).sha
+	LEVEL=event_partition BUILD_DIR=build/event_partition SDC=$(LAYOUT_SDC_event_partition) THREADS=$(LAYOUT_THREADS) \
+		BLOCK_VIEWS=$(PARTITION_VIEWS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -exit scripts/congestion_map.tcl > build/event_partition/5_1_grt_congestion.log 2>&1 \
+		|| { tail -n 20 build/event_partition/5_1_grt_congestion.log; exit 1; }

@@ -38,3 +38,38 @@ placement,macros,grid,routing,antenna,slack,clocks,electrical``, all of which pa
 registers' early and late arrivals with derates, not a skew between launch and capture. Power, IR drop and the
 function checks were not run. The figures rest on the kit's SRAM Liberty at all
 three corners and on the flow's nominal extraction, which reads lighter than sign-off's slow corner.
+
+Congestion after global route
+-----------------------------
+
+The map below shows the partition's routing congestion after global route, north up, with the four SRAMs in the
+upper half and the logic below them. It was made with the flow of commit 6859d4a by ``make
+congestion-map-event_partition``. The router draws no pictures, so ``scripts/congestion_map.tcl`` has OpenROAD read
+the clock tree DEF and route it again with the flow's settings: Metal2 to Metal5 for signals, Metal3 to Metal5 for
+clocks, the same layer adjustments and up to 100 congestion iterations. The synthesis stamps at that commit differ
+from the layout's only in assertions of top-level modules, so the partition was not laid out again for the map.
+
+Both routes end without overflow. The flow's route stage (``5_2_route.log``) ends with the first two lines below,
+and the map's own route (``5_1_grt_congestion.log``) with the last two::
+
+    Total           742431        127798           17.21%             0 /  0 /  0
+    global_route_overflow 0
+    Total           684001        126758           18.53%             0 /  0 /  0
+    global_route_overflow 0
+
+.. image:: images/partition_congestion.png
+   :width: 350px
+   :alt: Routing congestion of the event partition after global route
+
+Each 7.2 um gcell is coloured by the worse of its horizontal (Metal3 and Metal5) and vertical (Metal2 and Metal4)
+usage, counted against all tracks of those layers. Tracks that the layer adjustments keep back, and tracks under
+obstructions, count as used. An empty gcell therefore reads about 36%, and 100% means that every track left to the
+router is taken, not that a gcell overflows. Metal1 and the top metals carry no signal routes and are not shown. The
+macros read 100% because they block Metal2 to Metal4, and because OpenROAD also counts Metal5 above them as taken,
+where the flow's router leaves it free (218,069 usable Metal5 tracks here against 282,604). The map is therefore
+pessimistic above the macros.
+
+Away from the macros, six gcells are full. Five lie in the east part of the odd channel (x 648 to 727 um, y 900 to
+958 um), where Metal3 and Metal5 are full, around the spot that the flow's router reports as its tightest, (676.8,
+936.0) to (705.6, 964.8) um. The sixth is at the same x in the other channel. The logic below the macros peaks at 97%
+and has a median of 53%.
