@@ -188,3 +188,9 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Pictures for the documents: the routed levels, scaled down to 64 colours
+.PHONY: doc-pictures
+doc-pictures: build/stub_finder/6_final.png build/event_partition/6_final.png
+	convert build/stub_finder/6_final.png -strip -resize 800x -colors 64 doc/images/stub_finder.png
+	convert build/event_partition/6_final.png -strip -resize x700 -colors 64 doc/images/event_partition.png
