@@ -63,3 +63,8 @@ scheme = "qualified"
 from = ["u_reply_queue.g_entry[*].word"]
 to = ["u_port0.u_data.q"]
 reason = "reply words are written before the write pointer advances and read only once the synchronized Gray pointer shows them"
+
+# The die is 7 mm2, over which the kit's extra DRC rules run for more than an hour a group. The main rules run in
+# full, as at a release of over 10,000 cells, which leaves the extra ones out too. The partition's runs keep them.
+[decks]
+extra_rules = false
