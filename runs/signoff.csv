@@ -14,3 +14,19 @@ event_partition,setup_slack_ns,1.32197
 event_partition,synth_cells,14722
 event_partition,timed_endpoints,11690
 event_partition,wire_length_um,912875
+stub_finder,bench_crossing_cycles,3
+stub_finder,bench_drops,1179
+stub_finder,bench_latency_cycles,38
+stub_finder,cell_area_um2,323546
+stub_finder,core_area_um2,2.11679e+06
+stub_finder,die_area_um2,7.0677e+06
+stub_finder,excepted_endpoints,6246
+stub_finder,exceptions,10
+stub_finder,hold_slack_ns,0.091662
+stub_finder,max_delays_ns,8.3167
+stub_finder,period_ns,8.3167
+stub_finder,power_mw,53.5478
+stub_finder,setup_slack_ns,2.31232
+stub_finder,synth_cells,9488
+stub_finder,timed_endpoints,20029
+stub_finder,wire_length_um,1.57197e+06
