@@ -245,9 +245,8 @@ two add.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit cbe32c5. Both levels were routed from it to GDS, the partition passed every check of a
-whole sign-off run but the two that it then lacked inputs for (gate-level runs and the record), and the testbench,
-coverage and mutant checks passed at both levels. Later RTL changes need a reason from a report, a review or a
+The RTL is frozen at commit cbe32c5. Both levels were routed from it to GDS, and whole sign-off runs of both
+(commits be99a94 and 5125a3c) gave SIGNOFF PASS, the testbench, coverage and mutant checks included. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 The outline proposed for the lock follows from the routed results:
