@@ -136,12 +136,10 @@ Static IR drop, partition       0.038% (0.45 mV on VSS at 8.69 mW), estimate    
 Static IR drop, top             0.039% (0.47 mV on VDD at 18.8 mW), estimate                         pass
 =============================== ==================================================================== ========
 
-No whole sign-off run of either level exists yet, so ``make signoff-checks`` fails on the IR drop as not run. The
-two IR figures above come from runs of sign-off's power and IR checks alone (``--only power,ir``, reports in
-``build/signoff/<level>.ir/``, read with ``SIGNOFF_REPORT_<level>``). Both are estimates: the drop is taken with
-ideal supplies over every TopMetal1 pin shape of the level, and the top's power leaves out the partitions, which
-have no whole run for it to take their power from. The crossing latency comes from the top's bench run
-(``make bench-stub_finder`` with ``CI_CHECKS=lock,design,bench``).
+When this table was first made, no whole sign-off run existed, and the two IR figures came from runs of sign-off's
+power and IR checks alone (``--only power,ir``, read with ``SIGNOFF_REPORT_<level>``). Since the whole runs of both
+levels (commits be99a94 and 5125a3c), ``make signoff-checks`` reads their reports and all four checks pass, with
+0.038% and 0.039% of static drop. The crossing latency comes from the top's whole run.
 
 Two figures of the flat timing show what the levels alone don't. In ``shift`` the test mode takes ``rst_core_n``
 straight to every register, through the top's reset tree and then the partition's, and that path of 6.9 ns is the
