@@ -21,3 +21,5 @@ first_synthesis_slots8,event_partition,synthesis,0.337,0.000,,,,,e0bfd9a
 first_synthesis_slots9,event_partition,synthesis,0.046,0.000,,,,208900,1bb060f
 first_synthesis_top,stub_finder,synthesis,0.372,0.000,,,,210500,afd8ab1
 partition_reset_recovery_before,event_partition,place,-2.720,-2.720,-0.360,,,643695,1bb060f
+whole_signoff,event_partition,signoff,0.000,0.000,0.118,0,0,275903,be99a94
+whole_signoff,stub_finder,signoff,0.000,0.000,0.092,0,0,323546,5125a3c
