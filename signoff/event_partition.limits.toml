@@ -24,3 +24,9 @@ uncertainty_ns = [0.05, 0.25]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Outline fixed at RTL freeze: 823.20 x 1,451.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 1194800
+max = 1195000

@@ -70,5 +70,11 @@ figure = "bench_crossing_cycles"
 max = 3.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 40
+
+# Outline fixed at RTL freeze: 3,362.88 x 2,101.68 um (1.6:1, long side south)
+[[goal]]
+figure = "die_area_um2"
+min = 7067600
+max = 7067800
