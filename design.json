@@ -27,6 +27,7 @@
     "rtl/classifier.sv",
     "rtl/stub_output.sv",
     "rtl/event_partition.sv",
+    "rtl/latency_check.sv",
     "rtl/stub_finder.sv"
   ],
   "inc": [],
@@ -95,7 +96,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_max_latency_cycles",
+    "figure": "bench_latency_cycles",
     "claimed": null
   },
   "lineage": {

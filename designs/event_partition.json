@@ -44,6 +44,7 @@
       "rtl/stub_fifo.sv",
       "rtl/reply_queue.sv",
       "rtl/stub_port.sv",
+      "rtl/latency_check.sv",
       "rtl/stub_finder.sv",
       "tb/stub_model.sv",
       "tb/stub_scoreboard.sv",

@@ -88,18 +88,34 @@ stub window at the partition output, ``stub_end`` at T+26   T+21 to T+26
 merge queue, merge register, FIFO write of the last stub    33 to 35
 =========================================================== ===========
 
-The last stub of a crossing is written into its FIFO at edge 35, against the limit of 40. The five spare cycles are
-kept for register stages that the top's long wires may ask for, added to all four partition paths alike. An event's
+The last stub of a crossing is written into its FIFO at edge 35, 34 edges after its first word is sampled, against
+the limit of 40. The five spare cycles are kept for register stages that the top's long wires may ask for, added to
+all four partition paths alike. An event's
 banks are accumulated from T+5 to T+10 and drained until T+17. The partition's next crossing writes the other
 event, so the banks are written again only by the crossing after that, from T+24+5 = T+29, well after the drain.
 
 The working configuration is sampled at T+15 and used until the last stub is classified at T+26. The next crossing
 of the same partition samples at T+27, so each crossing sees exactly one set of values.
 
+The limit is checked where it is defined. ``latency_check`` stamps each admitted slot when its first word enters
+the receiver's input register and asserts, at every FIFO write, that the stub's crossing began at most 40 edges
+earlier. It drives nothing, so synthesis removes it, and it prints the run's worst write latency.
+
 Seen from the ports the latency is longer, because the write pointer passes a three-stage synchronizer and the word
 a read register and the port register (five link periods, 7.5 core cycles), and a port sends one word per link
 cycle. The testbench measures at the ports and subtracts those 7.5 cycles, which gives an upper bound of the FIFO
-latency.
+latency that holds in netlist runs too.
+
+Stub merge
+----------
+
+Port 0 takes partitions 0 and 2, port 1 partitions 1 and 3. The two partitions of a port handle slots two apart, so
+their stub windows (T+21 to T+26) follow each other with no gap and no overlap, and their ``stub_end`` markers
+alternate. Each partition output is captured by a one-entry queue, and the merge reads the queue of the partition
+whose crossing is next until it passes that crossing's end marker. A stub pushed at edge k is therefore popped at
+edge k+1, the partner's first stub arrives one edge after the marker, and the merge never stalls. An assertion in
+the queue holds the bound of one entry in every run, and the testbench's ``fifo`` run reaches it in every cycle of
+400 consecutive six-stub crossings, where all four queues are pushed and popped at every edge of their windows.
 
 Partition ports and budgets
 ---------------------------
@@ -184,6 +200,11 @@ is that the registers behind the clock gates need no enable multiplexers and tha
 copies map to fewer cells than estimated. The layout adds the clock trees, repair and hold buffers. No logic was
 added to reach a size. The block sustains 6 bottom and 9 top clusters per crossing.
 
+The netlists at RTL freeze had 14,722 cells a partition (port buffers and the partition's reset synchronizer were
+added after the first synthesis) and 9,488 in the top. Sizing the four merge queues from six entries to the one that
+the schedule uses (see Stub merge) took 696 flip-flops and their multiplexers out of the top, which now has 7,512
+cells. The block has 4 x 14,722 + 7,512 = 66,400 cells at synthesis, 6.5% under the estimate of 71,000.
+
 Floorplan
 ---------
 
@@ -246,8 +267,13 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit cbe32c5. Both levels were routed from it to GDS, and whole sign-off runs of both
-(commits be99a94 and 5125a3c) gave SIGNOFF PASS, the testbench, coverage and mutant checks included. Later RTL changes need a reason from a report, a review or a
-failing test.
+(commits be99a94 and 5125a3c) gave SIGNOFF PASS, the testbench, coverage and mutant checks included. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+One change followed. A surviving mutant (an entry of a merge queue loading whenever the write pointer selects it)
+showed that the queues never held more than one entry, so five of their six entries were dead logic. The queues
+were cut to one entry with an assertion at that bound, and the design gained ``latency_check``, which drives
+nothing. The partition's RTL is unchanged, its netlist is the same, and the top was rebuilt from synthesis.
 
 The outline proposed for the lock follows from the routed results:
 

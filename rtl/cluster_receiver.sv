@@ -34,7 +34,11 @@ module cluster_receiver
   output logic         framing_error,
   output logic         slot_voided,
   output logic         crossing_lost,
-  output logic [1:0]   clusters_truncated
+  output logic [1:0]   clusters_truncated,
+
+  // For the latency check alone: the first word of an admitted slot is in the input register, and its number
+  output logic         first_word_admitted,
+  output logic [11:0]  first_word_number
 );
 
   localparam int FIELDS = 5;
@@ -110,6 +114,9 @@ module cluster_receiver
   assign admit_now = all_ready & (slot_number[1:0] == 2'd0);
   assign slot_admitted = admitted | (first_word & admit_now);
   assign word_send = word_active & slot_admitted;
+
+  assign first_word_admitted = first_word & slot_admitted;
+  assign first_word_number = slot_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

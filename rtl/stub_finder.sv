@@ -103,29 +103,33 @@ module stub_finder (
   logic         slot_voided;
   logic         crossing_lost;
   logic [1:0]   clusters_truncated;
+  logic         first_word_admitted;
+  logic [11:0]  first_word_number;
 
   cluster_receiver u_receiver (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .cluster_in        (cluster_in),
-    .mask_bottom       (mask_bottom),
-    .mask_top          (mask_top),
-    .partition_ready   (partition_ready),
-    .slot_judged       (slot_judged),
-    .slot_good         (slot_good),
-    .packet_type       (packet_type),
-    .packet_address    (packet_address),
-    .packet_data       (packet_data),
-    .bus_select        (bus_select),
-    .bus_start         (bus_start),
-    .bus_valid         (bus_valid),
-    .bus_tag           (bus_tag),
-    .bus_data          (bus_data),
-    .framing_error     (framing_error),
-    .slot_voided       (slot_voided),
-    .crossing_lost     (crossing_lost),
-    .clusters_truncated(clusters_truncated)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .cluster_in         (cluster_in),
+    .mask_bottom        (mask_bottom),
+    .mask_top           (mask_top),
+    .partition_ready    (partition_ready),
+    .slot_judged        (slot_judged),
+    .slot_good          (slot_good),
+    .packet_type        (packet_type),
+    .packet_address     (packet_address),
+    .packet_data        (packet_data),
+    .bus_select         (bus_select),
+    .bus_start          (bus_start),
+    .bus_valid          (bus_valid),
+    .bus_tag            (bus_tag),
+    .bus_data           (bus_data),
+    .framing_error      (framing_error),
+    .slot_voided        (slot_voided),
+    .crossing_lost      (crossing_lost),
+    .clusters_truncated (clusters_truncated),
+    .first_word_admitted(first_word_admitted),
+    .first_word_number  (first_word_number)
   );
 
   // Configuration
@@ -410,6 +414,18 @@ module stub_finder (
     .read_valid  (read_valid[1]),
     .read_data   (read_data[1]),
     .read_take   (read_take[1])
+  );
+
+  // Crossing latency, judged at the FIFO writes; it drives nothing and synthesis leaves it out
+  latency_check u_latency_check (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .first_word (first_word_admitted),
+    .first_tag  (first_word_number),
+    .write0     (merge_valid[0] & fifo_ready[0]),
+    .write0_tag (merge_data[0][30:19]),
+    .write1     (merge_valid[1] & fifo_ready[1]),
+    .write1_tag (merge_data[1][30:19])
   );
 
   // Read-back replies

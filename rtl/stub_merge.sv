@@ -1,8 +1,9 @@
 // Stub merge of one port
 //
-// Each of the two partitions of a port feeds a queue, and the merge drains one queue until it has passed that
-// partition's end-of-crossing marker, then turns to the other one. Crossings therefore leave in order even when
-// one partition's stubs arrive a few cycles late. One stub per cycle goes to the FIFO write register.
+// Each of the two partitions of a port feeds a one-entry queue, and the merge drains one queue until it has passed
+// that partition's end-of-crossing marker, then turns to the other one, so crossings leave in order. The partners'
+// windows follow each other without overlap, so the merge never stalls and one stub per cycle goes to the FIFO
+// write register.
 
 module stub_merge #(
   parameter int PORT = 0
@@ -28,8 +29,6 @@ module stub_merge #(
   output logic [6:0]  over_cap_count
 );
 
-  localparam int QUEUE_DEPTH = 6;
-
   // Gates are open in reset, so a bank held in reset from power-up still loads its reset value
   logic in_reset;
 
@@ -49,9 +48,8 @@ module stub_merge #(
   logic         serve_second;
   logic         head_ready;
 
-  // Input queues
+  // Input queues, one entry each
   stub_queue #(
-    .DEPTH(QUEUE_DEPTH),
     .WIDTH($bits(queue_entry_t))
   ) u_first_queue (
     .clk       (clk),
@@ -65,7 +63,6 @@ module stub_merge #(
   );
 
   stub_queue #(
-    .DEPTH(QUEUE_DEPTH),
     .WIDTH($bits(queue_entry_t))
   ) u_second_queue (
     .clk       (clk),

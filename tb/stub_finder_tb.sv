@@ -13,6 +13,7 @@ module stub_finder_tb;
 
   // A stub written into an empty FIFO reaches its port no earlier than this many link periods later
   localparam int FIFO_TO_PORT_LINK_PERIODS = 5;
+  localparam int LATENCY_LIMIT_CYCLES = 40;
   localparam real WATCHDOG_NS = 2_000_000.0;
 
   // Testbench marks carried with the words into the model's records
@@ -679,12 +680,13 @@ module stub_finder_tb;
     end
   endtask
 
-  // The latency limit applies up to the FIFO write, which the ports do not show. A stub appears at
-  // its port at least five link periods after its write, so the time to the last stub's
-  // appearance less those periods bounds the FIFO latency from above.
+  // The latency limit applies up to the FIFO write, which the ports do not show and the design's own check
+  // measures. A stub appears at its port at least five link periods after its write, so the time to the last
+  // stub's appearance less those periods bounds the FIFO latency from above, in netlist runs too.
   task automatic report_workload();
     real worst_latency = 0.0;
     real worst_first_latency = 0.0;
+    int port_bound;
     real first_completion = -1.0;
     real last_completion = -1.0;
     longint first_number = 0;
@@ -769,8 +771,12 @@ module stub_finder_tb;
     $display("NOTE workload: first word to first stub at the port %.2f, to last stub %.2f core cycles",
              worst_first_latency, worst_latency);
     worst_latency -= real'(FIFO_TO_PORT_LINK_PERIODS) * LINK_PERIOD_NS / core_period_ns;
+    port_bound = int'($ceil(worst_latency - 1.0e-6));
+    if (port_bound > LATENCY_LIMIT_CYCLES)
+      bench_error($sformatf("FIFO latency bound from the ports %0d core cycles, over the limit of %0d", port_bound,
+                            LATENCY_LIMIT_CYCLES));
     $display("FIGURE crossing_cycles %.1f", interval);
-    $display("FIGURE latency_cycles %0d", int'($ceil(worst_latency - 1.0e-6)));
+    $display("FIGURE port_latency_cycles %0d", port_bound);
 
     // Stubs lost at the full FIFOs, which the final counter reads have already matched
     $display("FIGURE drops %0d", dropped);
