@@ -12,11 +12,11 @@ PARTITION_NETLIST := build/event_partition/6_final.v
 TOP_NETLIST := build/stub_finder/6_final.v
 FINAL_LEVELS := $(LEVELS:%=build/%/6_final.done)
 
-.PHONY: signoff-checks test-checks check-scan check-xcheck check-flat-timing check-targets
-.PHONY: test-scan test-xcheck test-flat-timing test-targets $(LEVELS:%=check-scan-%)
+.PHONY: signoff-checks test-checks check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
+.PHONY: test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets $(LEVELS:%=check-scan-%)
 
 # Every check runs, and the target fails if any of them did
-SIGNOFF_CHECKS := check-scan check-xcheck check-flat-timing check-targets
+SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
 
 signoff-checks:
 	failed=""; \
@@ -24,9 +24,12 @@ signoff-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
-	@echo "signoff-checks: all four passed"
+	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
-test-checks: test-scan test-xcheck test-flat-timing test-targets
+test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets
+
+# Approved cells in each level's final netlist and routed DEF
+check-audit: $(LEVELS:%=audit-final-%)
 
 # Scan shift
 # $(call scan_shift,LEVEL,PARTITION,DIR): shifts through every chain of LEVEL with PARTITION as the partition's
@@ -75,8 +78,9 @@ test-scan: $(FINAL_LEVELS)
 scan-case:
 	$(call scan_shift,$(SCAN_LEVEL),$(CHECKS)/test_scan/event_partition.v,$(CHECKS)/test_scan/$(SCAN_LEVEL))
 
-# Unknown control outputs after reset, on the RTL in four states
-# $(call xcheck,RTL,DIR): runs the traffic on RTL and fails on an unknown valid, or unknown data while valid
+# Unknown control outputs after reset, in four states on the RTL and on the routed netlists
+# $(call xcheck,DESIGN,DIR): runs the traffic on the DESIGN files and fails on an unknown valid, or unknown data
+# while valid
 define xcheck
 mkdir -p $2
 printf '%s\n' $1 $(KIT_MODELS) tests/xcheck/xcheck_tb.sv > $2/files.f
@@ -113,6 +117,41 @@ test-xcheck:
 .PHONY: xcheck-case
 xcheck-case:
 	$(call xcheck,$(RTL:%=$(XCHECK_FAULT)/%),$(XCHECK_FAULT))
+
+# The top's routed netlist with the partition's routed netlist for its four instances. The bench holds scan_en,
+# test_mode and scan_in at 0, as on the RTL.
+XCHECK_NETLISTS := $(PARTITION_NETLIST) $(TOP_NETLIST)
+
+check-xcheck-netlist: $(FINAL_LEVELS)
+	$(call xcheck,$(XCHECK_NETLISTS),$(CHECKS)/xcheck_netlist)
+
+# The case is a sed script on a copy of one of the two netlists, and names the netlist and what must be reported
+XCHECK_NETLIST_CASE := tests/cases/xcheck_netlist_port_valid_reset.sed
+XCHECK_NETLIST_FAULT := $(CHECKS)/test_xcheck_netlist
+
+test-xcheck-netlist: $(FINAL_LEVELS)
+	rm -rf $(XCHECK_NETLIST_FAULT)
+	for netlist in $(XCHECK_NETLISTS); do \
+		mkdir -p $(XCHECK_NETLIST_FAULT)/$$(dirname $$netlist); \
+		cp $$netlist $(XCHECK_NETLIST_FAULT)/$$netlist; \
+	done
+	file=$$(sed -n 's/^# file: *//p' $(XCHECK_NETLIST_CASE)); \
+	[ -f "$(XCHECK_NETLIST_FAULT)/$$file" ] || { echo "$(XCHECK_NETLIST_CASE): no file: line naming a netlist"; exit 1; }; \
+	sed -f $(XCHECK_NETLIST_CASE) $$file > $(XCHECK_NETLIST_FAULT)/$$file; \
+	! cmp -s $$file $(XCHECK_NETLIST_FAULT)/$$file || { echo "$(XCHECK_NETLIST_CASE) changes nothing in $$file"; exit 1; }
+	if $(MAKE) --no-print-directory xcheck-netlist-case; then \
+		echo "$(XCHECK_NETLIST_CASE): the check passed"; exit 1; \
+	fi
+	grep -q '^# expect:' $(XCHECK_NETLIST_CASE) || { echo "$(XCHECK_NETLIST_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(XCHECK_NETLIST_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(XCHECK_NETLIST_FAULT)/xcheck.log \
+			|| { echo "$(XCHECK_NETLIST_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-xcheck-netlist: the flop without reset was found"
+
+.PHONY: xcheck-netlist-case
+xcheck-netlist-case:
+	$(call xcheck,$(XCHECK_NETLISTS:%=$(XCHECK_NETLIST_FAULT)/%),$(XCHECK_NETLIST_FAULT))
 
 # Flat timing, one session a mode and corner
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -153,11 +192,10 @@ flat-timing-case:
 	$(call flat_timing,func,slow,$(CHECKS)/test_flat_timing,CASE=$(FLAT_TIMING_CASE))
 
 # Targets that sign-off does not judge
-# IR drop comes from each level's whole sign-off run, the crossing latency from that of the top or else from its
-# bench run, and the flat clock figures from the sessions above where they ran.
+# IR drop comes from each level's whole sign-off run, and the flat clock figures from the sessions above where they
+# ran. The crossing latency is a goal of the top's sign-off run.
 SIGNOFF_REPORT_event_partition ?= build/signoff/event_partition/report.json
 SIGNOFF_REPORT_stub_finder ?= build/signoff/stub_finder/report.json
-BENCH_REPORT ?= build/signoff/stub_finder.bench/report.json
 
 # $(call targets,TOP_DEF)
 define targets
@@ -168,8 +206,7 @@ python3 scripts/check_targets.py \
 		--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
 	$(foreach level,$(LEVELS),--clock-report $(level)=build/$(level)/reports/5_3_eco_clock.rpt \
 		--signoff $(level)=$(SIGNOFF_REPORT_$(level)) --limits $(level)=signoff/$(level).limits.toml) \
-	$(foreach corner,slow fast,--flat-clock-report $(corner)=$(CHECKS)/flat_timing/func_$(corner)/clock.rpt) \
-	--bench $(SIGNOFF_REPORT_stub_finder) --bench $(BENCH_REPORT)
+	$(foreach corner,slow fast,--flat-clock-report $(corner)=$(CHECKS)/flat_timing/func_$(corner)/clock.rpt)
 endef
 
 check-targets: build/event_partition/2_2_scan.done $(FINAL_LEVELS)

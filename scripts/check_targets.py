@@ -197,8 +197,6 @@ def main():
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FILE",
                         help="report.json of a whole run")
     parser.add_argument("--limits", action="append", default=[], metavar="LEVEL=FILE")
-    parser.add_argument("--bench", action="append", default=[],
-                        help="report.json of a run of the top's bench; the first that ran it counts")
     arguments = parser.parse_args()
 
     clock_reports, signoff_reports, limits = (pairs(arguments.clock_report), pairs(arguments.signoff),
@@ -291,19 +289,6 @@ def main():
                           report, "listed")
             except (Unread, ValueError, json.JSONDecodeError) as error:
                 table.unread("clock, sign-off", level, "listed", report, error)
-
-    # Crossing latency of the workload, from the bench
-    limit = None
-    bench = next((path for path in arguments.bench if Path(path).exists()
-                  and "bench" in json.loads(Path(path).read_text()).get("checks", {})), None)
-    try:
-        limit = limit_of(limits["stub_finder"], "goal", "bench_max_latency_cycles")
-        latency = signoff_figure(bench, "bench_max_latency_cycles", "bench", ["rtl/", "tb/", "design.json"])
-        table.judge("crossing latency", "stub_finder", f"<= {limit:.0f} cycles", f"{latency:.0f} cycles",
-                    bench, latency <= limit)
-    except (Unread, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
-        table.unread("crossing latency", "stub_finder", f"<= {limit:.0f} cycles" if limit else "",
-                     bench or " ".join(arguments.bench), error)
 
     table.print()
     failures = table.failures()
