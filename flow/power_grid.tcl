@@ -92,6 +92,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Supply pins over the partitions
+# The partitions' straps are their supply pins, which the top's abstract would
+# hide. Each of them is carried as a strap and a pin of the top over its whole
+# length, so that the chip's grid can meet the straps anywhere on the block.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $hard_blocks [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is placed [$inst getOrient], and its straps are only carried for R0"
+  }
+  set x0 [[$inst getBBox] xMin]
+  set y0 [[$inst getBBox] yMin]
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set bterm [$block findBTerm $net_name]
+    foreach pin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $strap_layer} {
+          continue
+        }
+        set x1 [expr {$x0 + [$box xMin]}]
+        set y1 [expr {$y0 + [$box yMin]}]
+        set x2 [expr {$x0 + [$box xMax]}]
+        set y2 [expr {$y0 + [$box yMax]}]
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
