@@ -155,6 +155,7 @@ FORCE:
 # Sign-off command runs
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
@@ -172,19 +173,20 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
+# that need no routed layout
 ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
-		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck
+		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
 -include checks.mk
 
 # Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
-# step runs, and the target fails at the end if any did.
+# step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the release runs.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-event_partition views-event_partition gds-stub_finder
 	failed=""; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -199,3 +199,5 @@ $(CONGESTION_MAP): $(CONGESTION_MAP).sha
 		BLOCK_VIEWS=$(PARTITION_VIEWS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_init -exit scripts/congestion_map.tcl > build/event_partition/5_1_grt_congestion.log 2>&1 \
 		|| { tail -n 20 build/event_partition/5_1_grt_congestion.log; exit 1; }
+
+-include flow/handoff.mk

@@ -1,0 +1,124 @@
+# Hand-off of both routed levels to chip integration, and the top's pin table
+
+HANDOFF := build/handoff
+HANDOFF_THREADS := 4
+HANDOFF_MODES := func shift
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+
+handoff_files = $(HANDOFF)/$1/$1.gds $(HANDOFF)/$1/$1.lef $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.lib) \
+	$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_physical.v $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) \
+	$(HANDOFF_MODES:%=$(HANDOFF)/$1/$1_%.sdc)
+HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_files,$(level)))
+HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$(level)/handoff/%_standalone.pass))
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),\
+	$(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(mode)_references.txt build/$(level)/handoff/$(mode)_effective.sdc))
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,VARIABLES): a session on the routed level, its log in build/LEVEL/LOG.log
+handoff_session = $(call layout_stage,$1,$2,$3,THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF)/$1 $4)
+
+.PHONY: handoff pin-table test-pin-table
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+define handoff_rules
+# GDS: the top's holds the partitions
+$(HANDOFF)/$1/$1.gds: build/$1/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Netlists
+$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_physical.v &: build/$1/6_final.done flow/handoff_netlists.tcl \
+		$(CELLS)/physical.txt
+	mkdir -p $(HANDOFF)/$1
+	$$(call handoff_session,$1,flow/handoff_netlists.tcl,handoff_netlists,PHYSICAL_CELLS=$(CELLS)/physical.txt)
+
+# Parasitics: the sign-off run's own extraction of each corner, which the block was timed with
+$(HANDOFF)/$1/$1_slow.spef: build/signoff/$1/parasitics/slow_1p08V_125C.spef
+$(HANDOFF)/$1/$1_typ.spef: build/signoff/$1/parasitics/typ_1p20V_25C.spef
+$(HANDOFF)/$1/$1_fast.spef: build/signoff/$1/parasitics/fast_1p32V_m40C.spef
+$(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef):
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Timing views and abstract, one session a corner
+build/$1/handoff/views_%.done: build/$1/6_final.done flow/handoff_views.tcl $(call layout_constraints,$1) \
+		$(PLATFORM_DIR)/rcx_patterns.rules
+	mkdir -p $(HANDOFF)/$1 build/$1/handoff
+	$$(call handoff_session,$1,flow/handoff_views.tcl,handoff_views_$$*,CORNERS=$$*)
+	touch $$@
+
+# Constraints of each mode: the reference registers and the constraints as timed, on the original files, then a
+# standalone copy that must be timed exactly alike
+build/$1/handoff/%_references.txt build/$1/handoff/%_effective.sdc: build/$1/6_final.done flow/handoff_sdc.tcl \
+		$(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) constraints/$1_%.sdc constraints/$1_ports.sdc $(SIGNOFF_HELPER)
+	mkdir -p build/$1/handoff
+	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*,CORNERS="$(LAYOUT_CORNERS)" \
+		MODE_SDC=constraints/$1_$$*.sdc EFFECTIVE_SDC=build/$1/handoff/$$*_effective.sdc \
+		REFERENCES=build/$1/handoff/$$*_references.txt CLOCK_REPORT=build/$1/handoff/$$*_clock.rpt)
+
+$(HANDOFF)/$1/$1_%.sdc: build/$1/handoff/%_references.txt constraints/$1_%.sdc constraints/$1_ports.sdc \
+		scripts/resolve_sdc.py
+	python3 scripts/resolve_sdc.py --sdc constraints/$1_$$*.sdc --helper $(SIGNOFF_HELPER) \
+		--references $$< --layout build/$1/6_final.odb --out $$@
+
+build/$1/handoff/%_standalone.pass: $(HANDOFF)/$1/$1_%.sdc build/$1/handoff/%_effective.sdc
+	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*_standalone,CORNERS="$(LAYOUT_CORNERS)" \
+		MODE_SDC=$$< EFFECTIVE_SDC=build/$1/handoff/$$*_standalone_effective.sdc)
+	grep -q '^create_clock' build/$1/handoff/$$*_effective.sdc
+	diff <(grep -v '^#' build/$1/handoff/$$*_effective.sdc) \
+		<(grep -v '^#' build/$1/handoff/$$*_standalone_effective.sdc) > build/$1/handoff/$$*_standalone.diff \
+		|| { head -n 20 build/$1/handoff/$$*_standalone.diff; echo "$$<: not timed as the original"; exit 1; }
+	touch $$@
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The partition's timing views and abstract are the ones that the top was built and signed off with
+$(HANDOFF)/event_partition/event_partition_%.lib: $(PARTITION_VIEWS)/event_partition_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/event_partition/event_partition.lef: $(PARTITION_VIEWS)/event_partition.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The top's timing model of each corner is written in that corner's extraction session, and its abstract in the
+# slow one
+$(HANDOFF)/stub_finder/stub_finder_%.lib: build/stub_finder/handoff/views_%.done
+	test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(HANDOFF)/stub_finder/stub_finder.lef: build/stub_finder/handoff/views_slow.done
+	test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(LAYOUT_CORNERS:%=build/stub_finder/handoff/views_%.done): \
+	$(LAYOUT_CORNERS:%=$(PARTITION_VIEWS)/event_partition_%.lib) $(PARTITION_VIEWS)/event_partition.lef
+
+# Manifest, rewritten on every call since it records the checkout's state
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
+		$(foreach level,$(LAYOUT_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json) $(HANDOFF_FILES)
+
+# Pin table of the top, with the check of the readout core's order
+pin-table: doc/pin_table.rst
+
+doc/pin_table.rst: build/stub_finder/6_final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $< --out $@
+
+# The case swaps two cluster bus pins and moves a test pin north, and the check must name both
+PIN_ORDER_CASES := $(sort $(wildcard tests/cases/pin_order_*.def))
+
+test-pin-table:
+	mkdir -p build/checks/test_pin_table
+	test -n "$(PIN_ORDER_CASES)"
+	for case in $(PIN_ORDER_CASES); do \
+		report=build/checks/test_pin_table/$$(basename $$case .def).log; \
+		status=0; \
+		python3 scripts/pin_table.py $$case > $$report 2>&1 || status=$$?; \
+		cat $$report; \
+		if [ $$status -ne 1 ]; then echo "$$case: the check ended with $$status, not with a failure"; exit 1; fi; \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $$report || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done; \
+	done
+	@echo "test-pin-table: every planted pin fault was named"
