@@ -194,7 +194,11 @@ Module              Assertion                                   Property
                     ``assert_ascending``
 ``peak_finder``     ``assert_neighbouring_bins_exclusive``      Two neighbouring bins of a word are never both stubs
 ``crossing_tap``    unnamed                                     A partition gets a start at most every 12 cycles
-``stub_queue``      unnamed                                     No push into a full queue, no pop from an empty one
+``stub_queue``      unnamed                                     A push finds the one entry empty or being popped,
+                                                                and no pop from an empty queue
+``latency_check``   unnamed                                     Every stub written into a FIFO belongs to a
+                                                                crossing whose first word was sampled at most 40
+                                                                edges earlier
 ``stub_merge``      unnamed                                     Each stub has its port's tag parity, and tags
                                                                 advance by 2 with every end marker
 ``stub_fifo``       unnamed                                     No take from an empty read buffer, no read into a
@@ -218,6 +222,9 @@ Each check was seen to fail on a bad input.
   few over the cap fails it in the counter read.
 * The new resets, the phase sweep and the test-mode stretch catch the mutants that they were written for (next
   section).
+* With the limit of ``latency_check`` set to 33, every run with stubs fails at the first FIFO write of a last stub,
+  and the run's end fails on the worst latency of 34. With the merge turning to the other queue one edge late, the
+  queue assertion fires at the partner's second stub.
 
 Mutation testing
 ----------------
@@ -235,13 +242,17 @@ Level       Run                                       All        Control    Surv
 Top         ``build/signoff/stub_finder.mutants``,    26 of 30   19 of 20   1, 3, 22, 25, 108
             earlier bench and RTL
 Top         ``build/signoff/mut_top``                 27 of 30   19 of 20   1, 3, 25, 108
+Top         ``build/signoff/stub_finder``, whole run  28 of 30   19 of 20   2, 25, 108
+            after the merge queue change
 Partition   ``build/signoff/event_partition.          28 of 30   17 of 20   9, 11, 92, 99, 106
             benchtry``, earlier bench and RTL
 Partition   ``build/signoff/mut_part``                28 of 30   17 of 20   11, 12, 92, 99, 106
 =========== ========================================= ========== ========== ===============================
 
-Both final runs pass the bars (90% and 95% at the top, 93.3% and 85% in the partition). One mutant of each level
-is proved equivalent by sign-off, and the partition's control mutant 108 (a stage valid of the even update
+The last runs pass the bars (93.3% and 95% at the top, 93.3% and 85% in the partition). The merge queue change
+moved the top's draw, so its numbers differ from the earlier runs': the old survivor 1, an entry of a six-entry
+queue, has no counterpart in the one-entry queue, old 3 is now 2, and 25 and 108 kept their numbers. Sign-off
+proves two of the top's drawn mutants equivalent and one of the partition's, and the partition's control mutant 108 (a stage valid of the even update
 pipeline not reset) is set aside under its rule for reads that no output uses.
 
 Four mutants were caught by the changes.
@@ -272,11 +283,7 @@ No port behaviour in the specification can tell these mutants from the design, s
    * - Mutant
      - Change
      - Why no port shows it
-   * - Top 1
-     - Entry 4 of port 1's first merge queue loads whenever the write pointer is 4, pushed or not.
-     - The entry holds a waiting word only when the queue is full, with both pointers at 4. A partition's window
-       and its partner's are six cycles apart and the merge never stalls, so a queue holds at most two entries.
-   * - Top 3
+   * - Top 2
      - Partition 0's stub total register is clocked on the falling edge.
      - It loads the same value half a cycle earlier. The value comes from registers and is used six cycles later.
    * - Top 25
@@ -313,22 +320,44 @@ No port behaviour in the specification can tell these mutants from the design, s
 Measured figures
 ----------------
 
-The workload run prints the figures that sign-off records. They are from ``test=workload`` in
-``build/signoff/bench_try``.
+The workload run prints the figures that sign-off records. They are from ``test=workload`` in the top's bench
+check (``signoff run signoff/stub_finder.toml --only design,bench``, build/signoff/stub_finder.bench).
 
-=================== ========= ==================================================================================
-Figure              Value     Meaning
-=================== ========= ==================================================================================
-``crossing_cycles`` 3.0       Core cycles between completed crossings at full load (2.9976 measured over slots
-                              605 to 1,175), against the limit of 3.0
-``latency_cycles``  38        First word to the last stub at its port, less the 7.5 core cycles from FIFO to
-                              port, against the limit of 40 (45.15 cycles to the port)
-``drops``           1179      Stubs lost at the two full FIFOs in the run, matched by the drop counters, with
-                              12.7 stubs per crossing before the cap
-=================== ========= ==================================================================================
+========================= ========= ============================================================================
+Figure                    Value     Meaning
+========================= ========= ============================================================================
+``crossing_cycles``       3.0       Core cycles between completed crossings at full load (2.9976 measured over
+                                    slots 605 to 1,175), against the limit of 3.0
+``latency_cycles``        34        Worst edges from a crossing's first word at ``cluster_in`` to a stub written
+                                    into its FIFO, measured by ``latency_check``, against the limit of 40
+``port_latency_cycles``   38        First word to the last stub at its port, less the 7.5 core cycles from FIFO
+                                    to port, an upper bound of the same latency (45.15 cycles to the port)
+``drops``                 1179      Stubs lost at the two full FIFOs in the run, matched by the drop counters,
+                                    with 12.7 stubs per crossing before the cap
+========================= ========= ============================================================================
+
+The latency limit is judged twice. ``latency_check`` is part of the top's RTL and asserts the limit at every FIFO
+write, so every run that contains the top's RTL carries it: all twelve runs on the RTL, and the partition's
+gate-level runs, where only the partition is a netlist. Synthesis removes it, so the runs on the top's netlist
+carry only the bound from the ports, which the bench holds to 40 in ``test=workload``. The sign-off goal
+``bench_latency_cycles`` reads the RTL workload run, that is the direct measurement.
+
+Four-state runs
+---------------
+
+The same four-state bench (``tests/xcheck/xcheck_tb.sv``) runs twice with the same traffic and seed, and each run
+must meet the same rule: from the third link edge on, ``stub0_valid`` and ``stub1_valid`` must be known, and the
+stub data of a port must be known while its valid is high. ``make check-xcheck`` runs the RTL with the kit's SRAM
+models, and CI runs it on every change. ``make check-xcheck-netlist`` runs the top's routed netlist, with the
+partition's routed netlist in each of the four instances, on the kit's cell and SRAM models at zero delay, with
+``scan_en``, ``test_mode`` and ``scan_in`` held at 0. It needs the final netlists, so it is one of the sign-off
+checks. Every flip-flop and SRAM word starts unknown in both runs, and ``test-xcheck`` and ``test-xcheck-netlist``
+show that each run fails on a register whose reset has been removed. In the routed netlist the read data of the
+FIFO SRAMs stays unknown until written, and never reaches a port while valid.
 
 Not run
 -------
 
-This record covers the RTL. The gate-level runs and the coverage check of the sign-off configuration were not run
-with this bench, and the four-state simulator runs the twelve runs on the RTL only.
+The twelve runs go through the four-state simulator on the RTL only. On the routed netlists the four-state rule is
+judged by the shorter xcheck bench above, and the twelve runs go through sign-off's gate-level check in two states
+from random and all-ones starts.

@@ -1,7 +1,8 @@
 name,figure,value
 event_partition,bench_crossing_cycles,3
 event_partition,bench_drops,1179
-event_partition,bench_latency_cycles,38
+event_partition,bench_latency_cycles,34
+event_partition,bench_port_latency_cycles,38
 event_partition,cell_area_um2,275903
 event_partition,core_area_um2,1.05794e+06
 event_partition,die_area_um2,1.19489e+06
@@ -16,17 +17,18 @@ event_partition,timed_endpoints,11690
 event_partition,wire_length_um,912875
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_drops,1179
-stub_finder,bench_latency_cycles,38
-stub_finder,cell_area_um2,323546
+stub_finder,bench_latency_cycles,34
+stub_finder,bench_port_latency_cycles,38
+stub_finder,cell_area_um2,260747
 stub_finder,core_area_um2,2.11679e+06
 stub_finder,die_area_um2,7.0677e+06
-stub_finder,excepted_endpoints,6246
+stub_finder,excepted_endpoints,4814
 stub_finder,exceptions,10
-stub_finder,hold_slack_ns,0.091662
+stub_finder,hold_slack_ns,0.088585
 stub_finder,max_delays_ns,8.3167
 stub_finder,period_ns,8.3167
-stub_finder,power_mw,53.5478
-stub_finder,setup_slack_ns,2.31232
-stub_finder,synth_cells,9488
-stub_finder,timed_endpoints,20029
-stub_finder,wire_length_um,1.57197e+06
+stub_finder,power_mw,51.729
+stub_finder,setup_slack_ns,2.9532
+stub_finder,synth_cells,7512
+stub_finder,timed_endpoints,15813
+stub_finder,wire_length_um,1.40914e+06
