@@ -259,7 +259,9 @@ Power
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the macros (whose
 supply pins run upright on Metal4) and TopMetal1 straps, which are the partition's supply pins. The TopMetal1 pitch is
 a twelfth of the partition's pitch in the row, (823.2 + 20.16) / 12 = 70.28 um, so the top's straps meet those of
-every copy. The top uses the same layers, adds TopMetal1 signals in the strip only, and leaves TopMetal2 to the chip.
+every copy. Over the row the top draws each partition strap again as a strap and supply pin of its own, so that the
+top's abstract offers the chip supply pins over the whole block. The top uses the same layers, adds TopMetal1
+signals in the strip only, and leaves TopMetal2 to the chip.
 The static drop limit of 2.5% per rail is shared equally, 1.25% inside a partition and 1.25% in the top, because the
 two add.
 

@@ -1,0 +1,350 @@
+Stub finder integration
+=======================
+
+The stub finder is one hard block for the chip, ``stub_finder``, 3,362.88 x 2,101.68 um on IHP SG13G2. It holds
+four placements of the hardened partition ``event_partition`` (823.20 x 1,451.52 um) in a row under its north edge,
+two FIFO SRAMs and the top logic in the strip below the row. Every signal pin is on the south edge. The chip places
+the top only. The partition is handed off as well, because the top's netlist, parasitics and GDS refer to it by
+name. Ports, formats and registers are in ``doc/interface.rst``, and the floorplan and budgets are derived in
+``doc/plan.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from the routed databases (``build/<level>/6_final.*``) into
+``build/handoff/<level>/``. It also writes ``build/handoff/MANIFEST.txt``, which lists every file with its size and
+SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
+fails if a run did not pass or if any file that the run read has changed since.
+
+================== ================================ ==============================================================
+View               File                             Contents
+================== ================================ ==============================================================
+GDS                ``<level>.gds``                  the layout with the kit's cells and SRAMs merged in, and at the
+                                                    top the partition's own GDS under each instance
+LEF abstract       ``<level>.lef``                  outline, pins with antenna data, and blockages
+Timing models      ``<level>_<corner>.lib``         one Liberty cell a corner
+Netlist            ``<level>.v``                    the final netlist without fill, decap and antenna cells
+Physical netlist   ``<level>_physical.v``           every placed cell, with the supply connections, for LVS
+Parasitics         ``<level>_<corner>.spef``        extraction of the routed wires
+Constraints        ``<level>_func.sdc``,            each mode's constraints standing alone
+                   ``<level>_shift.sdc``
+================== ================================ ==============================================================
+
+The corners are those of the layout and of sign-off:
+
+======== ================================ ==================================
+Corner   Standard cells                   SRAMs
+======== ================================ ==================================
+slow     ``slow_1p08V_125C``              ``slow_1p08V_125C``
+typ      ``typ_1p20V_25C``                ``typ_1p20V_25C``
+fast     ``fast_1p32V_m40C``              ``fast_1p32V_m55C``
+======== ================================ ==================================
+
+The netlist without physical cells drops the cells whose LEF class is a spacer, antenna cell, well tap or end cap,
+and the session stops unless these are exactly the fill, decap and antenna cells of ``build/cells/physical.txt``.
+Tie cells drive constants and stay in both netlists.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are the sign-off run's own extraction of each level, with the kit's extraction rules and its via
+resistances, which the block was timed with. The rules hold one nominal model, so the three files carry the same
+values and differ in their capacitance unit: the slow file scales capacitance by 1.12 and the fast one by 0.88.
+Resistance is not scaled.
+
+Timing models
+~~~~~~~~~~~~~
+
+Both levels' models are written the same way. Each corner has a session of its own, which reads the routed
+database, extracts the wires at nominal values, propagates the clocks and reads a copy of the functional
+constraints without their ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
+model. ``write_timing_model`` then writes the cell. These sessions extract with the flow platform's rules, so the
+models rest on slightly different wires than the handed-off SPEF files. The partition's models come from ``flow/abstract.tcl`` and are
+the ones the top was built and signed off with. The top's come from ``flow/handoff_views.tcl``, whose session reads
+the partition's model of the same corner for the four instances.
+
+In the top's model each clock pin has its own clock tree delay, pulse width and minimum period, and every data pin
+is timed against exactly one clock:
+
+================================================================ ===========================================
+Pins                                                             Timed against
+================================================================ ===========================================
+``cluster_in[63:0]``, ``scan_in[7:0]``, ``scan_out[7:0]``         ``clk_core``
+``rst_core_n``                                                   ``clk_core``, setup only
+``stub0_*``, ``stub1_*``, ``scan_in[8]``, ``scan_out[8]``        ``clk_link``
+``rst_link_n``                                                   ``clk_link``, setup only
+``scan_en``, ``test_mode``                                       nothing
+================================================================ ===========================================
+
+================================ ============= ============= =============
+Figure of the model (ns)         slow          typ           fast
+================================ ============= ============= =============
+``clk_core`` clock tree delay    3.987..4.334  2.504..2.719  1.682..1.829
+``clk_core`` minimum period      6.175         3.992         2.727
+``clk_link`` clock tree delay    2.264..2.343  1.418..1.473  0.960..0.999
+``clk_link`` minimum period      8.189         5.031         3.245
+Partition's minimum period       6.967         4.268         2.916
+================================ ============= ============= =============
+
+The tree delays are the first entries of the tables, at an input slew of 0. What the top's model leaves out:
+
+* Timing inside the partitions. The top's minimum period of ``clk_core`` is shorter than the partition's own, so
+  the limit of 6.967 ns at the slow corner is only in ``event_partition_<corner>.lib``.
+* Any relation between ``clk_core`` and ``clk_link``. The crossings lie inside the block, and the model has no arc
+  from one clock to the other and no arc from an input to an output.
+* Path exceptions that name an end point or a point on the way. The model writer drops them and warns, so the
+  crossing bounds and the hold exceptions between the clocks are not in the model, and a pin path that ran under
+  one of them is timed as an ordinary path there, which may be tighter than sign-off.
+* Removal at the reset pins, since the constraints take hold off them.
+* Scan shift. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode, so they have no arcs, and the
+  shift mode has no model. It must be timed on the netlist with ``<level>_shift.sdc``.
+* Power. The models carry no leakage or internal power.
+* The sign-off spread of the wires. The models are timed on the nominal extraction at every corner.
+
+Abstracts
+~~~~~~~~~
+
+Both abstracts come from ``write_abstract_lef -bloat_occupied_layers``, the partition's in ``flow/abstract.tcl``
+and the top's in the slow session of ``flow/handoff_views.tcl``. Each blocks Metal1 to TopMetal1 over its whole
+outline, so only TopMetal2 is free over the block. The signal pins are Metal4 rectangles of 0.20 x 0.72 um on the
+south edge. The supply pins of the top are its TopMetal1 straps over the whole height of the block. Over the
+partitions they lie exactly on the partitions' own straps (see Power).
+
+Constraints
+~~~~~~~~~~~
+
+``<level>_func.sdc`` and ``<level>_shift.sdc`` are the constraints of sign-off (``constraints/``), with the ports
+file copied in where each mode sources it. The port budgets of the originals ask a helper of the sign-off command
+for the register nearest the mean clock arrival. The handed-off files name that register instead, chosen on the
+routed layout with all three corners at once (``flow/handoff_sdc.tcl``), so they need no helper. A second session
+reads each standalone file, and ``make handoff`` fails unless the constraints that the timer then holds are exactly
+those of the original (``build/<level>/handoff/<mode>_standalone.diff``).
+
+Pin order
+---------
+
+The pins stand west to east in the readout core's order (``doc/plan.rst``, pin plan). Stub port 1 comes first
+(data 31 down to 0, valid, ready), then ``clk_link`` and ``rst_link_n``, stub port 0, ``clk_core`` and
+``rst_core_n``, ``cluster_in[63]`` down to ``cluster_in[0]`` and the test pins. The pitch is 19.20 um, with 38.40 um
+between groups (``flow/stub_finder/settings.tcl``). ``make pin-table`` writes the table below from the routed DEF
+and fails, naming the first pin out of order, if the order differs or a pin is off the south edge.
+``make test-pin-table`` shows it failing on ``tests/cases/pin_order_swapped.def``.
+
+.. include:: pin_table.rst
+
+Clocks
+------
+
+================ ============================ ============ ================= ===============
+Clock            Function mode                Shift mode   Setup uncertainty Hold uncertainty
+================ ============================ ============ ================= ===============
+``clk_core``     8.3167 ns (120.24 MHz)       40.0 ns      0.25 ns           0.05 ns
+``clk_link``     12.475 ns (80.16 MHz)        40.0 ns      0.375 ns          0.05 ns
+================ ============================ ============ ================= ===============
+
+The two clocks are asynchronous in the function mode. In shift mode both pins carry the tester's scan clock. The
+chip must supply each clock within these uncertainties, with a driver as strong as ``sg13g2_buf_8`` and a slew of
+at most 0.75 ns, which are the constraints' assumptions.
+
+The table gives the rising edge's insertion delay, early to late with the 5% derates, and the mean at the
+registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics
+(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``). A corner alone
+gives the same figures as all three together.
+
+=================================================== ========================== ==========================
+Insertion delay (ns)                                slow                       fast
+=================================================== ========================== ==========================
+``clk_core`` at the top's 2,706 registers           4.003..4.710, mean 4.340   1.604..1.880, mean 1.737
+``clk_core`` at the four partition clock pins       2.525..2.909               0.995..1.146
+``clk_core`` inside a partition, from its pin       1.419..1.784, mean 1.572   0.579..0.721, mean 0.643
+``clk_link`` at the top's 328 registers             2.212..2.534, mean 2.372   0.909..1.046, mean 0.980
+=================================================== ========================== ==========================
+
+The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
+through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.924 to 4.710 ns at the
+slow corner (``doc/signoff.rst``, flat timing). With its own extraction, sign-off measured mean arrivals of
+4.280 ns (``clk_core``) and 2.359 ns (``clk_link``) at the slow corner and 1.748 and 0.991 ns at the fast corner
+(``build/signoff/stub_finder/report.json``).
+
+The port budgets are not referenced to the clock pin. Each is referenced to the register nearest the mean arrival
+of its clock, which the standalone SDC names (``clk_core`` at
+``u_config.g_working[3].limit[1]$_DFF_PP1_/CLK``, ``clk_link`` at
+``u_fifo1.g_buffer[0].u_entry.q[17]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means
+that the data must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's
+registers, which at the slow corner is about 4.34 ns after it reaches the pin. The chip's clock tree must balance its
+interface registers against that mean arrival.
+
+=============================================== ============ ================= =====================
+Pins                                            Clock        Outside, max (ns) Outside, min (ns)
+=============================================== ============ ================= =====================
+``cluster_in[63:0]``                            ``clk_core`` 3.3 (input)       0.0
+``stub0_ready``, ``stub1_ready``                ``clk_link`` 5.0 (input)       0.0
+``stub*_data``, ``stub*_valid``                 ``clk_link`` 5.6 (output)      0.0
+``scan_in[7:0]``, ``scan_out[7:0]``             ``clk_core`` 2.0               0.0
+``scan_in[8]``, ``scan_out[8]``                 ``clk_link`` 2.0               0.0
+=============================================== ============ ================= =====================
+
+Inputs are driven by ``sg13g2_buf_2`` and every output sees 20 fF in the constraints.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released through a two-stage synchronizer in its own
+domain. Each domain's synchronized reset is synchronized again into the other domain, so either pin empties both
+sides of the FIFOs and the reply queue (``rtl/stub_finder.sv``). The chip may release a reset at any time
+relative to the clocks. In shift mode ``test_mode`` takes the pins straight to the registers, and the tester holds
+them steady while it shifts.
+
+============================== ==================================================================================
+Event                          Behaviour
+============================== ==================================================================================
+``rst_core_n`` falls           The receiver ignores ``cluster_in``, registers and counters return to their reset
+                               values and every crossing in flight is lost. Both FIFOs and the reply queue are
+                               emptied. ``stub0_valid`` and ``stub1_valid`` fall at the second or third link edge.
+``rst_core_n`` rises           The core logic is released two core edges later, and each partition two edges after
+                               that through its own two stages (``rtl/event_partition.sv``). The receiver looks for
+                               the first start at once, and configuration packets are executed from slot 0 on.
+Partitions ready               Each partition clears its vote memories and raises ``ready`` 260 core edges after
+                               the core logic is released.
+First admitted cluster slot    The first slot whose number is a multiple of 4, once all four partitions are ready
+                               (``rtl/cluster_receiver.sv``). Good cluster slots before it count in ``count_lost``
+                               and produce no stubs.
+``rst_link_n`` falls           Both ports hold valid low, and both FIFOs and the reply queue are emptied. The core
+                               keeps running. Stubs that meet a held FIFO count in its drop counter, and replies
+                               that meet the held queue count as overruns.
+``rst_link_n`` rises           The ports are released two link edges later and the FIFO write sides two core edges
+                               after that. A ready in the first link cycle after the release finds valid low.
+First accepted stub word       A stub becomes valid at its port no earlier than five link periods after its FIFO
+                               write, and is taken at the first rising ``clk_link`` edge with valid and ready high.
+============================== ==================================================================================
+
+The behaviour is specified in ``doc/interface.rst`` (resets, admission after reset, latency).
+
+Power
+-----
+
+Both levels have one supply pair, ``VDD`` and ``VSS``. Metal1 rails of 0.44 um feed the rows, and TopMetal1 straps
+of 2.20 um at a pitch of 70.28 um for each net carry the supply (``flow/power_grid.tcl``,
+``flow/*/settings.tcl``). The pitch is a twelfth of the partition's pitch in the row, (823.20 + 20.16) / 12, so the
+top's straps run on into those of every partition at the row's south edge. Seen from the top's west edge, the first
+``VSS`` strap is centred at x = 27.17 um and the first ``VDD`` strap at x = 62.31 um (pin table above). Metal5
+straps of 2.00 um at 20 um carry the supply over the SRAMs, whose pins run north-south on Metal4.
+
+The top carries every partition strap as a strap and a pin of its own, drawn on the partition's strap, so the
+straps are supply pins of the top's abstract over the whole height of the block (``flow/power_grid.tcl``). The
+chip's TopMetal2 grid runs east-west and may meet them anywhere. Sign-off's drop analysis of each level puts ideal
+supplies on every TopMetal1 pin shape, so the chip's grid should cross the straps at least as often as its own
+drop budget asks, over the row as well as over the strip.
+
+The power comes from sign-off's power check on the workload run (``test=workload``, 45,625.734 ns, function mode,
+typical corner), with activity from a simulation without cell delays, so glitch power is left out. The top's
+figure counts each partition with the power of the partition's own run. The currents are the power over the
+typical corner's 1.20 V.
+
+==================================== ============= ============ ==========
+Part                                 Power (mW)    Current (mA) Share
+==================================== ============= ============ ==========
+one ``event_partition``              8.69          7.24         16.2%
+four partitions                      34.77         28.98        64.9%
+top logic and FIFOs                  18.78         15.65        35.1%
+whole block                          53.55         44.62        100%
+==================================== ============= ============ ==========
+
+The FIFO SRAMs take 6.18 mW of the top's share. Static IR drop, with ideal supplies at every TopMetal1 pin shape of
+the level, is 0.038% (0.454 mV on ``VSS``) in the partition and 0.039% (0.465 mV on ``VDD``) in the top, against
+1.25% each (``build/signoff/<level>/report.json``, checks ``power`` and ``ir``). Release figures: [RUN: power and
+IR drop of both levels at the release sign-off run].
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``) on one of the chains below, which the layout stitched by
+location (``build/<level>/scan_chains.txt``). No chain crosses a clock domain.
+
+========= ============ ======================================== ==============
+Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
+========= ============ ======================================== ==============
+0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  928 + 338
+2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  928 + 338
+4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  928 + 339
+6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  928 + 338
+8         ``clk_link`` top link domain                          328
+========= ============ ======================================== ==============
+
+``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that
+each register is clocked while it shifts. ``test_mode`` bypasses every reset synchronizer, the top's four and each
+partition's own, so that the tester controls the resets directly. In shift mode both are 1 and both clock pins
+carry the 25 MHz scan clock (``constraints/stub_finder_shift.sdc``). In the function mode both must be held at 0.
+The shift mode is constrained and signed off. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 has no
+constraints, and no test patterns have been generated.
+
+Routing and keep-outs
+---------------------
+
+========================= ================================== ==================================
+                          ``event_partition``                ``stub_finder``
+========================= ================================== ==================================
+Signal routing            Metal2 to Metal5                   Metal2 to TopMetal1
+Clock routing             Metal3 to Metal5                   Metal3 to TopMetal1
+Supply                    Metal1, Metal5, TopMetal1          Metal1, Metal5, TopMetal1
+Signal wire on TopMetal1  0 um                               22,040 um
+Blocked in the abstract   Metal1 to TopMetal1, whole outline Metal1 to TopMetal1, whole outline
+========================= ================================== ==================================
+
+The layer ranges are those of ``flow/<level>/settings.tcl`` and the wire lengths those of sign-off's routing check.
+Neither level routes on TopMetal2, which the chip may use over the whole block. The chip must not route on
+TopMetal1 or below inside the outline. Inside the top the partitions keep a halo of 10.08 um and the SRAMs one of
+4.0 um, and the rows stop 4.80 um inside the east and west edges and 3.78 um inside the north and south edges. The
+views define no halo around the block for the chip's placement.
+
+Cell audit
+----------
+
+Both levels use only the approved cells of the installed slow-corner Liberty. ``scripts/approved_cells.py`` reads
+the library at build time and excludes cells by what the Liberty says of them, not by name, and it fails if its
+rules and its own table of excluded cell families disagree (``make test-cells`` shows this on a library with an
+unlisted four-input cell). Of the 84 cells of ``sg13g2_stdcell_slow_1p08V_125C.lib``, 60 are approved:
+
+=============================== ================================================================================
+Rule                            Cells it excludes
+=============================== ================================================================================
+combinational, 4 inputs or more ``a221oi_1``, ``a22oi_1``, ``and4_1``, ``and4_2``, ``mux4_1``, ``nand4_1``,
+                                ``nor4_1``, ``nor4_2``, ``or4_1``, ``or4_2``
+drive strength 16               ``buf_16``, ``inv_16``
+latch                           ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
+three-state driver              ``ebufn_2``, ``ebufn_4``, ``ebufn_8``, ``einvn_2``, ``einvn_4``, ``einvn_8``
+bus holder                      ``sighold``
+=============================== ================================================================================
+
+The excluded cells are the don't-use list of synthesis and of every layout step. ``check-audit`` then holds each
+level's final netlist and routed DEF to the approved list, with the design's macros and the fill, tap, decap and
+antenna cells aside, and fails on any other instance (``make test-audit`` shows it naming excluded cells).
+AUDIT_RESULT
+
+What was checked and what was not
+---------------------------------
+
+=============================================== ==================================================================
+Item                                            State
+=============================================== ==================================================================
+Sign-off of both levels                         SIGNOFF PASS on the current layouts (``build/signoff/<level>``),
+                                                not release runs. The reports record no date or commit, and the
+                                                manifest confirms that they read the handed-off layouts.
+                                                [RUN: release verdicts, dates and commits of both levels]
+Own checks (scan shift, four-state outputs,     pass (``doc/signoff.rst``, results)
+flat timing, targets)
+Standalone constraints                          read back into exactly the constraints of the originals, both
+                                                levels and modes
+Netlists                                        physical cells counted in and out against the database
+Pin order                                       checked against the plan (``make pin-table``)
+Top's timing model and abstract                 written, not yet used in any timing run or compared with the
+                                                flat layout
+Shift mode timing                               signed off at each level, no timing model
+Capture mode, test patterns                     not constrained, not generated
+IR drop along the partitions' straps            not measured, each level was analysed with ideal supplies at its
+                                                own pins
+Top's DRC                                       the kit's main rules only, the extra rules ran on the partition
+Block in the chip                               TopMetal2 connection, DRC, LVS and antenna at the pins are the
+                                                chip's. [RUN: chip-level DRC and LVS with this block]
+``make signoff`` in one piece                   not yet run from a clean checkout (``README.rst``)
+=============================================== ==================================================================
