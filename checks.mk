@@ -13,10 +13,11 @@ TOP_NETLIST := build/stub_finder/6_final.v
 FINAL_LEVELS := $(LEVELS:%=build/%/6_final.done)
 
 .PHONY: signoff-checks test-checks check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
-.PHONY: test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets $(LEVELS:%=check-scan-%)
+.PHONY: check-antenna test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna $(LEVELS:%=check-scan-%)
 
 # Every check runs, and the target fails if any of them did
-SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
+SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets \
+	check-antenna
 
 signoff-checks:
 	failed=""; \
@@ -26,7 +27,7 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
-test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets
+test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: $(LEVELS:%=audit-final-%)
@@ -228,3 +229,67 @@ test-targets: build/event_partition/2_2_scan.done $(FINAL_LEVELS)
 			|| { echo "$(TARGETS_CASE): '$$line' not reported"; exit 1; }; \
 	done
 	@echo "test-targets: the wide channel and the outline were found"
+
+# Strict antenna check of the merged top
+# The kit's antenna deck, edited at run time, runs on the top's GDS with the partitions merged in. Both targets read
+# the files named below and build none of them, so that they can run on a snapshot.
+ANTENNA_GDS ?= build/stub_finder/6_final.gds
+ANTENNA_DEF ?= build/stub_finder/6_final.def
+ANTENNA_PARTITION_GDS ?= build/event_partition/6_final.gds
+ANTENNA_PARTITION_DEF ?= build/event_partition/6_final.def
+ANTENNA_PARTITION_LEF ?= $(PARTITION_VIEWS)/event_partition.lef
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 3h
+ANTENNA_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ANTENNA_PARTITION_LEF) \
+	$(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# $(call strict_antenna,GDS,DEF,DIR): one shell command that ends with 1 on a marker, and with 2 when an input is
+# missing or the deck or its report fails
+define strict_antenna
+rm -rf $3 && mkdir -p $3 || exit 2; \
+for file in $1 $2 $(ANTENNA_PARTITION_DEF) $(ANTENNA_LEF); do \
+	[ -f $$file ] || { echo "FAIL antenna: no $$file"; exit 2; }; \
+done; \
+python3 scripts/strict_antenna.py deck --kit-deck $(ANTENNA_KIT_DECK) --out $3/strict_antenna.drc || exit 2; \
+start=$$(date +%s); status=0; \
+timeout $(ANTENNA_TIMEOUT) klayout -b -r $3/strict_antenna.drc -rd input=$(abspath $1) -rd topcell=stub_finder \
+	-rd report=$(abspath $3)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $3/klayout.log 2>&1 || status=$$?; \
+echo "strict antenna deck: exit $$status after $$(( $$(date +%s) - start )) s on $1" > $3/run.txt; \
+cat $3/run.txt; \
+if [ $$status -ne 0 ]; then tail -n 20 $3/klayout.log; echo "FAIL antenna: the deck ended with $$status"; exit 2; fi; \
+status=0; \
+python3 scripts/strict_antenna.py report --report $3/antenna.lyrdb --def $2 --partition-def $(ANTENNA_PARTITION_DEF) \
+	$(ANTENNA_LEF:%=--lef %) --summary $3/summary.txt || status=$$?; \
+cat $3/run.txt >> $3/summary.txt; \
+exit $$status
+endef
+
+check-antenna:
+	$(call strict_antenna,$(ANTENNA_GDS),$(ANTENNA_DEF),$(CHECKS)/antenna)
+
+# The case takes the diodes on one partition's outputs out of the routed top and streams it as the flow does. The
+# wires that reached the diodes stay.
+ANTENNA_CASE := tests/cases/antenna_partition_outputs.txt
+ANTENNA_FAULT := $(CHECKS)/test_antenna
+
+test-antenna:
+	rm -rf $(ANTENNA_FAULT)
+	mkdir -p $(ANTENNA_FAULT)
+	python3 scripts/strict_antenna.py plant --case $(ANTENNA_CASE) --def $(ANTENNA_DEF) --lef $(ANTENNA_PARTITION_LEF) \
+		--out $(ANTENNA_FAULT)/stub_finder.def | tee $(ANTENNA_FAULT)/plant.log
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ANTENNA_FAULT)/stub_finder.def --map $(LAYOUT_MAP) \
+		$(foreach lef,$(PLATFORM_LEF) $(GDS_LEF_stub_finder),--lef $(lef)) \
+		$(GDS_CELLS_stub_finder:%=--gds %) $(ANTENNA_PARTITION_GDS:%=--block %) $(GDS_ALLOW_EMPTY:%=--allow-empty %) \
+		--out $(ANTENNA_FAULT)/stub_finder.gds > $(ANTENNA_FAULT)/merge.log 2>&1 || { cat $(ANTENNA_FAULT)/merge.log; exit 1; }
+	status=0; \
+	( $(call strict_antenna,$(ANTENNA_FAULT)/stub_finder.gds,$(ANTENNA_FAULT)/stub_finder.def,$(ANTENNA_FAULT)/check) ) \
+		|| status=$$?; \
+	if [ $$status -ne 1 ]; then echo "$(ANTENNA_CASE): the check ended with $$status, not with a marker"; exit 1; fi
+	grep -q '^# expect:' $(ANTENNA_CASE) || { echo "$(ANTENNA_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(ANTENNA_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(ANTENNA_FAULT)/check/summary.txt \
+			|| { echo "$(ANTENNA_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-antenna: the gates without their diodes were found"
+

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reading it against the requirements and working concrete cases
-through it. A second reading of the plan and the requirements added cases S1 to S5. Each row gives the failing
+through it. A second reading of the plan and the requirements added cases S1 to S5, and a hand-off review of the
+signed-off block added H1 to H7. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -121,3 +122,44 @@ Findings
      - medium
      - ``stub_dropped`` is a 6-bit count valid with ``stub_end``, added to the over-cap counter.
      - ``test=votes``: a crossing with 39 stubs at vote threshold 1, counter checked.
+   * - H1
+     - A merge queue held six entries where the schedule never fills more than one, so some 600 flip-flops with
+       their multiplexers served no case (seen as a surviving mutant on a queue entry).
+     - medium
+     - Queues cut to one entry, an assertion at that bound, the top rebuilt from synthesis (9,488 to 7,512 cells).
+     - Queue assertion in every run; ``test=fifo`` keeps all four queues at the bound for 400 six-stub crossings.
+   * - H2
+     - The latency figure was taken at the stub ports less an assumed FIFO-to-port delay, away from its definition.
+     - medium
+     - ``latency_check`` asserts the limit at every FIFO write and prints the worst (34 edges). The port bound stays
+       as ``port_latency_cycles`` and is held to 40 by the bench.
+     - Every RTL run; the top's goal ``bench_latency_cycles``; netlist runs carry the port bound.
+   * - H3
+     - The approved-cell audit of the routed databases was not part of ``make signoff``.
+     - low
+     - ``check-audit`` runs the audit on each level's final netlist and routed DEF inside ``make signoff``.
+     - ``check-audit``, failing case ``test-audit``.
+   * - H4
+     - The partition's LEF has no gate areas and the kit's antenna deck lets a driver on a higher metal protect a
+       net, so a net into a partition could break the antenna ratio in the top's GDS unseen.
+     - high
+     - A strict copy of the kit's deck, built at run time, in which only diodes protect, runs on the merged top GDS
+       in ``make signoff``. The flow's diodes at the partitions' inputs and at the loads of their outputs suffice:
+       no marker, while without the 44 diodes at partition 2's outputs the gate on ``stub_dropped[5]`` reaches 205.4.
+     - ``check-antenna`` on the merged top GDS, failing case ``test-antenna``.
+   * - H5
+     - The four-state check ran on the RTL only, where unknowns from unreset flip-flops and SRAM outputs can hide.
+     - medium
+     - The same bench and rule run on the routed netlists of both levels with the kit's models at zero delay.
+     - ``check-xcheck-netlist``, failing case ``test-xcheck-netlist``.
+   * - H6
+     - The top's DRC ran the kit's main rules only.
+     - low
+     - The main rules stay the release bar. The extra rule groups ran once on the final top GDS, in a run of their
+       own (862 rules, 48 minutes), and found no marker.
+     - ``signoff run --only drc`` with the extra rules, ``runs/closure.rst``.
+   * - H7
+     - ``runs/runs.csv`` clipped setup slack at zero and mixed four kinds of area in one column.
+     - low
+     - Signed worst setup (slow) and hold (fast) slack in every row, one column for each kind of area.
+     - ``runs/runs.csv``.

@@ -3,25 +3,41 @@ Own sign-off checks
 
 The sign-off command judges each level of the stub finder on its own, and some things fall between its checks.
 It never shifts the scan chains, it doesn't look for unknown values at the ports, it times the top against the
-partition's Liberty view instead of through the partition's netlist, and several targets of the specification
-(the floorplan's shape, the split of the IR drop budget, the crossing latency) have no check there. We cover these
-with four short checks of our own. ``make signoff-checks`` runs all four and fails if any of them fails, and
-``make test-checks`` runs each one on a bad input that it must reject. Everything they write goes to
-``build/checks/``.
+partition's Liberty view instead of through the partition's netlist, its antenna check reads the partition as an
+abstract without gate areas, and several targets of the specification (the floorplan's shape, the split of the IR
+drop budget) have no check there. We cover these with short checks of our own. ``make signoff-checks`` runs all of
+them and fails if any of them fails, and ``make test-checks`` runs each one on a bad input that it must reject.
+Everything they write goes to ``build/checks/``.
 
 ============================ ==================================================== ==============================
 Target                       What it checks                                       Failing case
 ============================ ==================================================== ==============================
+``check-audit``              every instance of both levels' final netlist and     ``test-audit``
+                             routed DEF is an approved cell, a macro or a
+                             physical cell
 ``check-scan``               every chain of both levels shifts a pattern through  ``test-scan``
                              in exactly its length
-``check-xcheck``             no stub port control output is unknown after reset   ``test-xcheck``
+``check-xcheck``             no stub port control output is unknown after reset,  ``test-xcheck``
+                             on the RTL
+``check-xcheck-netlist``     the same on the routed netlists of both levels       ``test-xcheck-netlist``
 ``check-flat-timing``        setup and hold of the top with the four partitions   ``test-flat-timing``
                              linked in, both modes, slow and fast corners
-``check-targets``            floorplan, IR drop, clock and latency targets        ``test-targets``
+``check-targets``            floorplan, IR drop and clock targets                 ``test-targets``
+``check-antenna``            antenna ratios of the merged top GDS with a deck     ``test-antenna``
+                             that counts only diodes as protection
 ============================ ==================================================== ==============================
 
-The checks read the final netlists, DEFs and parasitics of both levels, so they follow the layout flow
-(``build/<level>/6_final.*`` and ``reports/5_3_eco.spef``). Only ``check-xcheck`` runs on the RTL alone.
+The checks read the final netlists, DEFs, GDS and parasitics of both levels, so they follow the layout flow
+(``build/<level>/6_final.*`` and ``reports/5_3_eco.spef``). Only ``check-xcheck`` runs on the RTL alone, and CI runs
+it with its failing case.
+
+Cell audit
+----------
+
+``check-audit`` runs ``scripts/audit_cells.py`` on ``6_final.v`` and ``6_final.def`` of each level. Every instance
+must be a cell of ``build/cells/approved.txt``, which ``scripts/approved_cells.py`` derives from the installed
+slow-corner Liberty (``doc/plan.rst``, approved cells), a macro of the design, or a fill, tap, decap or antenna cell
+of ``physical.txt``. ``test-audit`` gives it a netlist and a DEF with excluded cells, which it must name.
 
 Scan shift
 ----------
@@ -61,6 +77,12 @@ The run must also carry stubs on both ports and at least one read-back reply, or
 which takes the reset off the read buffer count of the stub FIFOs. The count then starts unknown and never settles,
 and the check fails on ``stub0_valid`` and ``stub1_valid`` from 167 ns on.
 
+``check-xcheck-netlist`` runs the same bench, traffic and rule on the top's routed netlist with the partition's
+routed netlist in its four instances, on the kit's cell and SRAM models at zero delay, with ``scan_en``,
+``test_mode`` and ``scan_in`` held at 0. ``test-xcheck-netlist`` ties the reset pin of stub port 0's valid flop
+high in a copy of the top's netlist (``tests/cases/xcheck_netlist_port_valid_reset.sed``), and the check must report
+``stub0_valid`` unknown.
+
 Flat timing
 -----------
 
@@ -96,17 +118,39 @@ Outline ratio                die of the top's final DEF, long side south (wider 
 Static IR drop, each level   ``ir_drop_pct`` of the level's sign-off report               1.25% (limits)
 Clock insertion and skew     the flow's last clock report of each level, the flat         listed
                              sessions' clock reports and sign-off's figures where present
-Crossing latency             ``bench_max_latency_cycles`` of the top's sign-off report,   40 cycles (goal)
-                             else of its bench run
 ============================ ============================================================ =================
 
-The IR drop and latency limits are read from ``signoff/<level>.limits.toml``. A sign-off figure counts only if its
+The IR drop limits are read from ``signoff/<level>.limits.toml``. A sign-off figure counts only if its
 check ran (and, for the bench, passed) and if none of the files that the report lists under its inputs, within the
 level's build, the RTL or the bench, has changed since. The sign-off reports are taken from
-``build/signoff/<level>/report.json``, and ``SIGNOFF_REPORT_<level>`` and ``BENCH_REPORT`` name others.
+``build/signoff/<level>/report.json``, and ``SIGNOFF_REPORT_<level>`` names others. The crossing latency and the
+die area are goals of the sign-off runs themselves.
 
 ``test-targets`` gives the check ``tests/cases/targets_top_wide_channel.def``, a top of 1.5:1 whose middle channel
 is 30 um wide, and it must report both misses.
+
+Strict antenna check
+--------------------
+
+The partition's abstract carries gate areas on its inputs, but the kit's KLayout antenna deck counts a net as
+protected as soon as any diffusion joins it somewhere in the stack. A net between a partition and the top that
+reaches its driver only through a higher metal therefore passes, although its lower metals were charged while
+nothing drained them. ``check-antenna`` runs a stricter copy of the kit's deck on the merged top GDS
+(``build/stub_finder/6_final.gds``, with the four partitions). ``scripts/strict_antenna.py deck`` makes the copy at
+run time from the installed ``antenna.drc``: it clears the deck's global diode flag and lets diffusion zero a
+layer's ratio only where a diffusion area larger than the minimum diode (0.16 um2, rule Ant.g) joins the gate
+through that layer or a lower one. It stops if any of the four edited lines is not found exactly once, so a changed
+kit cannot give a silently weaker deck. Every net is then held to the kit's limits without a diode (cumulative
+metal ratio 200, cumulative via ratio 20). The report names, for each marker, the rule, the ratio, the net and the
+partition pin that the net reaches, and the check fails on any marker, on a missing or unreadable report, on a
+crash and after a time-out of three hours.
+
+``test-antenna`` takes the 44 diodes at the loads of ``u_partition2``'s outputs out of the routed top DEF
+(``tests/cases/antenna_partition_outputs.txt``), streams the GDS as the flow does, and requires the check to fail
+on the gate that ``stub_dropped[5]`` drives, which then reaches a Metal4 ratio of 205.4 against 200. Streaming the
+unchanged DEF the same way gives a GDS identical to the flow's. On the signed-off top the check finds no marker in
+679 s on four threads, so the diodes that the flow places beside the partitions' inputs and the loads of their
+outputs suffice. The deck reports ratios only with its markers, so the margin of a clean run is not known.
 
 Results
 -------
