@@ -79,17 +79,17 @@ Pins                                                             Timed against
 ================================ ============= ============= =============
 Figure of the model (ns)         slow          typ           fast
 ================================ ============= ============= =============
-``clk_core`` clock tree delay    3.987..4.334  2.504..2.719  1.682..1.829
-``clk_core`` minimum period      6.175         3.992         2.727
-``clk_link`` clock tree delay    2.264..2.343  1.418..1.473  0.960..0.999
-``clk_link`` minimum period      8.189         5.031         3.245
+``clk_core`` clock tree delay    3.900..4.231  2.447..2.657  1.641..1.776
+``clk_core`` minimum period      5.389         3.515         2.411
+``clk_link`` clock tree delay    1.392..1.471  0.874..0.931  0.592..0.634
+``clk_link`` minimum period      8.031         4.935         3.185
 Partition's minimum period       6.967         4.268         2.916
 ================================ ============= ============= =============
 
 The tree delays are the first entries of the tables, at an input slew of 0. What the top's model leaves out:
 
-* Timing inside the partitions. The top's minimum period of ``clk_core`` is shorter than the partition's own, so
-  the limit of 6.967 ns at the slow corner is only in ``event_partition_<corner>.lib``.
+* Timing inside the partitions. The top's minimum period of ``clk_core`` (5.389 ns at the slow corner) is shorter
+  than the partition's own, so the limit of 6.967 ns is only in ``event_partition_<corner>.lib``.
 * Any relation between ``clk_core`` and ``clk_link``. The crossings lie inside the block, and the model has no arc
   from one clock to the other and no arc from an input to an output.
 * Path exceptions that name an end point or a point on the way. The model writer drops them and warns, so the
@@ -148,31 +148,29 @@ at most 0.75 ns, which are the constraints' assumptions.
 
 The table gives the rising edge's insertion delay, early to late with the 5% derates, and the mean at the
 registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics
-(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``). A corner alone
-gives the same figures as all three together.
+(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``) of the release
+run (``runs/release.rst``).
 
 =================================================== ========================== ==========================
 Insertion delay (ns)                                slow                       fast
 =================================================== ========================== ==========================
-``clk_core`` at the top's 2,706 registers           4.003..4.710, mean 4.340   1.604..1.880, mean 1.737
-``clk_core`` at the four partition clock pins       2.525..2.909               0.995..1.146
-``clk_core`` inside a partition, from its pin       1.419..1.784, mean 1.572   0.579..0.721, mean 0.643
-``clk_link`` at the top's 328 registers             2.212..2.534, mean 2.372   0.909..1.046, mean 0.980
+``clk_core`` at the top's 2,010 registers           3.832..4.575, mean 4.188   1.561..1.847, mean 1.706
+``clk_core`` at the earliest partition clock pin    2.375                      0.958
+``clk_core`` inside a partition, from its pin       1.433..1.825, mean 1.595   0.597..0.794, mean 0.673
+``clk_link`` at the top's 328 registers             1.368..1.599, mean 1.479   0.570..0.685, mean 0.628
 =================================================== ========================== ==========================
 
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
-through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.924 to 4.710 ns at the
-slow corner (``doc/signoff.rst``, flat timing). With its own extraction, sign-off measured mean arrivals of
-4.280 ns (``clk_core``) and 2.359 ns (``clk_link``) at the slow corner and 1.748 and 0.991 ns at the fast corner
-(``build/signoff/stub_finder/report.json``).
+through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.835 to 4.605 ns at the
+slow corner (``doc/signoff.rst``, results). Sign-off's own mean arrivals agree with the table: 4.188 ns
+(``clk_core``) and 1.479 ns (``clk_link``) at the slow corner, 1.707 and 0.629 ns at the fast corner.
 
-The port budgets are not referenced to the clock pin. Each is referenced to the register nearest the mean arrival
-of its clock, which the standalone SDC names (``clk_core`` at
-``u_config.g_working[3].limit[1]$_DFF_PP1_/CLK``, ``clk_link`` at
-``u_fifo1.g_buffer[0].u_entry.q[17]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means
-that the data must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's
-registers, which at the slow corner is about 4.34 ns after it reaches the pin. The chip's clock tree must balance its
-interface registers against that mean arrival.
+The port budgets are not referenced to the clock pin. Each is referenced to the clock pin nearest the mean arrival
+of its clock, which the standalone SDC names (``clk_core`` at ``u_fifo0.u_ram.u_macro/A_CLK``, ``clk_link`` at
+``u_port0.u_data.q[20]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
+must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's registers, which
+at the slow corner is about 4.19 ns after it reaches the pin. The chip's clock tree must balance its interface
+registers against that mean arrival.
 
 =============================================== ============ ================= =====================
 Pins                                            Clock        Outside, max (ns) Outside, min (ns)
@@ -244,16 +242,15 @@ typical corner's 1.20 V.
 ==================================== ============= ============ ==========
 Part                                 Power (mW)    Current (mA) Share
 ==================================== ============= ============ ==========
-one ``event_partition``              8.69          7.24         16.2%
-four partitions                      34.77         28.98        64.9%
-top logic and FIFOs                  18.78         15.65        35.1%
-whole block                          53.55         44.62        100%
+one ``event_partition``              8.69          7.24         16.8%
+four partitions                      34.77         28.98        67.2%
+top logic and FIFOs                  16.96         14.13        32.8%
+whole block                          51.73         43.11        100%
 ==================================== ============= ============ ==========
 
 The FIFO SRAMs take 6.18 mW of the top's share. Static IR drop, with ideal supplies at every TopMetal1 pin shape of
-the level, is 0.038% (0.454 mV on ``VSS``) in the partition and 0.039% (0.465 mV on ``VDD``) in the top, against
-1.25% each (``build/signoff/<level>/report.json``, checks ``power`` and ``ir``). Release figures: [RUN: power and
-IR drop of both levels at the release sign-off run].
+the level, is 0.038% (0.454 mV on ``VSS``) in the partition and 0.039% (0.462 mV on ``VDD``) in the top, against
+1.25% each (checks ``power`` and ``ir`` of the release runs, ``runs/release.rst``).
 
 Test
 ----
@@ -264,10 +261,10 @@ location (``build/<level>/scan_chains.txt``). No chain crosses a clock domain.
 ========= ============ ======================================== ==============
 Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 ========= ============ ======================================== ==============
-0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  928 + 338
-2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  928 + 338
-4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  928 + 339
-6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  928 + 338
+0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  928 + 251
+2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  928 + 251
+4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  928 + 252
+6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  928 + 251
 8         ``clk_link`` top link domain                          328
 ========= ============ ======================================== ==============
 
@@ -287,7 +284,7 @@ Routing and keep-outs
 Signal routing            Metal2 to Metal5                   Metal2 to TopMetal1
 Clock routing             Metal3 to Metal5                   Metal3 to TopMetal1
 Supply                    Metal1, Metal5, TopMetal1          Metal1, Metal5, TopMetal1
-Signal wire on TopMetal1  0 um                               22,040 um
+Signal wire on TopMetal1  0 um                               25,427 um
 Blocked in the abstract   Metal1 to TopMetal1, whole outline Metal1 to TopMetal1, whole outline
 ========================= ================================== ==================================
 
@@ -319,7 +316,16 @@ bus holder                      ``sighold``
 The excluded cells are the don't-use list of synthesis and of every layout step. ``check-audit`` then holds each
 level's final netlist and routed DEF to the approved list, with the design's macros and the fill, tap, decap and
 antenna cells aside, and fails on any other instance (``make test-audit`` shows it naming excluded cells).
-AUDIT_RESULT
+In the release run (``runs/release.rst``) the audit found no cell outside the list:
+
+=================== =========================== ===============================================================
+Level               File                        Instances
+=================== =========================== ===============================================================
+``event_partition`` routed DEF                  17,500 approved, 1,018 tie, 37,158 fill, 4 SRAMs
+``stub_finder``     routed DEF                  12,218 approved, 515 tie, 112,869 fill, 994 antenna,
+                                                2 SRAMs, 4 partitions
+both                final netlists              the same cells without fill
+=================== =========================== ===============================================================
 
 What was checked and what was not
 ---------------------------------
@@ -327,12 +333,17 @@ What was checked and what was not
 =============================================== ==================================================================
 Item                                            State
 =============================================== ==================================================================
-Sign-off of both levels                         SIGNOFF PASS on the current layouts (``build/signoff/<level>``),
-                                                not release runs. The reports record no date or commit, and the
-                                                manifest confirms that they read the handed-off layouts.
-                                                [RUN: release verdicts, dates and commits of both levels]
-Own checks (scan shift, four-state outputs,     pass (``doc/signoff.rst``, results)
-flat timing, targets)
+Sign-off of both levels                         SIGNOFF PASS in the release runs (``signoff run --release``) of
+                                                both levels, inside ``make signoff`` from a clean checkout
+                                                (``runs/release.rst``, ``signoff/reports/``). The manifest
+                                                confirms that the runs read the handed-off layouts.
+Own checks                                      all seven pass in the same run: cell audit, scan shift, four-state
+                                                outputs on RTL and netlists, flat timing, targets and the strict
+                                                antenna check (``doc/signoff.rst``, results)
+Top's DRC with the kit's extra rules            clean, in a run of its own on the same top GDS
+                                                (``runs/release.rst``); the release runs use the main rules
+Cell audit                                      no cell outside the approved list in either level's final
+                                                netlist and routed DEF
 Standalone constraints                          read back into exactly the constraints of the originals, both
                                                 levels and modes
 Netlists                                        physical cells counted in and out against the database
@@ -341,10 +352,8 @@ Top's timing model and abstract                 written, not yet used in any tim
                                                 flat layout
 Shift mode timing                               signed off at each level, no timing model
 Capture mode, test patterns                     not constrained, not generated
-IR drop along the partitions' straps            not measured, each level was analysed with ideal supplies at its
-                                                own pins
-Top's DRC                                       the kit's main rules only, the extra rules ran on the partition
-Block in the chip                               TopMetal2 connection, DRC, LVS and antenna at the pins are the
-                                                chip's. [RUN: chip-level DRC and LVS with this block]
-``make signoff`` in one piece                   not yet run from a clean checkout (``README.rst``)
+IR drop with the chip's grid                    not analysed; each level was analysed with ideal supplies at
+                                                every TopMetal1 pin shape
+Block in the chip                               TopMetal2 connection, DRC, LVS and antennas at the pins are the
+                                                chip's, and were not run here
 =============================================== ==================================================================

@@ -156,6 +156,10 @@ Flat timing through the partitions' netlists (``make check-flat-timing``) puts t
 tree is deep (up to 20 levels) because the fanout limit of 8 and the missing drive-16 buffers leave no strong root
 driver, and it still passes the clock checks.
 
+After the merge queue change the top's tree reaches its 2,010 core registers at 4.19 ns mean with 0.26 ns of skew
+and its link registers at 1.48 ns, and flat timing puts all core registers at 3.84 to 4.61 ns (sign-off and
+``make check-flat-timing`` in the clean run at commit 882b84c, ``runs/release.rst``).
+
 Each reset is synchronized in its own domain and also into the other one. The core logic is released two core edges
 after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
 write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain

@@ -155,38 +155,38 @@ outputs suffice. The deck reports ratios only with its markers, so the margin of
 Results
 -------
 
-The figures below are from the routed layouts of 21 December 2026 (``6_final.def`` of the partition
-``86b700b3e59c``, of the top ``f3afc9a5882c``), on the RTL of commit ``1219f57``.
+The figures below are from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit 882b84c with an
+empty build folder (``runs/release.rst``), which ran every check of the table but the strict antenna check. That
+check ran on the same top GDS (SHA-256 ``32fa72ba658c``) from the working tree of commit f6b8def.
 
 =============================== ==================================================================== ========
 Check                           Figures                                                              Result
 =============================== ==================================================================== ========
+Cell audit, partition           17,500 approved cells, 1,018 tie, 37,158 fill in the routed DEF, 4   pass
+                                SRAMs, none outside the list
+Cell audit, top                 12,218 approved cells, 515 tie, 112,869 fill, 994 antenna in the     pass
+                                routed DEF, 4 partitions and 2 SRAMs, none outside the list
 Scan shift, partition           2 chains of 928 flops, 1,856 flops in all                            pass
-Scan shift, top                 chains 0 to 7 of 1,266 or 1,267 flops (928 in the partition), chain  pass
-                                8 of 328, 3,034 top flops in all
-Unknown outputs                 651 link edges, 301 stubs and 19 replies on port 0, 282 stubs on     pass
+Scan shift, top                 chains 0 to 7 of 1,179 or 1,180 flops (928 in the partition), chain  pass
+                                8 of 328
+Unknown outputs, RTL            651 link edges, 301 stubs and 19 replies on port 0, 282 stubs on     pass
                                 port 1, no unknown valid or data
-Flat timing, func slow          setup +1.323 ns (SRAM read to the peak finder in ``u_partition3``),  pass
-                                hold +0.205 ns
-Flat timing, func fast          setup +3.959 ns, hold +0.075 ns (``stub1_valid`` output)             pass
-Flat timing, shift slow         setup +1.153 ns (``rst_core_n`` to a partition register, recovery),  pass
-                                hold +0.205 ns
-Flat timing, shift fast         setup +5.481 ns, hold +0.075 ns                                      pass
+Unknown outputs, netlists       the same traffic and counts on the routed netlists                   pass
+Flat timing, func slow          setup +1.323 ns, hold +0.264 ns                                      pass
+Flat timing, func fast          setup +4.044 ns, hold +0.086 ns                                      pass
+Flat timing, shift slow         setup +1.105 ns (``rst_core_n`` to a partition register, recovery),  pass
+                                hold +0.264 ns
+Flat timing, shift fast         setup +5.438 ns, hold +0.086 ns                                      pass
 Partition utilization           52.92%                                                               pass
 Channels                        20.16 um, all three                                                  pass
 Outline                         3362.88 x 2101.68 um, 1.6001:1                                       pass
-Crossing latency                38 cycles (the top's bench run)                                      pass
-Static IR drop, partition       0.038% (0.45 mV on VSS at 8.69 mW), estimate                         pass
-Static IR drop, top             0.039% (0.47 mV on VDD at 18.8 mW), estimate                         pass
+Static IR drop, partition       0.038% (0.454 mV at 8.69 mW)                                         pass
+Static IR drop, top             0.038% (0.462 mV at 51.7 mW)                                         pass
+Strict antenna, merged top      no marker, 679 s                                                     pass
 =============================== ==================================================================== ========
 
-When this table was first made, no whole sign-off run existed, and the two IR figures came from runs of sign-off's
-power and IR checks alone (``--only power,ir``, read with ``SIGNOFF_REPORT_<level>``). Since the whole runs of both
-levels (commits be99a94 and 5125a3c), ``make signoff-checks`` reads their reports and all four checks pass, with
-0.038% and 0.039% of static drop. The crossing latency comes from the top's whole run.
-
 Two figures of the flat timing show what the levels alone don't. In ``shift`` the test mode takes ``rst_core_n``
-straight to every register, through the top's reset tree and then the partition's, and that path of 6.9 ns is the
-worst setup in the mode, against the bound of one core period. The top's own sign-off sees it only to the partition
-pin. The clock insertion delay of ``clk_core`` at the slow corner is 3.924 to 4.710 ns flat (0.786 ns of skew with
-the derates), where the top's own report reads 2.450 to 4.586 ns, because it takes the partition pin as a sink.
+straight to every register, through the top's reset tree and then the partition's, and that path is the worst
+setup in the mode, against the bound of one core period. The top's own sign-off sees it only to the partition pin.
+The clock insertion delay of ``clk_core`` at the slow corner is 3.835 to 4.605 ns flat (0.770 ns of skew with the
+derates), where the top's own report reads 2.347 to 4.476 ns, because it takes the partition pins as sinks.

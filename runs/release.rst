@@ -1,0 +1,77 @@
+Clean sign-off and release runs
+===============================
+
+Each run below starts from a clean clone of the repository at one commit, with ``build`` a link to an empty
+folder, and runs::
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 LAYOUT_THREADS=4
+    make handoff
+
+``make signoff`` synthesizes both levels, takes them to GDS, writes the partition's views one corner a session,
+runs ``signoff run --release`` on ``event_partition`` and then on ``stub_finder``, and then the own checks of
+``make signoff-checks``. Thread counts are pinned as above, and the layout repeats exactly at them: the top GDS of
+the clean run at 882b84c has the same SHA-256 (``32fa72ba658c``) as the one built in the working tree.
+
+First clean run, commit 882b84c
+-------------------------------
+
+The run took 25 min 55 s of wall time, and ``make handoff`` another 24 s. Both release runs passed, and so did
+the six own checks that ``make signoff`` held at that commit::
+
+    SIGNOFF PASS event_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS stub_finder: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    signoff-checks: all 6 passed
+
+The clone stood in a folder with no ``../shared/lock`` beside it, so ``lock`` had nothing to compare there. The
+strict antenna check was not yet part of ``make signoff``. It ran on the same top GDS from the working tree of
+commit f6b8def and found no marker in 679 s (``doc/signoff.rst``). The failing cases of the six checks
+(``make test-checks``) ran in the same build, and ``test-antenna`` on the same top in the working tree of f6b8def,
+and each failed as it must.
+
+Against the last whole runs of each level (be99a94 for the partition, 5125a3c for the top):
+
+=================================== ================== ================== ================== ==================
+Figure                              partition, before  partition, now     top, before        top, now
+=================================== ================== ================== ================== ==================
+setup slack, slow (ns)              1.322              1.322              2.312              2.953
+hold slack, fast (ns)               0.118              0.118              0.092              0.089
+cells at synthesis                  14,722             14,722             9,488              7,512
+cell area (um2)                     275,903            275,903            323,546            260,747
+wire length (m)                     0.913              0.913              1.572              1.409
+power, workload (mW)                8.69               8.69               53.5               51.7
+static IR drop                      0.038%             0.038%             0.039%             0.039%
+latency (cycles)                    38 at the ports    34 at the FIFOs    38 at the ports    34 at the FIFOs
+coverage, lines and branches        100%, 99%          100%, 99%          99.7%, 98.7%       99.7%, 98.3%
+mutants caught, all and control     93.3%, 85%         93.3%, 85%         90%, 95%           93.3%, 95%
+flat timing, worst setup and hold   1.153, 0.075 ns    1.105, 0.086 ns
+=================================== ================== ================== ================== ==================
+
+What changed in between:
+
+* The top's merge queues went from six entries to one, with an assertion at that bound, which removed 696
+  flip-flops and their multiplexers from the top. The partition's RTL and netlist are unchanged.
+* ``latency_check`` measures the latency at the FIFO writes (34 edges). The port bound is now
+  ``bench_port_latency_cycles`` (38), and the top's goal ``bench_latency_cycles`` reads the direct figure.
+* The top draws every partition strap as a TopMetal1 strap and supply pin of its own.
+* The locked limits gained the die area goals of both levels, and all goals passed (two at the partition, four at
+  the top).
+* ``make signoff`` gained the cell audit of the final netlists and DEFs, the four-state check on the routed
+  netlists and, after this run, the strict antenna check.
+
+The partition's figures did not move, because its netlist and layout are the same.
+
+Extra DRC rule groups on the top
+--------------------------------
+
+The release runs hold the top to the kit's main rules, as the command does for a release of over 10,000 cells. The
+extra rule groups ran once on the final top GDS (``32fa72ba658c``, the same file as in the clean run) with a
+configuration that differs from ``signoff/stub_finder.toml`` only in ``extra_rules = true``, its file paths and a
+patience of 8, as ``signoff run --only drc -j 4``. It took 2,868 s, and its six extra groups ran from 13 to 47
+minutes each::
+
+    PASS  drc          3 of 3 items passed, 2868 s
+            note: black boxes, not checked inside: event_partition (passed in build/signoff/event_partition/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck item reads "ran 862 KLayout rules", with no marker. The partition's own runs include the extra rules.
