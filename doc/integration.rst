@@ -59,9 +59,9 @@ Both levels' models are written the same way. Each corner has a session of its o
 database, extracts the wires at nominal values, propagates the clocks and reads a copy of the functional
 constraints without their ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
 model. ``write_timing_model`` then writes the cell. These sessions extract with the flow platform's rules, so the
-models rest on slightly different wires than the handed-off SPEF files. The partition's models come from ``flow/abstract.tcl`` and are
-the ones the top was built and signed off with. The top's come from ``flow/handoff_views.tcl``, whose session reads
-the partition's model of the same corner for the four instances.
+models rest on slightly different wires than the handed-off SPEF files. The partition's models come from
+``flow/abstract.tcl`` and are the ones the top was built and signed off with. The top's come from
+``flow/handoff_views.tcl``, whose session reads the partition's model of the same corner for the four instances.
 
 In the top's model each clock pin has its own clock tree delay, pulse width and minimum period, and every data pin
 is timed against exactly one clock:

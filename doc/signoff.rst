@@ -149,15 +149,16 @@ crash and after a time-out of three hours.
 (``tests/cases/antenna_partition_outputs.txt``), streams the GDS as the flow does, and requires the check to fail
 on the gate that ``stub_dropped[5]`` drives, which then reaches a Metal4 ratio of 205.4 against 200. Streaming the
 unchanged DEF the same way gives a GDS identical to the flow's. On the signed-off top the check finds no marker in
-679 s on four threads, so the diodes that the flow places beside the partitions' inputs and the loads of their
-outputs suffice. The deck reports ratios only with its markers, so the margin of a clean run is not known.
+about 12 minutes on four threads, so the diodes that the flow places beside the partitions' inputs and the loads
+of their outputs suffice. The deck reports ratios only with its markers, so the margin of a clean run is not
+known.
 
 Results
 -------
 
-The figures below are from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit 882b84c with an
-empty build folder (``runs/release.rst``), which ran every check of the table but the strict antenna check. That
-check ran on the same top GDS (SHA-256 ``32fa72ba658c``) from the working tree of commit f6b8def.
+The figures below are from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit
+508005b with an empty build folder (``runs/release.rst``, excerpts in ``signoff/reports/own_checks.txt``). The
+clean run at commit 882b84c, before the strict antenna check joined, gave the same figures for the other six.
 
 =============================== ==================================================================== ========
 Check                           Figures                                                              Result
@@ -182,7 +183,7 @@ Channels                        20.16 um, all three                             
 Outline                         3362.88 x 2101.68 um, 1.6001:1                                       pass
 Static IR drop, partition       0.038% (0.454 mV at 8.69 mW)                                         pass
 Static IR drop, top             0.038% (0.462 mV at 51.7 mW)                                         pass
-Strict antenna, merged top      no marker, 679 s                                                     pass
+Strict antenna, merged top      no marker, 853 s                                                     pass
 =============================== ==================================================================== ========
 
 Two figures of the flat timing show what the levels alone don't. In ``shift`` the test mode takes ``rst_core_n``

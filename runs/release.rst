@@ -60,6 +60,27 @@ What changed in between:
 
 The partition's figures did not move, because its netlist and layout are the same.
 
+Release run, commit 508005b
+---------------------------
+
+The release commit is 508005b, tagged ``v1.0``. The clean clone stood beside the locked limits, so ``lock`` was
+compared too. ``make signoff`` took 40 min 59 s of wall time (4.2 GB at most in one process), of which the strict
+antenna check took 853 s, and ``make handoff`` 25 s::
+
+    SIGNOFF PASS event_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS stub_finder: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS antenna: no marker
+    signoff-checks: all 7 passed
+
+Every figure of both reports equals that of the clean run at 882b84c, the simulation times aside, and both GDS
+files are the same (top ``32fa72ba658c``, partition ``11fde8e45e77``), so the table above holds for the release.
+Excerpts of both reports and of the own checks are in ``signoff/reports/``. ``make handoff`` wrote the 24 view files
+of both levels with the manifest, which names commit 508005b with a clean tree and both release verdicts, and found
+every input of both runs unchanged.
+
+``make test-checks`` then ran in the same build (13 min 17 s) and each of the seven checks failed on its bad input
+as it must, ``test-antenna`` on a top with the diodes at partition 2's outputs removed (ratio 205.4 against 200).
+
 Extra DRC rule groups on the top
 --------------------------------
 

@@ -24,3 +24,7 @@ first_synthesis_top,stub_finder,synthesis,0.372,not measured,,,,210500,,afd8ab1,
 partition_reset_recovery_before,event_partition,place,-2.720,-0.360,,,,,643695,1bb060f,estimates at placement
 whole_signoff,event_partition,signoff,1.322,0.118,0,0,1194900,275903,,be99a94,
 whole_signoff,stub_finder,signoff,2.312,0.092,0,0,7067700,323546,,5125a3c,
+clean_signoff,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,882b84c,clean make signoff with release runs
+clean_signoff,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,882b84c,clean make signoff with release runs
+release,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,508005b,release run in a clean make signoff
+release,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,508005b,release run in a clean make signoff
