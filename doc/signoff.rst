@@ -150,8 +150,11 @@ crash and after a time-out of three hours.
 on the gate that ``stub_dropped[5]`` drives, which then reaches a Metal4 ratio of 205.4 against 200. Streaming the
 unchanged DEF the same way gives a GDS identical to the flow's. On the signed-off top the check finds no marker in
 about 12 minutes on four threads, so the diodes that the flow places beside the partitions' inputs and the loads
-of their outputs suffice. The deck reports ratios only with its markers, so the margin of a clean run is not
-known.
+of their outputs suffice. The deck reports ratios only with its markers, so the check itself gives no margin. A
+one-off probe with the deck's limits lowered to 40 (metal) and 4 (via) on the release top GDS put 1,192 nets above
+40, with the worst cumulative metal ratio at 199.8 (``net1733`` into ``rebuffer1737`` in the top) and 197.5 inside
+a partition, and no via ratio above 4 (``runs/release.rst``). The margin against 200 is therefore thin: the
+router's antenna repair stops just under the limit.
 
 Results
 -------

@@ -81,6 +81,26 @@ every input of both runs unchanged.
 ``make test-checks`` then ran in the same build (13 min 17 s) and each of the seven checks failed on its bad input
 as it must, ``test-antenna`` on a top with the diodes at partition 2's outputs removed (ratio 205.4 against 200).
 
+Antenna margin on the release top
+---------------------------------
+
+The strict antenna deck writes ratios only with its markers. To see the margin, the same strict deck ran once on the
+release top GDS with its limits lowered to 40 for the cumulative metal ratio and 4 for the via ratio (719 s). It
+marked 1,192 nets, and ``scripts/strict_antenna.py report`` read the worst ratios:
+
+======================== ======== ======== ==============================================================
+Rule                     Markers  Nets     Worst ratio
+======================== ======== ======== ==============================================================
+Ant.b_Metal1             24       3        47.4
+Ant.b_Metal2             559      250      196.4
+Ant.b_Metal3             1,829    781      199.1
+Ant.b_Metal4 and above   2,779    1,192    199.8 (``net1733``, the input of ``rebuffer1737`` in the top)
+======================== ======== ======== ==============================================================
+
+No via ratio reached 4, against the limit of 20. The worst net inside a partition is 197.5. Every net stays under
+200, but with little margin, since the router's antenna repair stops just under the limit. The probe deck is not
+part of the project.
+
 Extra DRC rule groups on the top
 --------------------------------
 
