@@ -222,9 +222,10 @@ Each check was seen to fail on a bad input.
   few over the cap fails it in the counter read.
 * The new resets, the phase sweep and the test-mode stretch catch the mutants that they were written for (next
   section).
-* With the limit of ``latency_check`` set to 33, every run with stubs fails at the first FIFO write of a last stub,
-  and the run's end fails on the worst latency of 34. With the merge turning to the other queue one edge late, the
-  queue assertion fires at the partner's second stub.
+* One build with two planted faults, the limit of ``latency_check`` set to 33 and the merge turning to the other
+  queue one edge late: ``test=workload`` stops on the latency assertion at the first FIFO write, 34 edges after
+  its crossing's first word, and ``test=fifo`` stops on the occupancy assertion of port 0's second queue at the
+  same edge.
 
 Mutation testing
 ----------------
