@@ -22,7 +22,7 @@ the six own checks that ``make signoff`` held at that commit::
     SIGNOFF PASS stub_finder: 30 passed; not applicable: lock, frozen, rebuilt, faults
     signoff-checks: all 6 passed
 
-The clone stood in a folder with no ``../shared/lock`` beside it, so ``lock`` had nothing to compare there. The
+The clone stood in a folder with no locked limits beside it, so ``lock`` had nothing to compare there. The
 strict antenna check was not yet part of ``make signoff``. It ran on the same top GDS from the working tree of
 commit f6b8def and found no marker in 679 s (``doc/signoff.rst``). The failing cases of the six checks
 (``make test-checks``) ran in the same build, and ``test-antenna`` on the same top in the working tree of f6b8def,
