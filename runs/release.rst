@@ -12,6 +12,14 @@ runs ``signoff run --release`` on ``event_partition`` and then on ``stub_finder`
 ``make signoff-checks``. Thread counts are pinned as above, and the layout repeats exactly at them: the top GDS of
 the clean run at 882b84c has the same SHA-256 (``32fa72ba658c``) as the one built in the working tree.
 
+Whole run of the rebuilt top
+----------------------------
+
+After the merge queue change the top was rebuilt from synthesis in the working tree and run whole with
+``--record`` (commit 943caa2 holds the layout it read, 882b84c the figures it wrote). Every check passed but
+``levels``, which failed because the partition's last report predated the top's RTL change; the clean runs below
+ran the partition first and passed it. Its figures are those of the table below.
+
 First clean run, commit 882b84c
 -------------------------------
 

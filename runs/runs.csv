@@ -28,3 +28,6 @@ clean_signoff,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,882b84c,cl
 clean_signoff,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,882b84c,clean make signoff with release runs
 release,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,508005b,release run in a clean make signoff
 release,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,508005b,release run in a clean make signoff
+top_merge_queues,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,943caa2,whole run with --record after the merge queue change; levels failed until the partition's next run
+top_extra_drc_rules,stub_finder,signoff_drc,not measured,not measured,,0,7067698,,,943caa2,DRC with the kit's extra rule groups on the GDS that the release run signed (32fa72ba658c)
+top_antenna_margin,stub_finder,probe,not measured,not measured,,,7067698,,,508005b,strict antenna deck with limits 40 and 4; worst metal ratio 199.8
