@@ -10,11 +10,15 @@ SYNTHESIS_VERSION = $(shell $(SYNTHESIS_TOOL) --version)
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE_TOOL) --version)
 
 # $(call synthesize,LEVEL): netlist, stages and reports in build/LEVEL
-define synthesize
-rm -rf build/$1/stages
-$(SYNTHESIS_TOOL) --run-record build/$1/synth.run.json tools/synth.tcl $1 build/$1 $(CELLS) $(RTL) 2>&1 \
-	| tee build/$1/synth.log
-cat build/$1/synth_counts.txt build/$1/synth_slack.txt
+synthesize = $(call synthesize_into,$1,build/$1,$(RTL))
+
+# $(call synthesize_into,LEVEL,FOLDER,SOURCES): the same from other sources, into another folder
+define synthesize_into
+rm -rf $2/stages
+mkdir -p $2
+$(SYNTHESIS_TOOL) --run-record $2/synth.run.json tools/synth.tcl $1 $2 $(CELLS) $3 2>&1 \
+	| tee $2/synth.log
+cat $2/synth_counts.txt $2/synth_slack.txt
 endef
 
 # Layout stages: $(LAYOUT_TOOL) -exit SCRIPT, with the stage's settings in the environment
