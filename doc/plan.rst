@@ -207,7 +207,26 @@ added to reach a size. The block sustains 6 bottom and 9 top clusters per crossi
 The netlists at RTL freeze had 14,722 cells a partition (port buffers and the partition's reset synchronizer were
 added after the first synthesis) and 9,488 in the top. Sizing the four merge queues from six entries to the one that
 the schedule uses (see Stub merge) took 696 flip-flops and their multiplexers out of the top, which now has 7,512
-cells. The block has 4 x 14,722 + 7,512 = 66,400 cells at synthesis, 6.5% under the estimate of 71,000.
+cells.
+
+The estimate of about 71,000 cells is therefore corrected to the size of the design as built, since ``TOP_SLOTS`` is
+already at the top of its range and no logic is added to reach a size:
+
+===================== ========= ================ =====================================================
+Netlist               Estimate  Corrected plan   Why it differs
+===================== ========= ================ =====================================================
+``event_partition``   15,000    14,722           within 2% of the estimate, at the largest ``TOP_SLOTS``
+``stub_finder`` own   11,000    7,512            see below
+four partitions, top  71,000    66,400           4 x 14,722 + 7,512
+===================== ========= ================ =====================================================
+
+The top's own logic is 3,488 cells under its estimate for two reasons. The estimate sized the merge queues at six
+entries each, and the schedule needs one, which took 1,976 cells out (the difference between the 9,488 and 7,512
+netlists). And 1,954 of the top's 2,338 flip-flops (masks, programmed and working copies, counters, the broadcast
+and reply registers) sit behind the RTL's 102 clock gates, so they need no enable multiplexer each.
+
+Release 1.1 adds the stub class filter to the top (see the section on it below), 254 cells in the resynthesized
+netlist.
 
 Floorplan
 ---------
