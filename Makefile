@@ -178,6 +178,7 @@ ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layou
 		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
 -include checks.mk
+-include eco/sources.mk
 
 # Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
 # step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the release runs.
