@@ -9,11 +9,20 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PARTITION_NETLIST := build/event_partition/6_final.v
-TOP_NETLIST := build/stub_finder/6_final.v
-FINAL_LEVELS := $(LEVELS:%=build/%/6_final.done)
+
+# The top that the checks judge: the released one, or an ECO of it (TOP=stub_finder_eco1), each with its own files
+TOP ?= stub_finder
+TOP_BUILD := build/$(TOP)
+TOP_NETLIST := $(TOP_BUILD)/6_final.v
+TOP_SPEF ?= $(TOP_BUILD)/reports/5_3_eco.spef
+TOP_CLOCK_REPORT ?= $(TOP_BUILD)/reports/5_3_eco_clock.rpt
+TOP_RTL ?= $(RTL)
+CHECK_LEVELS := event_partition $(TOP)
+FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 .PHONY: signoff-checks test-checks check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
-.PHONY: check-antenna test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna $(LEVELS:%=check-scan-%)
+.PHONY: check-antenna test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna \
+	$(CHECK_LEVELS:%=check-scan-%) audit-final-top
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets \
@@ -30,15 +39,21 @@ signoff-checks:
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna
 
 # Approved cells in each level's final netlist and routed DEF
-check-audit: $(LEVELS:%=audit-final-%)
+check-audit: audit-final-event_partition audit-final-top
+
+audit-final-top: $(TOP_BUILD)/6_final.done $(CELLS)/approved.txt
+	for design in $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def; do \
+		python3 scripts/audit_cells.py --approved $(CELLS)/approved.txt --physical $(CELLS)/physical.txt \
+			$(MACROS:%=--macro %) $$design | tee $$design.audit; \
+	done
 
 # Scan shift
 # $(call scan_shift,LEVEL,PARTITION,DIR): shifts through every chain of LEVEL with PARTITION as the partition's
 # netlist, and fails unless each pattern comes out after exactly its chain's length
 scan_netlists_event_partition = $1
-scan_netlists_stub_finder = $1 $(TOP_NETLIST)
-scan_block_chains_stub_finder := --block-chains build/event_partition/scan_chains.txt
-scan_defines_stub_finder := STUB_FINDER
+scan_netlists_$(TOP) = $1 $(TOP_NETLIST)
+scan_block_chains_$(TOP) := --block-chains build/event_partition/scan_chains.txt
+scan_defines_$(TOP) := STUB_FINDER
 
 define scan_shift
 mkdir -p $3
@@ -52,9 +67,9 @@ grep 'SCAN' $3/scan.log || true; \
 [ $$status -eq 0 ] && grep -q '^SCAN PASS' $3/scan.log
 endef
 
-check-scan: $(LEVELS:%=check-scan-%)
+check-scan: $(CHECK_LEVELS:%=check-scan-%)
 
-$(LEVELS:%=check-scan-%): check-scan-%: $(FINAL_LEVELS)
+$(CHECK_LEVELS:%=check-scan-%): check-scan-%: $(FINAL_LEVELS)
 	$(call scan_shift,$*,$(PARTITION_NETLIST),$(CHECKS)/scan_$*)
 
 # The case bypasses one flop of a partition chain, and both levels must find the chains one flop short
@@ -92,7 +107,7 @@ grep 'XCHECK' $2/xcheck.log | head -n 20 || true; \
 endef
 
 check-xcheck:
-	$(call xcheck,$(RTL),$(CHECKS)/xcheck)
+	$(call xcheck,$(TOP_RTL),$(CHECKS)/xcheck)
 
 # The case is a sed script on one RTL file of a copy, and names the file and what must be reported
 XCHECK_CASE := tests/cases/xcheck_fifo_buffer_count.sed
@@ -162,7 +177,7 @@ define flat_timing
 mkdir -p $3
 status=0; \
 MODE=$1 CORNER=$2 OUT_DIR=$3 THREADS=4 PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-	PARTITION_SPEF=build/event_partition/reports/5_3_eco.spef TOP_SPEF=build/stub_finder/reports/5_3_eco.spef $4 \
+	PARTITION_SPEF=build/event_partition/reports/5_3_eco.spef TOP_SPEF=$(TOP_SPEF) $4 \
 	$(LAYOUT_TOOL) -exit scripts/flat_timing.tcl > $3/flat_timing.log 2>&1 || status=$$?; \
 grep -E '^(FAIL|PASS|flat timing|no parasitics|case:)' $3/flat_timing.log || tail -n 20 $3/flat_timing.log; \
 exit $$status
@@ -196,7 +211,9 @@ flat-timing-case:
 # IR drop comes from each level's whole sign-off run, and the flat clock figures from the sessions above where they
 # ran. The crossing latency is a goal of the top's sign-off run.
 SIGNOFF_REPORT_event_partition ?= build/signoff/event_partition/report.json
-SIGNOFF_REPORT_stub_finder ?= build/signoff/stub_finder/report.json
+SIGNOFF_REPORT_stub_finder ?= build/signoff/$(TOP)/report.json
+CLOCK_REPORT_event_partition := build/event_partition/reports/5_3_eco_clock.rpt
+CLOCK_REPORT_stub_finder := $(TOP_CLOCK_REPORT)
 
 # $(call targets,TOP_DEF)
 define targets
@@ -205,14 +222,14 @@ python3 scripts/check_targets.py \
 	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
 		--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
-	$(foreach level,$(LEVELS),--clock-report $(level)=build/$(level)/reports/5_3_eco_clock.rpt \
+	$(foreach level,$(LEVELS),--clock-report $(level)=$(CLOCK_REPORT_$(level)) \
 		--signoff $(level)=$(SIGNOFF_REPORT_$(level)) --limits $(level)=signoff/$(level).limits.toml) \
 	$(foreach corner,slow fast,--flat-clock-report $(corner)=$(CHECKS)/flat_timing/func_$(corner)/clock.rpt)
 endef
 
 check-targets: build/event_partition/2_2_scan.done $(FINAL_LEVELS)
 	mkdir -p $(CHECKS)
-	$(call targets,build/stub_finder/6_final.def) 2>&1 | tee $(CHECKS)/targets.log
+	$(call targets,$(TOP_BUILD)/6_final.def) 2>&1 | tee $(CHECKS)/targets.log
 
 # The case is a top whose outline and one channel miss
 TARGETS_CASE := tests/cases/targets_top_wide_channel.def
@@ -233,8 +250,8 @@ test-targets: build/event_partition/2_2_scan.done $(FINAL_LEVELS)
 # Strict antenna check of the merged top
 # The kit's antenna deck, edited at run time, runs on the top's GDS with the partitions merged in. Both targets read
 # the files named below and build none of them, so that they can run on a snapshot.
-ANTENNA_GDS ?= build/stub_finder/6_final.gds
-ANTENNA_DEF ?= build/stub_finder/6_final.def
+ANTENNA_GDS ?= $(TOP_BUILD)/6_final.gds
+ANTENNA_DEF ?= $(TOP_BUILD)/6_final.def
 ANTENNA_PARTITION_GDS ?= build/event_partition/6_final.gds
 ANTENNA_PARTITION_DEF ?= build/event_partition/6_final.def
 ANTENNA_PARTITION_LEF ?= $(PARTITION_VIEWS)/event_partition.lef
