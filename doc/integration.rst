@@ -55,13 +55,21 @@ Resistance is not scaled.
 Timing models
 ~~~~~~~~~~~~~
 
-Both levels' models are written the same way. Each corner has a session of its own, which reads the routed
-database, extracts the wires at nominal values, propagates the clocks and reads a copy of the functional
-constraints without their ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the
-model. ``write_timing_model`` then writes the cell. These sessions extract with the flow platform's rules, so the
-models rest on slightly different wires than the handed-off SPEF files. The partition's models come from
-``flow/abstract.tcl`` and are the ones the top was built and signed off with. The top's come from
-``flow/handoff_views.tcl``, whose session reads the partition's model of the same corner for the four instances.
+Each corner's model is written in a session of its own, which reads the routed database, propagates the clocks and
+reads a copy of the functional constraints without their ``set_driving_cell`` lines, because a driving cell would be
+counted into every arc of the model. ``write_timing_model`` then writes the cell. The partition's models come from
+``flow/abstract.tcl`` and are the ones the top was built and signed off with. Their session extracts the wires with
+the flow platform's rules at nominal values and reads the kit's cell Liberty, as the layout steps do.
+
+The top's models come from ``flow/handoff_views.tcl`` and are timed as sign-off times the top. The session reads the
+handed-off SPEF of its corner, the partition's model of that corner for the four instances, and the cell Liberty
+that sign-off reads, which is the flow platform's copy (``flow/handoff_common.tcl``). That copy is revision 0.1.3
+of the kit's library. The kit's own file, revision 0.1.4, gives each input pin a capacitance range whose upper end
+the timer takes on max paths, so it makes the long port paths about 0.1 ns slower than sign-off sees them. The model
+writer derates the setup and hold checks but writes the delays from a clock pin to an output, and the clock tree
+delays, at nominal values. The session therefore scales every delay table of the written cell by the constraints'
+derates, 0.95 in the groups that hold early times and 1.05 in the others. Transition tables and checks stay as
+written, and the library's header records the scaling.
 
 In the top's model each clock pin has its own clock tree delay, pulse width and minimum period, and every data pin
 is timed against exactly one clock:
@@ -79,16 +87,17 @@ Pins                                                             Timed against
 ================================ ============= ============= =============
 Figure of the model (ns)         slow          typ           fast
 ================================ ============= ============= =============
-``clk_core`` clock tree delay    3.900..4.231  2.447..2.657  1.641..1.776
-``clk_core`` minimum period      5.389         3.515         2.411
-``clk_link`` clock tree delay    1.392..1.471  0.874..0.931  0.592..0.634
-``clk_link`` minimum period      8.031         4.935         3.185
+``clk_core`` clock tree delay    3.754..4.509  2.329..2.770  1.551..1.842
+``clk_core`` minimum period      5.253         3.356         2.270
+``clk_link`` clock tree delay    1.353..1.549  0.848..0.976  0.570..0.666
+``clk_link`` minimum period      8.040         4.920         3.163
 Partition's minimum period       6.967         4.268         2.916
 ================================ ============= ============= =============
 
-The tree delays are the first entries of the tables, at an input slew of 0. What the top's model leaves out:
+The tree delays are the first entries of the tables, at an input slew of 0, with the early derate on the shortest
+and the late one on the longest. What the top's model leaves out:
 
-* Timing inside the partitions. The top's minimum period of ``clk_core`` (5.389 ns at the slow corner) is shorter
+* Timing inside the partitions. The top's minimum period of ``clk_core`` (5.253 ns at the slow corner) is shorter
   than the partition's own, so the limit of 6.967 ns is only in ``event_partition_<corner>.lib``.
 * Any relation between ``clk_core`` and ``clk_link``. The crossings lie inside the block, and the model has no arc
   from one clock to the other and no arc from an input to an output.
@@ -99,7 +108,63 @@ The tree delays are the first entries of the tables, at an input slew of 0. What
 * Scan shift. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode, so they have no arcs, and the
   shift mode has no model. It must be timed on the netlist with ``<level>_shift.sdc``.
 * Power. The models carry no leakage or internal power.
-* The sign-off spread of the wires. The models are timed on the nominal extraction at every corner.
+* The reference registers of the port budgets. Each budget counts from a register inside the block (see Clocks),
+  so a timing run on the model must move it to the clock pin by that register's arrival, as below.
+
+The partition's models keep their delay tables at nominal values, as the top's sign-off read them, so their delays
+from the clock pin to the outputs are 5% short on late paths and 5% long on early ones. Paths from a partition
+into the top are timed through the partitions' netlists only by the flat timing check (``doc/signoff.rst``), which
+passes.
+
+Port timing through the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-liberty-ports`` times the top's model in a wrapper that holds the one cell and has the block's own
+port names (``scripts/liberty_port_timing.tcl``, one session a corner). The session sets both clocks with their
+periods and uncertainties, drives them with ``sg13g2_buf_8``, drives every other input with ``sg13g2_buf_2``, loads
+every output with 20 fF and holds ``scan_en`` and ``test_mode`` at 0. The port budgets are those of Clocks, below,
+moved from the reference register to the clock pin. An input delay gains the register's late arrival for setup
+and its early arrival for hold, and an output delay loses the same. For ``cluster_in`` at the slow corner the
+input delay for setup is 3.3 + 4.403 = 7.703 ns after the edge at ``clk_core``, and at the fast corner the one for
+hold is 0 + 1.618 = 1.618 ns. The arrivals come from the hand-off's clock report
+(``build/stub_finder/handoff/func_clock.rpt``), on the handed-off parasitics:
+
+============ ======================================= =============== =============== ===============
+Clock        Reference register                      slow (ns)       typ (ns)        fast (ns)
+============ ======================================= =============== =============== ===============
+``clk_core`` ``u_fifo0.u_ram.u_macro/A_CLK``         3.983..4.403    2.448..2.706    1.618..1.788
+``clk_link`` ``u_port0.u_data.q[20]$_DFF_PP0_/CLK``  1.403..1.551    0.881..0.974    0.599..0.662
+============ ======================================= =============== =============== ===============
+
+Setup is read at the slow corner and hold at the fast one. The check compares the worst slack of each port group
+with sign-off's figure for the same ports and fails on a difference over 50 ps, or on a port without a path on
+either side. Sign-off's figures are the worst path to each end point that its timing session lists
+(``timing/func/<corner>/sta.tsv`` of the release run, ``slack`` lines): an output by its end point and an input by
+its start point. On the release layout the model gives:
+
+================= ============ ============ ========= ============ ============ =========
+Ports             Model setup  Sign-off     Diff.     Model hold   Sign-off     Diff.
+                  slow (ns)    setup (ns)   (ps)      fast (ns)    hold (ns)    (ps)
+================= ============ ============ ========= ============ ============ =========
+``cluster_in``    2.9517       2.9532       -1        0.1461       0.1508       -5
+``stub*_ready``   4.1924       4.1867       +6        0.1651       0.1643       +1
+``stub*_data``    5.2674       5.2726       -5        0.1733       0.1735       0
+``stub*_valid``   5.5905       5.5957       -5        0.1826       0.1829       0
+``scan_in[7:0]``  3.8237       3.8264       -3        0.1722       0.1732       -1
+``scan_in[8]``    8.6959       8.6892       +7        0.2860       0.2809       +5
+``scan_out[7:0]`` 4.3034       4.3047       -1        0.3687       0.3644       +4
+``scan_out[8]``   8.6394       8.6447       -5        0.4301       0.4303       0
+================= ============ ============ ========= ============ ============ =========
+
+Sign-off picks its own reference register at each corner, and its arrival differs from the one above by 6 ps at
+most. ``make test-liberty-ports`` shows the check failing on a slow model whose setup check at ``stub0_ready`` is
+0.3 ns longer, and on a fast model without the arcs to ``stub0_valid`` (``tests/cases/liberty_ports_*.txt``). The
+check does not cover the resets, whose paths sign-off bounds by a maximum delay that ignores clock latency, the
+typical corner, setup at the fast corner and hold at the slow one, or the shift mode. Note that sign-off's line for
+an input is the worst path from that input only where no other path to the same end point is worse. At the fast
+corner the line for ``stub0_ready`` reads 0.479 ns, while a flat session with sign-off's Liberty and SPEF finds
+0.228 ns from that port (0.229 ns in the model). The groups' worst ports are not affected. The run is recorded in
+``runs/liberty_ports.rst``.
 
 Abstracts
 ~~~~~~~~~
@@ -147,17 +212,17 @@ chip must supply each clock within these uncertainties, with a driver as strong 
 at most 0.75 ns, which are the constraints' assumptions.
 
 The table gives the rising edge's insertion delay, early to late with the 5% derates, and the mean at the
-registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics
-(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``) of the release
-run (``runs/release.rst``).
+registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics of the
+release run (``runs/release.rst``), with the cell Liberty that sign-off reads
+(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``).
 
 =================================================== ========================== ==========================
 Insertion delay (ns)                                slow                       fast
 =================================================== ========================== ==========================
-``clk_core`` at the top's 2,010 registers           3.832..4.575, mean 4.188   1.561..1.847, mean 1.706
-``clk_core`` at the earliest partition clock pin    2.375                      0.958
-``clk_core`` inside a partition, from its pin       1.433..1.825, mean 1.595   0.597..0.794, mean 0.673
-``clk_link`` at the top's 328 registers             1.368..1.599, mean 1.479   0.570..0.685, mean 0.628
+``clk_core`` at the top's 2,010 registers           3.865..4.543, mean 4.189   1.580..1.830, mean 1.707
+``clk_core`` at the earliest partition clock pin    2.394                      0.969
+``clk_core`` inside a partition, from its pin       1.445..1.810, mean 1.595   0.605..0.783, mean 0.673
+``clk_link`` at the top's 328 registers             1.383..1.582, mean 1.479   0.579..0.676, mean 0.629
 =================================================== ========================== ==========================
 
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
@@ -170,7 +235,9 @@ of its clock, which the standalone SDC names (``clk_core`` at ``u_fifo0.u_ram.u_
 ``u_port0.u_data.q[20]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
 must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's registers, which
 at the slow corner is about 4.19 ns after it reaches the pin. The chip's clock tree must balance its interface
-registers against that mean arrival.
+registers against that mean arrival. The clock report also gives the early and late arrival of each reference
+register at every corner, which a timing run on the top's model adds to the budgets (Port timing through the
+model, above).
 
 =============================================== ============ ================= =====================
 Pins                                            Clock        Outside, max (ns) Outside, min (ns)
@@ -348,8 +415,10 @@ Standalone constraints                          read back into exactly the const
                                                 levels and modes
 Netlists                                        physical cells counted in and out against the database
 Pin order                                       checked against the plan (``make pin-table``)
-Top's timing model and abstract                 written, not yet used in any timing run or compared with the
-                                                flat layout
+Top's timing model                              ports timed through it at the slow and fast corners within 7 ps
+                                                of sign-off's port paths (``make check-liberty-ports``); the
+                                                typical corner and the paths inside were not compared
+Top's abstract                                  written, not used in any run here
 Shift mode timing                               signed off at each level, no timing model
 Capture mode, test patterns                     not constrained, not generated
 IR drop with the chip's grid                    not analysed; each level was analysed with ideal supplies at

@@ -10,11 +10,19 @@ handoff_files = $(HANDOFF)/$1/$1.gds $(HANDOFF)/$1/$1.lef $(LAYOUT_CORNERS:%=$(H
 	$(HANDOFF_MODES:%=$(HANDOFF)/$1/$1_%.sdc)
 HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_files,$(level)))
 HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$(level)/handoff/%_standalone.pass))
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),\
-	$(foreach mode,$(HANDOFF_MODES),build/$(level)/handoff/$(mode)_references.txt build/$(level)/handoff/$(mode)_effective.sdc))
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach file,references.txt effective.sdc clock.rpt,build/$(level)/handoff/$(mode)_$(file))))
+
+# The flow platform's copy of the cell Liberty, which sign-off times with. The timing sessions of the hand-off read
+# it in place of the kit's own revision that the layout steps read (flow/handoff_common.tcl).
+SIGNOFF_CELL_LIB_DIR = $(PLATFORM_DIR)/lib
+SIGNOFF_CELL_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+HANDOFF_TIMING = flow/handoff_common.tcl $(LAYOUT_VIEWS_$1) $(SIGNOFF_CELL_LIBS)
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,VARIABLES): a session on the routed level, its log in build/LEVEL/LOG.log
-handoff_session = $(call layout_stage,$1,$2,$3,THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF)/$1 $4)
+handoff_session = $(call layout_stage,$1,$2,$3,THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF)/$1 \
+	CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) $4)
 
 .PHONY: handoff pin-table test-pin-table
 
@@ -40,17 +48,18 @@ $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef):
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# Timing views and abstract, one session a corner
+# Timing views and abstract, one session a corner, on the handed-off parasitics of that corner
 build/$1/handoff/views_%.done: build/$1/6_final.done flow/handoff_views.tcl $(call layout_constraints,$1) \
-		$(PLATFORM_DIR)/rcx_patterns.rules
+		$(HANDOFF)/$1/$1_%.spef $(call HANDOFF_TIMING,$1)
 	mkdir -p $(HANDOFF)/$1 build/$1/handoff
 	$$(call handoff_session,$1,flow/handoff_views.tcl,handoff_views_$$*,CORNERS=$$*)
 	touch $$@
 
 # Constraints of each mode: the reference registers and the constraints as timed, on the original files, then a
 # standalone copy that must be timed exactly alike
-build/$1/handoff/%_references.txt build/$1/handoff/%_effective.sdc: build/$1/6_final.done flow/handoff_sdc.tcl \
-		$(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) constraints/$1_%.sdc constraints/$1_ports.sdc $(SIGNOFF_HELPER)
+build/$1/handoff/%_references.txt build/$1/handoff/%_effective.sdc build/$1/handoff/%_clock.rpt: \
+		build/$1/6_final.done flow/handoff_sdc.tcl $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) constraints/$1_%.sdc \
+		constraints/$1_ports.sdc $(SIGNOFF_HELPER) $(call HANDOFF_TIMING,$1)
 	mkdir -p build/$1/handoff
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*,CORNERS="$(LAYOUT_CORNERS)" \
 		MODE_SDC=constraints/$1_$$*.sdc EFFECTIVE_SDC=build/$1/handoff/$$*_effective.sdc \
@@ -61,7 +70,7 @@ $(HANDOFF)/$1/$1_%.sdc: build/$1/handoff/%_references.txt constraints/$1_%.sdc c
 	python3 scripts/resolve_sdc.py --sdc constraints/$1_$$*.sdc --helper $(SIGNOFF_HELPER) \
 		--references $$< --layout build/$1/6_final.odb --out $$@
 
-build/$1/handoff/%_standalone.pass: $(HANDOFF)/$1/$1_%.sdc build/$1/handoff/%_effective.sdc
+build/$1/handoff/%_standalone.pass: $(HANDOFF)/$1/$1_%.sdc build/$1/handoff/%_effective.sdc $(call HANDOFF_TIMING,$1)
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*_standalone,CORNERS="$(LAYOUT_CORNERS)" \
 		MODE_SDC=$$< EFFECTIVE_SDC=build/$1/handoff/$$*_standalone_effective.sdc)
 	grep -q '^create_clock' build/$1/handoff/$$*_effective.sdc
@@ -97,6 +106,68 @@ $(LAYOUT_CORNERS:%=build/stub_finder/handoff/views_%.done): \
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
 		$(foreach level,$(LAYOUT_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json) $(HANDOFF_FILES)
+
+# The top's ports through its own timing models
+# One session a corner times the model in a one-cell wrapper with the port budgets, setup at the slow corner and
+# hold at the fast one, and the table fails on a port group more than 50 ps from sign-off's figure, or without a
+# path on either side. Both targets read the files named below and build none of them.
+LIBERTY_PORT_VIEWS ?= $(HANDOFF)/stub_finder
+LIBERTY_PORT_CLOCKS ?= build/stub_finder/handoff/func_clock.rpt
+LIBERTY_PORT_SIGNOFF ?= build/signoff/stub_finder/timing/func
+LIBERTY_PORT_LIMIT := 0.050
+LIBERTY_PORT_DIR := build/checks/liberty_ports
+
+# $(call liberty_port_session,CORNER,LIBRARY CORNER,VIEW,DIR)
+define liberty_port_session
+rm -rf $4 && mkdir -p $4
+for file in $3 $(LIBERTY_PORT_CLOCKS); do [ -f $$file ] || { echo "FAIL liberty ports: no $$file"; exit 1; }; done
+CORNER=$1 VIEW=$3 CELL_LIB=$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$2.lib ARRIVALS=$(LIBERTY_PORT_CLOCKS) OUT_DIR=$4 \
+	THREADS=$(HANDOFF_THREADS) $(LAYOUT_TOOL) -exit scripts/liberty_port_timing.tcl > $4/session.log 2>&1 \
+	|| { tail -n 20 $4/session.log; echo "FAIL liberty ports: the $1 session ended with an error"; exit 1; }
+endef
+
+# $(call liberty_ports,VIEW DIR,DIR): the models stub_finder_slow.lib and stub_finder_fast.lib of VIEW DIR
+define liberty_ports
+$(call liberty_port_session,slow,slow_1p08V_125C,$1/stub_finder_slow.lib,$2/slow)
+$(call liberty_port_session,fast,fast_1p32V_m40C,$1/stub_finder_fast.lib,$2/fast)
+python3 scripts/liberty_ports.py compare --view-setup $2/slow/port_slack.tsv --view-hold $2/fast/port_slack.tsv \
+	--signoff-setup $(LIBERTY_PORT_SIGNOFF)/slow_1p08V_125C/sta.tsv \
+	--signoff-hold $(LIBERTY_PORT_SIGNOFF)/fast_1p32V_m40C/sta.tsv --limit $(LIBERTY_PORT_LIMIT) --out $2/table.txt
+endef
+
+.PHONY: check-liberty-ports test-liberty-ports liberty-ports-case
+
+check-liberty-ports:
+	$(call liberty_ports,$(LIBERTY_PORT_VIEWS),$(LIBERTY_PORT_DIR))
+
+# Each case edits one timing group of a copy of one corner's view, and the table must name what it lists
+LIBERTY_PORT_CASES := $(sort $(wildcard tests/cases/liberty_ports_*.txt))
+LIBERTY_PORT_FAULT := build/checks/test_liberty_ports
+
+test-liberty-ports:
+	test -n "$(LIBERTY_PORT_CASES)"
+	for case in $(LIBERTY_PORT_CASES); do \
+		corner=$$(sed -n 's/^corner *//p' $$case); \
+		[ "$$corner" = slow ] || [ "$$corner" = fast ] || { echo "$$case: no corner line"; exit 1; }; \
+		dir=$(LIBERTY_PORT_FAULT)/$$(basename $$case .txt); \
+		rm -rf $$dir && mkdir -p $$dir; \
+		cp $(LIBERTY_PORT_VIEWS)/stub_finder_slow.lib $(LIBERTY_PORT_VIEWS)/stub_finder_fast.lib $$dir/; \
+		python3 scripts/liberty_ports.py plant --case $$case --lib $(LIBERTY_PORT_VIEWS)/stub_finder_$$corner.lib \
+			--out $$dir/stub_finder_$$corner.lib; \
+		! cmp -s $$dir/stub_finder_$$corner.lib $(LIBERTY_PORT_VIEWS)/stub_finder_$$corner.lib \
+			|| { echo "$$case changes nothing"; exit 1; }; \
+		if $(MAKE) --no-print-directory liberty-ports-case LIBERTY_PORT_CASE_DIR=$$dir; then \
+			echo "$$case: the check passed"; exit 1; \
+		fi; \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $$dir/table.txt || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done; \
+	done
+	@echo "test-liberty-ports: every planted arc fault was named"
+
+liberty-ports-case:
+	$(call liberty_ports,$(LIBERTY_PORT_CASE_DIR),$(LIBERTY_PORT_CASE_DIR))
 
 # Pin table of the top, with the check of the readout core's order
 pin-table: doc/pin_table.rst

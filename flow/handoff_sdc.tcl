@@ -1,7 +1,7 @@
 # Constraints of one mode on the routed level at all three corners: the constraints as the timer holds them, the
 # reference registers of the port budgets and the clock arrivals
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] handoff_common.tcl]
 
 read_db $build_dir/6_final.odb
 set handoff_dir [file normalize $::env(HANDOFF_DIR)]
@@ -19,6 +19,7 @@ write_sdc -digits 6 $::env(EFFECTIVE_SDC)
 # Reference registers
 # The port budgets name the register nearest the mean clock arrival at every corner at once. The standalone copy
 # of the constraints names these registers instead of asking for them.
+set reference_pins {}
 if {[info exists ::env(REFERENCES)]} {
   set file [open $::env(REFERENCES) w]
   foreach clock [all_clocks] {
@@ -27,6 +28,7 @@ if {[info exists ::env(REFERENCES)]} {
     if {[lindex $words 2] ne "-reference_pin"} {
       error "no reference register for $name: $words"
     }
+    dict set reference_pins $name [lindex $words 3]
     puts $file "$name [get_full_name [lindex $words 3]]"
   }
   close $file
@@ -35,7 +37,8 @@ if {[info exists ::env(REFERENCES)]} {
 # Clock arrivals
 # Early and late latency at the level's registers, and with the partitions' own trees from their timing views,
 # then the arrival at each partition's clock pin, and the spread and mean of the rising edge at the level's own
-# registers, to which the port budgets refer.
+# registers, to which the port budgets refer. A timing run on the top's model adds the rising edge at each
+# reference register to the budgets, so that is given too.
 proc rising_arrival {pin clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
@@ -88,6 +91,12 @@ if {[info exists ::env(CLOCK_REPORT)]} {
       }
       puts $file [format "registers %s %s: %d, early %.3f, late %.3f, mean %.3f ns" $name $scene \
         [llength $middles] $earliest $latest [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]]
+      if {[dict exists $reference_pins $name]} {
+        set pin [dict get $reference_pins $name]
+        lassign [rising_arrival $pin $name $scene] early late
+        puts $file [format "reference %s %s: %s, early %.4f, late %.4f ns" $name $scene [get_full_name $pin] \
+          $early $late]
+      }
     }
     puts $file ""
   }

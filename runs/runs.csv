@@ -31,3 +31,5 @@ release,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,508005b,release run 
 top_merge_queues,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,943caa2,whole run with --record after the merge queue change; levels failed until the partition's next run
 top_extra_drc_rules,stub_finder,signoff_drc,not measured,not measured,,0,7067698,,,943caa2,DRC with the kit's extra rule groups on the GDS that the release run signed (32fa72ba658c)
 top_antenna_margin,stub_finder,probe,not measured,not measured,,,7067698,,,508005b,strict antenna deck with limits 40 and 4; worst metal ratio 199.8
+liberty_ports_release,stub_finder,liberty_ports,2.891,0.107,,,,,,508005b,release models of the top in a one-cell wrapper with the port budgets; worst port slacks; 8 of 16 port groups over 50 ps from sign-off (scan_out setup +416 ps)
+liberty_ports_fixed,stub_finder,liberty_ports,2.952,0.146,,,,,,after e4f93d0,models rewritten on sign-off's SPEF and Liberty with derated delay tables; all 16 port groups within 7 ps of sign-off (2.953 and 0.151 ns)

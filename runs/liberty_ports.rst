@@ -1,0 +1,141 @@
+Top's ports through its own timing model
+=========================================
+
+Chip integration times the block against the top's Liberty model, ``stub_finder_<corner>.lib``, and until this run
+no timing run had read it. ``make check-liberty-ports`` now times the model of the slow and fast corners in a
+one-cell wrapper with the specification's port budgets (``doc/integration.rst``, port timing through the model) and
+compares the worst slack of each port group with sign-off's port paths in the release run of the top at 508005b.
+Sign-off's figures come from the ``slack`` lines of its timing session, ``timing/func/slow_1p08V_125C/sta.tsv``
+for setup and ``timing/func/fast_1p32V_m40C/sta.tsv`` for hold, which list the worst path to each end point. An
+output takes the line of its own end point and an input the worst line that starts at it.
+
+The layout, the handed-off SPEF files and the partition's views are those of the release, and every run below
+reads sign-off's files from the release build. The release models were timed from a copy, with the reference
+arrivals of a constraints session on the kit's Liberty, as the hand-off sessions then read it::
+
+    make check-liberty-ports LIBERTY_PORT_SIGNOFF=<release build>/signoff/stub_finder/timing/func \
+        LIBERTY_PORT_VIEWS=<copy of the release models> LIBERTY_PORT_CLOCKS=<clock report on the kit's Liberty>
+
+and the new ones after the fix with::
+
+    make handoff
+    make check-liberty-ports LIBERTY_PORT_SIGNOFF=<release build>/signoff/stub_finder/timing/func
+    make test-liberty-ports LIBERTY_PORT_SIGNOFF=<release build>/signoff/stub_finder/timing/func
+
+Release models
+--------------
+
+The models of the release hand-off missed sign-off in 8 of the 16 group checks::
+
+    FAIL stub*_ready setup: view 4.0630 ns at stub1_ready, sign-off 4.1867 ns at stub1_ready, -124 ps
+    FAIL stub*_data setup: view 5.4349 ns at stub0_data[31], sign-off 5.2726 ns at stub0_data[31], +162 ps
+    FAIL scan_out_core setup: view 4.7209 ns at scan_out[2], sign-off 4.3047 ns at scan_out[2], +416 ps
+    FAIL liberty ports: 8 of 16 group checks differ by more than 50 ps or lack a path
+
+To find out why, we timed the routed top flat with the partition's views in sessions of our own (not committed),
+once with sign-off's cell Liberty and SPEF and once with the kit's Liberty. The first reproduced sign-off's port
+slacks to 0.1 ps (4.1867 ns at ``stub1_ready``, 5.2726 ns at ``stub0_data[31]``, 4.3047 ns at ``scan_out[2]``).
+The second gave 4.0708 ns at ``stub1_ready``, and a model written on sign-off's SPEF with the kit's Liberty gave
+4.0704 ns. The models follow the timer, and the difference lies in what the view session read. Three
+things in ``flow/handoff_views.tcl`` were at fault:
+
+* The model writer derates the setup and hold checks at the inputs, but writes the delays from a clock pin to an
+  output, and the clock tree delays, at nominal values. A model written without the derate lines had the same
+  clock-to-output tables, and the outputs came out 5% fast at the slow corner: +131 ps on ``stub*_data`` and
+  +288 ps on ``scan_out[7:0]``, whose worst path takes 6.2 ns from the clock pin, 4.4 ns of it in the clock tree.
+* The session read the kit's cell Liberty, revision 0.1.4, which the layout steps read. Sign-off reads the flow
+  platform's copy, revision 0.1.3. The kit's revision gives each input pin a capacitance range, and the timer takes
+  its upper end on max paths, so the long input paths came out up to 0.12 ns slow.
+* The session extracted the wires with the flow's rules at nominal values, where sign-off's SPEF of the slow corner
+  carries 12% more capacitance and that of the fast corner 12% less. This moved the output groups by up to 0.14 ns.
+
+The reference arrivals that move the budgets to the clock pin come from the hand-off's constraints session, which
+also read the kit's Liberty. With it the late arrival at the reference register of ``clk_core`` is 4.427 ns at the
+slow corner, against 4.403 ns with sign-off's Liberty.
+
+Fix
+---
+
+The top's view session now reads the handed-off SPEF of its corner in place of its own extraction, and after
+``write_timing_model`` it scales every delay table of the written cell by the constraints' derates: 0.95 in the
+groups that hold early times, 1.05 in the others. It refuses a derate that is not the same on cells and nets,
+since one factor could not stand for both. Both timing sessions of the hand-off, the views and the constraints,
+now load their libraries from ``flow/handoff_common.tcl``, which reads the cell Liberty from ``CELL_LIB_DIR``, and
+``flow/handoff.mk`` points it at the platform's copy that sign-off reads. ``flow/common.tcl`` is unchanged, so no
+layout stage is redone. The constraints session also writes each reference register's early and late arrival at
+every corner into the clock report, which the wrapper reads.
+
+Each cause alone does not close the gap. The differences from sign-off (ps) with the release models, with the
+derated tables alone, the derated tables on sign-off's SPEF, the derated tables with sign-off's Liberty, and all
+three:
+
+================= ====== ======= ======== ======== ============ =====
+Ports             Check  Release Derated  and SPEF and Liberty  All
+================= ====== ======= ======== ======== ============ =====
+``cluster_in``    setup  -62     -62      -62      -3           -1
+``stub*_ready``   setup  -124    -124     -116     -2           +6
+``stub*_data``    setup  +162    +31      -11      +36          -5
+``stub*_valid``   setup  +144    +28      -7       +29          -5
+``scan_in[7:0]``  setup  -42     -42      -51      +13          -3
+``scan_in[8]``    setup  +10     +10      -28      +44          +7
+``scan_out[7:0]`` setup  +416    +128     -14      +139         -1
+``scan_out[8]``   setup  +215    +75      -23      +97          -5
+``cluster_in``    hold   -44     -44      -37      -14          -5
+``stub*_ready``   hold   -10     -10      -19      +8           +1
+``stub*_data``    hold   +44     +1       -2       +2           0
+``stub*_valid``   hold   +44     +1       +1       -2           0
+``scan_in[7:0]``  hold   -39     -39      -29      -13          -1
+``scan_in[8]``    hold   +2      +2       -15      +21          +5
+``scan_out[7:0]`` hold   +149    +41      -2       +47          +4
+``scan_out[8]``   hold   +72     +16      -7       +21          0
+================= ====== ======= ======== ======== ============ =====
+
+The first three columns use the reference arrivals on the kit's Liberty, the last two those on sign-off's.
+
+Result
+------
+
+``make handoff`` rewrote the three models of the top and nothing else. Every other file of the hand-off, the
+partition's models, the top's LEF, netlists, SPEF files and both levels' constraints among them, has the SHA-256 of
+the release manifest, and the reference registers and both standalone checks are unchanged. The check now
+passes::
+
+    PASS liberty ports: 16 group checks within 50 ps of sign-off
+
+================= =========== =========== =========== =========== =========== ===========
+Ports             Setup, slow                         Hold, fast
+----------------- ----------------------------------- -----------------------------------
+\                 sign-off    release     now         sign-off    release     now
+================= =========== =========== =========== =========== =========== ===========
+``cluster_in``    2.9532      2.8911      2.9517      0.1508      0.1065      0.1461
+``stub*_ready``   4.1867      4.0630      4.1924      0.1643      0.1538      0.1651
+``stub*_data``    5.2726      5.4349      5.2674      0.1735      0.2171      0.1733
+``stub*_valid``   5.5957      5.7394      5.5905      0.1829      0.2270      0.1826
+``scan_in[7:0]``  3.8264      3.7844      3.8237      0.1732      0.1337      0.1722
+``scan_in[8]``    8.6892      8.6991      8.6959      0.2809      0.2827      0.2860
+``scan_out[7:0]`` 4.3047      4.7209      4.3034      0.3644      0.5135      0.3687
+``scan_out[8]``   8.6447      8.8596      8.6394      0.4303      0.5026      0.4301
+================= =========== =========== =========== =========== =========== ===========
+
+All slacks are in ns. Port by port, every output of the new models lies within 6 ps of sign-off's line for it,
+and every input within 7 ps of its own worst path in the flat session above. Each session of the check takes under
+a second.
+
+``make test-liberty-ports`` plants two faults in copies of the new models, and the check names both::
+
+    FAIL stub*_ready setup: view 4.0350 ns at stub0_ready, sign-off 4.1867 ns at stub1_ready, -152 ps
+    FAIL stub*_valid hold: no path at stub0_valid in the view
+
+Not covered
+-----------
+
+* The typical corner, setup at the fast corner and hold at the slow one, and the shift mode were not compared.
+* The resets are left out, because sign-off bounds their paths by a maximum delay that ignores clock latency,
+  which the model cannot hold.
+* Sign-off lists an input's path only where no other path to the same end point is worse. At the fast corner its
+  line for ``stub0_ready`` reads 0.479 ns, while the flat session finds 0.228 ns from that port (0.229 ns in the
+  model). The group's worst port, ``stub1_ready``, agrees.
+* The partition's models are written by ``flow/abstract.tcl`` as before. Written again with and without the derate
+  lines, they have the same clock-to-output tables, so these delays are nominal there too. The top's sign-off read
+  them so, and neither the partition's models nor the top's sign-off were redone.
+* The top's typical model was rewritten the same way and not timed.

@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Port slacks of the top's timing model against sign-off's, group by group, and planted faults in a view."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+SIGNOFF_ROLES = {"setup": ("max", {"setup", "output setup"}), "hold": ("min", {"hold", "output hold"})}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_view(path, check):
+    """The view session's lines: every port of every group, each group's worst, and the ports left untimed."""
+    ports = {}
+    groups = {}
+    untimed = set()
+    order = []
+    seen_check = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            seen_check = seen_check or line.endswith(f", {check}")
+            continue
+        words = line.split("\t")
+        if words[0] == "untimed" and len(words) == 2:
+            untimed.add(words[1])
+            continue
+        if len(words) != 5 or words[0] not in ("port", "group") or words[2] != check:
+            raise Unreadable(f"{path}:{number}: unread line '{line}'")
+        kind, group, _, name, slack = words
+        if slack != "none":
+            try:
+                slack = float(slack)
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: slack '{slack}' is no number") from None
+        if kind == "port":
+            ports[name] = (group, slack)
+            if group not in order:
+                order.append(group)
+        else:
+            groups[group] = (slack, name)
+    if not seen_check:
+        raise Unreadable(f"{path}: no header for {check}")
+    if not ports:
+        raise Unreadable(f"{path}: no ports")
+    return ports, groups, untimed, order
+
+
+def read_signoff(path, check):
+    """Sign-off's worst path to each end point, from its session's facts: an output by its end point, an input by
+    its start point."""
+    side, roles = SIGNOFF_ROLES[check]
+    slacks = {}
+    ended = False
+    worst = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("\t")
+        if words[0] == "end":
+            ended = True
+        elif words[0] == "worst" and len(words) == 3 and words[1] == side:
+            worst = float(words[2])
+        elif words[0] == "slack":
+            if len(words) != 7:
+                raise Unreadable(f"{path}:{number}: unread slack line '{line}'")
+            _, line_side, role, is_port, slack, end, start = words
+            if line_side != side or role not in roles:
+                continue
+            port = end if is_port == "1" else start
+            if "/" in port:
+                continue
+            slacks[port] = min(float(slack), slacks.get(port, float("inf")))
+    # A session that stopped early lacks its closing lines
+    if not ended or worst is None:
+        raise Unreadable(f"{path}: the session's facts end early")
+    return slacks
+
+
+def compare(args):
+    rows = []
+    failures = []
+    for check, view_path, signoff_path in (("setup", args.view_setup, args.signoff_setup),
+                                           ("hold", args.view_hold, args.signoff_hold)):
+        ports, groups, untimed, order = read_view(view_path, check)
+        signoff = read_signoff(signoff_path, check)
+        for name in sorted(set(signoff) - set(ports) - untimed):
+            failures.append(f"{name} {check}: timed in sign-off, not a port of the view")
+        for group in order:
+            members = [name for name, (owner, _) in ports.items() if owner == group]
+            view_missing = [name for name in members if ports[name][1] == "none"]
+            signoff_missing = [name for name in members if name not in signoff]
+            view_worst = groups.get(group)
+            signoff_worst = min(((signoff[name], name) for name in members if name in signoff), default=None)
+            if view_worst is None or view_missing:
+                failures.append(f"{group} {check}: no path at {', '.join(view_missing) or 'any port'} in the view")
+            if signoff_worst is None or signoff_missing:
+                failures.append(f"{group} {check}: no path at {', '.join(signoff_missing) or 'any port'} in sign-off")
+            difference = None
+            if view_worst is not None and signoff_worst is not None:
+                difference = view_worst[0] - signoff_worst[0]
+                if abs(difference) > args.limit + 1e-9:
+                    failures.append(f"{group} {check}: view {view_worst[0]:.4f} ns at {view_worst[1]}, sign-off "
+                                    f"{signoff_worst[0]:.4f} ns at {signoff_worst[1]}, "
+                                    f"{difference * 1000:+.0f} ps")
+            rows.append((group, check, len(members), view_worst, signoff_worst, difference))
+
+    lines = [f"{'group':<14} {'check':<6} {'ports':>5} {'view (ns)':>10} {'sign-off (ns)':>14} {'diff (ps)':>9}"
+             "  worst port, view and sign-off"]
+    for group, check, count, view_worst, signoff_worst, difference in rows:
+        view_text = f"{view_worst[0]:.4f}" if view_worst else "none"
+        signoff_text = f"{signoff_worst[0]:.4f}" if signoff_worst else "none"
+        difference_text = f"{difference * 1000:+.0f}" if difference is not None else "-"
+        where = f"{view_worst[1] if view_worst else '-'}, {signoff_worst[1] if signoff_worst else '-'}"
+        lines.append(f"{group:<14} {check:<6} {count:>5} {view_text:>10} {signoff_text:>14} {difference_text:>9}"
+                     f"  {where}")
+    lines.extend(f"FAIL {failure}" for failure in failures)
+    failing = {tuple(failure.split(":", 1)[0].split(" ")) for failure in failures}
+    if failures:
+        lines.append(f"FAIL liberty ports: {len(failing)} of {len(rows)} group checks differ by more than "
+                     f"{args.limit * 1000:.0f} ps or lack a path")
+    else:
+        lines.append(f"PASS liberty ports: {len(rows)} group checks within {args.limit * 1000:.0f} ps of sign-off")
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        args.out.write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
+TIMING = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def read_case(path):
+    case = {}
+    for line in path.read_text().splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            key, _, value = line.partition(" ")
+            case[key] = value.strip()
+    for key in ("corner", "pin", "timing_type"):
+        if key not in case:
+            raise Unreadable(f"{path}: no {key} line")
+    if ("offset_ns" in case) == ("remove" in case):
+        raise Unreadable(f"{path}: give either offset_ns or remove")
+    return case
+
+
+def moved(group, offset):
+    """The timing group with every table value moved by offset."""
+    lines = []
+    inside = False
+    for line in group:
+        if re.match(r"^\s*values\s*\(", line):
+            inside = True
+        if inside:
+            head, quote, rest = line.partition('"')
+            body, quote_end, tail = rest.rpartition('"')
+            if not quote or not quote_end:
+                raise Unreadable(f"a value line without numbers in quotes: {line.strip()}")
+            body = NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.5f}", body)
+            line = head + quote + body + quote_end + tail
+        if ");" in line:
+            inside = False
+        lines.append(line)
+    return lines
+
+
+# The case names one pin and timing type of a view, and every timing group of that type at the pin is moved by an
+# offset or removed
+def plant(args):
+    case = read_case(args.case)
+    pin = None
+    group = None
+    depth = 0
+    edited = 0
+    lines = []
+    for line in args.lib.read_text().splitlines(keepends=True):
+        if group is not None:
+            group.append(line)
+            depth += line.count("{") - line.count("}")
+            if depth > 0:
+                continue
+            kinds = [match.group(1) for match in map(TYPE.match, group) if match]
+            if pin == case["pin"] and kinds == [case["timing_type"]]:
+                edited += 1
+                group = [] if "remove" in case else moved(group, float(case["offset_ns"]))
+            lines.extend(group)
+            group = None
+            continue
+        found = PIN.match(line)
+        if found:
+            pin = found.group(1)
+        if TIMING.match(line):
+            group = [line]
+            depth = 1
+            continue
+        lines.append(line)
+    if group is not None:
+        raise Unreadable(f"{args.lib}: a timing group does not close")
+    if edited == 0:
+        raise Unreadable(f"{args.lib}: pin {case['pin']} has no {case['timing_type']} group")
+    args.out.write_text("".join(lines))
+    action = "removed" if "remove" in case else f"moved by {float(case['offset_ns']):+.3f} ns"
+    print(f"{args.case}: {edited} {case['timing_type']} groups of {case['pin']} {action}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+    table = commands.add_parser("compare", help="the table, failing on a difference over the limit or a missing group")
+    table.add_argument("--view-setup", type=pathlib.Path, required=True, help="port_slack.tsv of the slow session")
+    table.add_argument("--view-hold", type=pathlib.Path, required=True, help="port_slack.tsv of the fast session")
+    table.add_argument("--signoff-setup", type=pathlib.Path, required=True, help="sign-off's sta.tsv, slow corner")
+    table.add_argument("--signoff-hold", type=pathlib.Path, required=True, help="sign-off's sta.tsv, fast corner")
+    table.add_argument("--limit", type=float, default=0.050, help="largest difference that passes (ns)")
+    table.add_argument("--out", type=pathlib.Path)
+    planted = commands.add_parser("plant", help="a copy of a view with one timing group moved")
+    planted.add_argument("--case", type=pathlib.Path, required=True)
+    planted.add_argument("--lib", type=pathlib.Path, required=True)
+    planted.add_argument("--out", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+    try:
+        return compare(args) if args.command == "compare" else plant(args)
+    except (Unreadable, OSError, ValueError) as error:
+        print(f"FAIL liberty ports: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
