@@ -160,10 +160,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
 
-.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%)
+.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%) bench-stub_finder_eco1
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+
+# Release 1.1 on its patched copy of the RTL and bench
+bench-stub_finder_eco1: eco-sources
+	$(SIGNOFF) run signoff/stub_finder_eco1.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+		--out build/signoff/stub_finder_eco1.bench
 
 $(LEVELS:%=early-%): early-%: $(EARLY_INPUT_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
@@ -179,17 +184,22 @@ ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layou
 
 -include checks.mk
 -include eco/sources.mk
+-include eco/eco.mk
 
-# Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
-# step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the release runs.
+# Sign-off: both levels of release 1.0 from the checkout to GDS, then the ECO of release 1.1 on the released top, a
+# whole run of the command on each, then the own checks of both tops. Every step runs, and the target fails at the
+# end if any did. SIGNOFF_FLAGS=--release gives the release runs.
+SIGNOFF_CONFIGS := $(LEVELS) stub_finder_eco1
+
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-event_partition views-event_partition gds-stub_finder
+	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-layout
 	failed=""; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed own-checks-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Pictures for the documents: the routed levels, scaled down to 64 colours
