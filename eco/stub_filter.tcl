@@ -190,7 +190,8 @@ proc new_buffer {net loads name} {
   if {$inst eq "NULL"} {
     error "buffer $prefix$name exists already"
   }
-  set output [odb::dbNet_create $block [escaped $prefix$name]]
+  # A net may not share its name with a cell in the written netlist
+  set output [odb::dbNet_create $block [escaped ${prefix}${name}_net]]
   dict set ::new_cells $inst 1
   lappend ::buffers_added [list [$inst getName] [$net getName] [llength $loads]]
   move_pin [$inst findITerm A] $net
@@ -981,7 +982,8 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach end $ends {
     set pin [get_full_name [$end pin]]
     set name hold_[llength $hold_cells]
-    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $prefix$name -net_name $prefix$name
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $prefix$name \
+      -net_name ${prefix}${name}_net
     lappend hold_cells [list $pin [format %.3f [expr {[$end slack] * 1e9}]]]
   }
   collect_new_cells
