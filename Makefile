@@ -13,6 +13,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 MACRO_LIBS_event_partition = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 MACRO_LIBS_stub_finder = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 BOXES_stub_finder := event_partition
@@ -182,6 +183,33 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
 		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
+# Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
+# The sign-off configurations include the committed points. check-feed-points writes them again from each routed
+# level and fails where they differ, and feed-points commits new ones after a change of the grid or the layout. The
+# south phase gave both levels more drop than the north one (runs/ir_sources.rst).
+CHIP_STRAP_PITCH_UM := 720
+CHIP_STRAP_WIDTH_UM := 6
+CHIP_STRAP_PHASE := south
+FEED_POINT_LEVELS := $(LEVELS) stub_finder_eco1
+
+.PHONY: feed-points check-feed-points
+
+$(FEED_POINT_LEVELS:%=build/%/feed_points.toml): build/%/feed_points.toml: build/%/6_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py --def $< --tech-lef $(TECH_LEF) --pitch $(CHIP_STRAP_PITCH_UM) \
+		--width $(CHIP_STRAP_WIDTH_UM) --phase $(CHIP_STRAP_PHASE) --out $@
+
+check-feed-points: $(FEED_POINT_LEVELS:%=build/%/feed_points.toml)
+	for level in $(FEED_POINT_LEVELS); do \
+		committed=$$(case $$level in stub_finder_eco1) echo signoff/stub_finder.sources.toml;; \
+			*) echo signoff/$$level.sources.toml;; esac); \
+		diff <(grep -v '^#' $$committed) <(grep -v '^#' build/$$level/feed_points.toml) > build/$$level/feed_points.diff \
+			|| { echo "$$committed: not the feed points of build/$$level/6_final.def (make feed-points)"; exit 1; }; \
+	done
+	@echo "check-feed-points: the committed feed points are those of the routed levels"
+
+feed-points: $(LEVELS:%=build/%/feed_points.toml)
+	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
+
 -include checks.mk
 -include eco/sources.mk
 -include eco/eco.mk
@@ -193,7 +221,7 @@ SIGNOFF_CONFIGS := $(LEVELS) stub_finder_eco1
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-layout
+	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-layout check-feed-points
 	failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \

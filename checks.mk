@@ -23,10 +23,11 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 .PHONY: signoff-checks test-checks check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
 .PHONY: check-antenna test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna \
 	$(CHECK_LEVELS:%=check-scan-%) audit-final-top
+.PHONY: check-current-density test-current-density $(CHECK_LEVELS:%=check-current-density-%)
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets \
-	check-antenna
+	check-antenna check-current-density
 
 signoff-checks:
 	failed=""; \
@@ -36,7 +37,8 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
-test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna
+test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna \
+	test-current-density
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -310,3 +312,44 @@ test-antenna:
 	done
 	@echo "test-antenna: the gates without their diodes were found"
 
+# Current density of the supply wires and vias
+# The check reads the current files of each level's whole sign-off run, the DEF that the run read and the LEF
+# views whose supply pins carry current. Like the antenna targets, it builds none of them.
+CURRENT_DENSITY_IR_event_partition ?= build/signoff/event_partition/ir
+CURRENT_DENSITY_IR_$(TOP) ?= build/signoff/$(TOP)/ir
+current_density_lef_event_partition = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+current_density_lef_$(TOP) = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PARTITION_VIEWS)/event_partition.lef
+
+# $(call current_density,LEVEL,IR,DIR): ends with 1 on a segment or via over its limit, and with 2 when a file is
+# missing or a line can't be placed on a wire or via of the DEF
+define current_density
+mkdir -p $3 && python3 scripts/current_density.py check --ir $2 --def build/$1/6_final.def --tech-lef $(TECH_LEF) \
+	$(current_density_lef_$1:%=--lef %) --summary $3/current_density.txt
+endef
+
+check-current-density: $(CHECK_LEVELS:%=check-current-density-%)
+
+$(CHECK_LEVELS:%=check-current-density-%): check-current-density-%:
+	$(call current_density,$*,$(CURRENT_DENSITY_IR_$*),$(CHECKS)/current_density_$*)
+
+# The case raises the partition's busiest TopMetal1 segment over its limit in a copy of the run's files
+CURRENT_DENSITY_CASE := tests/cases/current_density_strap_overload.txt
+CURRENT_DENSITY_FAULT := $(CHECKS)/test_current_density
+
+test-current-density:
+	rm -rf $(CURRENT_DENSITY_FAULT)
+	python3 scripts/current_density.py plant --case $(CURRENT_DENSITY_CASE) \
+		--ir $(CURRENT_DENSITY_IR_event_partition) --out $(CURRENT_DENSITY_FAULT)/run
+	status=0; \
+	$(call current_density,event_partition,$(CURRENT_DENSITY_FAULT)/run/ir,$(CURRENT_DENSITY_FAULT)) \
+		> $(CURRENT_DENSITY_FAULT)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(CURRENT_DENSITY_FAULT)/check.log || true; \
+	if [ $$status -ne 1 ]; then echo "$(CURRENT_DENSITY_CASE): the check ended with $$status, not with a limit"; exit 1; fi
+	grep -q '^# expect:' $(CURRENT_DENSITY_CASE) || { echo "$(CURRENT_DENSITY_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(CURRENT_DENSITY_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(CURRENT_DENSITY_FAULT)/check.log \
+			|| { echo "$(CURRENT_DENSITY_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-current-density: the overloaded strap segment was found"

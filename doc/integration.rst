@@ -296,10 +296,25 @@ top's straps run on into those of every partition at the row's south edge. Seen 
 straps of 2.00 um at 20 um carry the supply over the SRAMs, whose pins run north-south on Metal4.
 
 The top carries every partition strap as a strap and a pin of its own, drawn on the partition's strap, so the
-straps are supply pins of the top's abstract over the whole height of the block (``flow/power_grid.tcl``). The
-chip's TopMetal2 grid runs east-west and may meet them anywhere. Sign-off's drop analysis of each level puts ideal
-supplies on every TopMetal1 pin shape, so the chip's grid should cross the straps at least as often as its own
-drop budget asks, over the row as well as over the strip.
+straps are supply pins of the top's abstract over the whole height of the block (``flow/power_grid.tcl``). The chip
+feeds them from TopMetal2 straps that run east-west across the whole block, with TopVia2 cuts wherever such a strap
+crosses a strap of its own net. The drop analysis of both levels assumes this grid:
+
+======================================= ============================================================
+Chip TopMetal2 grid over the block      Requirement
+======================================= ============================================================
+Direction                               east-west, across the whole width of the block
+Pitch of the straps of each net         at most 720 um
+Width of a strap                        at least 6 um
+Phase                                   any, for each net on its own
+Vias                                    TopVia2 at every crossing with a strap of the same net, as
+                                        many cuts as fit (three with a 6 um strap)
+======================================= ============================================================
+
+At this pitch every partition strap meets two chip straps of its net whatever the phase. At 6 um a chip strap loses
+about 15 mV across the middle of the block when it is fed from both edges. That drop is the chip's, like the drop up
+to the block's edges and in the TopVia2 cuts, and none of them is in the figures below. ``doc/plan.rst`` (power)
+derives both values.
 
 The power comes from sign-off's power check on the workload run (``test=workload``, 45,625.734 ns, function mode,
 typical corner), with activity from a simulation without cell delays, so glitch power is left out. The top's
@@ -315,9 +330,25 @@ top logic and FIFOs                  16.96         14.13        32.8%
 whole block                          51.73         43.11        100%
 ==================================== ============= ============ ==========
 
-The FIFO SRAMs take 6.18 mW of the top's share. Static IR drop, with ideal supplies at every TopMetal1 pin shape of
-the level, is 0.038% (0.454 mV on ``VSS``) in the partition and 0.039% (0.462 mV on ``VDD``) in the top, against
-1.25% each (checks ``power`` and ``ir`` of the release runs, ``runs/release.rst``).
+The FIFO SRAMs take 6.18 mW of the top's share.
+
+The static drop of each level is analysed with its supplies fed only at the TopVia2 cuts of the grid above, at the
+phase that leaves the longest strap end at the south edge fed from one side (``signoff/<level>.sources.toml``). At
+the north edge it came out lower at both levels. A grid at twice the pitch shows the margin (``runs/ir_sources.rst``):
+
+=================== ====== ===================== ===================== ==========
+Level               Rail   720 um                1,440 um              Limit
+=================== ====== ===================== ===================== ==========
+``event_partition`` VDD    0.141% (1.69 mV)      0.438% (5.25 mV)      1.25%
+``event_partition`` VSS    0.128% (1.54 mV)      0.391% (4.69 mV)      1.25%
+``stub_finder``     VDD    0.187% (2.25 mV)      0.214% (2.57 mV)      1.25%
+``stub_finder``     VSS    0.197% (2.36 mV)      0.219% (2.62 mV)      1.25%
+=================== ====== ===================== ===================== ==========
+
+The release runs fed every TopMetal1 strap over its whole length and read 0.038% and 0.039%. At 720 um no supply
+segment or via carries more than 12% of the technology LEF's DC limit (``make check-current-density``). The worst is
+a cell's own 0.26 um supply pin on Metal1, the TopMetal1 straps stay under 2% and every via under 3%. At 1,440 um
+these become 12%, 3.1% and 4.2%.
 
 Test
 ----
@@ -421,8 +452,13 @@ Top's timing model                              ports timed through it at the sl
 Top's abstract                                  written, not used in any run here
 Shift mode timing                               signed off at each level, no timing model
 Capture mode, test patterns                     not constrained, not generated
-IR drop with the chip's grid                    not analysed; each level was analysed with ideal supplies at
-                                                every TopMetal1 pin shape
+IR drop with the chip's grid                    each level fed at the crossings of the assumed TopMetal2 grid,
+                                                at 720 and 1,440 um and both edge phases, in ``power`` and
+                                                ``ir`` runs on the release layouts (``runs/ir_sources.rst``);
+                                                not yet in a whole sign-off run
+Current density of the supply                   every segment and via of both levels' drop analyses under its
+                                                DC limit (``check-current-density``); the chip's straps and
+                                                TopVia2 cuts are not in the analysis
 Block in the chip                               TopMetal2 connection, DRC, LVS and antennas at the pins are the
                                                 chip's, and were not run here
 =============================================== ==================================================================

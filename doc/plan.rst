@@ -288,6 +288,51 @@ signals in the strip only, and leaves TopMetal2 to the chip.
 The static drop limit of 2.5% per rail is shared equally, 1.25% inside a partition and 1.25% in the top, because the
 two add.
 
+The chip feeds the block from its TopMetal2 grid, whose east-west straps meet our TopMetal1 straps only where they
+cross them. We assume one chip strap of each net at least every 720 um, each at least 6 um wide, at any phase
+relative to the block. The drop of each level is analysed with its supplies fed at those crossings alone
+(``power.sources`` in ``signoff/<level>.sources.toml``).
+
+The pitch follows from the partition's straps, which are 1,451.52 um long. A chip strap feeds one of them where a
+TopVia2 cut (0.9 um, with 0.5 um of enclosure in both metals) fits into their overlap inside the outline, so a 6 um
+strap feeds if its centre lies between -1.1 um and 1,452.62 um, a range of 1,453.72 um. Whatever the phase, that
+range holds two chip straps if the pitch is at most 726.86 um, and still one at twice the pitch. We take 720 um. The
+drop does not bind the pitch. Each strap of a net serves a band 70.28 um wide, which at the block's mean current
+density (43.11 mA over 7.07 mm2, 6.1 mA/mm2) draws i = 0.43 uA per um of strap, and TopMetal1 of 2.2 um has
+r = 0.021 / 2.2 = 9.5 mohm per um. A strap end of length L that is fed from one side drops r i L^2 / 2, which is
+1.0 mV for 717 um and 4.2 mV for 1,437 um, against the 15 mV of a level.
+
+The width is set by the chip strap itself. It carries the current of a band one pitch high across the block, 43.11 mA
+x 720 / 2,101.68 = 14.8 mA, half of it to each edge of the block. Any strap of the minimum 2 um carries that
+(16 mA per um), and a crossing takes 0.3 mA inside the block and up to 0.5 mA at a strap end, where one cut may carry
+10 mA. Fed from both edges, the strap loses 0.0145 / w x 6.1 mA/mm2 x 720 um x 3,362.88^2 / 8 = 90 mV um / w in the
+middle of the block. We ask it to lose no more than a level may, 15 mV, so w >= 6.0 um. A 6 um strap holds three
+TopVia2 cuts over each 2.2 um strap.
+
+The chip may choose the phase, and each net's straps may have a phase of their own. An end of length L fed from one
+side drops four times as much as a span of the same length fed at both ends, so the worst phase is the one that
+leaves the longest strap end fed from one side: the chip strap next to an edge of the level just fails to hold a cut
+inside the outline, and the next one lies almost a pitch further in. ``scripts/feed_points.py`` reads the routed DEF,
+finds this phase for the south or the north edge in steps of 5 nm and writes a feed point for every cut, on the
+centre line of the TopMetal1 strap. At 720 um the south phase puts a chip strap 718.9 um above the level's south
+edge, so 716.9 um of every strap is fed from the north only. Both edges were run at both levels, and the south one,
+where the partition's logic and the top's FIFOs lie, gave the larger drop in every case (``runs/ir_sources.rst``):
+
+=================== ====== =============== =============== =============== ===============
+Level               Rail   Every strap     720 um, south   720 um, north   1,440 um, south
+                           fed (release)
+=================== ====== =============== =============== =============== ===============
+``event_partition`` VDD    0.031%          0.141%          0.069%          0.438%
+``event_partition`` VSS    0.038%          0.128%          0.077%          0.391%
+``stub_finder``     VDD    0.039%          0.187%          0.165%          0.214%
+``stub_finder``     VSS    0.036%          0.197%          0.176%          0.219%
+=================== ====== =============== =============== =============== ===============
+
+Every rail stays under a sixth of its 1.25% at the assumed pitch and under two fifths at twice the pitch. The runs read
+somewhat more than the estimate above, because the partition draws most of its current in its southern half. The
+top's figure moves little with the pitch, since its worst point lies in the strip beside FIFO 1, which the phase
+feeds from the north in every case. None of the figures includes the drop in the chip's straps and cuts.
+
 RTL freeze and outline
 ----------------------
 

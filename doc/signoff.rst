@@ -25,6 +25,9 @@ Target                       What it checks                                     
 ``check-targets``            floorplan, IR drop and clock targets                 ``test-targets``
 ``check-antenna``            antenna ratios of the merged top GDS with a deck     ``test-antenna``
                              that counts only diodes as protection
+``check-current-density``    current of every supply segment and via in both      ``test-current-density``
+                             levels' drop analyses, against the DC limits of the
+                             technology LEF
 ============================ ==================================================== ==============================
 
 The checks read the final netlists, DEFs, GDS and parasitics of both levels, so they follow the layout flow
@@ -155,6 +158,37 @@ one-off probe with the deck's limits lowered to 40 (metal) and 4 (via) on the re
 40, with the worst cumulative metal ratio at 199.8 (``net1733`` into ``rebuffer1737`` in the top) and 197.5 inside
 a partition, and no via ratio above 4 (``runs/release.rst``). The margin against 200 is therefore thin: the
 router's antenna repair stops just under the limit.
+
+Current density
+---------------
+
+Sign-off's drop analysis writes the current of every resistor of each supply net to ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` (in amperes) and leaves it unjudged. ``check-current-density`` runs
+``scripts/current_density.py`` on the files of each level's whole run. It places every line on a shape or via of the
+routed DEF that the run read, and holds it to the ``DCCURRENTDENSITY`` of the kit's technology LEF:
+
+=================== ========================================= =====================================
+Line                Limit                                     Width or cuts from
+=================== ========================================= =====================================
+segment on a metal  1 mA per um on Metal1, 2 on Metal2 to     the widest shape that holds it, at
+                    Metal5, 15 on TopMetal1                   its narrowest point
+via                 0.4 mA per cut on Via1 to Via4, 1.4 on    the via's cut array in the DEF
+                    TopVia1
+=================== ========================================= =====================================
+
+The shapes are the special wires and vias of the DEF, the level's supply pins, and the supply pins of the cells,
+SRAMs and (at the top) partitions from their LEFs. The analysis splits a via array into several resistors, so the
+check adds up every line that falls on one array. It also joins a rail to a cell's pin stub by a diagonal line, which
+takes the narrower of the two shapes at its ends. The check fails with status 1 on any segment or via over its
+limit, and with status 2 on a missing file, a line that no shape or via holds, a layer without a limit, a run report
+without the drop analysis, or a DEF that has changed since the run. ``CURRENT_DENSITY_IR_<level>`` names the files
+of another run.
+
+``test-current-density`` copies the partition's run and raises its busiest TopMetal1 segment of ``VDD`` to 40 mA
+(``tests/cases/current_density_strap_overload.txt``), over the 33 mA that a 2.2 um strap may carry. The check must
+fail on exactly that segment. In the runs with the chip grid's feed points (``runs/ir_sources.rst``) the worst line
+of both levels is a cell's own 0.26 um supply pin on Metal1, at 9.6% of its limit in the partition and 11.8% in the
+top.
 
 Results
 -------

@@ -33,3 +33,11 @@ top_extra_drc_rules,stub_finder,signoff_drc,not measured,not measured,,0,7067698
 top_antenna_margin,stub_finder,probe,not measured,not measured,,,7067698,,,508005b,strict antenna deck with limits 40 and 4; worst metal ratio 199.8
 liberty_ports_release,stub_finder,liberty_ports,2.891,0.107,,,,,,508005b,release models of the top in a one-cell wrapper with the port budgets; worst port slacks; 8 of 16 port groups over 50 ps from sign-off (scan_out setup +416 ps)
 liberty_ports_fixed,stub_finder,liberty_ports,2.952,0.146,,,,,,after e4f93d0,models rewritten on sign-off's SPEF and Liberty with derated delay tables; all 16 port groups within 7 ps of sign-off (2.953 and 0.151 ns)
+ir_sources_720_south,event_partition,signoff_ir,not measured,not measured,,,1194891,,,508005b,power and ir with the chip grid's feed points at 720 um; south phase as configured; drop VDD 0.141% VSS 0.128%
+ir_sources_720_north,event_partition,signoff_ir,not measured,not measured,,,1194891,,,508005b,power and ir with the chip grid's feed points at 720 um; north phase; drop VDD 0.069% VSS 0.077%
+ir_sources_1440_south,event_partition,signoff_ir,not measured,not measured,,,1194891,,,508005b,power and ir with the chip grid's feed points at 1440 um; south phase; drop VDD 0.438% VSS 0.391%
+ir_sources_1440_north,event_partition,signoff_ir,not measured,not measured,,,1194891,,,508005b,power and ir with the chip grid's feed points at 1440 um; north phase; drop VDD 0.326% VSS 0.307%
+ir_sources_720_south,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 720 um; south phase as configured; drop VDD 0.187% VSS 0.197%
+ir_sources_720_north,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 720 um; north phase; drop VDD 0.165% VSS 0.176%
+ir_sources_1440_south,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 1440 um; south phase; drop VDD 0.214% VSS 0.219%
+ir_sources_1440_north,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 1440 um; north phase; drop VDD 0.170% VSS 0.181%

@@ -1,4 +1,6 @@
-include = "signoff/event_partition.limits.toml"
+# The chip's TopMetal2 grid feeds the supplies where its straps cross ours (doc/plan.rst, power). The feed
+# points come from scripts/feed_points.py, and -D power_sources=FILE runs the drop on another grid.
+include = ["signoff/event_partition.limits.toml", "$power_sources"]
 design = "designs/event_partition.json"
 
 [files]
@@ -37,3 +39,6 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 # The stub FIFOs' memory stands in the top's RTL, which the bench runs around the partition
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[vars]
+power_sources = "signoff/event_partition.sources.toml"

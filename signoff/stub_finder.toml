@@ -1,7 +1,12 @@
-include = ["signoff/stub_finder.limits.toml", "signoff/stub_finder.settings.toml"]
+# The chip's TopMetal2 grid feeds the supplies where its straps cross ours (doc/plan.rst, power). The feed
+# points come from scripts/feed_points.py, and -D power_sources=FILE runs the drop on another grid.
+include = ["signoff/stub_finder.limits.toml", "signoff/stub_finder.settings.toml", "$power_sources"]
 design = "design.json"
 
 [files]
 synth = "build/stub_finder/1_synth.v"
 def = "build/stub_finder/6_final.def"
 gds = "build/stub_finder/6_final.gds"
+
+[vars]
+power_sources = "signoff/stub_finder.sources.toml"

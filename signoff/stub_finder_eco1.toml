@@ -1,5 +1,5 @@
 # Release 1.1: the stub class filter, inserted by ECO into the released top (eco/)
-include = ["signoff/stub_finder.limits.toml", "signoff/stub_finder.settings.toml"]
+include = ["signoff/stub_finder.limits.toml", "signoff/stub_finder.settings.toml", "$power_sources"]
 design = "build/eco1/src/design.json"
 
 # The patched RTL, synthesized with the released settings, is the reference for equivalence only
@@ -7,6 +7,10 @@ design = "build/eco1/src/design.json"
 synth = "build/eco1/synth/1_synth.v"
 def = "build/stub_finder_eco1/6_final.def"
 gds = "build/stub_finder_eco1/6_final.gds"
+
+# The ECO leaves the supply straps as they were, so the released top's feed points serve (check-feed-points)
+[vars]
+power_sources = "signoff/stub_finder.sources.toml"
 
 [frozen]
 start = "build/stub_finder/6_final.def"
