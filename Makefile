@@ -213,6 +213,7 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 -include checks.mk
 -include eco/sources.mk
 -include eco/eco.mk
+-include eco/handoff.mk
 
 # Sign-off: both levels of release 1.0 from the checkout to GDS, then the ECO of release 1.1 on the released top, a
 # whole run of the command on each, then the own checks of both tops. Every step runs, and the target fails at the

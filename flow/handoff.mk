@@ -115,7 +115,7 @@ LIBERTY_PORT_VIEWS ?= $(HANDOFF)/stub_finder
 LIBERTY_PORT_CLOCKS ?= build/stub_finder/handoff/func_clock.rpt
 LIBERTY_PORT_SIGNOFF ?= build/signoff/stub_finder/timing/func
 LIBERTY_PORT_LIMIT := 0.050
-LIBERTY_PORT_DIR := build/checks/liberty_ports
+LIBERTY_PORT_DIR ?= build/checks/liberty_ports
 
 # $(call liberty_port_session,CORNER,LIBRARY CORNER,VIEW,DIR)
 define liberty_port_session
