@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reading it against the requirements and working concrete cases
 through it. A second reading of the plan and the requirements added cases S1 to S5, and a hand-off review of the
-signed-off block added H1 to H7. Each row gives the failing
+signed-off block added H1 to H7. The review of release 1.0 added H8 to H11, and the review of the stub class filter
+of release 1.1, read against the released RTL, added E1. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -163,3 +164,59 @@ Findings
      - low
      - Signed worst setup (slow) and hold (fast) slack in every row, one column for each kind of area.
      - ``runs/runs.csv``.
+   * - H8
+     - Static IR drop was judged with ideal supplies on every TopMetal1 pin shape, the whole length of every strap,
+       so the drop along the straps and from the straps into the rows was never seen (0.038% at both levels).
+     - medium
+     - The chip's TopMetal2 grid is stated in the plan: east-west straps of each net at most 720 um apart and at
+       least 6 um wide, at any phase. Each level is fed only where those straps cross its own, at the phase that
+       leaves the longest strap end fed from one side. Worst drop 0.197% (top VSS), 0.438% at twice the pitch. The
+       supply wires and vias are held to the technology LEF's DC current limits (worst 11.8%, Metal1).
+     - ``power`` and ``ir`` of both levels at 720 and 1,440 um (``runs/ir_sources.rst``) and in every whole run,
+       ``check-current-density`` with its failing case ``test-current-density``.
+   * - H9
+     - The planned size was still stated as a miss (66,400 against about 71,000) while ``TOP_SLOTS`` is at the top of
+       its range and nothing may be added to reach a size.
+     - low
+     - The plan corrects the planned size to 66,400 cells and explains the top's own count against its estimate of
+       11,000 (merge queues sized to the schedule, registers behind clock gates). The README shows the estimate, the
+       corrected plan and the measured count.
+     - ``doc/plan.rst`` (size), synthesis counts of every level.
+   * - H10
+     - The README named a release tag that a clone of the repository does not show.
+     - low
+     - Releases are named by their commit in the README and in their run records.
+     - ``README.rst``, ``runs/release.rst``.
+   * - H11
+     - The top's timing models, which chip integration times against, had never been read by a timing run. Timed at
+       their ports with the budgets they missed sign-off in 8 of 16 port groups, by up to 416 ps, because the delays
+       from the clock pin were written without the 5% derates and the sessions read another revision of the cell
+       Liberty and the flow's nominal extraction.
+     - high
+     - The view sessions read sign-off's cell Liberty and the corner's handed-off SPEF and scale every delay table by
+       the derates. Every port group is now within 7 ps of sign-off. The partition's views, which the released top
+       was built and signed off with, keep the same fault (clock-to-output about 5% fast at the slow corner). They
+       stay as released, because new views would rebuild the top, and the flat timing check through the
+       partitions' netlists, which derates every delay, covers those paths.
+     - ``check-liberty-ports`` with its failing cases ``test-liberty-ports`` (``runs/liberty_ports.rst``),
+       ``check-flat-timing``.
+   * - E1
+     - The released FIFO write enable, the drop counter steps and the reply read multiplexer all need a new term.
+       Deriving the ECO by copying the changed registers' fan-in cones from the resynthesized netlist leaves the
+       released gates of those cones dead. Removing them fails ``[frozen]`` placement, and keeping them leaves cells
+       that serve no function.
+     - medium
+     - The netlist change is a script of insertions: an AND of the pass flag into each merge output valid ahead of
+       both its loads, a 2:1 multiplexer ahead of the reply register's data, and the decode formed from the
+       receiver's registers, all synthesized as one wrapper and copied into the routed top. The resynthesized
+       patched RTL is the equivalence reference only. ``[frozen]`` keeps pins, pin order, outline and placement and
+       leaves ``clock_tree`` out. No released cell was removed, so ``except`` is empty.
+     - ``equiv`` and ``frozen`` in the ECO's whole run, ``runs/eco1.rst`` (cells added, removed and nets rerouted).
+
+The review of release 1.1 also worked these cases through the plan and found them sound: the crossing-order rule (a
+write executed in slot n misses slot n - 1's entry and reaches slot n + 1's, also for writes in consecutive slots),
+the 16-entry table's lifetime (written at edge 2 of its crossing, last read by edge 40, next written at edge 50),
+tag wrap at 4096, both ports filtering at one edge, each reset alone, admission after reset, voided and idle slots,
+read-back at 0x31 and 0x48, scan of the new flip-flops, latency, setup at the FIFO write enable, and pins, pin order
+and outline unchanged. Clock leaf fanout for the new flip-flops and antenna repair on the rerouted nets were left to
+the layout; ``runs/eco1.rst`` gives both.
