@@ -180,7 +180,7 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 # that need no routed layout
-ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
+ci: $(LEVELS:%=bench-%) bench-stub_finder_eco1 gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
 		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
 # Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
@@ -222,7 +222,7 @@ SIGNOFF_CONFIGS := $(LEVELS) stub_finder_eco1
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-layout check-feed-points
+	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-synth eco-layout check-feed-points
 	failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
