@@ -362,3 +362,39 @@ Level               Die (um)                Derivation
 The partition's outline leaves no room in width, because the end columns carry the pipelines' wires past the
 macros. If the partition's logic grows, the partition grows in height. The top's width, and with it the top's
 height, then stay as they are, and the strip under the row becomes lower by the same amount.
+
+Release 1.1: stub class filter
+------------------------------
+
+Release 1.0 is commit 508005b. Release 1.1 adds the stub class filter of ``doc/interface.rst`` to the top as a
+late functional change, made by ECO on the released top's routed database. The partitions are not touched, and
+``make`` still rebuilds release 1.0's databases from the same scripts.
+
+The filter sits between the merges and the FIFO writes. A register holds the minimum class, and a table of 16
+two-bit entries, indexed by the crossing tag modulo 16, holds the minimum that each crossing in flight was
+dispatched with. With a crossing's first word sampled at edge 0, the broadcast register starts it at edge 1 and the
+table entry is written at edge 2. A write executes at the judge edge of its slot, edge 3, so the next slot's entry
+(written at edge 5) holds the new value and the write's own slot and every earlier one keep the old value. Each
+stub reads the entry of its own tag at the FIFO write, which was edge 34 at the latest in every run and is held to
+40 by ``latency_check``. Crossing m + 16 overwrites the entry at edge 2 + 48 = 50, so an entry outlives its
+crossing by at least 10 cycles. Stub writes never wait for the link, because a full FIFO drops.
+
+The compare is combinational in the FIFO write cycle. Its path runs from the merge output register through a 16:1
+two-bit multiplexer and a two-bit compare into the FIFO write enable, which had 2.95 ns of setup slack in release
+1.0, so the latency stays at 34 cycles. The count of filtered stubs steps by 0, 1 or 2 and saturates like the
+other counters. The table, the register and the counter have no clock gate, so that their 50 flip-flops can join
+existing leaves of the top's clock tree.
+
+The RTL change (``rtl/stub_filter.sv``, a read-back input of ``config_registers`` and the AND on each merge output
+valid in ``stub_finder``) is ``eco/rtl.patch``, and the bench change is ``eco/bench.patch``. ``make eco-sources``
+applies them to a copy in ``build/eco1/src``. The copy is synthesized with the released settings into
+``build/eco1/synth/1_synth.v`` (7,766 cells, 254 more than 1.0), which is the reference for equivalence only.
+
+The netlist change is a script of insertions on the released routed top, so that every released cell keeps its
+place and its loads. ``eco/stub_filter_eco.sv`` wraps the new module with the cells that join it to the released
+logic: an AND of each merge output valid with its pass flag, ahead of both loads of that valid (the FIFO write and
+the drop counter step), a 2:1 multiplexer ahead of the reply register's 16 data bits for addresses 0x31 and 0x48,
+and the slot judgement, formed again from the receiver's registers because the released netlist has no net for it.
+The wrapper is synthesized alone (about 350 cells, 50 of them flip-flops), and the layout stage copies its cells
+into the released top with the flip-flops named as in the reference, then scan, clocks, placement and incremental
+routing follow (``runs/eco1.rst``).

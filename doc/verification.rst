@@ -362,3 +362,63 @@ Not run
 The twelve runs go through the four-state simulator on the RTL only. On the routed netlists the four-state rule is
 judged by the shorter xcheck bench above, and the twelve runs go through sign-off's gate-level check in two states
 from random and all-ones starts.
+
+Release 1.1: stub class filter
+------------------------------
+
+The filter's tests stand in ``eco/bench.patch``, which ``make eco-sources`` applies with the RTL patch to a copy in
+``build/eco1/src``. They were written from the specification (``doc/interface.rst``, stub class filter) against
+the released bench: the model applies the minimum class that was in force when each crossing was dispatched, after
+the six-stub cap, counts filtered stubs in steps of 1 or 2 with saturation, and never counts a filtered stub as a
+FIFO drop. Five runs join five released runs in one simulation each (``+test=votes,filter_settings`` runs both in
+turn), so the bench keeps its twelve runs and its time. The released runs pass on the patched design. The model
+now takes 0x31 and 0x48 as registers, which the released ``test=config`` writes and reads among all addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Stimulus and what it checks
+   * - ``filter_settings``
+     - Each setting 0 to 3 in turn on crossings of classes 0, 1 and 2, with the upper bits written and read back as
+       0, both counters checked; setting 3 sends no stub. Capped crossings whose first six stubs are of class 0
+       show that the filter acts after the cap.
+   * - ``filter_order``
+     - Every change between two settings after one to seven crossings, three rounds, with read-back; writes in
+       consecutive slots, of which only the last before a crossing counts; writes in voided slots, which change
+       nothing; new class limits and a new filter in consecutive slots. A write falls between two crossings that
+       the old and new settings treat differently in every slot number modulo 8, so at each phase of the four
+       partitions and their two events, and each crossing must be filtered exactly by its own setting.
+   * - ``filter_counter``
+     - 10,900 crossings of six stubs, so both ports filter at the same edge, up to and past 0xFFFF, reads below,
+       at and above saturation, clears by a write of any value when quiet and in traffic, and lower settings with
+       the counter running.
+   * - ``filter_resets``
+     - A core reset and a link reset alone in traffic with the filter set, and a filter write, a filter read and a
+       counter read in the first slots after each release, for a long and a short link reset.
+   * - ``filter_sustained``
+     - The same overload above four stubs a crossing at settings 0 and 2. The run fails unless fewer class 2 stubs
+       are dropped at setting 2, checks the drop counters and ``count_filtered`` against the model, and holds the
+       latency of the kept stubs from the ports to 40 cycles.
+
+Figures of the ECO's bench check (``signoff run signoff/stub_finder_eco1.toml --only lock,design,bench,coverage,
+mutants``, ``build/signoff/stub_finder_eco1.bench``):
+
+================================ ======= ==============================================================
+Figure                           Value   Meaning
+================================ ======= ==============================================================
+``filtered_stubs``               3701    stubs below class 2 kept out of the FIFOs at setting 2
+``fifo_drops_setting0``          769     FIFO drops under the overload at setting 0
+``fifo_drops_setting2``          0       the same at setting 2
+``high_class_drops_setting0``    263     class 2 stubs among the drops at setting 0
+``high_class_drops_setting2``    0       the same at setting 2, the goal of the ECO's sign-off
+``latency_cycles``               34      worst first word to FIFO write, unchanged
+================================ ======= ==============================================================
+
+On the patched design the bench covers 99.7% of the lines and 98.4% of the branches, and it catches 28 of 30
+drawn mutants (two more proved equivalent) and 19 of 20 in control logic. The draw moved with the patch. Two mutants
+fell in ``stub_filter`` (a table entry stuck at 0, a pass flag stuck at 0), and both were caught. The three survivors
+are release 1.0's top survivors 2, 25 and 108 of the table above, renumbered 3, 26 and 109 by the draw, with the
+same changes and the same reasons.
+Sign-off's ``gatesim`` check runs the patched bench on the resynthesized and the ECO netlists.

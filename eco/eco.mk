@@ -69,3 +69,8 @@ $(ECO_PICTURES) &: $(ECO_DIR)/6_final_eco.png.sha
 		BLOCK_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_init -exit eco/eco_picture.tcl > $(ECO_DIR)/6_final_eco_picture.log 2>&1 \
 		|| { tail -n 20 $(ECO_DIR)/6_final_eco_picture.log; exit 1; }
+
+# The ECO's region for the documents, scaled down to 64 colours
+.PHONY: doc-pictures-eco1
+doc-pictures-eco1: $(ECO_PICTURES)
+	convert $(ECO_DIR)/6_final_eco_zoom.png -strip -resize 900x -colors 64 doc/images/stub_finder_eco1.png

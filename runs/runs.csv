@@ -41,3 +41,6 @@ ir_sources_720_south,stub_finder,signoff_ir,not measured,not measured,,,7067698,
 ir_sources_720_north,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 720 um; north phase; drop VDD 0.165% VSS 0.176%
 ir_sources_1440_south,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 1440 um; south phase; drop VDD 0.214% VSS 0.219%
 ir_sources_1440_north,stub_finder,signoff_ir,not measured,not measured,,,7067698,,,508005b,power and ir with the chip grid's feed points at 1440 um; north phase; drop VDD 0.170% VSS 0.181%
+eco1_layout,stub_finder_eco1,eco,0.411,0.090,,0,7067698,,,after 38facb9,ECO stage on the released routed top; touched paths; 363 cells added; no router or antenna violation
+eco1_rehearsal,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266980,,b3c700a,clean make signoff before the bench patch and the reference synthesis in make signoff; bench size equiv record failed on those; 25 checks passed; own checks of both tops passed; release 1.0 GDS rebuilt byte for byte
+eco1_whole,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266980,,44cedd1,whole run with --record; SIGNOFF PASS; cells added 363; nets rerouted 563; equiv and frozen pass

@@ -32,3 +32,25 @@ stub_finder,setup_slack_ns,2.9532
 stub_finder,synth_cells,7512
 stub_finder,timed_endpoints,15813
 stub_finder,wire_length_um,1.40914e+06
+stub_finder_eco1,bench_crossing_cycles,3
+stub_finder_eco1,bench_drops,1179
+stub_finder_eco1,bench_fifo_drops_setting0,769
+stub_finder_eco1,bench_fifo_drops_setting2,0
+stub_finder_eco1,bench_filtered_stubs,3701
+stub_finder_eco1,bench_high_class_drops_setting0,263
+stub_finder_eco1,bench_high_class_drops_setting2,0
+stub_finder_eco1,bench_latency_cycles,34
+stub_finder_eco1,bench_port_latency_cycles,38
+stub_finder_eco1,cell_area_um2,266984
+stub_finder_eco1,core_area_um2,2.11679e+06
+stub_finder_eco1,die_area_um2,7.0677e+06
+stub_finder_eco1,excepted_endpoints,4914
+stub_finder_eco1,exceptions,10
+stub_finder_eco1,hold_slack_ns,0.088585
+stub_finder_eco1,max_delays_ns,8.3167
+stub_finder_eco1,period_ns,8.3167
+stub_finder_eco1,power_mw,52.0839
+stub_finder_eco1,setup_slack_ns,0.375401
+stub_finder_eco1,synth_cells,7766
+stub_finder_eco1,timed_endpoints,16113
+stub_finder_eco1,wire_length_um,1.45417e+06
