@@ -16,6 +16,15 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
+Release 1.1 is handed off beside release 1.0. The same target writes the ECO's top with the unchanged partition
+into ``build/handoff/release_1_1/`` (``stub_finder/`` and ``event_partition/``) with a manifest of its own, which
+names the sign-off runs of ``stub_finder_eco1`` and ``event_partition``. The top keeps its cell name and its file
+names. Nothing changed at the pins: the outline, every pin shape, the pin order, the supply straps and pins, the
+keep-outs and the partition's files are those of release 1.0, which the ECO's ``frozen`` check holds. What changed
+is inside the top: two registers (``stub_filter`` and ``count_filtered``, ``doc/interface.rst``), 363 cells and 50
+flip-flops on the core clock's existing leaves, three of the nine scan chains longer (``Test`` below), the timing models and SPEF of the new netlist, and 0.35 mW more power. The port budgets are met as
+before (``check-liberty-ports-eco1`` compares the ECO's models with its sign-off run).
+
 ================== ================================ ==============================================================
 View               File                             Contents
 ================== ================================ ==============================================================
@@ -366,6 +375,9 @@ Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 8         ``clk_link`` top link domain                          328
 ========= ============ ======================================== ==============
 
+In release 1.1 the filter's 50 flip-flops join the top's parts of chains 2, 3 and 6, which then hold 928 + 264,
+928 + 275 and 928 + 264 flip-flops (``build/stub_finder_eco1/scan_chains.txt``).
+
 ``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that
 each register is clocked while it shifts. ``test_mode`` bypasses every reset synchronizer, the top's four and each
 partition's own, so that the tester controls the resets directly. In shift mode both are 1 and both clock pins
@@ -432,12 +444,14 @@ What was checked and what was not
 Item                                            State
 =============================================== ==================================================================
 Sign-off of both levels                         SIGNOFF PASS in the release runs (``signoff run --release``) of
-                                                both levels, inside ``make signoff`` from a clean checkout
-                                                (``runs/release.rst``, ``signoff/reports/``). The manifest
-                                                confirms that the runs read the handed-off layouts.
-Own checks                                      all seven pass in the same run: cell audit, scan shift, four-state
-                                                outputs on RTL and netlists, flat timing, targets and the strict
-                                                antenna check (``doc/signoff.rst``, results)
+                                                both levels and of release 1.1's top, inside ``make signoff``
+                                                from a clean checkout (``runs/release_1_1.rst``,
+                                                ``signoff/reports/``). The manifests confirm that the runs read
+                                                the handed-off layouts.
+Own checks                                      all eight pass in the same run on both tops: cell audit, scan
+                                                shift, four-state outputs on RTL and netlists, flat timing,
+                                                targets, the strict antenna check and current density
+                                                (``doc/signoff.rst``, results)
 Top's DRC with the kit's extra rules            clean, in a run of its own on the same top GDS
                                                 (``runs/release.rst``); the release runs use the main rules
 Cell audit                                      no cell outside the approved list in either level's final
@@ -455,7 +469,7 @@ Capture mode, test patterns                     not constrained, not generated
 IR drop with the chip's grid                    each level fed at the crossings of the assumed TopMetal2 grid,
                                                 at 720 and 1,440 um and both edge phases, in ``power`` and
                                                 ``ir`` runs on the release layouts (``runs/ir_sources.rst``);
-                                                not yet in a whole sign-off run
+                                                at 720 um in every whole run since
 Current density of the supply                   every segment and via of both levels' drop analyses under its
                                                 DC limit (``check-current-density``); the chip's straps and
                                                 TopVia2 cuts are not in the analysis

@@ -34,6 +34,11 @@ The checks read the final netlists, DEFs, GDS and parasitics of both levels, so 
 (``build/<level>/6_final.*`` and ``reports/5_3_eco.spef``). Only ``check-xcheck`` runs on the RTL alone, and CI runs
 it with its failing case.
 
+The top that they judge is a setting (``TOP`` in ``checks.mk``). ``make signoff-checks-eco1`` runs the same eight
+checks on release 1.1's top, with ``TOP=stub_finder_eco1``: its netlist, DEF, GDS, chain list and parasitics from
+``build/stub_finder_eco1``, the patched RTL for ``check-xcheck``, and its own sign-off report, into
+``build/checks_eco1/``. ``make signoff`` runs both sets. The failing cases run on release 1.0's top.
+
 Cell audit
 ----------
 
@@ -194,7 +199,7 @@ Results
 -------
 
 The figures below are from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit
-508005b with an empty build folder (``runs/release.rst``, excerpts in ``signoff/reports/own_checks.txt``). The
+508005b with an empty build folder (``runs/release.rst``, excerpts in ``signoff/reports/release_1_0/own_checks.txt``). The
 clean run at commit 882b84c, before the strict antenna check joined, gave the same figures for the other six.
 
 =============================== ==================================================================== ========

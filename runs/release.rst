@@ -71,7 +71,7 @@ The partition's figures did not move, because its netlist and layout are the sam
 Release run, commit 508005b
 ---------------------------
 
-The release commit is 508005b, tagged ``v1.0``. The clean clone stood beside the locked limits, so ``lock`` was
+The release commit is 508005b. The clean clone stood beside the locked limits, so ``lock`` was
 compared too. ``make signoff`` took 40 min 59 s of wall time (4.2 GB at most in one process), of which the strict
 antenna check took 853 s, and ``make handoff`` 25 s::
 
@@ -82,7 +82,7 @@ antenna check took 853 s, and ``make handoff`` 25 s::
 
 Every figure of both reports equals that of the clean run at 882b84c, the simulation times aside, and both GDS
 files are the same (top ``32fa72ba658c``, partition ``11fde8e45e77``), so the table above holds for the release.
-Excerpts of both reports and of the own checks are in ``signoff/reports/``. ``make handoff`` wrote the 24 view files
+Excerpts of both reports and of the own checks are in ``signoff/reports/release_1_0/``. ``make handoff`` wrote the 24 view files
 of both levels with the manifest, which names commit 508005b with a clean tree and both release verdicts, and found
 every input of both runs unchanged.
 

@@ -44,3 +44,6 @@ ir_sources_1440_north,stub_finder,signoff_ir,not measured,not measured,,,7067698
 eco1_layout,stub_finder_eco1,eco,0.411,0.090,,0,7067698,,,after 38facb9,ECO stage on the released routed top; touched paths; 363 cells added; no router or antenna violation
 eco1_rehearsal,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266980,,b3c700a,clean make signoff before the bench patch and the reference synthesis in make signoff; bench size equiv record failed on those; 25 checks passed; own checks of both tops passed; release 1.0 GDS rebuilt byte for byte
 eco1_whole,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266980,,44cedd1,whole run with --record; SIGNOFF PASS; cells added 363; nets rerouted 563; equiv and frozen pass
+release_1_1,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,32bde64,release run in the clean make signoff of release 1.1; drop 0.141% on the chip grid's feed points
+release_1_1,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,32bde64,release 1.0's top rebuilt byte for byte and run with --release in the same make signoff; drop 0.197%
+release_1_1,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,32bde64,release run of release 1.1's top; 363 cells added; 563 nets rerouted; flat timing setup 0.028 ns
