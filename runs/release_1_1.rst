@@ -67,3 +67,23 @@ unchanged. Release 1.1's top GDS there is ``eaafd390d0f2``, and its partition fi
 ``make test-current-density`` then ran in the same build and failed on its planted overload as it must. Not run
 here: the rest of ``make test-checks``, whose cases ran in the working tree at 7014b54 with the same check scripts
 and each failed on its bad input, and the kit's extra DRC rule groups on the ECO's top.
+
+Rerun on a new build machine
+----------------------------
+
+The build machine was replaced by one of 15 cores with the same tool versions (``tools/README.rst``). A clean
+clone of commit 940d00d (release 1.1's design and flow, with later changes to documents and CI only), beside the
+locked limits and with ``build`` a link to an empty folder, ran the same
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 LAYOUT_THREADS=4`` in 36 min 6 s of wall time::
+
+    SIGNOFF PASS event_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS stub_finder: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS stub_finder_eco1: 32 passed; not applicable: rebuilt, faults
+    signoff-checks: all 8 passed                    (release 1.0's top)
+    signoff-checks: all 8 passed                    (release 1.1's top)
+
+All three GDS files came out byte for byte as above (top ``32fa72ba658c``, partition ``11fde8e45e77``, ECO top
+``eaafd390d0f2``), and the ECO run's figures were those of the table (setup +0.375 ns, hold +0.089 ns, 52.08 mW).
+``make ci SIGNOFF_CORES=6`` from another clean clone of 940d00d, with an empty HOME, passed beside it in
+12 min 30 s. ``make handoff``, ``make test-checks`` and the extra DRC rule groups on the ECO's top were not run on
+this machine.
