@@ -47,3 +47,6 @@ eco1_whole,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266980,,44cedd1,whole
 release_1_1,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,32bde64,release run in the clean make signoff of release 1.1; drop 0.141% on the chip grid's feed points
 release_1_1,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,32bde64,release 1.0's top rebuilt byte for byte and run with --release in the same make signoff; drop 0.197%
 release_1_1,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,32bde64,release run of release 1.1's top; 363 cells added; 563 nets rerouted; flat timing setup 0.028 ns
+release_1_1_rerun,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,940d00d,clean make signoff on a new 15-core machine (36 min); GDS byte-identical to 32bde64's
+release_1_1_rerun,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,940d00d,same make signoff; release 1.0's top GDS byte-identical
+release_1_1_rerun,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,940d00d,same make signoff; ECO GDS byte-identical; own checks 8 of 8 on both tops
