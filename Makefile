@@ -236,3 +236,30 @@ signoff:
 doc-pictures: build/stub_finder/6_final.png build/event_partition/6_final.png
 	convert build/stub_finder/6_final.png -strip -resize 800x -colors 64 doc/images/stub_finder.png
 	convert build/event_partition/6_final.png -strip -resize x700 -colors 64 doc/images/event_partition.png
+
+# Extra DRC rule groups
+# The release runs check the kit's main DRC rules only, as for a release above 10,000 cells. These runs add the
+# extra rule groups on each level's final GDS, from copies of the configuration that differ only in extra_rules and
+# a longer patience, since the groups run for up to an hour each on the top.
+EXTRA_DRC_CORES ?= 4
+EXTRA_DRC := build/signoff/extra_rules
+
+.PHONY: extra-drc $(LEVELS:%=extra-drc-%) $(LEVELS:%=extra-drc-config-%)
+extra-drc: $(LEVELS:%=extra-drc-%)
+
+extra-drc-config-event_partition:
+	mkdir -p $(EXTRA_DRC)
+	sed '/^design = /a patience = 8' signoff/event_partition.toml > $(EXTRA_DRC)/event_partition.toml
+	printf '\n[decks]\nextra_rules = true\n' >> $(EXTRA_DRC)/event_partition.toml
+
+extra-drc-config-stub_finder:
+	mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/stub_finder.settings.toml \
+		> $(EXTRA_DRC)/stub_finder.settings.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/stub_finder.settings.toml
+	sed -e 's|"signoff/stub_finder.settings.toml"|"$(EXTRA_DRC)/stub_finder.settings.toml"|' \
+		-e '/^design = /a patience = 8' signoff/stub_finder.toml > $(EXTRA_DRC)/stub_finder.toml
+	grep -qF '"$(EXTRA_DRC)/stub_finder.settings.toml"' $(EXTRA_DRC)/stub_finder.toml
+
+$(LEVELS:%=extra-drc-%): extra-drc-%: build/%/6_final.gds extra-drc-config-%
+	$(SIGNOFF) run $(EXTRA_DRC)/$*.toml --only drc -j $(EXTRA_DRC_CORES) --out build/signoff/$*.extra_drc
