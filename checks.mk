@@ -22,12 +22,12 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 .PHONY: signoff-checks test-checks check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets
 .PHONY: check-antenna test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna \
-	$(CHECK_LEVELS:%=check-scan-%) audit-final-top
+	test-targets-antenna $(CHECK_LEVELS:%=check-scan-%) $(CHECK_LEVELS:%=check-antenna-%) audit-final-top
 .PHONY: check-current-density test-current-density $(CHECK_LEVELS:%=check-current-density-%)
 
 # Every check runs, and the target fails if any of them did
-SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-targets \
-	check-antenna check-current-density
+SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-antenna \
+	check-targets check-current-density
 
 signoff-checks:
 	failed=""; \
@@ -37,8 +37,8 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
-test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-antenna \
-	test-current-density
+test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
+	test-antenna test-current-density
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -210,14 +210,14 @@ flat-timing-case:
 	$(call flat_timing,func,slow,$(CHECKS)/test_flat_timing,CASE=$(FLAT_TIMING_CASE))
 
 # Targets that sign-off does not judge
-# IR drop comes from each level's whole sign-off run, and the flat clock figures from the sessions above where they
-# ran. The crossing latency is a goal of the top's sign-off run.
+# IR drop comes from each level's whole sign-off run, the worst antenna ratios from check-antenna, and the flat clock
+# figures from the sessions above where they ran. The crossing latency is a goal of the top's sign-off run.
 SIGNOFF_REPORT_event_partition ?= build/signoff/event_partition/report.json
 SIGNOFF_REPORT_stub_finder ?= build/signoff/$(TOP)/report.json
 CLOCK_REPORT_event_partition := build/event_partition/reports/5_3_eco_clock.rpt
 CLOCK_REPORT_stub_finder := $(TOP_CLOCK_REPORT)
 
-# $(call targets,TOP_DEF)
+# $(call targets,TOP_DEF,PARTITION_ANTENNA_FIGURES)
 define targets
 python3 scripts/check_targets.py \
 	--partition-floorplan build/event_partition/2_2_scan.def --partition build/event_partition/6_final.def --top $1 \
@@ -226,6 +226,8 @@ python3 scripts/check_targets.py \
 		--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
 	$(foreach level,$(LEVELS),--clock-report $(level)=$(CLOCK_REPORT_$(level)) \
 		--signoff $(level)=$(SIGNOFF_REPORT_$(level)) --limits $(level)=signoff/$(level).limits.toml) \
+	--antenna event_partition=$(or $2,$(ANTENNA_FIGURES_event_partition)) \
+	--antenna stub_finder=$(ANTENNA_FIGURES_stub_finder) \
 	$(foreach corner,slow fast,--flat-clock-report $(corner)=$(CHECKS)/flat_timing/func_$(corner)/clock.rpt)
 endef
 
@@ -249,43 +251,86 @@ test-targets: build/event_partition/2_2_scan.done $(FINAL_LEVELS)
 	done
 	@echo "test-targets: the wide channel and the outline were found"
 
-# Strict antenna check of the merged top
-# The kit's antenna deck, edited at run time, runs on the top's GDS with the partitions merged in. Both targets read
-# the files named below and build none of them, so that they can run on a snapshot.
+# The case is a strict deck report of the partition with one net at a Metal4 ratio of 185, under the deck's limit of
+# 200 and over the target of 180. The antenna check must pass it and the targets must not.
+TARGETS_ANTENNA_CASE := tests/cases/targets_antenna_ratio_185.lyrdb
+TARGETS_ANTENNA_FAULT := $(CHECKS)/test_targets_antenna
+
+test-targets-antenna: build/event_partition/2_2_scan.done $(FINAL_LEVELS)
+	rm -rf $(TARGETS_ANTENNA_FAULT)
+	mkdir -p $(TARGETS_ANTENNA_FAULT)
+	python3 scripts/strict_antenna.py report --report $(TARGETS_ANTENNA_CASE) --report-share $(ANTENNA_REPORT_SHARE) \
+		--gds $(ANTENNA_PARTITION_GDS) --figures $(TARGETS_ANTENNA_FAULT)/figures.json \
+		--summary $(TARGETS_ANTENNA_FAULT)/antenna.txt > /dev/null \
+		|| { cat $(TARGETS_ANTENNA_FAULT)/antenna.txt; echo "$(TARGETS_ANTENNA_CASE): the antenna check failed"; exit 1; }
+	status=0; \
+	$(call targets,$(TOP_BUILD)/6_final.def,$(TARGETS_ANTENNA_FAULT)/figures.json) > $(TARGETS_ANTENNA_FAULT)/targets.log 2>&1 \
+		|| status=$$?; \
+	grep '^FAIL antenna' $(TARGETS_ANTENNA_FAULT)/targets.log || true; \
+	if [ $$status -ne 1 ]; then echo "$(TARGETS_ANTENNA_CASE): the check ended with $$status, not with a miss"; exit 1; fi
+	grep -q '^# expect:' $(TARGETS_ANTENNA_CASE) || { echo "$(TARGETS_ANTENNA_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(TARGETS_ANTENNA_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(TARGETS_ANTENNA_FAULT)/targets.log \
+			|| { echo "$(TARGETS_ANTENNA_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-targets-antenna: the ratio of 185 was found over its target"
+
+# Strict antenna check of each level's final GDS
+# The kit's antenna deck, edited at run time, runs on the partition's GDS and on the top's GDS with the partitions
+# merged in. Its ratio rules mark every net from half of their limits on, so that the report gives each level's worst
+# ratio, and the check fails only on a net at or over a limit. The worst ratios go to figures.json, which
+# check-targets holds to 90% of the limits. The targets read the files named below and build none of them, so that
+# they can run on a snapshot.
 ANTENNA_GDS ?= $(TOP_BUILD)/6_final.gds
 ANTENNA_DEF ?= $(TOP_BUILD)/6_final.def
 ANTENNA_PARTITION_GDS ?= build/event_partition/6_final.gds
 ANTENNA_PARTITION_DEF ?= build/event_partition/6_final.def
 ANTENNA_PARTITION_LEF ?= $(PARTITION_VIEWS)/event_partition.lef
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_REPORT_SHARE := 0.5
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3h
-ANTENNA_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ANTENNA_PARTITION_LEF) \
+ANTENNA_LEF_event_partition := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ANTENNA_LEF_$(TOP) := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ANTENNA_PARTITION_LEF) \
 	$(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+antenna_partition_event_partition :=
+antenna_partition_$(TOP) := --partition-def $(ANTENNA_PARTITION_DEF)
+antenna_cell_event_partition := event_partition
+antenna_cell_$(TOP) := stub_finder
+ANTENNA_FIGURES_event_partition ?= $(CHECKS)/antenna/event_partition/figures.json
+ANTENNA_FIGURES_stub_finder ?= $(CHECKS)/antenna/$(TOP)/figures.json
 
-# $(call strict_antenna,GDS,DEF,DIR): one shell command that ends with 1 on a marker, and with 2 when an input is
-# missing or the deck or its report fails
+# $(call strict_antenna,LEVEL,GDS,DEF,DIR): one shell command that ends with 1 on a net at or over a limit, and with
+# 2 when an input is missing or the deck or its report fails
 define strict_antenna
-rm -rf $3 && mkdir -p $3 || exit 2; \
-for file in $1 $2 $(ANTENNA_PARTITION_DEF) $(ANTENNA_LEF); do \
+rm -rf $4 && mkdir -p $4 || exit 2; \
+for file in $2 $3 $(ANTENNA_PARTITION_DEF) $(ANTENNA_LEF_$1); do \
 	[ -f $$file ] || { echo "FAIL antenna: no $$file"; exit 2; }; \
 done; \
-python3 scripts/strict_antenna.py deck --kit-deck $(ANTENNA_KIT_DECK) --out $3/strict_antenna.drc || exit 2; \
+python3 scripts/strict_antenna.py deck --kit-deck $(ANTENNA_KIT_DECK) --report-share $(ANTENNA_REPORT_SHARE) \
+	--out $4/strict_antenna.drc || exit 2; \
 start=$$(date +%s); status=0; \
-timeout $(ANTENNA_TIMEOUT) klayout -b -r $3/strict_antenna.drc -rd input=$(abspath $1) -rd topcell=stub_finder \
-	-rd report=$(abspath $3)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $3/klayout.log 2>&1 || status=$$?; \
-echo "strict antenna deck: exit $$status after $$(( $$(date +%s) - start )) s on $1" > $3/run.txt; \
-cat $3/run.txt; \
-if [ $$status -ne 0 ]; then tail -n 20 $3/klayout.log; echo "FAIL antenna: the deck ended with $$status"; exit 2; fi; \
+timeout $(ANTENNA_TIMEOUT) klayout -b -r $4/strict_antenna.drc -rd input=$(abspath $2) -rd topcell=$(antenna_cell_$1) \
+	-rd report=$(abspath $4)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $4/klayout.log 2>&1 || status=$$?; \
+echo "strict antenna deck: exit $$status after $$(( $$(date +%s) - start )) s on $2" > $4/run.txt; \
+cat $4/run.txt; \
+if [ $$status -ne 0 ]; then tail -n 20 $4/klayout.log; echo "FAIL antenna: the deck ended with $$status"; exit 2; fi; \
 status=0; \
-python3 scripts/strict_antenna.py report --report $3/antenna.lyrdb --def $2 --partition-def $(ANTENNA_PARTITION_DEF) \
-	$(ANTENNA_LEF:%=--lef %) --summary $3/summary.txt || status=$$?; \
-cat $3/run.txt >> $3/summary.txt; \
+python3 scripts/strict_antenna.py report --report $4/antenna.lyrdb --report-share $(ANTENNA_REPORT_SHARE) \
+	--def $3 $(antenna_partition_$1) $(ANTENNA_LEF_$1:%=--lef %) --gds $2 --figures $4/figures.json \
+	--summary $4/summary.txt || status=$$?; \
+cat $4/run.txt >> $4/summary.txt; \
 exit $$status
 endef
 
-check-antenna:
-	$(call strict_antenna,$(ANTENNA_GDS),$(ANTENNA_DEF),$(CHECKS)/antenna)
+check-antenna: $(CHECK_LEVELS:%=check-antenna-%)
+
+check-antenna-event_partition:
+	$(call strict_antenna,event_partition,$(ANTENNA_PARTITION_GDS),$(ANTENNA_PARTITION_DEF),$(CHECKS)/antenna/event_partition)
+
+check-antenna-$(TOP):
+	$(call strict_antenna,$(TOP),$(ANTENNA_GDS),$(ANTENNA_DEF),$(CHECKS)/antenna/$(TOP))
 
 # The case takes the diodes on one partition's outputs out of the routed top and streams it as the flow does. The
 # wires that reached the diodes stay.
@@ -302,7 +347,7 @@ test-antenna:
 		$(GDS_CELLS_stub_finder:%=--gds %) $(ANTENNA_PARTITION_GDS:%=--block %) $(GDS_ALLOW_EMPTY:%=--allow-empty %) \
 		--out $(ANTENNA_FAULT)/stub_finder.gds > $(ANTENNA_FAULT)/merge.log 2>&1 || { cat $(ANTENNA_FAULT)/merge.log; exit 1; }
 	status=0; \
-	( $(call strict_antenna,$(ANTENNA_FAULT)/stub_finder.gds,$(ANTENNA_FAULT)/stub_finder.def,$(ANTENNA_FAULT)/check) ) \
+	( $(call strict_antenna,$(TOP),$(ANTENNA_FAULT)/stub_finder.gds,$(ANTENNA_FAULT)/stub_finder.def,$(ANTENNA_FAULT)/check) ) \
 		|| status=$$?; \
 	if [ $$status -ne 1 ]; then echo "$(ANTENNA_CASE): the check ended with $$status, not with a marker"; exit 1; fi
 	grep -q '^# expect:' $(ANTENNA_CASE) || { echo "$(ANTENNA_CASE): no expect: line"; exit 1; }

@@ -22,9 +22,11 @@ Target                       What it checks                                     
 ``check-xcheck-netlist``     the same on the routed netlists of both levels       ``test-xcheck-netlist``
 ``check-flat-timing``        setup and hold of the top with the four partitions   ``test-flat-timing``
                              linked in, both modes, slow and fast corners
-``check-targets``            floorplan, IR drop and clock targets                 ``test-targets``
-``check-antenna``            antenna ratios of the merged top GDS with a deck     ``test-antenna``
-                             that counts only diodes as protection
+``check-targets``            floorplan, IR drop, antenna margin and clock         ``test-targets``,
+                             targets                                              ``test-targets-antenna``
+``check-antenna``            antenna ratios of both levels' final GDS with a      ``test-antenna``
+                             deck that counts only diodes as protection, and
+                             each level's worst ratio
 ``check-current-density``    current of every supply segment and via in both      ``test-current-density``
                              levels' drop analyses, against the DC limits of the
                              technology LEF
@@ -124,6 +126,8 @@ Channel between partitions   partition places in the top's final DEF, widths fro
 Outline ratio                die of the top's final DEF, long side south (wider than      1.6:1 within 1%
                              high)
 Static IR drop, each level   ``ir_drop_pct`` of the level's sign-off report               1.25% (limits)
+Antenna ratio, each level    worst cumulative metal and via ratio of ``check-antenna``    90% of the deck's
+                             (``figures.json``)                                           limits (180, 18)
 Clock insertion and skew     the flow's last clock report of each level, the flat         listed
                              sessions' clock reports and sign-off's figures where present
 ============================ ============================================================ =================
@@ -132,10 +136,15 @@ The IR drop limits are read from ``signoff/<level>.limits.toml``. A sign-off fig
 check ran (and, for the bench, passed) and if none of the files that the report lists under its inputs, within the
 level's build, the RTL or the bench, has changed since. The sign-off reports are taken from
 ``build/signoff/<level>/report.json``, and ``SIGNOFF_REPORT_<level>`` names others. The crossing latency and the
-die area are goals of the sign-off runs themselves.
+die area are goals of the sign-off runs themselves. An antenna figure counts only if the GDS that the strict check
+read is still the level's file, byte for byte, so ``check-antenna`` runs ahead of ``check-targets`` in
+``make signoff-checks``.
 
 ``test-targets`` gives the check ``tests/cases/targets_top_wide_channel.def``, a top of 1.5:1 whose middle channel
-is 30 um wide, and it must report both misses.
+is 30 um wide, and it must report both misses. ``test-targets-antenna`` reads
+``tests/cases/targets_antenna_ratio_185.lyrdb``, a report in the strict deck's format with one partition net at a
+cumulative Metal4 ratio of 185. The antenna check must pass it, since 185 is under the limit of 200, and the targets
+must fail it against 180.
 
 Strict antenna check
 --------------------
@@ -143,26 +152,36 @@ Strict antenna check
 The partition's abstract carries gate areas on its inputs, but the kit's KLayout antenna deck counts a net as
 protected as soon as any diffusion joins it somewhere in the stack. A net between a partition and the top that
 reaches its driver only through a higher metal therefore passes, although its lower metals were charged while
-nothing drained them. ``check-antenna`` runs a stricter copy of the kit's deck on the merged top GDS
-(``build/stub_finder/6_final.gds``, with the four partitions). ``scripts/strict_antenna.py deck`` makes the copy at
-run time from the installed ``antenna.drc``: it clears the deck's global diode flag and lets diffusion zero a
-layer's ratio only where a diffusion area larger than the minimum diode (0.16 um2, rule Ant.g) joins the gate
-through that layer or a lower one. It stops if any of the four edited lines is not found exactly once, so a changed
-kit cannot give a silently weaker deck. Every net is then held to the kit's limits without a diode (cumulative
-metal ratio 200, cumulative via ratio 20). The report names, for each marker, the rule, the ratio, the net and the
-partition pin that the net reaches, and the check fails on any marker, on a missing or unreadable report, on a
-crash and after a time-out of three hours.
+nothing drained them. ``check-antenna`` runs a stricter copy of the kit's deck on each level's final GDS: the
+partition's own (``check-antenna-event_partition``) and the top's with the four partitions merged in
+(``check-antenna-stub_finder``). ``scripts/strict_antenna.py deck`` makes the copy at run time from the installed
+``antenna.drc``: it clears the deck's global diode flag and lets diffusion zero a layer's ratio only where a
+diffusion area larger than the minimum diode (0.16 um2, rule Ant.g) joins the gate through that layer or a lower
+one. Every net is then held to the kit's limits without a diode (cumulative metal ratio 200, cumulative via ratio
+20).
 
-``test-antenna`` takes the 44 diodes at the loads of ``u_partition2``'s outputs out of the routed top DEF
+The deck writes a net's ratios only with a marker, so a clean run says nothing about the margin. The copy therefore
+also lowers the threshold at which the four ratio rules mark a net to half of their limits (``ANTENNA_REPORT_SHARE``
+in ``checks.mk``), while their descriptions keep the real limits. The reading lists every net above half a limit
+with its ratio, net name and, at the top, the partition pin that it reaches. It fails on a net at or over a real
+limit and on any marker of the rules without a ratio (Ant.a, Ant.c, Ant.g to Ant.i). It writes the worst metal and
+via ratio of the level, with the hash of the GDS it read, to ``build/checks/antenna/<level>/figures.json``, where
+``check-targets`` holds them to 90% of the limits. Where no net reaches half a limit the figure is "below 100" (or
+"below 10" for vias). The deck script stops if any edited line is not found exactly once, so a changed kit cannot
+give a silently weaker deck, and the check also fails on a missing or unreadable report, on a ratio marker without
+its ratio, on a crash and after a time-out of three hours.
+
+``test-antenna`` takes the diodes at the loads of ``u_partition2``'s outputs out of the routed top DEF
 (``tests/cases/antenna_partition_outputs.txt``), streams the GDS as the flow does, and requires the check to fail
-on the gate that ``stub_dropped[5]`` drives, which then reaches a Metal4 ratio of 205.4 against 200. Streaming the
-unchanged DEF the same way gives a GDS identical to the flow's. On the signed-off top the check finds no marker in
-about 12 minutes on four threads, so the diodes that the flow places beside the partitions' inputs and the loads
-of their outputs suffice. The deck reports ratios only with its markers, so the check itself gives no margin. A
-one-off probe with the deck's limits lowered to 40 (metal) and 4 (via) on the release top GDS put 1,192 nets above
-40, with the worst cumulative metal ratio at 199.8 (``net1733`` into ``rebuffer1737`` in the top) and 197.5 inside
-a partition, and no via ratio above 4 (``runs/release.rst``). The margin against 200 is therefore thin: the
-router's antenna repair stops just under the limit.
+on the buffer that ``stub_data[17]`` drives, whose input then reaches a Metal3 ratio of 206.7 against 200. The net
+that breaks the limit follows the routing, so the case names the one of the current layout. Streaming the unchanged
+DEF the same way gives a GDS identical to the flow's.
+
+The flow's antenna repair works to the same margin. The router's antenna check counts as the strict deck does (its
+ratios equal the deck's to 0.1 on the worst nets), and ``antenna_margin`` in each level's settings makes every
+repair stop 15% under the limits, after global routing, after detailed routing and after the ECO's routing
+(``runs/antenna_margin.rst``). With it, the worst ratio is 168.1 in the partition and 168.8 in the top, against 197.5
+and 199.8 in release 1.0. The check took 243 s on the partition and 562 s on the top in that run.
 
 Current density
 ---------------

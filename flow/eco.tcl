@@ -93,6 +93,19 @@ if {$hold_misses > 0 || $limit_misses} {
     -top_routing_layer $top_layer \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -verbose 1
+
+  # Antennas on the new wires
+  # The router cures antennas on the rerouted nets to the limits alone, so the
+  # repair runs again with the route stage's margin.
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $report_dir/5_3_eco_drc.rpt \
+    -verbose 1
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

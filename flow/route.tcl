@@ -90,6 +90,21 @@ detailed_route \
   -top_routing_layer $top_layer \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -verbose 1
+
+# Antennas on the detailed routes
+# The router's own cure at the end of detailed routing works to the rules'
+# limits, with no margin, and the global-route repair above leaves to it every
+# net that a bridge can cure. The repair therefore runs again on the detailed
+# routes with the margin, and the diodes it adds are then routed.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_connect
+check_placement -verbose
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -output_drc $report_dir/5_2_route_drc.rpt \
+  -verbose 1
 set antenna_violations [check_antennas -report_file $report_dir/5_2_route_antenna.rpt]
 puts "antenna_violations $antenna_violations"
 

@@ -50,3 +50,5 @@ release_1_1,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,32bde64,rele
 release_1_1_rerun,event_partition,signoff,1.322,0.118,0,0,1194891,275903,,940d00d,clean make signoff on a new 15-core machine (36 min); GDS byte-identical to 32bde64's
 release_1_1_rerun,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,940d00d,same make signoff; release 1.0's top GDS byte-identical
 release_1_1_rerun,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,940d00d,same make signoff; ECO GDS byte-identical; own checks 8 of 8 on both tops
+antenna_margin,event_partition,eco,1.349,0.101,0,0,1194891,,660970,23d0e45 working tree,antenna repair to a 15% margin on detailed routes and after the ECO; strict deck worst ratio 168.1 (197.5 before)
+antenna_margin,stub_finder,eco,3.093,0.095,0,0,7067698,,5342170,23d0e45 working tree,same change; strict deck worst ratio 168.8 (199.8 before); placement moved with the partition's new views

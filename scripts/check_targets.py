@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not judge, from the layouts, the flow's reports and sign-off's reports."""
+"""Targets that the sign-off command does not judge, from the layouts, the flow's reports, the strict antenna check and
+sign-off's reports."""
 
 import argparse
 import hashlib
@@ -15,6 +16,8 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 CHANNEL_LIMIT_UM = 25.0
 OUTLINE_RATIO = 1.6
 OUTLINE_TOLERANCE = 0.01
+# Worst antenna ratio of the strict deck, as a share of the rule's limit
+ANTENNA_SHARE = 0.9
 
 ROTATED = {"W", "E", "FW", "FE", "R90", "R270", "MXR90", "MYR90"}
 
@@ -181,6 +184,19 @@ def clock_latencies(path, corner=None):
     return found
 
 
+def antenna_figures(path):
+    """The worst ratios of the strict antenna check, for the GDS that it read if that has not changed since."""
+    if not path or not Path(path).exists():
+        raise Unread(f"not run, no {path}" if path else "not run, no figures named")
+    figures = json.loads(Path(path).read_text())
+    gds = figures.get("gds")
+    if not gds or not Path(gds).exists():
+        raise Unread(f"{path} names no GDS that exists")
+    if sha256(gds) != figures.get("gds_sha256"):
+        raise Unread(f"{path} is older than {gds}")
+    return figures
+
+
 def pairs(values):
     return dict(value.split("=", 1) for value in values)
 
@@ -197,6 +213,8 @@ def main():
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FILE",
                         help="report.json of a whole run")
     parser.add_argument("--limits", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--antenna", action="append", default=[], metavar="LEVEL=FILE",
+                        help="worst ratios of the strict antenna check")
     arguments = parser.parse_args()
 
     clock_reports, signoff_reports, limits = (pairs(arguments.clock_report), pairs(arguments.signoff),
@@ -259,6 +277,32 @@ def main():
             table.judge("static IR drop", level, f"<= {limit}%", f"{drop:.3f}%", report, drop <= limit)
         except (Unread, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
             table.unread("static IR drop", level, f"<= {limit}%" if limit else "", report, error)
+
+    # Worst antenna ratios of the strict deck on each level's final GDS
+    antenna_reports = pairs(arguments.antenna)
+    for level in levels:
+        path = antenna_reports.get(level)
+        for kind in ("metal", "via"):
+            target = f"antenna {kind} ratio, strict deck"
+            try:
+                figures = antenna_figures(path)
+                value = figures[kind]
+                bound = ANTENNA_SHARE * float(value["limit"])
+                limit = f"<= {bound:g} ({100 * ANTENNA_SHARE:.0f}% of {float(value['limit']):g})"
+                if value["ratio"] is None:
+                    below = float(value["below"])
+                    if below > bound:
+                        raise Unread(f"ratios listed only from {below:g}")
+                    table.judge(target, level, limit, f"below {below:g}", path, True)
+                else:
+                    ratio = float(value["ratio"])
+                    names = value["net"].split(" or ")
+                    net = names[0] + (f" or {len(names) - 1} more" if len(names) > 1 else "")
+                    table.judge(target, level, limit,
+                                f"{ratio:.1f} ({100 * ratio / float(value['limit']):.1f}%), {value['rule']}, {net}",
+                                path, ratio <= bound)
+            except (Unread, OSError, ValueError, KeyError, TypeError, json.JSONDecodeError) as error:
+                table.unread(target, level, f"<= {100 * ANTENNA_SHARE:.0f}% of the limit", path, error)
 
     # Clock insertion delay and skew, listed
     for level in levels:

@@ -2,6 +2,8 @@
 """Strict variant of the kit's KLayout antenna deck, the planted case for it, and the reading of its report."""
 
 import argparse
+import hashlib
+import json
 import re
 import sys
 import traceback
@@ -18,6 +20,10 @@ EDITS = [
     ("diffusion per layer", "{ var =>", '{ "d" => diode, var =>'),
     ("ratio per layer", "area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
 ]
+
+# The deck writes a ratio only with a marker. To read the worst ratio of every net, the ratio rules mark nets from a
+# share of their limits on, while their descriptions keep the real limits that the reading judges by.
+REPORTED_RULES = ["ant_b_ratio", "ant_e_ratio", "ant_d_ratio", "ant_f_ratio"]
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
@@ -53,6 +59,13 @@ def build_deck(arguments):
         if count != 1:
             sys.exit(f"{kit_deck}: the {name} text '{pattern}' is there {count} times, expected once")
         text = text.replace(pattern, replacement)
+
+    for limit in REPORTED_RULES:
+        pattern = f"value('#{{ratio}}') >= #{{{limit}}}"
+        count = text.count(pattern)
+        if count != 1:
+            sys.exit(f"{kit_deck}: the selection '{pattern}' is there {count} times, expected once")
+        text = text.replace(pattern, f"value('#{{ratio}}') >= #{{{limit} * {arguments.report_share}}}")
 
     # The copy lives in the build folder, so the rule values must still come from beside the kit's deck
     rule_dir = kit_deck.resolve().parent
@@ -296,6 +309,8 @@ def read_report(path):
                 tags[content[0]] = content[1]
         if location is None:
             raise Unread(f"{path}: a {rule} marker has no shape")
+        if rule in RATIO_TAGS and RATIO_TAGS[rule] not in tags:
+            raise Unread(f"{path}: a {rule} marker has no {RATIO_TAGS[rule]} value")
         if tags.get("has_diode", 0) != 0:
             raise Unread(f"{path}: a {rule} marker has has_diode set, so the deck was not the strict one")
         cell = item.findtext("cell") or top_cell
@@ -303,6 +318,28 @@ def read_report(path):
             raise Unread(f"{path}: a {rule} marker stands in cell {cell}, which has no placement")
         markers.append({"rule": rule, "cell": cell, "location": location, "tags": tags})
     return top_cell, placements, limits, markers
+
+
+def worst_of(nets, prefixes):
+    """The net of the highest ratio against its limit among the rules of the given prefixes, or None."""
+    ranked = [net for net in nets if net["rule"].startswith(prefixes)]
+    return max(ranked, key=lambda net: net["ratio"] / net["limit"], default=None)
+
+
+def figure(worst, limits, prefixes, share):
+    """The worst ratio of one kind of rule, or the level under which all of them stay."""
+    limit = min(limits[rule] for rule in RATIO_TAGS if rule.startswith(prefixes))
+    if worst is None:
+        return {"limit": limit, "ratio": None, "below": limit * share}
+    return {"limit": worst["limit"], "ratio": round(worst["ratio"], 3), "rule": worst["rule"],
+            "net": " or ".join(worst["nets"]) or "not resolved"}
+
+
+def describe_figure(name, value):
+    if value["ratio"] is None:
+        return f"worst {name} ratio below {value['below']:g} (limit {value['limit']:g})"
+    return (f"worst {name} ratio {value['ratio']:.1f} of {value['limit']:g} "
+            f"({100 * value['ratio'] / value['limit']:.1f}%), {value['rule']} net {value['net']}")
 
 
 def report(arguments):
@@ -317,6 +354,9 @@ def report(arguments):
         top_cell, placements, limits, markers = read_report(arguments.report)
         netlist = Netlist(arguments.def_file, top_cell, arguments.partition_def, arguments.partition_cell,
                           arguments.lef) if arguments.def_file else None
+        for rule in RATIO_TAGS:
+            if not limits[rule]:
+                raise Unread(f"{arguments.report}: no limit in the description of {rule}")
     except Unread as error:
         say(f"FAIL antenna: report not read: {error}")
         status = 2
@@ -334,6 +374,8 @@ def report(arguments):
             gates = frozenset((marker["cell"], marker["location"]) for marker in members)
             groups[rule, (ratios, gates)] = members
 
+        # The ratio rules mark nets from a share of their limits on, and a net fails only at its limit. Every
+        # other rule fails on any marker.
         nets = []
         for (rule, key), members in groups.items():
             tag = RATIO_TAGS.get(rule)
@@ -342,57 +384,81 @@ def report(arguments):
                 if netlist else []
             common = set.intersection(*(names for _, names in described)) if described else set()
             gates = list(dict.fromkeys(text for text, _ in described))
+            over = ratio is None or ratio >= limits[rule]
             nets.append({"rule": rule, "key": key, "ratio": ratio, "limit": limits[rule], "markers": members,
-                         "gates": gates, "nets": sorted(common)})
+                         "gates": gates, "nets": sorted(common), "over": over})
 
         distinct = len({net["key"] for net in nets})
-        say(f"strict antenna: {len(markers)} markers on {distinct} nets, {len(limits)} rules in the report")
+        say(f"strict antenna: {len(markers)} markers on {distinct} nets, {len(limits)} rules in the report, "
+            f"ratios listed from {100 * arguments.report_share:g}% of their limits")
         say()
-        say(f"{'Rule':<18} {'Limit':>9} {'Markers':>8} {'Nets':>5} {'Worst ratio':>12}")
+        say(f"{'Rule':<18} {'Limit':>9} {'Markers':>8} {'Nets':>5} {'Over':>5} {'Worst ratio':>12}")
         for rule in EXPECTED_RULES:
             rule_nets = [net for net in nets if net["rule"] == rule]
             count = sum(len(net["markers"]) for net in rule_nets)
+            over = sum(net["over"] for net in rule_nets)
             ratios = [net["ratio"] for net in rule_nets if net["ratio"] is not None]
             worst = f"{max(ratios):.1f}" if ratios else ("-" if not rule_nets else "not given")
             limit = "-" if limits[rule] is None else f"{limits[rule]:g}"
             if rule_nets or arguments.all_rules:
-                say(f"{rule:<18} {limit:>9} {count:>8} {len(rule_nets):>5} {worst:>12}")
+                say(f"{rule:<18} {limit:>9} {count:>8} {len(rule_nets):>5} {over:>5} {worst:>12}")
         if not nets:
-            say("(no rule has markers; the deck writes ratios for markers only, so none are known for the rest)")
+            say("(no rule has markers)")
 
-        if nets:
+        # Each net at its worst rule, failing nets first
+        worst_rule = {}
+        for net in nets:
+            key = net["key"]
+            excess = 2.0 if net["ratio"] is None else net["ratio"] / net["limit"]
+            if key not in worst_rule or excess > worst_rule[key][0]:
+                worst_rule[key] = (excess, net)
+        ranked = sorted(worst_rule.values(), key=lambda entry: -entry[0])
+        if ranked:
             say()
             say("Worst nets, each at its worst rule:")
-            worst_rule = {}
-            for net in nets:
-                key = net["key"]
-                excess = (net["ratio"] or 0) / (net["limit"] or 1)
-                if key not in worst_rule or excess > worst_rule[key][0]:
-                    worst_rule[key] = (excess, net)
-            ranked = sorted(worst_rule.values(), key=lambda entry: -entry[0])
-            for _, net in ranked[:arguments.worst]:
-                first = net["markers"][0]
-                x, y = first["location"]
-                where = f"at {x:.3f} {y:.3f}"
-                if first["cell"] != top_cell:
-                    trans, left, bottom = placements[first["cell"]]
-                    where = f"in cell {first['cell']} at {x:.3f} {y:.3f}, placed at {trans} among others"
-                ratio = "ratio not given" if net["ratio"] is None else f"ratio {net['ratio']:.1f}"
-                # A gate's cell can have several inputs, and the marker does not tell which one it is
-                name = " or ".join(net["nets"]) or "not resolved"
-                say(f"FAIL {net['rule']} {ratio} limit {net['limit']:g} net {name}")
-                say(f"    {len(net['markers'])} gate shapes, the first {where}")
-                for gate in net["gates"][:3]:
-                    say(f"    gate of {gate}")
-            if len(ranked) > arguments.worst:
-                say(f"... and {len(ranked) - arguments.worst} more nets")
-            status = 1
-        else:
-            say("PASS antenna: no marker")
+        for _, net in ranked[:arguments.worst]:
+            first = net["markers"][0]
+            x, y = first["location"]
+            where = f"at {x:.3f} {y:.3f}"
+            if first["cell"] != top_cell:
+                trans, left, bottom = placements[first["cell"]]
+                where = f"in cell {first['cell']} at {x:.3f} {y:.3f}, placed at {trans} among others"
+            ratio = "ratio not given" if net["ratio"] is None else f"ratio {net['ratio']:.1f}"
+            # A gate's cell can have several inputs, and the marker does not tell which one it is
+            name = " or ".join(net["nets"]) or "not resolved"
+            say(f"{'FAIL' if net['over'] else 'below'} {net['rule']} {ratio} limit {net['limit']:g} net {name}")
+            say(f"    {len(net['markers'])} gate shapes, the first {where}")
+            for gate in net["gates"][:3]:
+                say(f"    gate of {gate}")
+        if len(ranked) > arguments.worst:
+            say(f"... and {len(ranked) - arguments.worst} more nets")
+
+        listed = [net for net in nets if net["ratio"] is not None]
+        metal = figure(worst_of(listed, ("Ant.b", "Ant.e")), limits, ("Ant.b", "Ant.e"), arguments.report_share)
+        via = figure(worst_of(listed, ("Ant.d", "Ant.f")), limits, ("Ant.d", "Ant.f"), arguments.report_share)
+        say()
+        say(f"strict antenna: {describe_figure('metal', metal)}")
+        say(f"strict antenna: {describe_figure('via', via)}")
+        failing = len({net["key"] for net in nets if net["over"]})
+        if failing:
+            say(f"FAIL antenna: {failing} nets at or over a limit")
+            status = max(status, 1)
+        elif status == 0:
+            say("PASS antenna: every net under its limits")
+
+        if arguments.figures and status < 2:
+            figures = {"gds": arguments.gds, "gds_sha256": sha256(arguments.gds) if arguments.gds else None,
+                       "report": arguments.report, "report_share": arguments.report_share,
+                       "metal": metal, "via": via}
+            Path(arguments.figures).write_text(json.dumps(figures, indent=2) + "\n")
 
     if arguments.summary:
         Path(arguments.summary).write_text("\n".join(lines) + "\n")
     return status
+
+
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 
 
 # Planted case
@@ -451,6 +517,8 @@ def parse_arguments():
 
     deck = commands.add_parser("deck", help="write the strict deck")
     deck.add_argument("--kit-deck", required=True, help="the kit's antenna.drc")
+    deck.add_argument("--report-share", type=float, default=0.5,
+                      help="share of each ratio limit from which nets are marked and listed")
     deck.add_argument("--out", required=True)
 
     reading = commands.add_parser("report", help="read the strict deck's report")
@@ -460,6 +528,10 @@ def parse_arguments():
     reading.add_argument("--partition-cell", default="event_partition")
     reading.add_argument("--lef", action="append", default=[], help="LEF with the sizes and pin directions")
     reading.add_argument("--summary", help="file for the printed summary")
+    reading.add_argument("--report-share", type=float, default=0.5,
+                         help="share of each ratio limit from which the deck marked nets")
+    reading.add_argument("--gds", help="the GDS that the deck read, named with its hash in the figures")
+    reading.add_argument("--figures", help="JSON file for the worst ratios, written when the report was read")
     reading.add_argument("--worst", type=int, default=20, help="nets to list")
     reading.add_argument("--all-rules", action="store_true", help="list the rules without markers too")
 

@@ -93,9 +93,10 @@ set clock_max_skew 0.15
 set hold_margin 0.10
 
 # Routing
-# Antenna repair keeps a tenth below the rules' ratios
+# Antenna repair keeps 15% below the rules' ratios, so that the strict deck's
+# worst ratio stays under 90% of its limit with room for the ECO's wires.
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 15
 
 # ECO
 # Hold is fixed again on extracted wires where it falls under this margin.

@@ -87,8 +87,9 @@ set clock_max_skew 0.15
 set hold_margin 0.10
 
 # Routing
+# Antenna repair keeps 15% below the rules' ratios, as in the partition
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 15
 
 # ECO
 # Hold is fixed again on extracted wires where it falls under this margin.
