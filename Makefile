@@ -215,16 +215,20 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 -include eco/eco.mk
 -include eco/handoff.mk
 
-# Sign-off: both levels of release 1.0 from the checkout to GDS, then the ECO of release 1.1 on the released top, a
-# whole run of the command on each, then the own checks of both tops. Every step runs, and the target fails at the
-# end if any did. SIGNOFF_FLAGS=--release gives the release runs.
+# Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
+# top and the ECO of release 1.1 on the released top to GDS, a whole run of the command on each, then the own checks
+# of both tops. Every step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the
+# release runs.
 SIGNOFF_CONFIGS := $(LEVELS) stub_finder_eco1
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-event_partition views-event_partition gds-stub_finder eco-synth eco-layout check-feed-points
+	$(MAKE) gds-event_partition
 	failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	$(SIGNOFF) run signoff/event_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed event_partition"; \
+	$(MAKE) views-event_partition gds-stub_finder eco-synth eco-layout check-feed-points \
+		PARTITION_SIGNOFF=build/signoff/event_partition || { echo "signoff: failed:$$failed layout"; exit 1; }; \
+	for config in $(filter-out event_partition,$(SIGNOFF_CONFIGS)); do \
 		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \

@@ -14,7 +14,6 @@ PARTITION_NETLIST := build/event_partition/6_final.v
 TOP ?= stub_finder
 TOP_BUILD := build/$(TOP)
 TOP_NETLIST := $(TOP_BUILD)/6_final.v
-TOP_SPEF ?= $(TOP_BUILD)/reports/5_3_eco.spef
 TOP_CLOCK_REPORT ?= $(TOP_BUILD)/reports/5_3_eco_clock.rpt
 TOP_RTL ?= $(RTL)
 CHECK_LEVELS := event_partition $(TOP)
@@ -27,7 +26,7 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-antenna \
-	check-targets check-current-density
+	check-targets check-current-density check-partition-ports check-correlation
 
 signoff-checks:
 	failed=""; \
@@ -38,7 +37,7 @@ signoff-checks:
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
-	test-antenna test-current-density
+	test-antenna test-current-density test-partition-ports test-correlation
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -172,29 +171,42 @@ xcheck-netlist-case:
 	$(call xcheck,$(XCHECK_NETLISTS:%=$(XCHECK_NETLIST_FAULT)/%),$(XCHECK_NETLIST_FAULT))
 
 # Flat timing, one session a mode and corner
+# Each session reads sign-off's final netlists of both levels and its parasitics of the corner, from the whole runs
+# (FLAT_SIGNOFF_<level>), and builds none of them.
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_THREADS ?= 4
+FLAT_SIGNOFF_event_partition ?= build/signoff/event_partition
+FLAT_SIGNOFF_TOP ?= build/signoff/$(TOP)
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
 
 # $(call flat_timing,MODE,CORNER,DIR,VARIABLES): prints the session's result and ends as it did
 define flat_timing
 mkdir -p $3
+for file in $(FLAT_SIGNOFF_event_partition)/layout/final.v $(FLAT_SIGNOFF_TOP)/layout/final.v \
+		$(FLAT_SIGNOFF_event_partition)/parasitics/$(FLAT_CORNER_$2).spef $(FLAT_SIGNOFF_TOP)/parasitics/$(FLAT_CORNER_$2).spef; do \
+	[ -f $$file ] || { echo "FAIL flat timing $1 $2: no $$file"; exit 1; }; \
+done
 status=0; \
-MODE=$1 CORNER=$2 OUT_DIR=$3 THREADS=4 PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-	PARTITION_SPEF=build/event_partition/reports/5_3_eco.spef TOP_SPEF=$(TOP_SPEF) $4 \
+MODE=$1 CORNER=$2 OUT_DIR=$3 THREADS=$(FLAT_THREADS) CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) \
+	PARTITION_NETLIST=$(FLAT_SIGNOFF_event_partition)/layout/final.v TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v \
+	PARTITION_SPEF=$(FLAT_SIGNOFF_event_partition)/parasitics/$(FLAT_CORNER_$2).spef \
+	TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/$(FLAT_CORNER_$2).spef $4 \
 	$(LAYOUT_TOOL) -exit scripts/flat_timing.tcl > $3/flat_timing.log 2>&1 || status=$$?; \
-grep -E '^(FAIL|PASS|flat timing|no parasitics|case:)' $3/flat_timing.log || tail -n 20 $3/flat_timing.log; \
+grep -E '^(FAIL|PASS|flat timing|hierarchical timing|no parasitics|case:)' $3/flat_timing.log || tail -n 20 $3/flat_timing.log; \
 exit $$status
 endef
 
 check-flat-timing: $(FLAT_SESSIONS:%=check-flat-timing-%)
 
-$(FLAT_SESSIONS:%=check-flat-timing-%): check-flat-timing-%: $(FINAL_LEVELS)
+$(FLAT_SESSIONS:%=check-flat-timing-%): check-flat-timing-%:
 	$(call flat_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CHECKS)/flat_timing/$*)
 	grep -q '^PASS flat timing' $(CHECKS)/flat_timing/$*/flat_timing.log
 
 # The case delays the clock inside one partition, and the func session at the slow corner must fail on it
 FLAT_TIMING_CASE := tests/cases/flat_timing_partition_clock_late.tcl
 
-test-flat-timing: $(FINAL_LEVELS)
+test-flat-timing:
 	if $(MAKE) --no-print-directory flat-timing-case; then \
 		echo "$(FLAT_TIMING_CASE): the check passed"; exit 1; \
 	fi
@@ -398,3 +410,76 @@ test-current-density:
 			|| { echo "$(CURRENT_DENSITY_CASE): '$$line' not reported"; exit 1; }; \
 	done
 	@echo "test-current-density: the overloaded strap segment was found"
+
+# Correlation of flat timing with the top's hierarchical sign-off
+# For each mode and corner the worst paths of sign-off's session are timed twice on sign-off's netlists and
+# parasitics: with the partitions' timing models that sign-off read, which must give sign-off's slack within 5 ps,
+# and flat through the partitions' netlists. A session that fails on its slack still writes its paths, and a path
+# that it did not write fails the table. The table goes to runs/correlation_<top>.txt, and the check fails on a
+# difference over 50 ps that runs/correlation_explained.csv does not explain. CORRELATION_VIEWS names the partition
+# views that the top's sign-off run read. With views that no sign-off run has read yet, CORRELATION_AGAINST=
+# hierarchical holds flat timing to the hierarchical session instead.
+CORRELATION_VIEWS ?= $(PARTITION_VIEWS)
+CORRELATION_AGAINST ?= signoff
+CORRELATION_EXPLAINED ?= runs/correlation_explained.csv
+CORRELATION_TABLE ?= runs/correlation_$(TOP).txt
+CORRELATION_DIR ?= $(CHECKS)/correlation
+CORRELATION_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+# $(call correlation,DIR,EXPLAINED,TABLE)
+define correlation
+for session in $(CORRELATION_SESSIONS); do \
+	mode=$${session%_*}; corner=$${session#*_}; \
+	case $$corner in slow) full=$(FLAT_CORNER_slow);; fast) full=$(FLAT_CORNER_fast);; esac; \
+	mkdir -p $1/$$session; \
+	python3 scripts/correlation.py select --signoff $(FLAT_SIGNOFF_TOP)/timing/$$mode/$$full/sta.tsv \
+		--out $1/$$session/paths.tsv || exit 1; \
+	for style in hierarchical flat; do \
+		$(MAKE) --no-print-directory correlation-$$style CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner \
+			CORRELATION_SESSION_DIR=$1/$$session || echo "correlation: the $$style session of $$session failed"; \
+	done; \
+done
+python3 scripts/correlation.py compare $(foreach session,$(CORRELATION_SESSIONS),\
+	--run $(subst _,:,$(session)):$1/$(session)/paths.tsv:$1/$(session)/hierarchical:$1/$(session)/flat) \
+	$(if $2,--explained $2) --against $(CORRELATION_AGAINST) --out $3
+endef
+
+.PHONY: check-correlation test-correlation correlation-hierarchical correlation-flat
+
+check-correlation:
+	$(call correlation,$(CORRELATION_DIR),$(CORRELATION_EXPLAINED),$(CORRELATION_TABLE))
+
+# The two sessions of one mode and corner
+correlation-hierarchical:
+	$(call flat_timing,$(CORRELATION_MODE),$(CORRELATION_CORNER),$(CORRELATION_SESSION_DIR)/hierarchical,\
+		PATHS=$(CORRELATION_SESSION_DIR)/paths.tsv \
+		PARTITION_VIEW=$(CORRELATION_VIEWS)/event_partition_$(CORRELATION_CORNER).lib)
+
+correlation-flat:
+	$(call flat_timing,$(CORRELATION_MODE),$(CORRELATION_CORNER),$(CORRELATION_SESSION_DIR)/flat,\
+		PATHS=$(CORRELATION_SESSION_DIR)/paths.tsv)
+
+# The case adds 80 ps to the clock-to-output arcs of one output in a copy of the partition's slow view, as a
+# partition model derated twice would read. Flat timing is held to the hierarchical session on that copy, and the
+# check must name the paths out of that pin and fail.
+CORRELATION_CASE := tests/cases/correlation_partition_output_late.txt
+CORRELATION_FAULT := $(CHECKS)/test_correlation
+
+test-correlation:
+	rm -rf $(CORRELATION_FAULT) && mkdir -p $(CORRELATION_FAULT)/views
+	cp $(CORRELATION_VIEWS)/event_partition_slow.lib $(CORRELATION_VIEWS)/event_partition_fast.lib \
+		$(CORRELATION_VIEWS)/event_partition.lef $(CORRELATION_FAULT)/views/
+	python3 scripts/liberty_ports.py plant --case $(CORRELATION_CASE) \
+		--lib $(CORRELATION_VIEWS)/event_partition_slow.lib --out $(CORRELATION_FAULT)/views/event_partition_slow.lib
+	status=0; \
+	$(MAKE) --no-print-directory check-correlation CORRELATION_VIEWS=$(CORRELATION_FAULT)/views CORRELATION_AGAINST=hierarchical \
+		CORRELATION_DIR=$(CORRELATION_FAULT) CORRELATION_TABLE=$(CORRELATION_FAULT)/correlation.txt \
+		> $(CORRELATION_FAULT)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(CORRELATION_FAULT)/check.log | head -n 5 || true; \
+	if [ $$status -eq 0 ]; then echo "$(CORRELATION_CASE): the check passed"; exit 1; fi
+	grep -q '^# expect:' $(CORRELATION_CASE) || { echo "$(CORRELATION_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(CORRELATION_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(CORRELATION_FAULT)/correlation.txt \
+			|| { echo "$(CORRELATION_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-correlation: the late partition output was found"

@@ -67,8 +67,10 @@ Timing models
 Each corner's model is written in a session of its own, which reads the routed database, propagates the clocks and
 reads a copy of the functional constraints without their ``set_driving_cell`` lines, because a driving cell would be
 counted into every arc of the model. ``write_timing_model`` then writes the cell. The partition's models come from
-``flow/abstract.tcl`` and are the ones the top was built and signed off with. Their session extracts the wires with
-the flow platform's rules at nominal values and reads the kit's cell Liberty, as the layout steps do.
+``flow/abstract.tcl`` and are the ones the top is built and signed off with. Their session reads sign-off's
+parasitics of its corner, from a sign-off run of the partition, and the cell Liberty that sign-off reads. The
+partition's delay tables stay at nominal values, because the top's constraints derate every instance, the
+partitions included, and the model writer derates the setup and hold checks as it writes them.
 
 The top's models come from ``flow/handoff_views.tcl`` and are timed as sign-off times the top. The session reads the
 handed-off SPEF of its corner, the partition's model of that corner for the four instances, and the cell Liberty
@@ -79,6 +81,10 @@ writer derates the setup and hold checks but writes the delays from a clock pin 
 delays, at nominal values. The session therefore scales every delay table of the written cell by the constraints'
 derates, 0.95 in the groups that hold early times and 1.05 in the others. Transition tables and checks stay as
 written, and the library's header records the scaling.
+
+The top's hand-off models therefore carry the 5% derate in their delay tables. The chip must not derate them
+again: a derate on the ``stub_finder`` instance would count it twice, and a 3 ns output arc would then read about
+0.16 ns late.
 
 In the top's model each clock pin has its own clock tree delay, pulse width and minimum period, and every data pin
 is timed against exactly one clock:
@@ -120,10 +126,11 @@ and the late one on the longest. What the top's model leaves out:
 * The reference registers of the port budgets. Each budget counts from a register inside the block (see Clocks),
   so a timing run on the model must move it to the clock pin by that register's arrival, as below.
 
-The partition's models keep their delay tables at nominal values, as the top's sign-off read them, so their delays
-from the clock pin to the outputs are 5% short on late paths and 5% long on early ones. Paths from a partition
-into the top are timed through the partitions' netlists only by the flat timing check (``doc/signoff.rst``), which
-passes.
+The partition's models keep their delay tables at nominal values, and the top's sign-off derates them once with
+every other instance. ``make check-partition-ports`` times them in a wrapper with the top's derates and the
+partition's port budgets and holds each port group within 50 ps of the partition's own sign-off, and ``make
+check-correlation`` compares flat timing through the partitions' netlists with the top's sign-off
+(``doc/signoff.rst``).
 
 Port timing through the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,13 +30,18 @@ Target                       What it checks                                     
 ``check-current-density``    current of every supply segment and via in both      ``test-current-density``
                              levels' drop analyses, against the DC limits of the
                              technology LEF
+``check-partition-ports``    each port group of the partition through its timing  ``test-partition-ports``
+                             models, within 50 ps of its own sign-off
+``check-correlation``        flat timing against the top's sign-off on its worst  ``test-correlation``
+                             paths, within 50 ps or explained
 ============================ ==================================================== ==============================
 
-The checks read the final netlists, DEFs, GDS and parasitics of both levels, so they follow the layout flow
-(``build/<level>/6_final.*`` and ``reports/5_3_eco.spef``). Only ``check-xcheck`` runs on the RTL alone, and CI runs
+The checks read the final netlists, DEFs and GDS of both levels, so they follow the layout flow
+(``build/<level>/6_final.*``). The timing checks read sign-off's own netlists and parasitics of each level's whole
+run (``build/signoff/<level>/layout/final.v`` and ``parasitics/<corner>.spef``). Only ``check-xcheck`` runs on the RTL alone, and CI runs
 it with its failing case.
 
-The top that they judge is a setting (``TOP`` in ``checks.mk``). ``make signoff-checks-eco1`` runs the same eight
+The top that they judge is a setting (``TOP`` in ``checks.mk``). ``make signoff-checks-eco1`` runs the same ten
 checks on release 1.1's top, with ``TOP=stub_finder_eco1``: its netlist, DEF, GDS, chain list and parasitics from
 ``build/stub_finder_eco1``, the patched RTL for ``check-xcheck``, and its own sign-off report, into
 ``build/checks_eco1/``. ``make signoff`` runs both sets. The failing cases run on release 1.0's top.
@@ -97,18 +102,56 @@ Flat timing
 -----------
 
 ``check-flat-timing`` runs ``scripts/flat_timing.tcl`` in the layout tool, one session for each mode (``func``,
-``shift``) and corner (slow, fast). Each session reads both final netlists and links the top hierarchically, so that
-each of ``u_partition0`` to ``u_partition3`` is the partition's netlist. It reads the top's parasitics and, with
-``read_spef -path``, the partition's for each instance, then the top's constraints of that mode with the clocks
-propagated. The extraction is nominal, so, as in the sign-off timing, the slow corner takes the capacitance 12%
-higher and the fast corner 12% lower. A session fails on negative setup or hold slack, on a warning while the
-constraints are read, and on any driver of a loaded net without parasitics. Macro outputs that are left open (the
-write ports' read data) drive nets with no load, which the extraction skips, and are only counted.
+``shift``) and corner (slow, fast). Each session reads sign-off's final netlist of each level
+(``layout/final.v`` of its whole run) and links the top hierarchically, so that each of ``u_partition0`` to
+``u_partition3`` is the partition's netlist. It reads the cell Liberty that sign-off reads, the top's SPEF of that
+corner from the top's run and, with ``read_spef -path``, the partition's from the partition's run for each instance,
+then the top's constraints of that mode with the clocks propagated. Sign-off's SPEF files already carry the
+corner's capacitance (12% above nominal at the slow corner and 12% below at the fast one), so nothing is scaled
+here. A session fails on negative setup or hold slack, on a warning while the constraints are read, and on any
+driver of a loaded net without parasitics. Macro outputs that are left open (the write ports' read data) drive nets
+with no load, which the extraction skips, and are only counted.
 
 ``test-flat-timing`` sources ``tests/cases/flat_timing_partition_clock_late.tcl`` into the ``func`` session at the
 slow corner. It gives the clock root buffer inside ``u_partition0`` 3 ns of extra delay, as a partition view with a
-wrong insertion delay would hide, and the session fails with a hold slack of -2.336 ns on paths from the top into
+wrong insertion delay would hide, and the session fails with a hold slack of -2.320 ns on paths from the top into
 that partition.
+
+Partition ports through the models
+----------------------------------
+
+``check-partition-ports`` times the partition's slow and fast models (``build/event_partition/views``) in a
+one-cell wrapper, as ``check-liberty-ports`` times the top's (``scripts/liberty_port_timing.tcl``, with the
+partition's clocks, drivers, loads and port groups in ``scripts/port_budgets/event_partition.tcl``). The wrapper
+carries the top's derates of 0.95 and 1.05 on cells and nets, which the model's nominal delay tables need, and the
+partition's budgets of 3.0 ns at the inputs and 5.0 ns at the outputs. The budgets count from the reference
+register that the view session finds at its corner (``build/event_partition/views_<corner>_reference.txt``). Each
+port group's worst slack, setup at the slow corner and hold at the fast one, must lie within 50 ps of the worst
+line for its ports in the partition's own sign-off run (``timing/func/<corner>/sta.tsv``). Sign-off lists only the
+worst path to each end point, so an input whose paths all end where another input's path is worse has no line of
+its own there. Such inputs are counted in a note, while a group without any line, or an output without one, fails.
+``test-partition-ports`` moves the clock-to-output arcs of ``ready`` in a copy of the slow model 80 ps later
+(``tests/cases/partition_ports_ready_late.txt``), and the check must fail on that group.
+
+Correlation with sign-off
+-------------------------
+
+``check-correlation`` (``scripts/correlation.py``) takes from the top's sign-off run, for each mode and corner, the
+20 worst setup paths and the 20 worst hold paths between top registers, and the 20 worst of each into and out of
+the partitions. Paths from or to a port are left out, because their budgets count from a reference register that
+flat timing picks among the partitions' registers too. Each path is timed twice in the sessions of the flat timing
+check: once with the partitions as the timing models that sign-off read (``CORRELATION_VIEWS``), which must give
+sign-off's slack within 5 ps, and once flat. The table (``runs/correlation_<top>.txt``, a generated file) gives
+both slacks and splits their difference into launch clock, capture clock, cell delay and wire delay at nominal
+values, the derates' share of all four, and the check itself (uncertainty, library setup or hold and pessimism
+removal). On a path through a partition the model's arc is one cell delay, while flat timing has the partition's
+clock tree in the launch clock and its logic in cell and wire delay, so these parts move against each other there.
+A difference over 50 ps fails unless ``runs/correlation_explained.csv`` lists the path with its reason, and an
+entry there that matches no compared path fails too. A modelling fault is fixed, not listed.
+``test-correlation`` moves the clock-to-output arcs of ``stub_data[4]`` in a copy of the partition's slow model
+80 ps later and holds flat timing to the hierarchical session on that copy
+(``tests/cases/correlation_partition_output_late.txt``). The check must fail on the hold paths out of
+``u_partition1/stub_data[4]``. The run on release 1.0's data is recorded in ``runs/correlation.rst``.
 
 Targets
 -------
@@ -246,6 +289,10 @@ Static IR drop, partition       0.038% (0.454 mV at 8.69 mW)                    
 Static IR drop, top             0.038% (0.462 mV at 51.7 mW)                                         pass
 Strict antenna, merged top      no marker, 853 s                                                     pass
 =============================== ==================================================================== ========
+
+The flat timing figures of that run come from the flow's extraction with the capacitance scaled. On sign-off's
+netlists and parasitics of the same layout they move by 45 ps at most (setup +1.319, +4.054, +1.150 and +5.410 ns,
+hold +0.269, +0.089, +0.270 and +0.089 ns, ``runs/correlation.rst``).
 
 Two figures of the flat timing show what the levels alone don't. In ``shift`` the test mode takes ``rst_core_n``
 straight to every register, through the top's reset tree and then the partition's, and that path is the worst

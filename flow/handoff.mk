@@ -13,11 +13,8 @@ HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$
 .SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach file,references.txt effective.sdc clock.rpt,build/$(level)/handoff/$(mode)_$(file))))
 
-# The flow platform's copy of the cell Liberty, which sign-off times with. The timing sessions of the hand-off read
-# it in place of the kit's own revision that the layout steps read (flow/handoff_common.tcl).
-SIGNOFF_CELL_LIB_DIR = $(PLATFORM_DIR)/lib
-SIGNOFF_CELL_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
-	$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+# The timing sessions of the hand-off read the flow platform's copy of the cell Liberty, which sign-off times with
+# (SIGNOFF_CELL_LIB_DIR, flow/layout.mk), in place of the kit's own revision that the layout steps read.
 HANDOFF_TIMING = flow/handoff_common.tcl $(LAYOUT_VIEWS_$1) $(SIGNOFF_CELL_LIBS)
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,VARIABLES): a session on the routed level, its log in build/LEVEL/LOG.log
@@ -107,67 +104,90 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/handoff_
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
 		$(foreach level,$(LAYOUT_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json) $(HANDOFF_FILES)
 
-# The top's ports through its own timing models
-# One session a corner times the model in a one-cell wrapper with the port budgets, setup at the slow corner and
-# hold at the fast one, and the table fails on a port group more than 50 ps from sign-off's figure, or without a
-# path on either side. Both targets read the files named below and build none of them.
+# Ports of a block through its own timing models
+# One session a corner times the model in a one-cell wrapper with the port budgets (scripts/port_budgets/BLOCK.tcl),
+# setup at the slow corner and hold at the fast one, and the table fails on a port group more than 50 ps from
+# sign-off's figure, or without a path on either side. check-liberty-ports takes the top's hand-off models and
+# check-partition-ports the partition's views, in a wrapper that carries the top's derates. Both targets read the
+# files named below and build none of them.
 LIBERTY_PORT_VIEWS ?= $(HANDOFF)/stub_finder
 LIBERTY_PORT_CLOCKS ?= build/stub_finder/handoff/func_clock.rpt
 LIBERTY_PORT_SIGNOFF ?= build/signoff/stub_finder/timing/func
 LIBERTY_PORT_LIMIT := 0.050
 LIBERTY_PORT_DIR ?= build/checks/liberty_ports
+PARTITION_PORT_CLOCKS ?= $(foreach corner,slow fast,build/event_partition/views_$(corner)_reference.txt)
+PARTITION_PORT_SIGNOFF ?= build/signoff/event_partition/timing/func
+PARTITION_PORT_DIR ?= build/checks/partition_ports
 
-# $(call liberty_port_session,CORNER,LIBRARY CORNER,VIEW,DIR)
+port_views_stub_finder = $(LIBERTY_PORT_VIEWS)
+port_clocks_stub_finder = $(LIBERTY_PORT_CLOCKS)
+port_signoff_stub_finder = $(LIBERTY_PORT_SIGNOFF)
+port_views_event_partition = $(PARTITION_VIEWS)
+port_clocks_event_partition = $(PARTITION_PORT_CLOCKS)
+port_signoff_event_partition = $(PARTITION_PORT_SIGNOFF)
+
+# $(call liberty_port_session,BLOCK,CORNER,LIBRARY CORNER,VIEW,DIR)
 define liberty_port_session
-rm -rf $4 && mkdir -p $4
-for file in $3 $(LIBERTY_PORT_CLOCKS); do [ -f $$file ] || { echo "FAIL liberty ports: no $$file"; exit 1; }; done
-CORNER=$1 VIEW=$3 CELL_LIB=$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$2.lib ARRIVALS=$(LIBERTY_PORT_CLOCKS) OUT_DIR=$4 \
-	THREADS=$(HANDOFF_THREADS) $(LAYOUT_TOOL) -exit scripts/liberty_port_timing.tcl > $4/session.log 2>&1 \
-	|| { tail -n 20 $4/session.log; echo "FAIL liberty ports: the $1 session ended with an error"; exit 1; }
+rm -rf $5 && mkdir -p $5
+for file in $4 $(port_clocks_$1) scripts/port_budgets/$1.tcl; do \
+	[ -f $$file ] || { echo "FAIL liberty ports: no $$file"; exit 1; }; \
+done
+CORNER=$2 VIEW=$4 CELL_LIB=$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$3.lib ARRIVALS="$(port_clocks_$1)" \
+	BUDGETS=scripts/port_budgets/$1.tcl OUT_DIR=$5 THREADS=$(HANDOFF_THREADS) \
+	$(LAYOUT_TOOL) -exit scripts/liberty_port_timing.tcl > $5/session.log 2>&1 \
+	|| { tail -n 20 $5/session.log; echo "FAIL liberty ports: the $2 session ended with an error"; exit 1; }
 endef
 
-# $(call liberty_ports,VIEW DIR,DIR): the models stub_finder_slow.lib and stub_finder_fast.lib of VIEW DIR
+# $(call liberty_ports,BLOCK,VIEW DIR,DIR): the models BLOCK_slow.lib and BLOCK_fast.lib of VIEW DIR
 define liberty_ports
-$(call liberty_port_session,slow,slow_1p08V_125C,$1/stub_finder_slow.lib,$2/slow)
-$(call liberty_port_session,fast,fast_1p32V_m40C,$1/stub_finder_fast.lib,$2/fast)
-python3 scripts/liberty_ports.py compare --view-setup $2/slow/port_slack.tsv --view-hold $2/fast/port_slack.tsv \
-	--signoff-setup $(LIBERTY_PORT_SIGNOFF)/slow_1p08V_125C/sta.tsv \
-	--signoff-hold $(LIBERTY_PORT_SIGNOFF)/fast_1p32V_m40C/sta.tsv --limit $(LIBERTY_PORT_LIMIT) --out $2/table.txt
+$(call liberty_port_session,$1,slow,slow_1p08V_125C,$2/$1_slow.lib,$3/slow)
+$(call liberty_port_session,$1,fast,fast_1p32V_m40C,$2/$1_fast.lib,$3/fast)
+python3 scripts/liberty_ports.py compare --view-setup $3/slow/port_slack.tsv --view-hold $3/fast/port_slack.tsv \
+	--signoff-setup $(port_signoff_$1)/slow_1p08V_125C/sta.tsv \
+	--signoff-hold $(port_signoff_$1)/fast_1p32V_m40C/sta.tsv --limit $(LIBERTY_PORT_LIMIT) --out $3/table.txt
 endef
 
-.PHONY: check-liberty-ports test-liberty-ports liberty-ports-case
+# $(call liberty_port_cases,BLOCK,CASES,DIR): each case edits one timing group of a copy of one corner's view, and
+# the table must name what it lists
+define liberty_port_cases
+test -n "$2"
+for case in $2; do \
+	corner=$$(sed -n 's/^corner *//p' $$case); \
+	[ "$$corner" = slow ] || [ "$$corner" = fast ] || { echo "$$case: no corner line"; exit 1; }; \
+	dir=$3/$$(basename $$case .txt); \
+	rm -rf $$dir && mkdir -p $$dir; \
+	cp $(port_views_$1)/$1_slow.lib $(port_views_$1)/$1_fast.lib $$dir/; \
+	python3 scripts/liberty_ports.py plant --case $$case --lib $(port_views_$1)/$1_$$corner.lib \
+		--out $$dir/$1_$$corner.lib; \
+	! cmp -s $$dir/$1_$$corner.lib $(port_views_$1)/$1_$$corner.lib || { echo "$$case changes nothing"; exit 1; }; \
+	if $(MAKE) --no-print-directory liberty-ports-case LIBERTY_PORT_CASE_BLOCK=$1 LIBERTY_PORT_CASE_DIR=$$dir; then \
+		echo "$$case: the check passed"; exit 1; \
+	fi; \
+	grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+	sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+		grep -qF -- "$$line" $$dir/table.txt || { echo "$$case: '$$line' not reported"; exit 1; }; \
+	done; \
+done
+endef
+
+.PHONY: check-liberty-ports test-liberty-ports check-partition-ports test-partition-ports liberty-ports-case
 
 check-liberty-ports:
-	$(call liberty_ports,$(LIBERTY_PORT_VIEWS),$(LIBERTY_PORT_DIR))
+	$(call liberty_ports,stub_finder,$(LIBERTY_PORT_VIEWS),$(LIBERTY_PORT_DIR))
 
-# Each case edits one timing group of a copy of one corner's view, and the table must name what it lists
-LIBERTY_PORT_CASES := $(sort $(wildcard tests/cases/liberty_ports_*.txt))
-LIBERTY_PORT_FAULT := build/checks/test_liberty_ports
+check-partition-ports:
+	$(call liberty_ports,event_partition,$(PARTITION_VIEWS),$(PARTITION_PORT_DIR))
 
 test-liberty-ports:
-	test -n "$(LIBERTY_PORT_CASES)"
-	for case in $(LIBERTY_PORT_CASES); do \
-		corner=$$(sed -n 's/^corner *//p' $$case); \
-		[ "$$corner" = slow ] || [ "$$corner" = fast ] || { echo "$$case: no corner line"; exit 1; }; \
-		dir=$(LIBERTY_PORT_FAULT)/$$(basename $$case .txt); \
-		rm -rf $$dir && mkdir -p $$dir; \
-		cp $(LIBERTY_PORT_VIEWS)/stub_finder_slow.lib $(LIBERTY_PORT_VIEWS)/stub_finder_fast.lib $$dir/; \
-		python3 scripts/liberty_ports.py plant --case $$case --lib $(LIBERTY_PORT_VIEWS)/stub_finder_$$corner.lib \
-			--out $$dir/stub_finder_$$corner.lib; \
-		! cmp -s $$dir/stub_finder_$$corner.lib $(LIBERTY_PORT_VIEWS)/stub_finder_$$corner.lib \
-			|| { echo "$$case changes nothing"; exit 1; }; \
-		if $(MAKE) --no-print-directory liberty-ports-case LIBERTY_PORT_CASE_DIR=$$dir; then \
-			echo "$$case: the check passed"; exit 1; \
-		fi; \
-		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
-		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
-			grep -qF -- "$$line" $$dir/table.txt || { echo "$$case: '$$line' not reported"; exit 1; }; \
-		done; \
-	done
+	$(call liberty_port_cases,stub_finder,$(sort $(wildcard tests/cases/liberty_ports_*.txt)),build/checks/test_liberty_ports)
 	@echo "test-liberty-ports: every planted arc fault was named"
 
+test-partition-ports:
+	$(call liberty_port_cases,event_partition,$(sort $(wildcard tests/cases/partition_ports_*.txt)),build/checks/test_partition_ports)
+	@echo "test-partition-ports: every planted arc fault was named"
+
 liberty-ports-case:
-	$(call liberty_ports,$(LIBERTY_PORT_CASE_DIR),$(LIBERTY_PORT_CASE_DIR))
+	$(call liberty_ports,$(LIBERTY_PORT_CASE_BLOCK),$(LIBERTY_PORT_CASE_DIR),$(LIBERTY_PORT_CASE_DIR))
 
 # Pin table of the top, with the check of the readout core's order
 pin-table: doc/pin_table.rst

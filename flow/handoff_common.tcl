@@ -50,3 +50,12 @@ proc read_constraints {sdc} {
     }
   }
 }
+
+# Early and late arrival of a clock's rising edge at a pin
+proc rising_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+    error "no rising arrival of $clock at [get_full_name $pin]: $text"
+  }
+  return [list $early $late]
+}

@@ -38,15 +38,7 @@ if {[info exists ::env(REFERENCES)]} {
 # Early and late latency at the level's registers, and with the partitions' own trees from their timing views,
 # then the arrival at each partition's clock pin, and the spread and mean of the rising edge at the level's own
 # registers, to which the port budgets refer. A timing run on the top's model adds the rising edge at each
-# reference register to the budgets, so that is given too.
-proc rising_arrival {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
-    error "no rising arrival of $clock at [get_full_name $pin]: $text"
-  }
-  return [list $early $late]
-}
-
+# reference register to the budgets, so that is given too (rising_arrival, in flow/handoff_common.tcl).
 if {[info exists ::env(CLOCK_REPORT)]} {
   set file [open $::env(CLOCK_REPORT) w]
   foreach scene $corners {

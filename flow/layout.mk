@@ -122,18 +122,40 @@ $(LAYOUT_LEVELS:%=build/%/6_final.gds): build/%/6_final.gds: build/%/6_final.gds
 	mv -f $@.new $@
 
 # Partition views, from the routed partition, one session a corner
+# Each corner's model is written on sign-off's parasitics of that corner and with the cell Liberty that sign-off
+# reads, so that the top is timed through the partition as sign-off times the partition. PARTITION_SIGNOFF names the
+# run that gives the parasitics: by default a run of the parasitics check alone (about half a minute), and in
+# make signoff the partition's whole run.
+SIGNOFF_CELL_LIB_DIR = $(PLATFORM_DIR)/lib
+SIGNOFF_CELL_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+PARASITICS_RUN := build/signoff/event_partition.parasitics
+PARTITION_SIGNOFF ?= $(PARASITICS_RUN)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+partition_spef = $(PARTITION_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$1).spef
+
+$(foreach corner,$(LAYOUT_CORNERS),$(PARASITICS_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) &: \
+		build/event_partition/6_final.done
+	$(SIGNOFF) run signoff/event_partition.toml --only parasitics -j $(SIGNOFF_CORES) --out $(PARASITICS_RUN) \
+		> build/event_partition/parasitics_run.log 2>&1 || { tail -n 20 build/event_partition/parasitics_run.log; exit 1; }
+
 abstract-event_partition: views-event_partition
 views-event_partition: $(LAYOUT_CORNERS:%=$(PARTITION_VIEWS)/event_partition_%.lib) $(PARTITION_VIEWS)/event_partition.lef
 
 $(LAYOUT_CORNERS:%=build/event_partition/views_%.sha): build/event_partition/views_%.sha: \
 		build/event_partition/6_final.done FORCE
-	@$(call stamp,$@,flow/abstract.tcl $(call LAYOUT_COMMON,event_partition) \
-		$(call layout_constraints,event_partition) $(PLATFORM_DIR)/rcx_patterns.rules \
+	@$(call stamp,$@,flow/abstract.tcl flow/handoff_common.tcl $(call LAYOUT_COMMON,event_partition) \
+		$(call layout_constraints,event_partition) $(SIGNOFF_CELL_LIBS) $(call partition_spef,$*) \
 		build/event_partition/6_final.done,$(LAYOUT_VERSION) $*)
 
 $(LAYOUT_CORNERS:%=$(PARTITION_VIEWS)/event_partition_%.lib): $(PARTITION_VIEWS)/event_partition_%.lib: \
 		build/event_partition/views_%.sha
-	$(call layout_stage,event_partition,flow/abstract.tcl,views_$*,CORNERS=$*)
+	$(call layout_stage,event_partition,flow/abstract.tcl,views_$*,CORNERS=$* CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) \
+		PARTITION_SPEF=$(call partition_spef,$*) REFERENCE_REPORT=build/event_partition/views_$*_reference.txt)
+
+$(foreach corner,$(LAYOUT_CORNERS),$(eval build/event_partition/views_$(corner).sha: $(call partition_spef,$(corner))))
 
 $(PARTITION_VIEWS)/event_partition.lef: $(PARTITION_VIEWS)/event_partition_slow.lib
 

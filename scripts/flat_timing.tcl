@@ -1,4 +1,5 @@
-# Flat timing of the top with its four partitions, one mode and corner a session
+# Flat timing of the top with its four partitions, one mode and corner a session. With PARTITION_VIEW the
+# partitions are their timing model instead, as in the top's sign-off.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -9,7 +10,7 @@ file mkdir $out_dir
 
 set_thread_count $::env(THREADS)
 
-# Libraries
+# Libraries: the cell Liberty that sign-off reads (the flow platform's copy) and the kit's SRAMs
 set library_corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
@@ -17,43 +18,34 @@ set library_corners {
 lassign [dict get $library_corners $corner] cell_corner sram_corner
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 
-# Netlists, the partition's linked under each of its instances
-read_verilog $::env(PARTITION_NETLIST)
+# Netlists of sign-off's runs, the partition's linked under each of its instances
+set flat [expr {![info exists ::env(PARTITION_VIEW)]}]
+if {$flat} {
+  read_verilog $::env(PARTITION_NETLIST)
+} else {
+  read_lef [file dirname $::env(PARTITION_VIEW)]/event_partition.lef
+  read_liberty $::env(PARTITION_VIEW)
+}
 read_verilog $::env(TOP_NETLIST)
 link_design -hier stub_finder
 
-# Parasitics
-# The extraction is nominal. As in sign-off, the slow corner takes its
-# capacitance 12% higher and the fast corner 12% lower, through a copy of
-# each SPEF with its capacitance unit scaled.
-set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
-proc scaled_spef {spef name} {
-  global capacitance_scale out_dir
-  set input [open $spef]
-  set text [read $input]
-  close $input
-  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text] != 1} {
-    error "$spef has no capacitance unit of 1 PF"
+# Parasitics of sign-off's runs at this corner
+proc read_parasitics {} {
+  global flat partitions
+  read_spef $::env(TOP_SPEF)
+  if {$flat} {
+    foreach partition $partitions {
+      read_spef -path $partition $::env(PARTITION_SPEF)
+    }
   }
-  set copy $out_dir/$name.spef
-  set output [open $copy w]
-  puts -nonewline $output $text
-  close $output
-  return $copy
 }
-set top_spef [scaled_spef $::env(TOP_SPEF) stub_finder]
-set partition_spef [scaled_spef $::env(PARTITION_SPEF) event_partition]
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $partition_spef
-}
-file delete $top_spef $partition_spef
+read_parasitics
 
 # Constraints
 # A warning while the SDC is read is a name that matched nothing
@@ -68,6 +60,10 @@ foreach line [split $messages "\n"] {
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# The ports' loads are set after the constraints have asked for clock arrivals, and the timer takes a load set then
+# only with the parasitics read again, as sign-off reads them.
+read_parasitics
 
 # Every net with a load carries parasitics. Macro outputs left open drive a
 # net of their own that the extraction skips.
@@ -105,14 +101,60 @@ if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
 
+# Paths named by the correlation
+# A start or end point on a partition's pin is passed through, so that the flat path runs on to the register
+# inside. Each path gives its slack, the times of its check and every point of its data path (ns).
+proc ns {seconds} {
+  format %.6f [expr {$seconds * 1e9}]
+}
+if {[info exists ::env(PATHS)]} {
+  set file [open $::env(PATHS)]
+  set paths [open $out_dir/paths.tsv w]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] id side start end
+    set points {}
+    if {[llength [get_ports -quiet $start]] == 1} {
+      lappend points -from [get_ports $start]
+    } else {
+      lappend points -through [get_pins $start]
+    }
+    if {[llength [get_ports -quiet $end]] == 1} {
+      lappend points -to [get_ports $end]
+    } elseif {[string match "u_partition*/*" $end] && $flat} {
+      lappend points -through [get_pins $end]
+    } else {
+      lappend points -to [get_pins $end]
+    }
+    set found [find_timing_paths {*}$points -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $found] == 0} {
+      puts $paths "none\t$id"
+      continue
+    }
+    set path_end [lindex $found 0]
+    puts $paths [join [list path $id [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]] \
+      [ns [$path_end slack]] [ns [$path_end data_arrival_time]] [ns [$path_end data_required_time]] \
+      [ns [$path_end target_clk_arrival]] [ns [$path_end target_clk_time]]] "\t"]
+    foreach point [$path_end points] {
+      set pin [$point pin]
+      puts $paths [join [list point $id [get_full_name $pin] [get_property $pin direction] [ns [$point arrival]]] "\t"]
+    }
+  }
+  close $file
+  close $paths
+}
+
 # Results
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} -digits 3 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap} -digits 3 > $out_dir/hold.rpt
 report_clock_latency -digits 3 > $out_dir/clock.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set summary [format "flat timing %s %s: setup %.3f ns, hold %.3f ns, %d drivers without parasitics (%d open outputs)" \
-  $mode $corner $setup $hold $unannotated $open_outputs]
+set kind [expr {$flat ? "flat" : "hierarchical"}]
+set summary [format "%s timing %s %s: setup %.3f ns, hold %.3f ns, %d drivers without parasitics (%d open outputs)" \
+  $kind $mode $corner $setup $hold $unannotated $open_outputs]
 set file [open $out_dir/summary.txt w]
 puts $file $summary
 close $file
@@ -129,7 +171,7 @@ if {$unannotated > 0} {
   lappend failures "$unannotated drivers without parasitics"
 }
 if {[llength $failures] > 0} {
-  puts "FAIL flat timing $mode $corner: [join $failures {, }]"
+  puts "FAIL $kind timing $mode $corner: [join $failures {, }]"
   exit 1
 }
-puts "PASS flat timing $mode $corner"
+puts "PASS $kind timing $mode $corner"

@@ -1,4 +1,4 @@
-# Port slacks of the top through its own timing model, one corner a session
+# Port slacks of a block through its own timing model, one corner a session
 
 set corner $::env(CORNER)
 set out_dir [file normalize $::env(OUT_DIR)]
@@ -6,10 +6,12 @@ file mkdir $out_dir
 
 set_thread_count $::env(THREADS)
 
+# Clocks, drivers, loads and port groups of the block
+source $::env(BUDGETS)
+
 # Libraries: the cells of the drivers, and the view
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(VIEW)
-set block stub_finder
 set view_cells [get_lib_cells -quiet */$block]
 if {[llength $view_cells] != 1} {
   error "$::env(VIEW) holds [llength $view_cells] cells named $block"
@@ -56,23 +58,21 @@ link_design ${block}_wrapper
 
 # Reference arrivals
 # The port budgets count from the clock's arrival at a reference register inside the block, which no timing model
-# holds. The hand-off's clock report gives it at each corner, and each budget below is moved by it to the clock pin,
-# late for setup and early for hold, as the timer does with a reference pin.
-set file [open $::env(ARRIVALS)]
+# holds. A clock report of the routed block gives it at each corner (ARRIVALS, one or more files), and each budget
+# below is moved by it to the clock pin, late for setup and early for hold, as the timer does with a reference pin.
 set arrivals {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^reference (\S+) (\S+): (\S+), early (\S+), late (\S+) ns$} $line -> clock at pin early late]
-      && $at eq $corner} {
-    dict set arrivals $clock [list $early $late $pin]
+foreach name $::env(ARRIVALS) {
+  set file [open $name]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^reference (\S+) (\S+): (\S+), early (\S+), late (\S+) ns$} $line -> clock at pin early late]
+        && $at eq $corner} {
+      dict set arrivals $clock [list $early $late $pin]
+    }
   }
+  close $file
 }
-close $file
 
 # Clocks
-set clocks {
-  clk_core {8.3167 0.25 0.05}
-  clk_link {12.475 0.375 0.05}
-}
 dict for {clock figures} $clocks {
   lassign $figures period setup_uncertainty hold_uncertainty
   if {![dict exists $arrivals $clock]} {
@@ -86,30 +86,10 @@ dict for {clock figures} $clocks {
 }
 set_propagated_clock [all_clocks]
 
-# Function mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_link}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
-set_load 0.020 [all_outputs]
+# Function mode, drivers, loads and derates of the block's surroundings
+surroundings
 
 # Port budgets
-# Each group: ports, direction, clock, and the outside delay at most and at least (ns). The resets are timed under a
-# max-delay bound with latency ignored, which the model drops, so they are left out.
-set groups {
-  cluster_in   {cluster_in*                    input  clk_core 3.3 0.0}
-  stub*_ready  {{stub0_ready stub1_ready}      input  clk_link 5.0 0.0}
-  stub*_data   {{stub0_data* stub1_data*}      output clk_link 5.6 0.0}
-  stub*_valid  {{stub0_valid stub1_valid}      output clk_link 5.6 0.0}
-  scan_in_core {{scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-                input clk_core 2.0 0.0}
-  scan_in_link {{scan_in[8]}                   input  clk_link 2.0 0.0}
-  scan_out_core {{scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-                output clk_core 2.0 0.0}
-  scan_out_link {{scan_out[8]}                 output clk_link 2.0 0.0}
-}
 dict for {group budget} $groups {
   lassign $budget patterns direction clock most least
   lassign [dict get $arrivals $clock] early late
@@ -157,7 +137,7 @@ dict for {group budget} $groups {
         set worst [list $slack $name]
       }
     }
-    puts $results "port\t$group\t$check\t$name\t$slack"
+    puts $results "port\t$group\t$check\t$name\t$slack\t$direction"
   }
   if {$worst eq ""} {
     puts "$group $check: no path"

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Port slacks of the top's timing model against sign-off's, group by group, and planted faults in a view."""
+"""Port slacks of a block's timing model against sign-off's, group by group, and planted faults in a view."""
 
 import argparse
 import pathlib
 import re
 import sys
 
-SIGNOFF_ROLES = {"setup": ("max", {"setup", "output setup"}), "hold": ("min", {"hold", "output hold"})}
+# A reset that is timed like the data is checked for recovery and removal, which the model writes as setup and hold
+SIGNOFF_ROLES = {"setup": ("max", {"setup", "output setup", "recovery"}),
+                 "hold": ("min", {"hold", "output hold", "removal"})}
 
 
 class Unreadable(Exception):
@@ -28,16 +30,17 @@ def read_view(path, check):
         if words[0] == "untimed" and len(words) == 2:
             untimed.add(words[1])
             continue
-        if len(words) != 5 or words[0] not in ("port", "group") or words[2] != check:
+        size = {"port": 6, "group": 5}.get(words[0])
+        if len(words) != size or words[2] != check or (size == 6 and words[5] not in ("input", "output")):
             raise Unreadable(f"{path}:{number}: unread line '{line}'")
-        kind, group, _, name, slack = words
+        kind, group, _, name, slack = words[:5]
         if slack != "none":
             try:
                 slack = float(slack)
             except ValueError:
                 raise Unreadable(f"{path}:{number}: slack '{slack}' is no number") from None
         if kind == "port":
-            ports[name] = (group, slack)
+            ports[name] = (group, slack, words[5])
             if group not in order:
                 order.append(group)
         else:
@@ -81,6 +84,7 @@ def read_signoff(path, check):
 def compare(args):
     rows = []
     failures = []
+    notes = []
     for check, view_path, signoff_path in (("setup", args.view_setup, args.signoff_setup),
                                            ("hold", args.view_hold, args.signoff_hold)):
         ports, groups, untimed, order = read_view(view_path, check)
@@ -88,9 +92,15 @@ def compare(args):
         for name in sorted(set(signoff) - set(ports) - untimed):
             failures.append(f"{name} {check}: timed in sign-off, not a port of the view")
         for group in order:
-            members = [name for name, (owner, _) in ports.items() if owner == group]
+            members = [name for name, (owner, _, _) in ports.items() if owner == group]
             view_missing = [name for name in members if ports[name][1] == "none"]
-            signoff_missing = [name for name in members if name not in signoff]
+            # Sign-off lists the worst path to each end point only, so an input whose paths all end where another
+            # input's path is worse has no line. An output always has its own.
+            signoff_missing = [name for name in members if name not in signoff and ports[name][2] == "output"]
+            hidden = [name for name in members if name not in signoff and ports[name][2] == "input"]
+            if hidden:
+                notes.append(f"{group} {check}: {len(hidden)} of {len(members)} inputs have no line of their own in "
+                             f"sign-off ({', '.join(sorted(hidden)[:4])}{', ...' if len(hidden) > 4 else ''})")
             view_worst = groups.get(group)
             signoff_worst = min(((signoff[name], name) for name in members if name in signoff), default=None)
             if view_worst is None or view_missing:
@@ -115,6 +125,7 @@ def compare(args):
         where = f"{view_worst[1] if view_worst else '-'}, {signoff_worst[1] if signoff_worst else '-'}"
         lines.append(f"{group:<14} {check:<6} {count:>5} {view_text:>10} {signoff_text:>14} {difference_text:>9}"
                      f"  {where}")
+    lines.extend(f"note: {note}" for note in notes)
     lines.extend(f"FAIL {failure}" for failure in failures)
     failing = {tuple(failure.split(":", 1)[0].split(" ")) for failure in failures}
     if failures:
