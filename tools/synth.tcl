@@ -15,11 +15,6 @@ switch $level {
         set boxes {event_partition}
         set resets {rst_core_n rst_link_n}
     }
-    stub_filter_eco {
-        set macros {}
-        set boxes {}
-        set resets {rst_n}
-    }
     default {
         error "unknown level '$level'"
     }
