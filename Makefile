@@ -161,15 +161,10 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
 
-.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%) bench-stub_finder_eco1
+.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%)
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
-
-# Release 1.1 on its patched copy of the RTL and bench
-bench-stub_finder_eco1: eco-sources
-	$(SIGNOFF) run signoff/stub_finder_eco1.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
-		--out build/signoff/stub_finder_eco1.bench
 
 $(LEVELS:%=early-%): early-%: $(EARLY_INPUT_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
@@ -180,7 +175,7 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 # that need no routed layout
-ci: $(LEVELS:%=bench-%) bench-stub_finder_eco1 gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
+ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
 		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
 # Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
@@ -190,7 +185,7 @@ ci: $(LEVELS:%=bench-%) bench-stub_finder_eco1 gplace-event_partition equivalenc
 CHIP_STRAP_PITCH_UM := 720
 CHIP_STRAP_WIDTH_UM := 6
 CHIP_STRAP_PHASE := south
-FEED_POINT_LEVELS := $(LEVELS) stub_finder_eco1
+FEED_POINT_LEVELS := $(LEVELS)
 
 .PHONY: feed-points check-feed-points
 
@@ -200,8 +195,7 @@ $(FEED_POINT_LEVELS:%=build/%/feed_points.toml): build/%/feed_points.toml: build
 
 check-feed-points: $(FEED_POINT_LEVELS:%=build/%/feed_points.toml)
 	for level in $(FEED_POINT_LEVELS); do \
-		committed=$$(case $$level in stub_finder_eco1) echo signoff/stub_finder.sources.toml;; \
-			*) echo signoff/$$level.sources.toml;; esac); \
+		committed=signoff/$$level.sources.toml; \
 		diff <(grep -v '^#' $$committed) <(grep -v '^#' build/$$level/feed_points.toml) > build/$$level/feed_points.diff \
 			|| { echo "$$committed: not the feed points of build/$$level/6_final.def (make feed-points)"; exit 1; }; \
 	done
@@ -211,28 +205,21 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
 
 -include checks.mk
--include eco/sources.mk
--include eco/eco.mk
--include eco/handoff.mk
-
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
-# top and the ECO of release 1.1 on the released top to GDS, a whole run of the command on each, then the own checks
-# of both tops. Every step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the
-# release runs.
-SIGNOFF_CONFIGS := $(LEVELS) stub_finder_eco1
+# top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end
+# if any did. SIGNOFF_FLAGS=--release gives the release runs.
 
+# Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
+# step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the release runs.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-event_partition
 	failed=""; \
 	$(SIGNOFF) run signoff/event_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed event_partition"; \
-	$(MAKE) views-event_partition gds-stub_finder eco-synth eco-layout check-feed-points \
+	$(MAKE) views-event_partition gds-stub_finder check-feed-points \
 		PARTITION_SIGNOFF=build/signoff/event_partition || { echo "signoff: failed:$$failed layout"; exit 1; }; \
-	for config in $(filter-out event_partition,$(SIGNOFF_CONFIGS)); do \
-		$(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
-	done; \
+	$(SIGNOFF) run signoff/stub_finder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory signoff-checks-eco1 || failed="$$failed own-checks-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Pictures for the documents: the routed levels, scaled down to 64 colours

@@ -10,12 +10,11 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PARTITION_NETLIST := build/event_partition/6_final.v
 
-# The top that the checks judge: the released one, or an ECO of it (TOP=stub_finder_eco1), each with its own files
-TOP ?= stub_finder
+# The top's files
+TOP := stub_finder
 TOP_BUILD := build/$(TOP)
 TOP_NETLIST := $(TOP_BUILD)/6_final.v
-TOP_CLOCK_REPORT ?= $(TOP_BUILD)/reports/5_3_eco_clock.rpt
-TOP_RTL ?= $(RTL)
+TOP_CLOCK_REPORT := $(TOP_BUILD)/reports/5_3_eco_clock.rpt
 CHECK_LEVELS := event_partition $(TOP)
 FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
@@ -108,7 +107,7 @@ grep 'XCHECK' $2/xcheck.log | head -n 20 || true; \
 endef
 
 check-xcheck:
-	$(call xcheck,$(TOP_RTL),$(CHECKS)/xcheck)
+	$(call xcheck,$(RTL),$(CHECKS)/xcheck)
 
 # The case is a sed script on one RTL file of a copy, and names the file and what must be reported
 XCHECK_CASE := tests/cases/xcheck_fifo_buffer_count.sed

@@ -28,6 +28,7 @@
     "rtl/stub_output.sv",
     "rtl/event_partition.sv",
     "rtl/latency_check.sv",
+    "rtl/stub_filter.sv",
     "rtl/stub_finder.sv"
   ],
   "inc": [],
@@ -67,13 +68,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=votes",
-      "+test=config",
-      "+test=truncation",
-      "+test=fifo",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=framing",
+      "+test=votes,filter_settings",
+      "+test=config,filter_order",
+      "+test=truncation,filter_counter",
+      "+test=fifo,filter_sustained",
+      "+test=core_reset,filter_resets",
+      "+test=link_reset,filter_wrap",
+      "+test=framing,filter_saturation",
       "+test=reset_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -45,6 +45,7 @@
       "rtl/reply_queue.sv",
       "rtl/stub_port.sv",
       "rtl/latency_check.sv",
+      "rtl/stub_filter.sv",
       "rtl/stub_finder.sv",
       "tb/stub_model.sv",
       "tb/stub_scoreboard.sv",

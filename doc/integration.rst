@@ -16,14 +16,15 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
-Release 1.1 is handed off beside release 1.0. The same target writes the ECO's top with the unchanged partition
-into ``build/handoff/release_1_1/`` (``stub_finder/`` and ``event_partition/``) with a manifest of its own, which
-names the sign-off runs of ``stub_finder_eco1`` and ``event_partition``. The top keeps its cell name and its file
+Release 1.1 was handed off beside release 1.0. At its commit (32bde64) the same target also writes the ECO's top
+with the unchanged partition into ``build/handoff/release_1_1/`` (``stub_finder/`` and ``event_partition/``) with a
+manifest of its own, which names the sign-off runs of ``stub_finder_eco1`` and ``event_partition``. The top keeps its cell name and its file
 names. Nothing changed at the pins: the outline, every pin shape, the pin order, the supply straps and pins, the
 keep-outs and the partition's files are those of release 1.0, which the ECO's ``frozen`` check holds. What changed
 is inside the top: two registers (``stub_filter`` and ``count_filtered``, ``doc/interface.rst``), 363 cells and 50
 flip-flops on the core clock's existing leaves, three of the nine scan chains longer (``Test`` below), the timing models and SPEF of the new netlist, and 0.35 mW more power. The port budgets are met as
-before (``check-liberty-ports-eco1`` compares the ECO's models with its sign-off run).
+before (``check-liberty-ports-eco1`` at that commit compares the ECO's models with its sign-off run). From
+release 2.0 on, the filter is part of the top's RTL and ``make handoff`` writes the top built from the checkout.
 
 ================== ================================ ==============================================================
 View               File                             Contents

@@ -202,7 +202,7 @@ Register             Address     Access   Reset     Contents
 ``region_offset[r]`` 0x20 + r    rw       0x0000    bits 4:0 signed bend offset of region r
 ``region_limit[r]``  0x28 + r    rw       0x0502    bits 4:0 tight, bits 12:8 loose threshold
 ``vote_threshold``   0x30        rw       0x0001    bits 1:0 minimum vote count of a stub
-``stub_filter``      0x31        rw       0x0000    bits 1:0 minimum momentum class sent (new in 1.1)
+``stub_filter``      0x31        rw       0x0000    bits 1:0 minimum momentum class sent
 ``count_truncated``  0x40        rc       0x0000    top clusters removed by the ``TOP_SLOTS`` cap
 ``count_over_cap``   0x41        rc       0x0000    stubs dropped over the six-stub cap
 ``count_fifo0_drop`` 0x42        rc       0x0000    stubs dropped at a full or held port 0 FIFO
@@ -211,7 +211,7 @@ Register             Address     Access   Reset     Contents
 ``count_voided``     0x45        rc       0x0000    voided slots
 ``count_lost``       0x46        rc       0x0000    good cluster slots not admitted after reset
 ``count_overrun``    0x47        rc       0x0000    read replies dropped at a full reply queue
-``count_filtered``   0x48        rc       0x0000    stubs below the minimum class (new in 1.1)
+``count_filtered``   0x48        rc       0x0000    stubs below the minimum class
 ==================== =========== ======== ========= ==============================================
 
 Unused bits of a register read as 0, and writes to them are ignored. Any other address reads as 0 and ignores
@@ -225,11 +225,12 @@ executed.
 Configuration takes effect in crossing order. A write in slot n to a mask, region offset, region limit, the vote
 threshold or the stub filter applies to every crossing after n and to none before it.
 
-Stub class filter (new in release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stub class filter
+~~~~~~~~~~~~~~~~~
 
 Each stub port sustains 4 stubs a crossing. Above that rate its FIFO fills and drops stubs whatever their momentum,
-so the block can remove low-momentum stubs before the FIFOs. A stub whose class (bits 3:2 of its word) is below
+so the block can remove low-momentum stubs before the FIFOs. The filter was added in release 1.1 and is part of
+the design in release 2.0, with the same function and registers. A stub whose class (bits 3:2 of its word) is below
 ``stub_filter`` is not written into its FIFO and is counted in ``count_filtered``. At 0 every stub is sent and the
 block behaves exactly as release 1.0. At 3 no stub is sent, since the classifier never gives class 3.
 
@@ -269,9 +270,8 @@ Reply and stub ready for port 0 at once          The reply goes first.
 Counter increment and a clearing write in the    The clear wins and that increment is lost.
 same cycle
 Counter increment and a read in the same cycle   Either value may be returned (order free).
-Both ports filter a stub at the same core edge   ``count_filtered`` steps by 2 (new in 1.1).
-Filtered stub at a full FIFO                     Counted in ``count_filtered`` only, never as a FIFO drop (new in
-                                                 1.1).
+Both ports filter a stub at the same core edge   ``count_filtered`` steps by 2, and stops at 0xFFFF.
+Filtered stub at a full FIFO                     Counted in ``count_filtered`` only, never as a FIFO drop.
 Configuration packet in a voided slot            Discarded with no reply, counted as voided.
 ================================================ ==============================================================
 

@@ -225,8 +225,7 @@ entries each, and the schedule needs one, which took 1,976 cells out (the differ
 netlists). And 1,954 of the top's 2,338 flip-flops (masks, programmed and working copies, counters, the broadcast
 and reply registers) sit behind the RTL's 102 clock gates, so they need no enable multiplexer each.
 
-Release 1.1 adds the stub class filter to the top (see the section on it below), 254 cells in the resynthesized
-netlist.
+The stub class filter (see the section on it below) adds 254 cells to the top's synthesized netlist.
 
 Floorplan
 ---------
@@ -363,12 +362,11 @@ The partition's outline leaves no room in width, because the end columns carry t
 macros. If the partition's logic grows, the partition grows in height. The top's width, and with it the top's
 height, then stay as they are, and the strip under the row becomes lower by the same amount.
 
-Release 1.1: stub class filter
-------------------------------
+Stub class filter
+-----------------
 
-Release 1.0 is commit 508005b. Release 1.1 adds the stub class filter of ``doc/interface.rst`` to the top as a
-late functional change, made by ECO on the released top's routed database. The partitions are not touched, and
-``make`` still rebuilds release 1.0's databases from the same scripts.
+The stub class filter of ``doc/interface.rst`` was added in release 1.1 and is part of the top's RTL. It is
+synthesized, placed and routed with the rest of the top, and the partitions are not touched by it.
 
 The filter sits between the merges and the FIFO writes. A register holds the minimum class, and a table of 16
 two-bit entries, indexed by the crossing tag modulo 16, holds the minimum that each crossing in flight was
@@ -380,21 +378,15 @@ stub reads the entry of its own tag at the FIFO write, which was edge 34 at the 
 crossing by at least 10 cycles. Stub writes never wait for the link, because a full FIFO drops.
 
 The compare is combinational in the FIFO write cycle. Its path runs from the merge output register through a 16:1
-two-bit multiplexer and a two-bit compare into the FIFO write enable, which had 2.95 ns of setup slack in release
-1.0, so the latency stays at 34 cycles. The count of filtered stubs steps by 0, 1 or 2 and saturates like the
-other counters. The table, the register and the counter have no clock gate, so that their 50 flip-flops can join
-existing leaves of the top's clock tree.
+two-bit multiplexer and a two-bit compare into the FIFO write enable, the drop counters and the count of filtered
+stubs. Synthesis meets the core clock on it with little margin (``build/stub_finder/synth_estimate.txt`` puts the
+top there, from ``u_merge0`` into a drop counter), so the compare takes no register stage of its own and the
+latency stays at 34 cycles. A register stage would add one cycle, and the table entry would still outlive its
+crossing. The count of filtered stubs steps by 0, 1 or 2 in one 16-bit register and saturates like the other
+counters, so every read and clear sees it exactly as in release 1.1. The table, the register and the counter have
+no clock gate, as in release 1.1.
 
-The RTL change (``rtl/stub_filter.sv``, a read-back input of ``config_registers`` and the AND on each merge output
-valid in ``stub_finder``) is ``eco/rtl.patch``, and the bench change is ``eco/bench.patch``. ``make eco-sources``
-applies them to a copy in ``build/eco1/src``. The copy is synthesized with the released settings into
-``build/eco1/synth/1_synth.v`` (7,766 cells, 254 more than 1.0), which is the reference for equivalence only.
-
-The netlist change is a script of insertions on the released routed top, so that every released cell keeps its
-place and its loads. ``eco/stub_filter_eco.sv`` wraps the new module with the cells that join it to the released
-logic: an AND of each merge output valid with its pass flag, ahead of both loads of that valid (the FIFO write and
-the drop counter step), a 2:1 multiplexer ahead of the reply register's 16 data bits for addresses 0x31 and 0x48,
-and the slot judgement, formed again from the receiver's registers because the released netlist has no net for it.
-The wrapper is synthesized alone (about 350 cells, 50 of them flip-flops), and the layout stage copies its cells
-into the released top with the flip-flops named as in the reference, then scan, clocks, placement and incremental
-routing follow (``runs/eco1.rst``).
+The RTL is ``rtl/stub_filter.sv``, a read-back input of ``config_registers`` and the AND of each merge output
+valid with its pass flag in ``stub_finder``. Release 1.1 (commit 32bde64) held the same RTL and bench changes as
+patches and inserted the synthesized filter into release 1.0's routed top by a script (``runs/eco1.rst``). That
+flow stays at its commit.

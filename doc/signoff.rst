@@ -41,10 +41,9 @@ The checks read the final netlists, DEFs and GDS of both levels, so they follow 
 run (``build/signoff/<level>/layout/final.v`` and ``parasitics/<corner>.spef``). Only ``check-xcheck`` runs on the RTL alone, and CI runs
 it with its failing case.
 
-The top that they judge is a setting (``TOP`` in ``checks.mk``). ``make signoff-checks-eco1`` runs the same ten
-checks on release 1.1's top, with ``TOP=stub_finder_eco1``: its netlist, DEF, GDS, chain list and parasitics from
-``build/stub_finder_eco1``, the patched RTL for ``check-xcheck``, and its own sign-off report, into
-``build/checks_eco1/``. ``make signoff`` runs both sets. The failing cases run on release 1.0's top.
+They judge the top built from the checkout (``build/stub_finder``), whose RTL holds the stub class filter, and
+the failing cases run on the same top. Release 1.1 ran the same eight checks on its ECO top at its own commit
+(32bde64).
 
 Cell audit
 ----------

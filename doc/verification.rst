@@ -35,9 +35,11 @@ resets), and is an error everywhere else.
 Runs
 ----
 
-All twelve runs are listed in ``design.json``. Core cycles and times are from the sign-off bench check
+All twelve runs are listed in ``design.json``. Seven of them go on with a test of the stub class filter in the same
+simulation (see the section on the filter below), and the table gives the first test of each. Its core cycles and
+times are those of release 1.0's tests alone, from the sign-off bench check of that release
 (``build/signoff/bench_try``, Verilator 5.046), where the twelve runs took 8.5 s together against the 40 s allowed.
-The four-state simulator takes 0.5 to 1.9 s for each run.
+The four-state simulator takes 0.5 to 1.9 s for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -363,16 +365,16 @@ The twelve runs go through the four-state simulator on the RTL only. On the rout
 judged by the shorter xcheck bench above, and the twelve runs go through sign-off's gate-level check in two states
 from random and all-ones starts.
 
-Release 1.1: stub class filter
-------------------------------
+Stub class filter
+-----------------
 
-The filter's tests stand in ``eco/bench.patch``, which ``make eco-sources`` applies with the RTL patch to a copy in
-``build/eco1/src``. They were written from the specification (``doc/interface.rst``, stub class filter) against
-the released bench: the model applies the minimum class that was in force when each crossing was dispatched, after
-the six-stub cap, counts filtered stubs in steps of 1 or 2 with saturation, and never counts a filtered stub as a
-FIFO drop. Five runs join five released runs in one simulation each (``+test=votes,filter_settings`` runs both in
-turn), so the bench keeps its twelve runs and its time. The released runs pass on the patched design. The model
-now takes 0x31 and 0x48 as registers, which the released ``test=config`` writes and reads among all addresses.
+The filter was added in release 1.1, and its tests are part of the bench. They were written from the
+specification (``doc/interface.rst``, stub class filter): the model applies the minimum class that was in force
+when each crossing was dispatched, after the six-stub cap, counts filtered stubs in steps of 1 or 2 with
+saturation, and never counts a filtered stub as a FIFO drop. Each filter test follows another test in the same
+simulation (``+test=votes,filter_settings`` runs both in turn, with both resets between them), so the bench keeps
+its twelve runs. The first five are release 1.1's tests, unchanged. The model takes 0x31 and 0x48 as registers,
+which ``test=config`` writes and reads among all addresses.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +403,35 @@ now takes 0x31 and 0x48 as registers, which the released ``test=config`` writes 
      - The same overload above four stubs a crossing at settings 0 and 2. The run fails unless fewer class 2 stubs
        are dropped at setting 2, checks the drop counters and ``count_filtered`` against the model, and holds the
        latency of the kept stubs from the ports to 40 cycles.
+   * - ``filter_wrap``
+     - ``count_filtered`` read and cleared at each edge around the low byte's wrap. The counter is cleared and
+       filled to 0x00FF, then one crossing steps it with a class 0 stub at index 0, 1 or 2 of its stubs, on each
+       port, and the 16 slots behind it read the counter. Further cases put a clearing write at each of six edges
+       around the step, on each port, and steps of 2 from 0x00FE (both ports filter at one edge) are read at every
+       edge and cleared at three.
+   * - ``filter_saturation``
+     - The same cases with steps of 2 at a low count, then three fills to 0xFFFE, each followed by a step of 2
+       read in the 16 slots behind it, a step of 2 and a step of 1 at 0xFFFF, and a clearing write near a step of
+       2 at 0xFFFF.
 
-Figures of the ECO's bench check (``signoff run signoff/stub_finder_eco1.toml --only lock,design,bench,coverage,
-mutants``, ``build/signoff/stub_finder_eco1.bench``):
+Every case of the last two runs is checked exactly. A read in slot k behind the step crossing executes 3k - j
+edges after the step up to a constant, with j the stub's index, so the three indices place reads at every edge.
+The runs find the first offset whose read shows the step (27 in both) and the first whose clear removes it (26),
+and then every read must return the count before the step below that offset and the count after it from there
+on, and every final read the count that the clear's offset gives. The clear's offset is the step's own edge,
+where the clear wins, and a read at that edge returns the old count, which the specification allows. A fill whose
+model count is not the intended one, or reads that do not step once from the base, fail the run. A fill sends a
+class 2 stub on each port in every 256 crossings, so that the port checks never see a port's tag jump by half
+the tag range.
+
+A counter split into two bytes with a registered carry, with the clear leaving a pending carry and without
+saturation, was planted in a copy of ``rtl/stub_filter.sv`` and run through the sign-off bench check. Both new
+runs failed on it (``filter_wrap``: 0 read in place of 0x00FF or 0x0100 at the step from 0x00FF, and 0x0100 left
+after a clear at the step's edge; ``filter_saturation``: 0xFF00 read after the step of 2 from 0xFFFE), as did ``filter_counter``.
+The copy was then removed.
+
+Figures of the top's bench check (``signoff run signoff/stub_finder.toml --only lock,design,bench,coverage,
+mutants``, ``build/signoff/stub_finder.ci``):
 
 ================================ ======= ==============================================================
 Figure                           Value   Meaning
@@ -412,13 +440,15 @@ Figure                           Value   Meaning
 ``fifo_drops_setting0``          769     FIFO drops under the overload at setting 0
 ``fifo_drops_setting2``          0       the same at setting 2
 ``high_class_drops_setting0``    263     class 2 stubs among the drops at setting 0
-``high_class_drops_setting2``    0       the same at setting 2, the goal of the ECO's sign-off
-``latency_cycles``               34      worst first word to FIFO write, unchanged
+``high_class_drops_setting2``    0       the same at setting 2, a goal of the top's sign-off
+``latency_cycles``               34      worst first word to FIFO write, as in release 1.0
+``crossing_cycles``              3       core cycles between completed crossings at full load
 ================================ ======= ==============================================================
 
-On the patched design the bench covers 99.7% of the lines and 98.4% of the branches, and it catches 28 of 30
-drawn mutants (two more proved equivalent) and 19 of 20 in control logic. The draw moved with the patch. Two mutants
-fell in ``stub_filter`` (a table entry stuck at 0, a pass flag stuck at 0), and both were caught. The three survivors
-are release 1.0's top survivors 2, 25 and 108 of the table above, renumbered 3, 26 and 109 by the draw, with the
-same changes and the same reasons.
-Sign-off's ``gatesim`` check runs the patched bench on the resynthesized and the ECO netlists.
+In that check the twelve runs took 11.2 s together, 7.2 s of it in ``test=framing,filter_saturation``. The bench
+covers 99.7% of the lines and 98.4% of the branches, and it catches 28 of 30 drawn mutants (two more proved
+equivalent) and 19 of 20 in control logic. Two mutants fell in ``stub_filter`` (a table entry stuck at 0, a pass
+flag stuck at 0), and both were caught. The three survivors are 3, 26 and 109, the same as with the filter added
+by ECO in release 1.1: release 1.0's top survivors 2, 25 and 108 of the table above, renumbered by the draw, with
+the same changes and the same reasons. Sign-off's ``gatesim`` check runs the bench on the synthesized and final
+netlists in a whole run, which was not part of this check.

@@ -31,6 +31,10 @@ module config_registers
   input  logic         crossing_lost,
   input  logic         reply_overrun,
 
+  // Read-back of the stub filter's registers, which replaces the value read here
+  input  logic         filter_read_select,
+  input  logic [15:0]  filter_read_value,
+
   // Masks for the receiver
   output logic [255:0] mask_bottom,
   output logic [255:0] mask_top,
@@ -344,7 +348,7 @@ module config_registers
     .rst_n  (rst_n),
     .scan_en(scan_en),
     .enable (in_reset | read_strobe),
-    .d      ({packet_address, read_value}),
+    .d      ({packet_address, filter_read_select ? filter_read_value : read_value}),
     .q      (reply_word)
   );
 

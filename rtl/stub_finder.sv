@@ -143,6 +143,9 @@ module stub_finder (
   logic        merge_valid [2];
   logic [31:0] merge_data [2];
   logic        fifo_ready [2];
+  logic        kept_valid [2];
+  logic        filter_read_select;
+  logic [15:0] filter_read_value;
 
   config_registers u_config (
     .clk               (clk_core),
@@ -156,12 +159,14 @@ module stub_finder (
     .clusters_truncated(clusters_truncated),
     .over_cap_port0    (over_cap_count[0]),
     .over_cap_port1    (over_cap_count[1]),
-    .fifo0_drop        (merge_valid[0] & ~fifo_ready[0]),
-    .fifo1_drop        (merge_valid[1] & ~fifo_ready[1]),
+    .fifo0_drop        (kept_valid[0] & ~fifo_ready[0]),
+    .fifo1_drop        (kept_valid[1] & ~fifo_ready[1]),
     .framing_error     (framing_error),
     .slot_voided       (slot_voided),
     .crossing_lost     (crossing_lost),
     .reply_overrun     (reply_valid & ~reply_ready),
+    .filter_read_select(filter_read_select),
+    .filter_read_value (filter_read_value),
     .mask_bottom       (mask_bottom),
     .mask_top          (mask_top),
     .vote_threshold    (vote_threshold),
@@ -372,7 +377,7 @@ module stub_finder (
     .write_clk   (clk_core),
     .write_rst_n (core_queue_rst_n),
     .write_active(core_queue_active),
-    .write_valid (merge_valid[0]),
+    .write_valid (kept_valid[0]),
     .write_data  (merge_data[0]),
     .write_ready (fifo_ready[0]),
     .read_clk    (clk_link),
@@ -406,7 +411,7 @@ module stub_finder (
     .write_clk   (clk_core),
     .write_rst_n (core_queue_rst_n),
     .write_active(core_queue_active),
-    .write_valid (merge_valid[1]),
+    .write_valid (kept_valid[1]),
     .write_data  (merge_data[1]),
     .write_ready (fifo_ready[1]),
     .read_clk    (clk_link),
@@ -416,15 +421,39 @@ module stub_finder (
     .read_take   (read_take[1])
   );
 
+  // Stub class filter, between the merges and the FIFO writes
+  logic [1:0] filter_pass;
+
+  stub_filter u_filter (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .slot_judged   (slot_judged),
+    .slot_good     (slot_good),
+    .packet_type   (packet_type),
+    .packet_address(packet_address),
+    .packet_data   (packet_data[1:0]),
+    .dispatch      (bus_start),
+    .dispatch_tag  (bus_tag[3:0]),
+    .write_valid   ({merge_valid[1], merge_valid[0]}),
+    .write_tag     ({merge_data[1][22:19], merge_data[0][22:19]}),
+    .write_class   ({merge_data[1][3:2], merge_data[0][3:2]}),
+    .write_pass    (filter_pass),
+    .read_select   (filter_read_select),
+    .read_value    (filter_read_value)
+  );
+
+  assign kept_valid[0] = merge_valid[0] & filter_pass[0];
+  assign kept_valid[1] = merge_valid[1] & filter_pass[1];
+
   // Crossing latency, judged at the FIFO writes; it drives nothing and synthesis leaves it out
   latency_check u_latency_check (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .first_word (first_word_admitted),
     .first_tag  (first_word_number),
-    .write0     (merge_valid[0] & fifo_ready[0]),
+    .write0     (kept_valid[0] & fifo_ready[0]),
     .write0_tag (merge_data[0][30:19]),
-    .write1     (merge_valid[1] & fifo_ready[1]),
+    .write1     (kept_valid[1] & fifo_ready[1]),
     .write1_tag (merge_data[1][30:19])
   );
 

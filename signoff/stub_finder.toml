@@ -10,3 +10,9 @@ gds = "build/stub_finder/6_final.gds"
 
 [vars]
 power_sources = "signoff/stub_finder.sources.toml"
+
+# The stub class filter's purpose: under the bench's sustained workload above four stubs a crossing, no stub of
+# class 2 is lost at a full FIFO once stub_filter is 2 (263 were at 0 in the first run of that test)
+[[goal]]
+figure = "bench_high_class_drops_setting2"
+max = 0

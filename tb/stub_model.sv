@@ -29,6 +29,7 @@ package stub_model_pkg;
   localparam bit [7:0] ADDRESS_REGION_OFFSET = 8'h20;
   localparam bit [7:0] ADDRESS_REGION_LIMIT = 8'h28;
   localparam bit [7:0] ADDRESS_VOTE_THRESHOLD = 8'h30;
+  localparam bit [7:0] ADDRESS_STUB_FILTER = 8'h31;
   localparam bit [7:0] ADDRESS_COUNTERS = 8'h40;
 
   localparam int COUNTER_TRUNCATED = 0;
@@ -39,7 +40,8 @@ package stub_model_pkg;
   localparam int COUNTER_VOIDED = 5;
   localparam int COUNTER_LOST = 6;
   localparam int COUNTER_OVERRUN = 7;
-  localparam int COUNTERS = 8;
+  localparam int COUNTER_FILTERED = 8;
+  localparam int COUNTERS = 9;
 
   localparam bit [15:0] REGION_LIMIT_RESET = 16'h0502;
   localparam bit [15:0] REGION_LIMIT_BITS = 16'h1F1F;
@@ -122,6 +124,10 @@ package stub_model_pkg;
                      $signed(word[9:4]), word[3:2], word[1:0]);
   endfunction
 
+  function automatic bit [1:0] stub_class(bit [31:0] word);
+    return word[3:2];
+  endfunction
+
   // Small generator with a fixed sequence, so that every simulator sees the same stimulus
   class model_random;
     bit [63:0] state;
@@ -159,6 +165,7 @@ package stub_model_pkg;
     bit [4:0] region_offset [REGIONS];
     bit [15:0] region_limit [REGIONS];
     bit [1:0] vote_threshold;
+    bit [1:0] stub_filter;
 
     function new();
       reset();
@@ -174,6 +181,7 @@ package stub_model_pkg;
         region_limit[r] = REGION_LIMIT_RESET;
       end
       vote_threshold = 2'd1;
+      stub_filter = 2'd0;
     endfunction
 
     function void write(bit [7:0] address, bit [15:0] data);
@@ -187,6 +195,8 @@ package stub_model_pkg;
         region_limit[address[2:0]] = data & REGION_LIMIT_BITS;
       else if (address == ADDRESS_VOTE_THRESHOLD)
         vote_threshold = data[1:0];
+      else if (address == ADDRESS_STUB_FILTER)
+        stub_filter = data[1:0];
     endfunction
 
     // Counters are kept by the scoreboard, which knows when they count
@@ -201,6 +211,8 @@ package stub_model_pkg;
         return region_limit[address[2:0]];
       if (address == ADDRESS_VOTE_THRESHOLD)
         return {14'd0, vote_threshold};
+      if (address == ADDRESS_STUB_FILTER)
+        return {14'd0, stub_filter};
       return 16'h0000;
     endfunction
 
@@ -316,6 +328,8 @@ package stub_model_pkg;
     int truncated;
     int over_cap;
     bit [31:0] stubs [$];
+    bit [1:0] stub_filter;
+    bit [31:0] filtered [$];
 
     bit [7:0] address;
     bit [15:0] data;
@@ -482,8 +496,23 @@ package stub_model_pkg;
           end
         end
       end
-      if (record.admission != ADMIT_NO)
+      if (record.admission != ADMIT_NO) begin
         find_stubs(bottom, top, settings, record.tag, record.stubs, record.over_cap);
+        apply_filter(record);
+      end
+    endfunction
+
+    // The filter takes the six stubs left by the cap, with the setting of the crossing's own slot
+    function void apply_filter(slot_record record);
+      bit [31:0] kept [$];
+      record.stub_filter = settings.stub_filter;
+      foreach (record.stubs[i]) begin
+        if (stub_class(record.stubs[i]) < record.stub_filter)
+          record.filtered.push_back(record.stubs[i]);
+        else
+          kept.push_back(record.stubs[i]);
+      end
+      record.stubs = kept;
     endfunction
 
     function void write(slot_record record);

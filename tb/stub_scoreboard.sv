@@ -429,6 +429,12 @@ package stub_scoreboard_pkg;
       events.push_back(entry);
     endfunction
 
+    // End of one test of a chained run, before the resets that start the next: what has not arrived by now never
+    // will, and must not be swept away as expired by those resets
+    function void close_segment();
+      sweep(SWEEP_ALL, 0, ITEM_MISSING);
+    endfunction
+
     // End of the run: what never arrived, and every counter read against the events around it
     function void finish();
       counter_event events [$];
@@ -487,9 +493,12 @@ package stub_scoreboard_pkg;
           push_event(events, COUNTER_TRUNCATED, record, record.truncated, record.judge_cycle, receiver_end, 1);
           if (state != 1)
             push_event(events, COUNTER_LOST, record, 1, record.judge_cycle, receiver_end, state == 0);
-          if (state != 0)
+          if (state != 0) begin
             push_event(events, COUNTER_OVER_CAP, record, record.over_cap, record.judge_cycle, partition_end,
                        state == 1);
+            push_event(events, COUNTER_FILTERED, record, record.filtered.size(), record.judge_cycle, partition_end,
+                       state == 1);
+          end
         end
       end
 
