@@ -25,7 +25,7 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-antenna \
-	check-targets check-current-density check-partition-ports check-correlation
+	check-targets check-current-density check-partition-ports check-correlation check-spares
 
 signoff-checks:
 	failed=""; \
@@ -36,7 +36,7 @@ signoff-checks:
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
-	test-antenna test-current-density test-partition-ports test-correlation
+	test-antenna test-current-density test-partition-ports test-correlation test-spares
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -482,3 +482,40 @@ test-correlation:
 			|| { echo "$(CORRELATION_CASE): '$$line' not reported"; exit 1; }; \
 	done
 	@echo "test-correlation: the late partition output was found"
+
+# Spare cells
+# Each level's routed clusters must hold the mix of its layout settings, and every register must have a whole
+# cluster within the reach
+SPARE_LEVELS := $(CHECK_LEVELS)
+.PHONY: check-spares test-spares $(LEVELS:%=check-spares-%)
+
+# $(call spare_check,LEVEL,DEF,OPTIONS): ends with 1 on a cluster short of a cell or a register out of reach, and
+# with 2 when a file or line can't be read
+spare_check = python3 scripts/check_spares.py check --def $2 --settings flow/$1/settings.tcl \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lib $(CELL_LIB) $3
+
+check-spares: $(SPARE_LEVELS:%=check-spares-%)
+
+$(LEVELS:%=check-spares-%): check-spares-%: build/%/6_final.done
+	mkdir -p $(CHECKS)
+	$(call spare_check,$*,build/$*/6_final.def,--summary $(CHECKS)/spares_$*.txt)
+
+# The case moves one of the partition's clusters away and takes a cell out of another
+SPARES_CASE := tests/cases/spares_event_partition_moved.txt
+SPARES_FAULT := $(CHECKS)/test_spares
+
+test-spares: build/event_partition/6_final.done
+	rm -rf $(SPARES_FAULT)
+	mkdir -p $(SPARES_FAULT)
+	python3 scripts/check_spares.py plant --case $(SPARES_CASE) --def build/event_partition/6_final.def \
+		--out $(SPARES_FAULT)/event_partition.def
+	status=0; \
+	$(call spare_check,event_partition,$(SPARES_FAULT)/event_partition.def,) > $(SPARES_FAULT)/check.log 2>&1 \
+		|| status=$$?; \
+	cat $(SPARES_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "$(SPARES_CASE): the check ended with $$status, not with a failure"; exit 1; fi
+	grep -q '^# expect:' $(SPARES_CASE) || { echo "$(SPARES_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(SPARES_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(SPARES_FAULT)/check.log || { echo "$(SPARES_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-spares: the moved cluster and the missing cell were found"

@@ -38,7 +38,21 @@ Physical netlist   ``<level>_physical.v``           every placed cell, with the 
 Parasitics         ``<level>_<corner>.spef``        extraction of the routed wires
 Constraints        ``<level>_func.sdc``,            each mode's constraints standing alone
                    ``<level>_shift.sdc``
+Spare-cell map     ``<level>_spares.txt``           every spare cell with its cluster, clock domain, cell, place
+                                                    and orientation
 ================== ================================ ==============================================================
+
+Each level carries clusters of spare cells for a fix in the metal layers alone (``doc/plan.rst``, spare cells). The
+map gives one line a cell, from the routed DEF, as in this line of the top's map::
+
+    spare_core_00 clk_core spare_core_00_nand2_2_0 sg13g2_nand2_2 306.720 287.280 FS
+
+The place is the lower left corner in um. The gates' inputs are tied low and their outputs are open. The two
+``sdfrbp_1`` of a cluster are on their domain's clock, reset and scan chain with D tied low, so a fix rewires only
+their D and Q. The partition's map holds 12 clusters of 22 cells and the top's 29 of 21 (27 on ``clk_core``, 2 on
+``clk_link``). The spares are part of the netlists and the timing models (the logical netlist leaves out their
+diodes, as it does every diode), and the chip needs to do nothing with them. ``make handoff`` writes the map only if
+``check-spares`` passes on that level.
 
 The corners are those of the layout and of sign-off:
 
@@ -370,8 +384,8 @@ these become 12%, 3.1% and 4.2%.
 Test
 ----
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``) on one of the chains below, which the layout stitched by
-location (``build/<level>/scan_chains.txt``). No chain crosses a clock domain.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``, the spares ``sg13g2_sdfrbp_1``) on one of the chains below,
+which the layout stitched by location (``build/<level>/scan_chains.txt``). No chain crosses a clock domain.
 
 ========= ============ ======================================== ==============
 Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
@@ -385,6 +399,10 @@ Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 
 In release 1.1 the filter's 50 flip-flops join the top's parts of chains 2, 3 and 6, which then hold 928 + 264,
 928 + 275 and 928 + 264 flip-flops (``build/stub_finder_eco1/scan_chains.txt``).
+
+From release 2.0 the spare flip-flops join the chains of their domain: 24 in each partition, whose chains hold 940
+each, 54 in the top's core part, which makes chains 0 to 7 hold 940 + 258, and 4 in chain 8, which holds 332
+(``runs/spare_cells.rst``).
 
 ``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that
 each register is clocked while it shifts. ``test_mode`` bypasses every reset synchronizer, the top's four and each

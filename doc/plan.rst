@@ -332,6 +332,65 @@ somewhat more than the estimate above, because the partition draws most of its c
 top's figure moves little with the pitch, since its worst point lies in the strip beside FIFO 1, which the phase
 feeds from the north in every case. None of the figures includes the drop in the chip's straps and cuts.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells, so that a later fix can be made in the metal layers alone. A cluster
+holds 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1`` and
+``buf_4``, 2 ``dlygate4sd3_1`` for hold, 2 ``antennanp`` diodes and 2 ``sdfrbp_1`` flip-flops, all on the approved
+list (``sg13g2_`` prefix). Their 28 inputs (the flip-flops' D included) go to ``tielo`` cells, at most 8 on each
+because the Liberty limits every output to a fanout of 8, and the gates' outputs stay open. The gates and ties are
+don't-touch. The flip-flops are not, because the tree builder must hang them on the clock tree: they take an
+ungated leaf of their domain's clock, the reset that most registers of the domain take (the output of the domain's
+reset multiplexer, so that ``test_mode`` bypasses it as for every other register), ``scan_en`` and a place in that
+domain's chains. A fix that uses a spare flip-flop rewires only its D and Q and leaves the chain whole.
+
+The clusters are laid out by ``flow/spare_cells.tcl`` after the first global placement and before the scan stitch,
+with the settings in ``flow/<level>/settings.tcl``. Every cell of a cluster must lie within 300 um (Manhattan
+distance, between cell centres) of every register of the level. A cluster is a block of whole rows, and its
+extent e is the distance from its middle to its farthest cell centre. We keep a margin m = 20 um for the moves of
+the registers in the placements that follow, so a register must lie within r = 300 - m - e of a cluster's middle.
+A lattice cell of w by h keeps every point within w/2 + h/2 of its centre, so over the registers' bounding box
+W by H we take the fewest nx x ny cells with W / (2 nx) + H / (2 ny) <= r. Each cluster then moves from its lattice
+point towards the centre of the logic in its lattice cell (area-weighted), in steps of a quarter, as far as every
+register of the cell stays within 300 - m of its farthest cell, onto the nearest free rows. A lattice cell without
+registers gets no cluster, and a register that still has no cluster within 300 - m gets one of its own. The
+figures below are those of the run in ``runs/spare_cells.rst``.
+
+=================================== ========================== ==========================
+Figure                              ``event_partition``        ``stub_finder``
+=================================== ========================== ==========================
+Registers at global placement       1,856 over 604.2 x 1,286.1 2,338 over 2,989.1 x 622.0
+                                    um                         um
+Cluster block and extent e          5 rows, 20.16 x 18.90 um,  4 rows, 23.04 x 15.12 um,
+                                    e = 16.7 um, 22 cells      e = 15.3 um, 21 cells
+Limit r = 300 - 20 - e              263.3 um                   264.7 um
+Lattice, pitch, W/(2nx) + H/(2ny)   2 x 6, 302.1 x 214.4 um,   14 x 2, 213.5 x 311.0 um,
+                                    258.2 um                   262.2 um
+Clusters                            12                         29: 27 of the 28 lattice
+                                                               cells, and 2 added
+Spare cells, area                   264, 4,093 um2             609, 9,682 um2
+Worst register to whole cluster,    291.5 um                   264.8 um
+routed (``make check-spares``)
+=================================== ========================== ==========================
+
+In the top's strip of 643 um the registers span 622 um in height, so one row of clusters would leave points 311 um
+away in y alone, and two rows leave 155.5 um, which allows a pitch of 2 x (264.7 - 155.5) = 218 um in x, so 14
+columns. One lattice cell of the south row, at the east end, holds no register. The FIFO macros fill the south row's
+cells at the west end, so the clusters of those cells stand beside them, all but one to the north. The stub port
+registers in the band under the FIFOs (``u_port0`` at x = 1,232 um and ``u_port1`` at x = 367 um, both at y = 19 um)
+were then out of reach and got a cluster each beside the south edge. In the partition the four lattice cells over
+the macro stack put their clusters into the two bank channels, two in each, since those hold the channel registers.
+There a block of four rows left two gcell edges in the east part of the lower channel one track over capacity at
+global route, and five rows routed clean.
+
+The link domain at the top (328 registers: stub ports, FIFO read sides and the reply queue) takes the clusters of
+the two lattice cells that hold most of its registers (``spare_domains``), ``spare_link_01`` at x = 465 um and
+``spare_link_17`` at x = 1,116 um. Their flip-flops are on ``clk_link``, the link queue's synchronized reset and
+chain 8. The other 27 clusters have their flip-flops on ``clk_core``, the core reset and the chain of their place.
+Clusters are named ``spare_<domain>_<number>``, and each cell after its cluster, cell and index
+(``spare_core_03_nand2_2_1``).
+
 RTL freeze and outline
 ----------------------
 

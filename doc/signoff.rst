@@ -34,6 +34,9 @@ Target                       What it checks                                     
                              models, within 50 ps of its own sign-off
 ``check-correlation``        flat timing against the top's sign-off on its worst  ``test-correlation``
                              paths, within 50 ps or explained
+``check-spares``             every register of both levels has a whole cluster    ``test-spares``
+                             of spare cells within 300 um, and every cluster
+                             holds the whole mix
 ============================ ==================================================== ==============================
 
 The checks read the final netlists, DEFs and GDS of both levels, so they follow the layout flow
@@ -255,6 +258,24 @@ of another run.
 fail on exactly that segment. In the runs with the chip grid's feed points (``runs/ir_sources.rst``) the worst line
 of both levels is a cell's own 0.26 um supply pin on Metal1, at 9.6% of its limit in the partition and 11.8% in the
 top.
+
+Spare cells
+-----------
+
+The sign-off command has no notion of spare cells, so ``check-spares`` reads each level's routed DEF
+(``build/<level>/6_final.def``) with ``scripts/check_spares.py``. It groups the cells named ``spare_*`` by cluster,
+fails where a cluster holds fewer of a cell than ``spare_mix`` of ``flow/<level>/settings.tcl`` asks or no tie,
+and measures from the centre of every register (every cell with a flip-flop in the slow Liberty, spares aside) to
+each cluster, taking the cluster's farthest cell centre (Manhattan distance, cell sizes from the LEF). It fails
+where the nearest cluster is farther than ``spare_reach``, and prints the cluster count and the worst distance. It
+ends with 1 on such a failure and with 2 on a component line that it cannot read, a count that differs from the
+DEF's header, a cell without a LEF size, or a DEF without registers or clusters. The spare flip-flops' clock, reset
+and chain are held by ``check-floorplan`` and ``check-scan`` like every other flip-flop's.
+
+``test-spares`` copies the partition's routed DEF, moves the south-west cluster ``spare_core_00`` 700 um north and
+takes ``spare_core_03_xor2_1_0`` out (``tests/cases/spares_event_partition_moved.txt``). The check must fail on
+both. In the run of ``runs/spare_cells.rst`` it named the cluster without its XOR gate and 106 registers out of
+reach, the worst 466.7 um from a cluster.
 
 Results
 -------

@@ -11,8 +11,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# First placement, for the locations of the scan flops
+# First placement, for the spare clusters and the locations of the scan flops
 global_placement -density $place_density
+source $flow_dir/spare_cells.tcl
 source $flow_dir/scan_stitch.tcl
 
 # Timing-driven placement with the chains in

@@ -7,7 +7,7 @@ SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
 handoff_files = $(HANDOFF)/$1/$1.gds $(HANDOFF)/$1/$1.lef $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.lib) \
 	$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_physical.v $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) \
-	$(HANDOFF_MODES:%=$(HANDOFF)/$1/$1_%.sdc)
+	$(HANDOFF_MODES:%=$(HANDOFF)/$1/$1_%.sdc) $(HANDOFF)/$1/$1_spares.txt
 HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_files,$(level)))
 HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$(level)/handoff/%_standalone.pass))
 .SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -36,6 +36,12 @@ $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_physical.v &: build/$1/6_final.done flow/han
 		$(CELLS)/physical.txt
 	mkdir -p $(HANDOFF)/$1
 	$$(call handoff_session,$1,flow/handoff_netlists.tcl,handoff_netlists,PHYSICAL_CELLS=$(CELLS)/physical.txt)
+
+# Spare-cell map, written by the spare check of the routed level, which must pass
+$(HANDOFF)/$1/$1_spares.txt: build/$1/6_final.done scripts/check_spares.py flow/$1/settings.tcl
+	mkdir -p $$(@D)
+	$$(call spare_check,$1,build/$1/6_final.def,--map $$@.new)
+	mv -f $$@.new $$@
 
 # Parasitics: the sign-off run's own extraction of each corner, which the block was timed with
 $(HANDOFF)/$1/$1_slow.spef: build/signoff/$1/parasitics/slow_1p08V_125C.spef

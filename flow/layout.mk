@@ -58,7 +58,7 @@ $(call stage_rules,$1,2_1_floorplan,flow/$1/floorplan.tcl,,\
 $(call stage_rules,$1,2_2_scan,flow/scan_swap.tcl,2_1_floorplan,,2_2_scan.odb 2_2_scan.def)
 $(call stage_rules,$1,2_3_grid,flow/power_grid.tcl,2_2_scan,,2_3_grid.odb)
 $(call stage_rules,$1,3_1_gplace,flow/global_place.tcl,2_3_grid,\
-	flow/scan_stitch.tcl $(call layout_constraints,$1),3_1_gplace.odb 3_1_gplace.def 3_1_gplace.v)
+	flow/spare_cells.tcl flow/scan_stitch.tcl $(call layout_constraints,$1),3_1_gplace.odb 3_1_gplace.def 3_1_gplace.v)
 $(call stage_rules,$1,3_2_place,flow/place.tcl,3_1_gplace,\
 	$(call layout_constraints,$1),3_2_place.odb 3_2_place.def 3_2_place.v)
 $(call stage_rules,$1,4_cts,flow/cts.tcl,3_2_place,\
@@ -203,7 +203,7 @@ $(LAYOUT_PICTURES:%=%.sha): build/%.png.sha: build/%.done FORCE
 
 $(LAYOUT_PICTURES): build/%.png: build/%.png.sha
 	LEVEL=$(firstword $(subst /, ,$*)) DEF=build/$*.def PICTURE=$@ BLOCK_VIEWS=$(PARTITION_VIEWS) \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > build/$*_picture.log 2>&1 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit scripts/layout_picture.tcl > build/$*_picture.log 2>&1 \
 		|| { tail -n 20 build/$*_picture.log; exit 1; }
 
 # Routing congestion map of the partition after global route

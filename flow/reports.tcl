@@ -26,6 +26,26 @@ proc report_stage {stage} {
   # One figure a line, for the run table
   with_output_to_variable area report_design_area
   set lines [list [string trim $area]]
+
+  # Cells, with the spare clusters apart
+  set cells 0
+  set spares 0
+  set spare_area 0.0
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    incr cells
+    if {[regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> cluster]} {
+      incr spares
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      dict set clusters $cluster 1
+    }
+  }
+  lappend lines "cells $cells" "spare_cells $spares" "spare_clusters [dict size $clusters]" \
+    [format "spare_area_um2 %.0f" $spare_area]
   foreach corner $corners {
     lappend lines \
       [format "setup_wns_%s %.3f" $corner [expr {min(0.0, [worst_slack -max -scene $corner])}]] \

@@ -3,48 +3,6 @@
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twin]
 
-# Driver of a net: an instance pin or an input port
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return NULL
-}
-
-# Clock port that reaches a clock pin, through buffers, inverters and gates
-proc clock_source {iterm} {
-  global clock_passing_cells
-  while 1 {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock"
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      error "clock net [$net getName] has no driver"
-    }
-    if {[string match "*dbBTerm*" $driver]} {
-      return [$driver getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $clock_passing_cells $master]} {
-      set iterm [$inst findITerm [dict get $clock_passing_cells $master]]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      error "clock of [[$iterm getInst] getName] passes $master [$inst getName]"
-    }
-  }
-}
-
 # A synchronizer's first stage takes its data from outside its sync_cell
 proc synchronizer_first_stage {inst} {
   global sync_pattern

@@ -52,3 +52,8 @@ release_1_1_rerun,stub_finder,signoff,2.953,0.089,0,0,7067698,260747,,940d00d,sa
 release_1_1_rerun,stub_finder_eco1,signoff,0.375,0.089,,0,7067698,266984,,940d00d,same make signoff; ECO GDS byte-identical; own checks 8 of 8 on both tops
 antenna_margin,event_partition,eco,1.349,0.101,0,0,1194891,,660970,23d0e45 working tree,antenna repair to a 15% margin on detailed routes and after the ECO; strict deck worst ratio 168.1 (197.5 before)
 antenna_margin,stub_finder,eco,3.093,0.095,0,0,7067698,,5342170,23d0e45 working tree,same change; strict deck worst ratio 168.8 (199.8 before); placement moved with the partition's new views
+spare_cells_rows4,event_partition,global_route,not measured,not measured,2,,,,,after 23d0e45,spare clusters of four rows; timing not run
+spare_cells,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,after 23d0e45,12 spare clusters of five rows; record failed on setup and power against release 1.0
+spare_cells_margin20,stub_finder,signoff,2.729,0.097,0,0,7067698,,,after 23d0e45,29 spare clusters; electrical failed on 3 slew pins
+spare_cells_margin25,stub_finder,signoff_try,2.768,0.098,0,,,,,after 23d0e45,electrical and slack only; worst slew 0.742 of 0.75 ns
+spare_cells_margin30,stub_finder,signoff_try,2.903,0.102,0,0,7067698,,,after 23d0e45,electrical and slack only; worst slew 0.657 of 0.75 ns; whole run stopped from outside at 506 s

@@ -65,6 +65,26 @@ set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set place_density 0.62
 
+# Spare cells
+# Clusters for metal-only changes, laid out after the first placement on a
+# lattice sized so that a whole cluster lies within spare_reach (Manhattan) of
+# every register, then moved towards the logic of their lattice cell. The
+# margin is kept back for the registers' moves in the placements that follow.
+# The Liberty limits every output to a fanout of 8, ties included.
+set spare_mix {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
+  sg13g2_antennanp 2 sg13g2_sdfrbp_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+# Blocks of five rows: with three, four or six, the lower bank channel's two
+# clusters left gcell edges a track over capacity at global route.
+set spare_rows 5
+set spare_reach 300.0
+set spare_margin 20.0
+set spare_domains {}
+
 # Scan: chain index, clock domain, partition chain it passes first
 set scan_chains {
   {0 clk_core {}}

@@ -56,6 +56,27 @@ set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set place_density 0.45
 
+# Spare cells
+# Clusters for metal-only changes, laid out after the first placement on a
+# lattice sized so that a whole cluster lies within spare_reach (Manhattan) of
+# every register, then moved towards the logic of their lattice cell. The
+# margin is kept back for the registers' moves in the placements that follow.
+# The Liberty limits every output to a fanout of 8, ties included.
+set spare_mix {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
+  sg13g2_antennanp 2 sg13g2_sdfrbp_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_rows 4
+set spare_reach 300.0
+set spare_margin 20.0
+# The link domain takes the clusters of the two lattice cells that hold the
+# most of its registers, at its west end, and these take clk_link, its
+# synchronized reset and its chain.
+set spare_domains {clk_link 2}
+
 # Scan: chain index, clock domain, partition chain it passes first
 set scan_chains {
   {0 clk_core {u_partition0 0}}
@@ -96,10 +117,12 @@ set antenna_margin 15
 set eco_hold_margin 0.05
 
 # Design rules
-# Slew and load are repaired to a fifth below their limits, from the tree on.
+# Slew and load are repaired to 30% below their limits, from the tree on.
 # Our extraction reads wires lighter than sign-off does at the slow corner,
 # where long top nets came out 9% over a slew limit that we had met by 4%.
-set limit_margin 20
+# With the spare cells a hold buffer's tap net met the limit by 9% here and
+# missed it by 1.4% in sign-off, and a margin of 25 left 1% in sign-off.
+set limit_margin 30
 
 # Finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
