@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reading it against the requirements and working concrete cases
 through it. A second reading of the plan and the requirements added cases S1 to S5, and a hand-off review of the
 signed-off block added H1 to H7. The review of release 1.0 added H8 to H11, and the review of the stub class filter
-of release 1.1, read against the released RTL, added E1. Each row gives the failing
+of release 1.1, read against the released RTL, added E1. The review of the plan for revision B (release 2.0) added
+B1 to B5, and the review of release 1.1 added H12 to H16. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -212,6 +213,88 @@ Findings
        patched RTL is the equivalence reference only. ``[frozen]`` keeps pins, pin order, outline and placement and
        leaves ``clock_tree`` out. No released cell was removed, so ``except`` is empty.
      - ``equiv`` and ``frozen`` in the ECO's whole run, ``runs/eco1.rst`` (cells added, removed and nets rerouted).
+   * - B1
+     - The top's constraints derate every instance by 5%, the partitions included. Partition models with derated
+       delay tables, as the top's hand-off models are written, would be derated twice in the top's sign-off (a 3 ns
+       output arc about 0.16 ns late, the partition's 1.59 ns tree about 0.08 ns).
+     - high
+     - The partition's delay tables stay nominal and its checks as the writer derates them. The models are written
+       from sign-off's cell Liberty and each corner's sign-off parasitics, one session a corner. Flat timing reads
+       sign-off's final netlists and corner parasitics.
+     - ``check-partition-ports`` (each port group through the models in a wrapper with the top's derates, within
+       50 ps of the partition's sign-off) and ``check-correlation`` (``runs/correlation.rst``).
+   * - B2
+     - ``[frozen] base_layers`` forbids new cells in a metal-only change. A new driver of an SRAM input needs about
+       1 ns of hold at the slow corner, nine ``buf_4`` in series, and a spare gate tied to a long top wire needs a
+       diode.
+     - high
+     - Each spare cluster holds 2 ``dlygate4sd3_1`` and 2 ``antennanp``.
+     - ``check-spares`` (every cluster holds the whole mix). The rehearsal metal-only ECO belongs to release 2.1.
+   * - B3
+     - With every spare flip-flop on the core tree, reset and chains, a fix in the link domain would put a link
+       flop on a core chain with the raw core reset.
+     - medium
+     - The top's west clusters have their flip-flops on ``clk_link``, the synchronized link reset and the link
+       chain.
+     - ``check-floorplan`` (chain domains) and ``check-scan`` (shift of the link chain with the spares in it).
+   * - B4
+     - The top's strip is 3,363 by 643 um with registers at both edges. A count from 2% of the cells leaves the
+       partition taps and the FIFO end out of reach.
+     - medium
+     - The reach is 300 um as Manhattan distance. Clusters are laid on a lattice sized from it, then by density,
+       and the count follows from the reach (``doc/plan.rst``, spare cells).
+     - ``check-spares`` on each level's final DEF, with its failing case in ``test-spares``.
+   * - B5
+     - A split filter counter with a registered carry reads 0x0000 for a cycle when 0x00FF steps, keeps 0x0100
+       after a clear during a pending carry, and needs look-ahead to saturate with a step of 2.
+     - medium
+     - ``count_filtered`` is one 16-bit counter that reads, clears and saturates as in release 1.1 at every edge.
+     - ``test=filter_wrap`` (read and clear at each edge around 0x00FF on both ports) and ``test=filter_saturation``
+       (0xFFFE with a step of 2 from both ports at one edge, read at each edge around it), and the 1.1 cases
+       unchanged. Both failed on a split counter planted in a copy of ``rtl/stub_filter.sv``.
+   * - H12
+     - The top's two timing views disagree on its thinnest path. Flat timing left +0.028 ns of setup on
+       ``u_merge1.u_write_data.q[19]`` to ``u_filter.filtered_count[6]`` and sign-off +0.375 ns on the same path
+       between two top registers, so the partition models were not the cause. Flat timing read the flow's
+       extraction with its capacitance scaled by 1.12, sign-off its own extraction per corner.
+     - high
+     - Flat timing reads sign-off's final netlists, its cell Liberty and its SPEF of each corner (a partition's
+       with ``-path`` for each instance). In revision B the filter is placed with the rest of the top, and its
+       counter path is no longer the top's thinnest.
+     - ``check-flat-timing`` and ``check-correlation``, whose table (``runs/correlation_stub_finder.txt``) holds the
+       filter's counter path with the 20 worst top-internal and 20 worst partition paths of each mode and corner.
+   * - H13
+     - The README called the partition's models about 5% fast at the slow corner. The top derates every instance by
+       5%, the partitions included, so their nominal tables are derated once in the top's sign-off, as they should
+       be. Their real differences from sign-off were the nominal extraction and another revision of the cell
+       Liberty, which read the partition's port paths up to 89 ps apart from flat timing.
+     - medium
+     - The README is corrected. The partition's models are written from sign-off's cell Liberty and each corner's
+       sign-off parasitics (case B1). ``doc/integration.rst`` says that the top's hand-off models carry the derate
+       in their tables and must not be derated again at the chip.
+     - ``check-partition-ports`` and ``check-correlation`` (``runs/correlation.rst``).
+   * - H14
+     - Antenna repair left no margin. The strict deck's worst ratio on the 1.0 top was 199.8 of 200, because the
+       router's own cure at the end of detailed routing works to the limit, and the ECO's rerouted nets were cured
+       the same way. The ECO top of 1.1 was not probed.
+     - medium
+     - Antenna repair runs again on the detailed routes and after the ECO stage's routing, with a margin of 15%.
+       The strict antenna check marks every net from half its limit, reports each level's worst ratio, and the
+       targets check holds it at 90% of the limit.
+     - ``check-antenna`` and ``check-targets`` with ``test-antenna`` and ``test-targets-antenna``
+       (``runs/antenna_margin.rst``).
+   * - H15
+     - No level has spare cells, so any later fix costs every mask.
+     - high
+     - Spare clusters in both levels (cases B2 to B4, ``doc/plan.rst``, spare cells).
+     - ``check-spares``, ``check-scan``, ``check-floorplan`` and both levels' release runs.
+   * - H16
+     - Not run at the 1.1 release commit: the kit's extra DRC rule groups on the ECO top, and ``make test-checks``
+       in one piece.
+     - medium
+     - Release 2.0 runs both at its release commit: ``make extra-drc`` on both final GDS files and ``make
+       test-checks``.
+     - ``runs/release_2_0.rst``.
 
 The review of release 1.1 also worked these cases through the plan and found them sound: the crossing-order rule (a
 write executed in slot n misses slot n - 1's entry and reaches slot n + 1's, also for writes in consecutive slots),
