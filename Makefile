@@ -205,12 +205,11 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
 
 -include checks.mk
+
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
 # top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end
-# if any did. SIGNOFF_FLAGS=--release gives the release runs.
-
-# Sign-off: both levels from the checkout to GDS, a whole run of the command on each, then the own checks. Every
-# step runs, and the target fails at the end if any did. SIGNOFF_FLAGS=--release gives the release runs.
+# if any did. SIGNOFF_FLAGS=--release gives the release runs. The own checks read the same partition run, so that
+# the views stay those that the top was built and signed off with.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-event_partition
@@ -219,7 +218,8 @@ signoff:
 	$(MAKE) views-event_partition gds-stub_finder check-feed-points \
 		PARTITION_SIGNOFF=build/signoff/event_partition || { echo "signoff: failed:$$failed layout"; exit 1; }; \
 	$(SIGNOFF) run signoff/stub_finder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder"; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory signoff-checks PARTITION_SIGNOFF=build/signoff/event_partition \
+		|| failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Pictures for the documents: the routed levels, scaled down to 64 colours

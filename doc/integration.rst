@@ -16,15 +16,16 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
-Release 1.1 was handed off beside release 1.0. At its commit (32bde64) the same target also writes the ECO's top
-with the unchanged partition into ``build/handoff/release_1_1/`` (``stub_finder/`` and ``event_partition/``) with a
-manifest of its own, which names the sign-off runs of ``stub_finder_eco1`` and ``event_partition``. The top keeps its cell name and its file
-names. Nothing changed at the pins: the outline, every pin shape, the pin order, the supply straps and pins, the
-keep-outs and the partition's files are those of release 1.0, which the ECO's ``frozen`` check holds. What changed
-is inside the top: two registers (``stub_filter`` and ``count_filtered``, ``doc/interface.rst``), 363 cells and 50
-flip-flops on the core clock's existing leaves, three of the nine scan chains longer (``Test`` below), the timing models and SPEF of the new netlist, and 0.35 mW more power. The port budgets are met as
-before (``check-liberty-ports-eco1`` at that commit compares the ECO's models with its sign-off run). From
-release 2.0 on, the filter is part of the top's RTL and ``make handoff`` writes the top built from the checkout.
+Release 2.0 changes nothing at the pins. The outlines, every pin shape and layer, the pin order, the supply straps
+and pins, the keep-outs and the chip's feed points are those of releases 1.0 and 1.1, and both levels keep their
+cell and file names. What changed is inside both levels, so every view of both is new: the stub class filter is
+part of the top's netlist (its function and registers are release 1.1's), both levels carry spare cells and their
+map, the scan chains are longer by the spare flip-flops (``Test`` below), and the partition's timing models, which
+the top was built and signed off with, come from the partition's sign-off parasitics. The port budgets are met as
+before (``check-liberty-ports``).
+
+Release 1.1 was handed off beside release 1.0, with the ECO's top over the unchanged partition in
+``build/handoff/release_1_1/``, at its commit (32bde64).
 
 ================== ================================ ==============================================================
 View               File                             Contents
@@ -390,19 +391,16 @@ which the layout stitched by location (``build/<level>/scan_chains.txt``). No ch
 ========= ============ ======================================== ==============
 Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 ========= ============ ======================================== ==============
-0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  928 + 251
-2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  928 + 251
-4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  928 + 252
-6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  928 + 251
-8         ``clk_link`` top link domain                          328
+0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  940 + 264
+2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  940 + 264
+4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  940 + 265
+6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  940 + 264
+8         ``clk_link`` top link domain                          332
 ========= ============ ======================================== ==============
 
-In release 1.1 the filter's 50 flip-flops join the top's parts of chains 2, 3 and 6, which then hold 928 + 264,
-928 + 275 and 928 + 264 flip-flops (``build/stub_finder_eco1/scan_chains.txt``).
-
-From release 2.0 the spare flip-flops join the chains of their domain: 24 in each partition, whose chains hold 940
-each, 54 in the top's core part, which makes chains 0 to 7 hold 940 + 258, and 4 in chain 8, which holds 332
-(``runs/spare_cells.rst``).
+The counts are those of release 2.0, with the stub class filter's 50 flip-flops and the spare flip-flops in the
+chains of their domain: 24 in each partition (12 a chain, from 12 clusters of 2), 54 in the top's core parts of chains 0
+to 7 and 4 in chain 8. Releases 1.0 and 1.1 had 928 flip-flops a partition chain and 251 to 275 in the top's parts.
 
 ``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that
 each register is clocked while it shifts. ``test_mode`` bypasses every reset synchronizer, the top's four and each
