@@ -355,7 +355,9 @@ W by H we take the fewest nx x ny cells with W / (2 nx) + H / (2 ny) <= r. Each 
 point towards the centre of the logic in its lattice cell (area-weighted), in steps of a quarter, as far as every
 register of the cell stays within 300 - m of its farthest cell, onto the nearest free rows. A lattice cell without
 registers gets no cluster, and a register that still has no cluster within 300 - m gets one of its own. The
-figures below are those of the run in ``runs/spare_cells.rst``.
+figures below are those of the run in ``runs/spare_cells.rst``, made before the stub class filter joined the top's
+RTL. In release 2.0 the top holds 2,388 registers, its lattice and cluster count are the same, and the worst routed
+register stands 273.6 um from a whole cluster (``runs/release_2_0.rst``).
 
 =================================== ========================== ==========================
 Figure                              ``event_partition``        ``stub_finder``

@@ -45,8 +45,8 @@ run (``build/signoff/<level>/layout/final.v`` and ``parasitics/<corner>.spef``).
 it with its failing case.
 
 They judge the top built from the checkout (``build/stub_finder``), whose RTL holds the stub class filter, and
-the failing cases run on the same top. Release 1.1 ran the same eight checks on its ECO top at its own commit
-(32bde64).
+the failing cases run on the same top. Release 2.0 runs eleven checks. Release 1.1 ran eight of them on its ECO
+top at its own commit (32bde64).
 
 Cell audit
 ----------

@@ -72,6 +72,7 @@ the report of 185 against 180. In ``make test-antenna`` (428 s) the check failed
 ``u_partition2``'s outputs with a ratio of 206.7. Since the top was routed again, the net over the limit is a
 different one from release 1.0's, and the case now names ``_00150_`` at ``u_partition2/stub_data[17]`` on Metal3.
 
-The sign-off command, the kit's extra rule groups, flat timing and the remaining own checks were not run, so the
-timing above is the flow's own. The ECO configuration ``stub_finder_eco1``, which patches the top's final database,
-was not rebuilt, and its own checks now include the 90% antenna target.
+The sign-off command, the kit's extra rule groups, flat timing and the remaining own checks were not run on these
+layouts, so the timing above is the flow's own. Release 2.0's layouts, with the spare cells and the stub class
+filter, came out at 169.9 on both levels (85% of the limit, ``clknet_6_0__f_clk_core`` in the partition), in the
+strict antenna check of the release run (``runs/release_2_0.rst``).
