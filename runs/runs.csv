@@ -57,3 +57,8 @@ spare_cells,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,after 23d0e4
 spare_cells_margin20,stub_finder,signoff,2.729,0.097,0,0,7067698,,,after 23d0e45,29 spare clusters; electrical failed on 3 slew pins
 spare_cells_margin25,stub_finder,signoff_try,2.768,0.098,0,,,,,after 23d0e45,electrical and slack only; worst slew 0.742 of 0.75 ns
 spare_cells_margin30,stub_finder,signoff_try,2.903,0.102,0,0,7067698,,,after 23d0e45,electrical and slack only; worst slew 0.657 of 0.75 ns; whole run stopped from outside at 506 s
+revision_b_nospares,stub_finder,signoff,3.0002,0.0893,0,0,7067698,268490,,after af23180,stub class filter in the RTL with the new partition models and antenna margin before the spares; failed only record
+release_2_0_first,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,f792048,clean release run; same figures and GDS as the release; make test-checks failed on two stale expected lines
+release_2_0_first,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,f792048,clean release run; same figures and GDS as the release
+release_2_0,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,b756318,release 2.0; GDS 158574b2b84d; strict antenna 169.9
+release_2_0,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,b756318,release 2.0; GDS aa3d8c5c9db4; correlation 320 paths within 5 ps
