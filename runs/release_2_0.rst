@@ -77,16 +77,16 @@ partition's own sign-off to a picosecond.
 
 The partition's setup fell by 0.35 ns. The worst path is of the same kind as in release 1.0, a bank's read data
 into ``u_peak_finder.u_next``, launched by a bank higher in the stack and 0.2 ns longer after placement, with no spare
-cell on it (``runs/spare_cells.rst``). Its power fell by 8%, mostly in the clock tree: the tree builder used 434
+cell on it (``runs/spare_cells.rst``). Its power fell by 8%. The likely cause is the clock tree: the tree builder used 434
 buffers, 86 of them ``buf_8``, for 1,888 sinks, where release 1.0's tree had 539 buffers, 368 of them ``buf_8``,
-for 1,864 sinks. This difference in the tree builder's choice was read from the tree reports and was not analysed
-further.
+for 1,864 sinks. This was read from the tree reports. The power of each group of cells was not compared with
+release 1.0's, and why the tree builder chose differently was not analysed.
 
 Extra DRC rule groups
 ---------------------
 
-The release runs check the kit's main rules only (590 rules), as for a release above 10,000 cells. ``make
-extra-drc`` ran the kit's extra rule groups as well (862 rules) on GDS files built in the working tree just before
+The release runs check the kit's main rules only (590 rules), as for a release above 10,000 cells. The
+configurations that ``make extra-drc`` writes ran the kit's extra rule groups as well (862 rules) on GDS files built in the working tree just before
 the release commit, which are the release files byte for byte (partition ``158574b2b84d``, top
 ``aa3d8c5c9db4``)::
 
