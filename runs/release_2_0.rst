@@ -155,6 +155,14 @@ commit with a clean tree and the release verdicts of both runs, and finds every 
 every one of its 16 group checks was within 11 ps of sign-off (``PASS liberty ports: 16 group checks within 50 ps of
 sign-off``). The manifest names commit b756318 with a clean tree, and 38 and 43 unchanged inputs of the two runs.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make ci`` with every core) passed from a clean clone of e2d047d, whose design, flow and checks are
+those of the release commit, with an empty HOME, in about 9 minutes. It runs ``lock,design,bench,coverage,mutants``
+on both levels with the filter's cases in the top's bench (16 runs), the flow through placement, the early sign-off
+runs and the failing cases that need no routed layout.
+
 Not run
 -------
 
