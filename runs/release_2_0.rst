@@ -75,6 +75,10 @@ is placed and clocked with the rest of the top and leaves +3.063 ns. Flat timing
 (``runs/correlation_stub_finder.txt``). Its worst setup, +0.967 ns, is a path inside a partition and equals the
 partition's own sign-off to a picosecond.
 
+A whole sign-off run of the top with the filter folded in and the new partition models, before the spare cells
+went in (``revision_b_nospares`` in ``runs/runs.csv``), gave setup +3.000 ns and hold +0.089 ns and failed only
+``record``, whose figures were still release 1.0's. The spares took 0.10 ns of the top's setup margin.
+
 The partition's setup fell by 0.35 ns. The worst path is of the same kind as in release 1.0, a bank's read data
 into ``u_peak_finder.u_next``, launched by a bank higher in the stack and 0.2 ns longer after placement, with no spare
 cell on it (``runs/spare_cells.rst``). Its power fell by 8%. The likely cause is the clock tree: the tree builder used 434

@@ -62,3 +62,5 @@ release_2_0_first,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,f79204
 release_2_0_first,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,f792048,clean release run; same figures and GDS as the release
 release_2_0,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,b756318,release 2.0; GDS 158574b2b84d; strict antenna 169.9
 release_2_0,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,b756318,release 2.0; GDS aa3d8c5c9db4; correlation 320 paths within 5 ps
+release_2_0_extra_drc,event_partition,drc_extra,,,,0,1194891,,,before f792048 (GDS 158574b2b84d as released),kit's extra DRC rule groups (862 rules) clean in 339 s
+release_2_0_extra_drc,stub_finder,drc_extra,,,,0,7067698,,,before f792048 (GDS aa3d8c5c9db4 as released),kit's extra DRC rule groups (862 rules) clean in 1189 s
