@@ -77,7 +77,7 @@ partition's own sign-off to a picosecond.
 
 A whole sign-off run of the top with the filter folded in and the new partition models, before the spare cells
 went in (``revision_b_nospares`` in ``runs/runs.csv``), gave setup +3.000 ns and hold +0.089 ns and failed only
-``record``, whose figures were still release 1.0's. The spares took 0.10 ns of the top's setup margin.
+``record``, whose figures were still release 1.0's. The release top, with the spares and a slew repair margin of 30%, reads 0.10 ns less.
 
 The partition's setup fell by 0.35 ns. The worst path is of the same kind as in release 1.0, a bank's read data
 into ``u_peak_finder.u_next``, launched by a bank higher in the stack and 0.2 ns longer after placement, with no spare
