@@ -161,10 +161,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
 
-.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%)
+.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%) bench-stub_finder_eco2
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+
+# Release 2.1's patched copy
+bench-stub_finder_eco2: eco-sources
+	$(SIGNOFF) run signoff/stub_finder_eco2.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
+		--out build/signoff/stub_finder_eco2.bench
 
 $(LEVELS:%=early-%): early-%: $(EARLY_INPUT_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
@@ -175,7 +180,7 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 # that need no routed layout
-ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
+ci: $(LEVELS:%=bench-%) bench-stub_finder_eco2 gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
 		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
 
 # Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
@@ -205,6 +210,8 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
 
 -include checks.mk
+-include eco/sources.mk
+-include eco/eco.mk
 
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
 # top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end
