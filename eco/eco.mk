@@ -1,0 +1,47 @@
+# Release 2.1: the metal-only change on the routed 2.0 top
+
+ECO_DIR := build/stub_finder_eco2
+ECO_BASE := build/stub_finder
+ECO_TABLE := eco/reconnect.tsv
+ECO_OUTPUTS := 6_final.odb 6_final.def 6_final.v
+
+.PHONY: eco-layout eco-pictures signoff-checks-eco2
+
+eco-layout: $(ECO_DIR)/6_final.gds
+
+# The stage: the 2.0 top's final database and the table in, the rewired and routed database, DEF and netlist out
+ECO_INPUTS = flow/eco_metal.tcl $(ECO_TABLE) $(ECO_BASE)/6_final.done $(call LAYOUT_COMMON,stub_finder) \
+	$(call layout_constraints,stub_finder) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(ECO_DIR)/6_final.sha: $(ECO_BASE)/6_final.done FORCE
+	@$(call stamp,$@,$(ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(ECO_DIR)/6_final.done $(ECO_OUTPUTS:%=$(ECO_DIR)/%) &: $(ECO_DIR)/6_final.sha
+	mkdir -p $(ECO_DIR)
+	LEVEL=stub_finder BUILD_DIR=$(ECO_DIR) START_DB=$(ECO_BASE)/6_final.odb ECO_TABLE=$(ECO_TABLE) \
+		SDC=$(LAYOUT_SDC_stub_finder) DONT_USE=$(CELLS)/dont_use.txt THREADS=$(LAYOUT_THREADS) \
+		BLOCK_VIEWS=$(PARTITION_VIEWS) CORNERS="slow fast" \
+		$(LAYOUT_TOOL) -exit flow/eco_metal.tcl > $(ECO_DIR)/6_final.log 2>&1 \
+		|| { tail -n 40 $(ECO_DIR)/6_final.log; exit 1; }
+	cp $(ECO_BASE)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	cd $(ECO_DIR) && sha256sum $(ECO_OUTPUTS) scan_chains.txt > 6_final.done
+
+# GDS, with the partition's GDS merged in as for the 2.0 top
+ECO_GDS_INPUTS = scripts/merge_gds.py $(LAYOUT_MAP) $(PLATFORM_LEF) $(GDS_LEF_stub_finder) $(GDS_CELLS_stub_finder) \
+	$(GDS_BLOCKS_stub_finder) $(ECO_DIR)/6_final.done
+
+$(ECO_DIR)/6_final.gds.sha: $(ECO_DIR)/6_final.done FORCE
+	@$(call stamp,$@,$(ECO_GDS_INPUTS),$(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds.sha
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/6_final.def --map $(LAYOUT_MAP) \
+		$(foreach lef,$(PLATFORM_LEF) $(GDS_LEF_stub_finder),--lef $(lef)) \
+		$(GDS_CELLS_stub_finder:%=--gds %) $(GDS_BLOCKS_stub_finder:%=--block %) $(GDS_ALLOW_EMPTY:%=--allow-empty %) \
+		--out $@.new > $(ECO_DIR)/6_final_gds.log 2>&1 || { cat $(ECO_DIR)/6_final_gds.log; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+
+# Own checks of the ECO top, in a folder of their own, on its netlist, parasitics, GDS and sign-off report and on
+# the patched RTL
+signoff-checks-eco2: eco-layout eco-sources
+	$(MAKE) --no-print-directory signoff-checks TOP=stub_finder_eco2 CHECKS=build/checks_eco2 \
+		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt TOP_RTL="$(ECO_RTL)"
