@@ -10,8 +10,10 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PARTITION_NETLIST := build/event_partition/6_final.v
 
-# The top's files
+# The top's files. An ECO top has a build and sign-off run of its own name (TOP=stub_finder_eco2) and keeps the
+# design's top module and constraints.
 TOP := stub_finder
+TOP_MODULE := stub_finder
 TOP_BUILD := build/$(TOP)
 TOP_NETLIST := $(TOP_BUILD)/6_final.v
 TOP_CLOCK_REPORT := $(TOP_BUILD)/reports/5_3_eco_clock.rpt
@@ -171,7 +173,8 @@ xcheck-netlist-case:
 
 # Flat timing, one session a mode and corner
 # Each session reads sign-off's final netlists of both levels and its parasitics of the corner, from the whole runs
-# (FLAT_SIGNOFF_<level>), and builds none of them.
+# (FLAT_SIGNOFF_<level>), and builds none of them. The port budgets count from the register that sign-off picks on
+# the top with the partitions as models, the one of the top's own registers nearest their mean clock arrival.
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_THREADS ?= 4
 FLAT_SIGNOFF_event_partition ?= build/signoff/event_partition
@@ -188,11 +191,12 @@ for file in $(FLAT_SIGNOFF_event_partition)/layout/final.v $(FLAT_SIGNOFF_TOP)/l
 done
 status=0; \
 MODE=$1 CORNER=$2 OUT_DIR=$3 THREADS=$(FLAT_THREADS) CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) \
+	DESIGN=$(TOP_MODULE) SDC=constraints/$(TOP_MODULE)_$1.sdc \
 	PARTITION_NETLIST=$(FLAT_SIGNOFF_event_partition)/layout/final.v TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v \
 	PARTITION_SPEF=$(FLAT_SIGNOFF_event_partition)/parasitics/$(FLAT_CORNER_$2).spef \
 	TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/$(FLAT_CORNER_$2).spef $4 \
 	$(LAYOUT_TOOL) -exit scripts/flat_timing.tcl > $3/flat_timing.log 2>&1 || status=$$?; \
-grep -E '^(FAIL|PASS|flat timing|hierarchical timing|no parasitics|case:)' $3/flat_timing.log || tail -n 20 $3/flat_timing.log; \
+grep -E '^(FAIL|PASS|flat timing|hierarchical timing|no parasitics|case:|reference)' $3/flat_timing.log || tail -n 20 $3/flat_timing.log; \
 exit $$status
 endef
 
@@ -411,19 +415,25 @@ test-current-density:
 	@echo "test-current-density: the overloaded strap segment was found"
 
 # Correlation of flat timing with the top's hierarchical sign-off
-# For each mode and corner the worst paths of sign-off's session are timed twice on sign-off's netlists and
-# parasitics: with the partitions' timing models that sign-off read, which must give sign-off's slack within 5 ps,
-# and flat through the partitions' netlists. A session that fails on its slack still writes its paths, and a path
-# that it did not write fails the table. The table goes to runs/correlation_<top>.txt, and the check fails on a
-# difference over 50 ps that runs/correlation_explained.csv does not explain. CORRELATION_VIEWS names the partition
-# views that the top's sign-off run read. With views that no sign-off run has read yet, CORRELATION_AGAINST=
-# hierarchical holds flat timing to the hierarchical session instead.
+# For each mode and corner the worst paths of sign-off's session (between top registers, through the partitions,
+# from the inputs and to the outputs) are timed twice on sign-off's netlists and parasitics: with the partitions'
+# timing models that sign-off read, which must give sign-off's slack within 5 ps, and flat through the partitions'
+# netlists. Both sessions must average the clock arrival over the same registers as sign-off for the budgets'
+# reference. A session that fails on its slack still writes its paths, and a path that it did not write fails the
+# table. The table goes to runs/correlation_<top>.txt, and the check fails on a difference over 50 ps that
+# runs/correlation_explained.csv does not explain. CORRELATION_VIEWS names the partition views that the top's
+# sign-off run read. With views that no sign-off run has read yet, CORRELATION_AGAINST=hierarchical holds flat
+# timing to the hierarchical session instead.
 CORRELATION_VIEWS ?= $(PARTITION_VIEWS)
 CORRELATION_AGAINST ?= signoff
 CORRELATION_EXPLAINED ?= runs/correlation_explained.csv
 CORRELATION_TABLE ?= runs/correlation_$(TOP).txt
-CORRELATION_DIR ?= $(CHECKS)/correlation
+CORRELATION_DIR ?= $(CHECKS)/correlation_$(TOP)
 CORRELATION_SESSIONS := func_slow func_fast shift_slow shift_fast
+CORRELATION_FLAT_CASE ?=
+# $(call correlation_run,DIR,SESSION): sign-off's facts, the paths and both sessions' folders of one mode and corner
+correlation_timing = $(FLAT_SIGNOFF_TOP)/timing/$(firstword $(subst _, ,$1))/$(FLAT_CORNER_$(lastword $(subst _, ,$1)))
+correlation_run = $(subst _,:,$2):$(call correlation_timing,$2)/sta.tsv:$1/$2/paths.tsv:$1/$2/hierarchical:$1/$2/flat
 
 # $(call correlation,DIR,EXPLAINED,TABLE)
 define correlation
@@ -439,7 +449,7 @@ for session in $(CORRELATION_SESSIONS); do \
 	done; \
 done
 python3 scripts/correlation.py compare $(foreach session,$(CORRELATION_SESSIONS),\
-	--run $(subst _,:,$(session)):$1/$(session)/paths.tsv:$1/$(session)/hierarchical:$1/$(session)/flat) \
+	--run $(call correlation_run,$1,$(session))) \
 	$(if $2,--explained $2) --against $(CORRELATION_AGAINST) --out $3
 endef
 
@@ -456,12 +466,14 @@ correlation-hierarchical:
 
 correlation-flat:
 	$(call flat_timing,$(CORRELATION_MODE),$(CORRELATION_CORNER),$(CORRELATION_SESSION_DIR)/flat,\
-		PATHS=$(CORRELATION_SESSION_DIR)/paths.tsv)
+		PATHS=$(CORRELATION_SESSION_DIR)/paths.tsv $(if $(CORRELATION_FLAT_CASE),CASE=$(CORRELATION_FLAT_CASE)))
 
-# The case adds 80 ps to the clock-to-output arcs of one output in a copy of the partition's slow view, as a
-# partition model derated twice would read. Flat timing is held to the hierarchical session on that copy, and the
-# check must name the paths out of that pin and fail.
+# The first case adds 80 ps to the clock-to-output arcs of one output in a copy of the partition's slow view, as a
+# partition model derated twice would read. The second moves two port budgets by 60 ps in the flat sessions alone.
+# Flat timing is held to the hierarchical session on that copy, and the check must name the paths out of that pin
+# and through both ports, and fail.
 CORRELATION_CASE := tests/cases/correlation_partition_output_late.txt
+CORRELATION_PORT_CASE := tests/cases/correlation_port_budgets_moved.tcl
 CORRELATION_FAULT := $(CHECKS)/test_correlation
 
 test-correlation:
@@ -472,16 +484,18 @@ test-correlation:
 		--lib $(CORRELATION_VIEWS)/event_partition_slow.lib --out $(CORRELATION_FAULT)/views/event_partition_slow.lib
 	status=0; \
 	$(MAKE) --no-print-directory check-correlation CORRELATION_VIEWS=$(CORRELATION_FAULT)/views CORRELATION_AGAINST=hierarchical \
-		CORRELATION_DIR=$(CORRELATION_FAULT) CORRELATION_TABLE=$(CORRELATION_FAULT)/correlation.txt \
-		> $(CORRELATION_FAULT)/check.log 2>&1 || status=$$?; \
+		CORRELATION_FLAT_CASE=$(CORRELATION_PORT_CASE) CORRELATION_DIR=$(CORRELATION_FAULT) \
+		CORRELATION_TABLE=$(CORRELATION_FAULT)/correlation.txt > $(CORRELATION_FAULT)/check.log 2>&1 || status=$$?; \
 	grep '^FAIL' $(CORRELATION_FAULT)/check.log | head -n 5 || true; \
-	if [ $$status -eq 0 ]; then echo "$(CORRELATION_CASE): the check passed"; exit 1; fi
-	grep -q '^# expect:' $(CORRELATION_CASE) || { echo "$(CORRELATION_CASE): no expect: line"; exit 1; }
-	sed -n 's/^# expect: *//p' $(CORRELATION_CASE) | while read -r line; do \
-		grep -qF -- "$$line" $(CORRELATION_FAULT)/correlation.txt \
-			|| { echo "$(CORRELATION_CASE): '$$line' not reported"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "$(CORRELATION_CASE) and $(CORRELATION_PORT_CASE): the check passed"; exit 1; fi
+	for case in $(CORRELATION_CASE) $(CORRELATION_PORT_CASE); do \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $(CORRELATION_FAULT)/correlation.txt \
+				|| { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done; \
 	done
-	@echo "test-correlation: the late partition output was found"
+	@echo "test-correlation: the late partition output and both moved port budgets were found"
 
 # Spare cells
 # Each level's routed clusters must hold the mix of its layout settings, and every register must have a whole

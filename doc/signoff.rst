@@ -139,11 +139,14 @@ Correlation with sign-off
 -------------------------
 
 ``check-correlation`` (``scripts/correlation.py``) takes from the top's sign-off run, for each mode and corner, the
-20 worst setup paths and the 20 worst hold paths between top registers, and the 20 worst of each into and out of
-the partitions. Paths from or to a port are left out, because their budgets count from a reference register that
-flat timing picks among the partitions' registers too. Each path is timed twice in the sessions of the flat timing
-check: once with the partitions as the timing models that sign-off read (``CORRELATION_VIEWS``), which must give
-sign-off's slack within 5 ps, and once flat. The table (``runs/correlation_<top>.txt``, a generated file) gives
+20 worst setup paths and the 20 worst hold paths between top registers, the 20 worst of each into and out of the
+partitions, from the top's inputs and to its outputs. The port budgets count from the register that sign-off picks
+at each corner, the one of the top's own registers nearest their mean nominal clock arrival, and both sessions pick
+it the same way over the same registers or the check fails. An output budget is set against the clock's edge less
+that register's arrival on the data path's side, since the layout tool reads a reference pin on an output on the
+capture side (``runs/correlation.rst``). Each path is timed twice in the sessions of the flat timing check: once
+with the partitions as the timing models that sign-off read (``CORRELATION_VIEWS``), which must give sign-off's
+slack within 5 ps, and once flat. The table (``runs/correlation_<top>.txt``, a generated file) gives
 both slacks and splits their difference into launch clock, capture clock, cell delay and wire delay at nominal
 values, the derates' share of all four, and the check itself (uncertainty, library setup or hold and pessimism
 removal). On a path through a partition the model's arc is one cell delay, while flat timing has the partition's
@@ -152,8 +155,10 @@ A difference over 50 ps fails unless ``runs/correlation_explained.csv`` lists th
 entry there that matches no compared path fails too. A modelling fault is fixed, not listed.
 ``test-correlation`` moves the clock-to-output arcs of ``stub_data[4]`` in a copy of the partition's slow model
 80 ps later and holds flat timing to the hierarchical session on that copy
-(``tests/cases/correlation_partition_output_late.txt``). The check must fail on the hold paths out of
-``u_partition1/stub_data[4]``. The run on release 1.0's data is recorded in ``runs/correlation.rst``.
+(``tests/cases/correlation_partition_output_late.txt``), and in the flat sessions it tightens the budgets of
+``cluster_in[27]`` and ``stub1_data[14]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
+must fail on the hold paths out of ``u_partition1/stub_data[4]`` and on the paths through both ports. The runs on
+release 1.0's and 2.0's data are recorded in ``runs/correlation.rst``.
 
 Targets
 -------

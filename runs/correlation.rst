@@ -114,13 +114,91 @@ hierarchical session on the new views (``CORRELATION_AGAINST=hierarchical``). Al
 (largest -4 ps on the slow setup paths into the partitions, +4 ps on the slow hold paths out of them).
 ``make test-correlation`` fails on its case, with ``u_partition1/stub_data[4]`` 108 ps apart in both modes.
 
+Port paths on release 2.0
+-------------------------
+
+The check now also compares the paths from the top's input ports and to its output ports, 20 of each for setup and
+20 for hold in every mode and corner, so 640 paths in all. Before, flat timing read the port budgets from the
+register that the constraints' helper found nearest the mean clock arrival over every register it saw, and linked
+flat it sees the partitions' registers too. At the slow corner it picked
+``u_partition0/g_parity[1].u_bank_update.u_sum_stage.q[64]$_DFF_PP0_/CLK`` for ``clk_core``, from a mean of 3.813
+ns, where sign-off's mean over the top's own registers is 3.937 ns.
+
+Sign-off's timing facts (``timing/<mode>/<corner>/sta.tsv``) give the register it picked for each clock and the
+arrival at every register that it averaged. The average is over the top's own registers only (2,114 on ``clk_core``
+and 332 on ``clk_link``), without the clock pins of the partitions and SRAMs, it is taken at each corner, and the
+reference is the register nearest it. Both sessions of the check now pick the same way, with the nominal arrival
+(the middle of early and late), and point every budget at that register. The table lists sign-off's register and
+each session's, and the check fails when a session averages a different number of registers. The sessions' means
+lie within 0.8 ps of sign-off's, and many registers lie closer than that to the mean (72 on ``clk_core`` at the
+slow corner), so a session may pick a neighbour of sign-off's register (``u_tap3.u_word.q[23]`` against ``q[1]``).
+
+With the register fixed the inputs agreed, but the outputs still missed sign-off by up to 335 ps in both sessions.
+The layout tool reads a reference pin on an output budget on the capture side (early arrival for setup, late for
+hold) and credits the clock path that the register shares with the launching one. Sign-off's timer takes the
+arrival on the data path's side and credits nothing, as ``doc/integration.rst`` reads the budgets too. OpenSTA on
+the hierarchical netlist, with the constraints as the hierarchical session held them, gave 0.4710 ns for the hold
+path to ``stub1_data[14]`` and 4.7742 ns for the setup path to ``scan_out[0]`` at the slow corner, against 0.3639
+and 4.4386 ns in the layout tool and 0.4709 and 4.7741 ns in sign-off. The sessions therefore set each output
+budget against the clock's edge, less the reference register's late arrival for setup and its early one for hold.
+Input budgets keep their reference pin.
+
+Largest difference of flat timing from sign-off on the port paths (ps), each group of 20 paths. Before is the old
+flat session on the same paths, and the middle column has the register picked as sign-off picks it but the output
+budgets still read by the layout tool:
+
+====== ====== ====== ====== ======== ================ =====
+Mode   Corner Check  Ports  Before   Register alone   Now
+====== ====== ====== ====== ======== ================ =====
+func   slow   setup  input  +130     -1               -1
+func   slow   setup  output -453     -335             -1
+func   slow   hold   input  -118     +5               +5
+func   slow   hold   output -107     -107             0
+func   fast   setup  input  +70      0                0
+func   fast   setup  output -204     -140             0
+func   fast   hold   input  -64      +3               +3
+func   fast   hold   output -45      -46              0
+shift  slow   setup  input  -1       -1               -1
+shift  slow   setup  output -107     -107             -1
+shift  slow   hold   input  -118     +5               +5
+shift  slow   hold   output -107     -107             0
+shift  fast   setup  input  0        0                0
+shift  fast   setup  output -46      -46              0
+shift  fast   hold   input  -64      +3               +3
+shift  fast   hold   output -45      -46              0
+====== ====== ====== ====== ======== ================ =====
+
+``make check-correlation PARTITION_SIGNOFF=build/signoff/event_partition`` on the release 2.0 build passes with all
+640 paths within 5 ps of sign-off, the hierarchical sessions within 1.1 ps of it, and nothing listed in
+``runs/correlation_explained.csv`` (16 s on 4 threads). The largest port difference, +5 ps, is the hold path from
+``scan_in[5]`` into ``u_partition2``, about as large as on the other paths into the partitions. The
+eight sessions pick the registers below, and ``check-flat-timing`` still gives setup +0.967 ns and hold +0.088 ns:
+
+====== ============ ===================================================== ======= ======
+Corner Clock        Reference register (sign-off, then both sessions)     Mean    Flat
+====== ============ ===================================================== ======= ======
+slow   ``clk_core`` ``u_tap3.u_word.q[1]``, ``q[23]``                     3.9365  +0.8
+slow   ``clk_link`` ``u_fifo0.g_buffer[1].u_entry.q[15]``, ``q[29]``      1.1948  +0.3
+fast   ``clk_core`` ``u_config.g_working[1].u_offset.q[4]``, the same     1.6416  +0.1
+fast   ``clk_link`` ``u_fifo0.u_write_pointer_sync.stage[0][8]``,         0.5062  -0.1
+                    ``u_fifo0.g_buffer[1].u_entry.q[6]``
+====== ============ ===================================================== ======= ======
+
+The mean is sign-off's (ns) and the last column is the flat sessions' mean less sign-off's (ps); both modes give the
+same. ``make test-correlation`` now plants a second case, ``tests/cases/correlation_port_budgets_moved.tcl``, in
+the flat sessions: the setup budget of ``cluster_in[27]`` and the hold budget of ``stub1_data[14]`` 60 ps tighter,
+written as the constraints write them. The check fails with both paths at -60 ps in every session where they are
+among the 20 worst (six lines) beside the late partition output (-99 ps in both modes).
+
 Not covered
 -----------
 
 * The paths are those that were worst in release 1.0's sign-off. Once the top is rebuilt and signed off on the new
   views, the check picks its paths from that run.
-* Paths from or to a top port are left out, since flat timing picks the budgets' reference register among the
-  partitions' registers as well.
+* In shift the 20 worst setup paths from the inputs are all recovery paths from ``rst_core_n``, which are bounded by
+  a maximum delay that ignores clock latency and have no reference register. The input budgets are compared at
+  setup in func only.
+* The typical corner is not compared, and the ECO top of release 2.1 (``TOP=stub_finder_eco2``) has not been run.
 * The release 1.1 filter path (flat +0.028 ns against sign-off +0.375 ns) is not in release 1.0 and was not rerun.
   Top-internal paths now agree within 2 ps, so the next correlation run on a top with the filter will show whether
   that gap came from the flow's extraction alone.

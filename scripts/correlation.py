@@ -9,6 +9,7 @@ import sys
 SIDES = {"setup": "max", "hold": "min"}
 LATE, EARLY = 1.05, 0.95
 COMPONENTS = ("launch", "capture", "cell", "wire", "derate", "check")
+KINDS = ("top", "partition", "input", "output")
 
 
 class Unreadable(Exception):
@@ -17,6 +18,16 @@ class Unreadable(Exception):
 
 def partition_pin(name):
     return name.startswith("u_partition") and "/" in name
+
+
+def path_kind(is_port, end, start):
+    if "/" not in start:
+        return "input"
+    if is_port:
+        return "output"
+    if partition_pin(end) or partition_pin(start):
+        return "partition"
+    return "top"
 
 
 def read_signoff(path):
@@ -37,23 +48,49 @@ def read_signoff(path):
     return lines
 
 
+def read_references(path, signoff):
+    """Reference register of the port budgets for each clock: pin, its arrival, the number of registers averaged and
+    their mean arrival (ns). Sign-off's facts give the register and its arrival, and each register's arrival as a
+    sink line, and a session's own file gives all four."""
+    references = {}
+    sinks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("\t")
+        if signoff and words[0] == "sink":
+            if len(words) != 4:
+                raise Unreadable(f"{path}:{number}: unread sink line '{line}'")
+            sinks.setdefault(words[1], []).append(float(words[3]))
+        elif signoff and words[0] == "reference":
+            if len(words) != 4:
+                raise Unreadable(f"{path}:{number}: unread reference line '{line}'")
+            references[words[1]] = [words[2], float(words[3])]
+        elif not signoff:
+            if words[0] != "reference" or len(words) != 6:
+                raise Unreadable(f"{path}:{number}: unread line '{line}'")
+            references[words[1]] = [words[2], float(words[3]), int(words[4]), float(words[5])]
+    if signoff:
+        for clock, reference in references.items():
+            arrivals = sinks.get(clock)
+            if not arrivals:
+                raise Unreadable(f"{path}: no sink line for {clock}, whose budgets refer to {reference[0]}")
+            reference += [len(arrivals), sum(arrivals) / len(arrivals)]
+    if not references:
+        raise Unreadable(f"{path}: no reference register for the port budgets")
+    return references
+
+
 def select(args):
-    """The worst paths between top registers, and the worst into and out of the partitions, for each check. Paths
-    from or to a port are left out, because their budgets count from a reference register that flat timing picks
-    among the partitions' registers too."""
+    """The worst paths between top registers, into and out of the partitions, from the top's input ports and to its
+    output ports, for each check."""
     rows = []
     for check, side in SIDES.items():
-        paths = [line for line in read_signoff(args.signoff) if line[0] == side and not line[2] and "/" in line[5]]
-        paths.sort(key=lambda line: line[3])
-        kinds = {
-            "top": [line for line in paths if not partition_pin(line[4]) and not partition_pin(line[5])],
-            "partition": [line for line in paths if partition_pin(line[4]) or partition_pin(line[5])],
-        }
-        for kind, chosen in kinds.items():
+        paths = sorted((line for line in read_signoff(args.signoff) if line[0] == side), key=lambda line: line[3])
+        for name in KINDS:
+            chosen = [line for line in paths if path_kind(line[2], line[4], line[5]) == name]
             if len(chosen) < args.count:
-                raise Unreadable(f"{args.signoff}: {len(chosen)} {kind} paths for {check}, fewer than {args.count}")
+                raise Unreadable(f"{args.signoff}: {len(chosen)} {name} paths for {check}, fewer than {args.count}")
             for number, (_, role, _, slack, end, start) in enumerate(chosen[:args.count], 1):
-                rows.append((f"{check}_{kind}_{number:02d}", side, start, end, f"{slack:.6f}", role, kind))
+                rows.append((f"{check}_{name}_{number:02d}", side, start, end, f"{slack:.6f}", role, name))
     with args.out.open("w") as file:
         file.write(f"# worst paths of {args.signoff}\n")
         for row in rows:
@@ -83,7 +120,11 @@ def read_paths(path):
 def split(path, setup, name):
     """Slack as the sum of its parts (ns): launch and capture clock, cell and wire delay, all four at nominal
     values, the derates' share of them, and the check with its uncertainty and pessimism removal. The clock's
-    driver at the port is counted with the tree into the derate's share."""
+    driver at the port is counted with the tree into the derate's share. From an input port the launch is the
+    reference register's clock arrival with the input budget and the port's driver. To an output port the capture
+    is the clock's edge, and the check holds the output budget less the reference register's arrival. The budgets
+    drop out of every part's difference, so a move of the reference register's arrival between the sessions shows
+    in the launch of an input path and in the check of an output path."""
     data, capture_clock = (LATE, EARLY) if setup else (EARLY, LATE)
     points = path["points"]
     if not points:
@@ -138,13 +179,30 @@ def compare(args):
     used = set()
     rows = []
     failures = []
+    references = []
     for run in args.run:
         try:
-            mode, corner, paths_file, hierarchical, flat = run.split(":")
+            mode, corner, facts, paths_file, hierarchical, flat = run.split(":")
         except ValueError:
-            raise Unreadable(f"--run {run}: give MODE:CORNER:PATHS:HIERARCHICAL DIR:FLAT DIR") from None
-        sessions = {style: read_paths(pathlib.Path(folder) / "paths.tsv")
-                    for style, folder in (("hierarchical", hierarchical), ("flat", flat))}
+            raise Unreadable(f"--run {run}: give MODE:CORNER:SIGN-OFF FACTS:PATHS:HIERARCHICAL DIR:FLAT DIR") from None
+        folders = (("hierarchical", hierarchical), ("flat", flat))
+        sessions = {style: read_paths(pathlib.Path(folder) / "paths.tsv") for style, folder in folders}
+
+        # Both sessions must pick the budgets' reference register over the same registers as sign-off
+        chosen = {"sign-off": read_references(pathlib.Path(facts), True)}
+        chosen.update((style, read_references(pathlib.Path(folder) / "references.tsv", False))
+                      for style, folder in folders)
+        for clock, signoff_reference in chosen["sign-off"].items():
+            count = signoff_reference[2]
+            for style in ("hierarchical", "flat"):
+                picked = chosen[style].get(clock)
+                if picked is None:
+                    failures.append(f"{mode} {corner} {clock}: no reference register in the {style} session")
+                elif picked[2] != count:
+                    failures.append(f"{mode} {corner} {clock}: the {style} session averages {picked[2]} registers, "
+                                    f"sign-off {count}")
+            references.append((mode, corner, clock, signoff_reference, chosen["hierarchical"].get(clock),
+                               chosen["flat"].get(clock)))
         for line in pathlib.Path(paths_file).read_text().splitlines():
             if line.startswith("#") or not line:
                 continue
@@ -203,6 +261,7 @@ def compare(args):
     groups = {}
     for row in rows:
         groups.setdefault(row[:4], []).append(row)
+    summary = len(lines)
     lines.append("\t".join(("mode", "corner", "check", "kind", "paths", "largest |diff| (ps)", "mean diff (ps)",
                             "over limit")))
     for group, members in groups.items():
@@ -211,6 +270,17 @@ def compare(args):
         mean = sum(row[10] for row in members) / len(members)
         lines.append("\t".join([*group, str(len(members)), f"{largest[10] * 1000:+.0f}", f"{mean * 1000:+.0f}",
                                 str(over)]))
+    lines.append("")
+
+    # Reference registers, with each session's mean arrival against sign-off's
+    lines.append("\t".join(("mode", "corner", "clock", "registers", "sign-off mean", "hier. - sign-off",
+                            "flat - sign-off", "reference registers: sign-off, hierarchical, flat")))
+    for mode, corner, clock, *picked in references:
+        signoff = picked[0]
+        lines.append("\t".join([mode, corner, clock, str(signoff[2]), f"{signoff[3]:.4f}",
+                                *(f"{(entry[3] - signoff[3]) * 1000:+.1f} ps" if entry else "none"
+                                  for entry in picked[1:]),
+                                ", ".join(entry[0] if entry else "none" for entry in picked)]))
     lines.append("")
     lines.extend(f"FAIL {failure}" for failure in failures)
     if failures:
@@ -221,7 +291,7 @@ def compare(args):
     text = "\n".join(lines) + "\n"
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
-    print("\n".join(line for line in lines[len(lines) - len(groups) - len(failures) - 3:]))
+    print("\n".join(lines[summary:]))
     return 1 if failures else 0
 
 

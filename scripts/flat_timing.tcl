@@ -33,7 +33,7 @@ if {$flat} {
   read_liberty $::env(PARTITION_VIEW)
 }
 read_verilog $::env(TOP_NETLIST)
-link_design -hier stub_finder
+link_design -hier $::env(DESIGN)
 
 # Parasitics of sign-off's runs at this corner
 proc read_parasitics {} {
@@ -50,7 +50,7 @@ read_parasitics
 # Constraints
 # A warning while the SDC is read is a name that matched nothing
 set ::clock_tree_built 1
-tee -variable messages [list read_sdc constraints/stub_finder_$mode.sdc]
+tee -variable messages [list read_sdc $::env(SDC)]
 foreach line [split $messages "\n"] {
   if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
     puts "FAIL constraints: $line"
@@ -64,6 +64,162 @@ set sta_gated_clock_checks_enabled 1
 # The ports' loads are set after the constraints have asked for clock arrivals, and the timer takes a load set then
 # only with the parasitics read again, as sign-off reads them.
 read_parasitics
+
+# A failing case of the check, planted after the constraints and before the budgets are pointed at their register,
+# so that a budget written as the constraints write it is treated as theirs
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
+
+# Reference registers of the port budgets
+# Sign-off times the top with the partitions as models, so each budget counts from the top's own register nearest
+# the mean clock arrival at the top's own registers, at this corner. The constraints' helper sees the partitions'
+# registers too once they are linked flat, so every budget is pointed again at the register picked as sign-off
+# picks it. An arrival is the middle of the early and late rising edge, which is the nominal one under the
+# constraints' even derates.
+proc own_register {pin} {
+  global partitions
+  set instance [get_cells -of_objects $pin]
+  set name [get_full_name $instance]
+  foreach partition $partitions {
+    if {[string first $partition/ $name] == 0} {
+      return 0
+    }
+  }
+  set master [[sta::sta_to_db_inst $instance] getMaster]
+  expr {![$master isBlock] && ![$master isPad]}
+}
+
+proc rising_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]
+      || ![string is double -strict $late]} {
+    puts "FAIL references: no rising arrival of $clock at [get_full_name $pin]"
+    exit 1
+  }
+  list $early $late
+}
+
+set references {}
+set reference_arrivals {}
+set file [open $out_dir/references.tsv w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $name -clock_pins] {
+    if {[own_register $pin]} {
+      lassign [rising_arrival $pin $name] early late
+      lappend arrivals [list $pin [expr {($early + $late) / 2}] $early $late]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index end [lmap entry $arrivals {
+    list {*}$entry [expr {abs([lindex $entry 1] - $mean)}]
+  }]] 0]
+  lassign $nearest pin arrival early late
+  dict set references $name $pin
+  dict set reference_arrivals $name [dict create -min $early -max $late]
+  puts $file [join [list reference $name [get_full_name $pin] [format %.6f $arrival] [llength $arrivals] \
+    [format %.6f $mean]] "\t"]
+  puts [format "reference %s: %s at %.4f ns (%.4f to %.4f), mean of %d registers %.4f ns" $name \
+    [get_full_name $pin] $arrival $early $late [llength $arrivals] $mean]
+}
+close $file
+
+# An input budget keeps its reference pin. An output budget is set against the clock's edge instead, less the
+# reference register's arrival on the data path's side, late for setup and early for hold. Sign-off's timer reads a
+# reference pin on an output that way, while the layout tool takes the capture side and credits the clock path
+# that the register shares with the launch, which moved the output slacks of release 2.0 by 46 to 335 ps.
+proc port_delays {file} {
+  write_sdc -no_timestamp -digits 6 $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set delays {}
+  set others {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay (\S+) (.*\[get_ports \{([^\}]*)\}\])$} $line -> direction value rest port]} {
+      lappend delays [list $direction $port $value $rest]
+    } elseif {![string match "#*" $line]} {
+      lappend others $line
+    }
+  }
+  list $delays [lsort $others]
+}
+
+lassign [port_delays $out_dir/constraints_helper.sdc] delays others
+set pinned {}
+set expected {}
+set pin_pattern {-reference_pin \[get_pins \{[^\}]*\}\]}
+foreach delay $delays {
+  lassign $delay direction port value rest
+  if {[regexp -- $pin_pattern $rest]} {
+    dict set pinned [list $direction $port] 1
+    if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $rest -> clock] || ![dict exists $references $clock]} {
+      puts "FAIL references: a budget without a register of the top to refer to: set_${direction}_delay $value $rest"
+      exit 1
+    }
+    if {$direction eq "input"} {
+      set pin [get_full_name [dict get $references $clock]]
+      regsub -- $pin_pattern $rest "-reference_pin \[get_pins \{$pin\}\]" rest
+    } else {
+      set sides [regexp -all -inline {\-m(?:in|ax) } $rest]
+      if {[llength $sides] != 1 || [string match "* -clock_fall *" $rest]} {
+        puts "FAIL references: an output budget that is not for one side of the rising edge: $rest"
+        exit 1
+      }
+      set value [expr {$value - [dict get $reference_arrivals $clock [string trim [lindex $sides 0]]]}]
+      regsub -- " $pin_pattern" $rest "" rest
+    }
+  }
+  lappend expected [list $direction $port $value $rest]
+}
+
+# Each port with a budget has all its delays taken off and set again, and the constraints written afterwards must
+# hold the same delays but for the budgets' changes
+set removals {}
+foreach delay $delays {
+  lassign $delay direction port value rest
+  if {[dict exists $pinned [list $direction $port]]} {
+    set options [expr {[regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $rest -> clock] ? [list -clock $clock] : {}}]
+    if {[string match "* -clock_fall *" $rest]} {
+      lappend options -clock_fall
+    }
+    dict set removals [list $direction $port $options] 1
+  }
+}
+dict for {removal _} $removals {
+  lassign $removal direction port options
+  unset_${direction}_delay {*}$options [get_ports $port]
+}
+foreach delay $expected {
+  lassign $delay direction port value rest
+  if {[dict exists $pinned [list $direction $port]]} {
+    uplevel #0 "set_${direction}_delay $value $rest"
+  }
+}
+lassign [port_delays $out_dir/constraints.sdc] delays_after others_after
+set wanted {}
+foreach delay $expected {
+  lassign $delay direction port value rest
+  dict set wanted "set_${direction}_delay $rest" $value
+}
+set matched [expr {$others_after eq $others && [llength $delays_after] == [dict size $wanted]}]
+foreach delay $delays_after {
+  lassign $delay direction port value rest
+  set key "set_${direction}_delay $rest"
+  if {![dict exists $wanted $key] || abs([dict get $wanted $key] - $value) > 1e-5} {
+    set matched 0
+  }
+}
+if {!$matched} {
+  puts "FAIL references: $out_dir/constraints.sdc holds other constraints than the budgets set again"
+  exit 1
+}
+puts "references: [dict size $pinned] port budgets set again"
 
 # Every net with a load carries parasitics. Macro outputs left open drive a
 # net of their own that the extraction skips.
@@ -94,11 +250,6 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 if {$unannotated + $open_outputs != $listed} {
   puts "FAIL annotation report lists $listed drivers, [expr {$unannotated + $open_outputs}] read"
   exit 1
-}
-
-# A failing case of the check, planted after the constraints
-if {[info exists ::env(CASE)]} {
-  source $::env(CASE)
 }
 
 # Paths named by the correlation
