@@ -45,3 +45,30 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds.sha
 signoff-checks-eco2: eco-layout eco-sources
 	$(MAKE) --no-print-directory signoff-checks TOP=stub_finder_eco2 CHECKS=build/checks_eco2 \
 		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt TOP_RTL="$(ECO_RTL)"
+
+# Pins of the change: every released pin keeps its net or moves as the table lists, and every row holds
+.PHONY: check-eco-pins test-eco-pins
+ECO_PINS = python3 scripts/check_eco_pins.py --start $(ECO_BASE)/6_final.def --table $(ECO_TABLE)
+
+check-eco-pins: $(ECO_DIR)/6_final.done
+	mkdir -p $(ECO_DIR)/checks
+	$(ECO_PINS) --final $(ECO_DIR)/6_final.def --summary $(ECO_DIR)/checks/eco_pins.txt
+
+# The check must fail on a DEF where a released pin left its net without a row of the table, and on one where a
+# row of the table does not hold
+test-eco-pins: $(ECO_DIR)/6_final.done
+	mkdir -p $(ECO_DIR)/tests
+	sed 's/ ( _06078_ A )//' $(ECO_DIR)/6_final.def > $(ECO_DIR)/tests/unlisted_pin.def
+	sed 's/ ( rebuffer5661 A )//' $(ECO_DIR)/6_final.def > $(ECO_DIR)/tests/row_not_held.def
+	for case in unlisted_pin:'_06078_/A moved from net5627 to no net' \
+			row_not_held:'rebuffer5661/A is on no net, not on eco_clear_40_n'; do \
+		name=$${case%%:*}; expect=$${case#*:}; \
+		! cmp -s $(ECO_DIR)/6_final.def $(ECO_DIR)/tests/$$name.def || { echo "$$name: nothing planted"; exit 1; }; \
+		status=0; \
+		$(ECO_PINS) --final $(ECO_DIR)/tests/$$name.def > $(ECO_DIR)/tests/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -ne 1 ]; then cat $(ECO_DIR)/tests/$$name.log; echo "$$name: the check ended with $$status"; exit 1; fi; \
+		grep -qF -- "$$expect" $(ECO_DIR)/tests/$$name.log || { echo "$$name: '$$expect' not reported"; exit 1; }; \
+	done
+	@echo "test-eco-pins: both cases failed as expected"
+
+test-checks: test-eco-pins

@@ -197,6 +197,3 @@ report_checks -path_delay max -through $eco_nets -group_path_count 20 -endpoint_
   -fields {slew cap fanout} -scenes [lindex $corners 0] > $report_dir/6_final_eco_setup.rpt
 report_checks -path_delay min -through $eco_nets -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap fanout} -scenes [lindex $corners end] > $report_dir/6_final_eco_hold.rpt
-foreach corner $corners {
-  puts [format "eco_setup_worst_%s %.3f" $corner [sta::worst_slack_cmd max]]
-}
