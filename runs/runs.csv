@@ -64,3 +64,6 @@ release_2_0,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,b756318,rele
 release_2_0,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,b756318,release 2.0; GDS aa3d8c5c9db4; correlation 320 paths within 5 ps
 release_2_0_extra_drc,event_partition,drc_extra,,,,0,1194891,,,before f792048 (GDS 158574b2b84d as released),kit's extra DRC rule groups (862 rules) clean in 339 s
 release_2_0_extra_drc,stub_finder,drc_extra,,,,0,7067698,,,before f792048 (GDS aa3d8c5c9db4 as released),kit's extra DRC rule groups (862 rules) clean in 1189 s
+clock_tree_1_0,event_partition,signoff_try,1.322,0.118,,,1194891,,,508005b (clean clone; GDS 11fde8e45e77 as released),checks power slack and clocks only; 539 tree buffers (368 buf_8); power 8.693 mW of which clock network 2.748 mW
+clock_tree_2_0_nospares,event_partition,signoff_try,1.322,0.118,,,1194891,,,ab9a53d without the spare cell step (not committed),checks power slack and clocks only; placement and tree as release 1.0; power 8.691 mW of which clock network 2.748 mW
+clock_tree_2_0,event_partition,signoff_try,0.968,0.088,,,1194891,,,b756318 (GDS 158574b2b84d),checks power slack and clocks only; 434 tree buffers (86 buf_8); power 7.984 mW of which clock network 1.923 mW
