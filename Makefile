@@ -212,9 +212,11 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 -include checks.mk
 -include eco/sources.mk
 -include eco/eco.mk
+-include eco/handoff.mk
 
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
-# top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end
+# top to GDS and its whole run, then the own checks of both levels. Release 2.1's metal-only change follows on the
+# 2.0 top, with its own whole run and own checks. Every step runs, and the target fails at the end
 # if any did. SIGNOFF_FLAGS=--release gives the release runs. The own checks read the same partition run, so that
 # the views stay those that the top was built and signed off with.
 .PHONY: signoff
@@ -227,6 +229,10 @@ signoff:
 	$(SIGNOFF) run signoff/stub_finder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder"; \
 	$(MAKE) --no-print-directory signoff-checks PARTITION_SIGNOFF=build/signoff/event_partition \
 		|| failed="$$failed own-checks"; \
+	$(MAKE) eco-synth eco-layout || { echo "signoff: failed:$$failed eco-layout"; exit 1; }; \
+	$(SIGNOFF) run signoff/stub_finder_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder_eco2"; \
+	$(MAKE) --no-print-directory signoff-checks-eco2 PARTITION_SIGNOFF=build/signoff/event_partition \
+		|| failed="$$failed own-checks-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Pictures for the documents: the routed levels, scaled down to 64 colours

@@ -108,8 +108,10 @@ grep 'XCHECK' $2/xcheck.log | head -n 20 || true; \
 [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $2/xcheck.log
 endef
 
+XCHECK_RTL ?= $(RTL)
+
 check-xcheck:
-	$(call xcheck,$(RTL),$(CHECKS)/xcheck)
+	$(call xcheck,$(XCHECK_RTL),$(CHECKS)/xcheck)
 
 # The case is a sed script on one RTL file of a copy, and names the file and what must be reported
 XCHECK_CASE := tests/cases/xcheck_fifo_buffer_count.sed

@@ -212,11 +212,23 @@ Register             Address     Access   Reset     Contents
 ``count_lost``       0x46        rc       0x0000    good cluster slots not admitted after reset
 ``count_overrun``    0x47        rc       0x0000    read replies dropped at a full reply queue
 ``count_filtered``   0x48        rc       0x0000    stubs below the minimum class
+``revision``         0x4E        r        0x0201    bits 15:8 major, bits 7:0 minor revision
+``clear_counters``   0x4F        w        0x0000    a write of any value clears 0x40 to 0x48
 ==================== =========== ======== ========= ==============================================
 
 Unused bits of a register read as 0, and writes to them are ignored. Any other address reads as 0 and ignores
 writes. The counters are 16 bits wide and saturate at 0xFFFF. Writing any value to a counter (access rc) clears it.
 All registers are reset by the core reset only.
+
+``revision`` and ``clear_counters`` were added in release 2.1, made in metal only on the 2.0 top. In releases
+1.0 to 2.0 address 0x4E reads 0, so software can tell a 2.1 part (0x0201) from an earlier one before it uses
+``clear_counters``. A write to ``revision`` is ignored, and ``clear_counters`` reads as 0.
+
+A write to ``clear_counters`` restarts a monitoring interval in one slot. It clears each of the nine counters at
+the edge where a write to that counter's own address in the same slot would clear it, and it wins over an event at
+that edge exactly as that write does. For example, with a drop at every edge on port 0, a ``clear_counters`` write
+judged at edge T discards T's drop, and a read of ``count_fifo0_drop`` in the next slot returns the drops counted
+after T.
 
 A read returns the value that the latest earlier write gave the register, so a write followed by a read of the
 same register in the next slot returns the new value. The counters return their value at the moment the read is
@@ -268,7 +280,8 @@ register
 Read while earlier replies are waiting           Queued behind them, replies leave in read order.
 Reply and stub ready for port 0 at once          The reply goes first.
 Counter increment and a clearing write in the    The clear wins and that increment is lost.
-same cycle
+same cycle, to the counter or to
+``clear_counters``
 Counter increment and a read in the same cycle   Either value may be returned (order free).
 Both ports filter a stub at the same core edge   ``count_filtered`` steps by 2, and stops at 0xFFFF.
 Filtered stub at a full FIFO                     Counted in ``count_filtered`` only, never as a FIFO drop.

@@ -44,7 +44,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds.sha
 # the patched RTL
 signoff-checks-eco2: eco-layout eco-sources
 	$(MAKE) --no-print-directory signoff-checks TOP=stub_finder_eco2 CHECKS=build/checks_eco2 \
-		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt TOP_RTL="$(ECO_RTL)"
+		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) check-eco-pins" \
+		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt XCHECK_RTL="$(ECO_RTL)"
 
 # Pins of the change: every released pin keeps its net or moves as the table lists, and every row holds
 .PHONY: check-eco-pins test-eco-pins
@@ -72,3 +73,24 @@ test-eco-pins: $(ECO_DIR)/6_final.done
 	@echo "test-eco-pins: both cases failed as expected"
 
 test-checks: test-eco-pins
+
+# Pictures: the whole top and the region of the change, the used spare cells and their nets highlighted
+ECO_PICTURES := $(ECO_DIR)/6_final_eco.png $(ECO_DIR)/6_final_eco_zoom.png
+ECO_ZOOM_AREA := 1450 140 1880 520
+eco-pictures: $(ECO_PICTURES)
+
+$(ECO_DIR)/6_final_eco.png.sha: $(ECO_DIR)/6_final.done FORCE
+	@$(call stamp,$@,eco/eco_picture.tcl $(ECO_TABLE) $(ECO_DIR)/6_final.done \
+		$(filter %.lef,$(LAYOUT_VIEWS_stub_finder)),$(ECO_ZOOM_AREA))
+
+$(ECO_PICTURES) &: $(ECO_DIR)/6_final_eco.png.sha
+	DEF=$(ECO_DIR)/6_final.def ECO_TABLE=$(ECO_TABLE) PICTURE=$(ECO_DIR)/6_final_eco.png \
+		ZOOM_PICTURE=$(ECO_DIR)/6_final_eco_zoom.png ZOOM_AREA="$(ECO_ZOOM_AREA)" BLOCK_VIEWS=$(PARTITION_VIEWS) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit eco/eco_picture.tcl \
+		> $(ECO_DIR)/6_final_eco_picture.log 2>&1 || { tail -n 20 $(ECO_DIR)/6_final_eco_picture.log; exit 1; }
+
+# The pictures for the documents, scaled down to 64 colours
+.PHONY: doc-pictures-eco2
+doc-pictures-eco2: $(ECO_PICTURES)
+	convert $(ECO_DIR)/6_final_eco.png -strip -resize 800x -colors 64 doc/images/stub_finder_eco2.png
+	convert $(ECO_DIR)/6_final_eco_zoom.png -strip -resize 900x -colors 64 doc/images/stub_finder_eco2_zoom.png
