@@ -27,7 +27,7 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-antenna \
-	check-targets check-current-density check-partition-ports check-correlation check-spares
+	check-targets check-current-density check-partition-ports check-correlation check-spares check-views
 
 signoff-checks:
 	failed=""; \
@@ -38,7 +38,7 @@ signoff-checks:
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
-	test-antenna test-current-density test-partition-ports test-correlation test-spares
+	test-antenna test-current-density test-partition-ports test-correlation test-spares test-views
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -501,14 +501,18 @@ test-correlation:
 
 # Spare cells
 # Each level's routed clusters must hold the mix of its layout settings, and every register must have a whole
-# cluster within the reach
+# cluster of its own clock domain within the reach. A register may stand out of reach only as its level's
+# committed list of misses has it (SPARE_MISSES_<level>), which make spare-misses writes again from the routed
+# level.
 SPARE_LEVELS := $(CHECK_LEVELS)
-.PHONY: check-spares test-spares $(LEVELS:%=check-spares-%)
+SPARE_MISSES_stub_finder := runs/spare_misses_stub_finder.txt
+SPARE_CELL_VIEWS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lib $(CELL_LIB)
+.PHONY: check-spares test-spares spare-misses spares-case check-spares-eco2 $(LEVELS:%=check-spares-%)
 
 # $(call spare_check,LEVEL,DEF,OPTIONS): ends with 1 on a cluster short of a cell or a register out of reach, and
 # with 2 when a file or line can't be read
-spare_check = python3 scripts/check_spares.py check --def $2 --settings flow/$1/settings.tcl \
-	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lib $(CELL_LIB) $3
+spare_check = python3 scripts/check_spares.py check --def $2 --settings flow/$1/settings.tcl $(SPARE_CELL_VIEWS) \
+	$(SPARE_MISSES_$1:%=--accepted %) $3
 
 check-spares: $(SPARE_LEVELS:%=check-spares-%)
 
@@ -516,22 +520,106 @@ $(LEVELS:%=check-spares-%): check-spares-%: build/%/6_final.done
 	mkdir -p $(CHECKS)
 	$(call spare_check,$*,build/$*/6_final.def,--summary $(CHECKS)/spares_$*.txt)
 
-# The case moves one of the partition's clusters away and takes a cell out of another
-SPARES_CASE := tests/cases/spares_event_partition_moved.txt
+# The list is written without the old one, so the check ends with 1 on the misses that it lists
+spare-misses: build/stub_finder/6_final.done
+	status=0; \
+	python3 scripts/check_spares.py check --def build/stub_finder/6_final.def --settings flow/stub_finder/settings.tcl \
+		$(SPARE_CELL_VIEWS) --list-misses $(SPARE_MISSES_stub_finder) > /dev/null || status=$$?; \
+	[ $$status -le 1 ] || { echo "spare-misses: the check ended with $$status"; exit 1; }
+	grep -c '^clk_' $(SPARE_MISSES_stub_finder)
+
+# Release 2.1's top is a metal-only change of the 2.0 top (SPARE_START_<top>). Every spare that the change leaves in
+# reserve must keep its 2.0 place, orientation and tie nets, and the reach of the clusters still whole is
+# reported by domain, not judged. The check reads both routed DEFs and builds neither, and TOP=stub_finder_eco2
+# makes it part of check-spares.
+SPARE_ECO_TOPS := stub_finder_eco2
+SPARE_START_stub_finder_eco2 := stub_finder
+.PHONY: $(SPARE_ECO_TOPS:%=check-spares-%)
+
+# $(call spare_eco,START LEVEL,DEF,OPTIONS): ends with 1 on a spare in reserve moved, changed or left open
+spare_eco = python3 scripts/check_spares.py eco --def $2 --start build/$1/6_final.def --settings flow/$1/settings.tcl \
+	$(SPARE_CELL_VIEWS) $3
+
+$(SPARE_ECO_TOPS:%=check-spares-%): check-spares-%:
+	mkdir -p $(CHECKS)
+	$(call spare_eco,$(SPARE_START_$*),build/$*/6_final.def,--summary $(CHECKS)/spares_$*.txt)
+
+check-spares-eco2: check-spares-stub_finder_eco2
+
+# Each case is planted into a copy of its level's routed DEF and checked in its mode, check or eco (against the
+# level's routed DEF as the start). The check must end with the case's status and print its "expect:" lines.
+SPARES_CASES := $(sort $(wildcard tests/cases/spares_*.txt))
 SPARES_FAULT := $(CHECKS)/test_spares
 
-test-spares: build/event_partition/6_final.done
+test-spares: build/event_partition/6_final.done build/stub_finder/6_final.done
+	test -n "$(SPARES_CASES)"
 	rm -rf $(SPARES_FAULT)
-	mkdir -p $(SPARES_FAULT)
-	python3 scripts/check_spares.py plant --case $(SPARES_CASE) --def build/event_partition/6_final.def \
-		--out $(SPARES_FAULT)/event_partition.def
-	status=0; \
-	$(call spare_check,event_partition,$(SPARES_FAULT)/event_partition.def,) > $(SPARES_FAULT)/check.log 2>&1 \
-		|| status=$$?; \
-	cat $(SPARES_FAULT)/check.log; \
-	if [ $$status -ne 1 ]; then echo "$(SPARES_CASE): the check ended with $$status, not with a failure"; exit 1; fi
-	grep -q '^# expect:' $(SPARES_CASE) || { echo "$(SPARES_CASE): no expect: line"; exit 1; }
-	sed -n 's/^# expect: *//p' $(SPARES_CASE) | while read -r line; do \
-		grep -qF -- "$$line" $(SPARES_FAULT)/check.log || { echo "$(SPARES_CASE): '$$line' not reported"; exit 1; }; \
+	for case in $(SPARES_CASES); do \
+		level=$$(sed -n 's/^# level: *//p' $$case); \
+		mode=$$(sed -n 's/^# mode: *//p' $$case); \
+		expected=$$(sed -n 's/^# status: *//p' $$case); \
+		[ -f build/$$level/6_final.def ] && { [ "$$mode" = check ] || [ "$$mode" = eco ]; } \
+			&& { [ "$$expected" = 0 ] || [ "$$expected" = 1 ]; } \
+			|| { echo "$$case: no level, mode or status line"; exit 1; }; \
+		dir=$(SPARES_FAULT)/$$(basename $$case .txt); \
+		mkdir -p $$dir; \
+		python3 scripts/check_spares.py plant --case $$case --def build/$$level/6_final.def --out $$dir/$$level.def; \
+		$(MAKE) --no-print-directory spares-case SPARES_CASE_MODE=$$mode SPARES_CASE_LEVEL=$$level SPARES_CASE_DIR=$$dir; \
+		status=$$(cat $$dir/status); \
+		grep -v '^accepted miss' $$dir/check.log; \
+		if [ "$$status" != "$$expected" ]; then echo "$$case: the check ended with $$status, not $$expected"; exit 1; fi; \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $$dir/check.log || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done; \
 	done
-	@echo "test-spares: the moved cluster and the missing cell were found"
+	@echo "test-spares: every case ended as expected and was reported"
+
+spares-case:
+	status=0; \
+	$(if $(filter eco,$(SPARES_CASE_MODE)),\
+		$(call spare_eco,$(SPARES_CASE_LEVEL),$(SPARES_CASE_DIR)/$(SPARES_CASE_LEVEL).def,),\
+		$(call spare_check,$(SPARES_CASE_LEVEL),$(SPARES_CASE_DIR)/$(SPARES_CASE_LEVEL).def,)) \
+		> $(SPARES_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	echo $$status > $(SPARES_CASE_DIR)/status
+
+# Partition views
+# The top's layout stages and its sign-off run must have read the partition views that stand in the build. Every
+# stage of the top hashes the views into its stamp and is redone when their content changes, but an own check run
+# without PARTITION_SIGNOFF writes them again from a parasitics-only run (flow/layout.mk), and nothing redoes the
+# sign-off run then. The check reads the stamps and the run's report and builds nothing.
+VIEWS_TOP_STAGES := 2_1_floorplan 2_2_scan 2_3_grid 3_1_gplace 3_2_place 4_cts 5_2_route 5_3_eco 6_final 6_final.gds
+VIEWS_STAMPS ?= $(VIEWS_TOP_STAGES:%=$(TOP_BUILD)/%.sha)
+VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_REPORT_stub_finder)
+PARTITION_VIEW_FILES := event_partition.lef $(LAYOUT_CORNERS:%=event_partition_%.lib)
+.PHONY: check-views test-views
+
+# $(call view_check,VIEWS,OPTIONS): ends with 1 on a view whose content differs from what a reader read, and with 2
+# when a stamp or the report is missing or lists none of the views
+view_check = python3 scripts/check_views.py --views $1 --recorded $(PARTITION_VIEWS) \
+	$(PARTITION_VIEW_FILES:%=--view %) $(VIEWS_STAMPS:%=--stamp %) \
+	--report $(VIEWS_SIGNOFF_REPORT) $2
+
+check-views:
+	mkdir -p $(CHECKS)
+	$(call view_check,$(PARTITION_VIEWS),--summary $(CHECKS)/views.txt)
+
+# The case rewrites the slow view with one output's arcs 5 ps later, as views from other parasitics would read
+VIEWS_CASE := tests/cases/views_partition_output_late.txt
+VIEWS_FAULT := $(CHECKS)/test_views
+
+test-views:
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)/views
+	cp $(PARTITION_VIEW_FILES:%=$(PARTITION_VIEWS)/%) $(VIEWS_FAULT)/views/
+	python3 scripts/liberty_ports.py plant --case $(VIEWS_CASE) --lib $(PARTITION_VIEWS)/event_partition_slow.lib \
+		--out $(VIEWS_FAULT)/views/event_partition_slow.lib
+	status=0; \
+	$(call view_check,$(VIEWS_FAULT)/views,) > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
+	cat $(VIEWS_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "$(VIEWS_CASE): the check ended with $$status, not with a difference"; exit 1; fi
+	grep -q '^# expect:' $(VIEWS_CASE) || { echo "$(VIEWS_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(VIEWS_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(VIEWS_FAULT)/check.log || { echo "$(VIEWS_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-views: the rewritten view was found"

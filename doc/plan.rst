@@ -387,9 +387,18 @@ There a block of four rows left two gcell edges in the east part of the lower ch
 global route, and five rows routed clean.
 
 The link domain at the top (328 registers: stub ports, FIFO read sides and the reply queue) takes the clusters of
-the two lattice cells that hold most of its registers (``spare_domains``), ``spare_link_01`` at x = 465 um and
-``spare_link_17`` at x = 1,116 um. Their flip-flops are on ``clk_link``, the link queue's synchronized reset and
-chain 8. The other 27 clusters have their flip-flops on ``clk_core``, the core reset and the chain of their place.
+the two lattice cells that hold most of its registers (``spare_domains``), ``spare_link_00`` at x = 328 um and
+``spare_link_17`` at x = 1,147 um (routed centres). Their flip-flops are on ``clk_link``, the link queue's
+synchronized reset and chain 8. The other 27 clusters have their flip-flops on ``clk_core``, the core reset and the
+chain of their place.
+
+Measured by clock domain, which release 2.0 did not do, the plan falls short of the reach at the top. The link
+registers span the FIFOs' read ports, stub ports and reset synchronizers from about x = 45 to 1,456 um, and two
+clusters leave 93 of the 328 between 300.4 and 715.6 um from a link cluster (worst ``u_port0.u_data.q[1]``). The
+lattice cell that became ``spare_link_17`` also held four core registers (``u_merge1``, ``u_tap1``), now 304.0 to
+318.3 um from a core cluster. ``runs/spare_misses_stub_finder.txt`` lists all 97 with their distances. A
+metal-only change cannot move a cluster, so only a revision in all layers can mend them, with more link clusters
+along the FIFOs and stub ports. The partition's 1,856 registers are all within 291.5 um of a core cluster.
 Clusters are named ``spare_<domain>_<number>``, and each cell after its cluster, cell and index
 (``spare_core_03_nand2_2_1``).
 

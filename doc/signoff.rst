@@ -35,8 +35,12 @@ Target                       What it checks                                     
 ``check-correlation``        flat timing against the top's sign-off on its worst  ``test-correlation``
                              paths, within 50 ps or explained
 ``check-spares``             every register of both levels has a whole cluster    ``test-spares``
-                             of spare cells within 300 um, and every cluster
-                             holds the whole mix
+                             of spare cells of its clock domain within 300 um
+                             (the top's listed link misses aside), and every
+                             cluster holds the whole mix; after a metal-only
+                             change, every spare in reserve is tied and in place
+``check-views``              the partition views in the build are those that the  ``test-views``
+                             top's layout stages and sign-off run read
 ============================ ==================================================== ==============================
 
 The checks read the final netlists, DEFs and GDS of both levels, so they follow the layout flow
@@ -45,8 +49,8 @@ run (``build/signoff/<level>/layout/final.v`` and ``parasitics/<corner>.spef``).
 it with its failing case.
 
 They judge the top built from the checkout (``build/stub_finder``), whose RTL holds the stub class filter, and
-the failing cases run on the same top. Release 2.0 runs eleven checks. Release 1.1 ran eight of them on its ECO
-top at its own commit (32bde64).
+the failing cases run on the same top. The checkout runs twelve checks, of which release 2.0 ran eleven
+(``check-views`` came later). Release 1.1 ran eight of them on its ECO top at its own commit (32bde64).
 
 Cell audit
 ----------
@@ -268,19 +272,89 @@ Spare cells
 -----------
 
 The sign-off command has no notion of spare cells, so ``check-spares`` reads each level's routed DEF
-(``build/<level>/6_final.def``) with ``scripts/check_spares.py``. It groups the cells named ``spare_*`` by cluster,
-fails where a cluster holds fewer of a cell than ``spare_mix`` of ``flow/<level>/settings.tcl`` asks or no tie,
-and measures from the centre of every register (every cell with a flip-flop in the slow Liberty, spares aside) to
-each cluster, taking the cluster's farthest cell centre (Manhattan distance, cell sizes from the LEF). It fails
-where the nearest cluster is farther than ``spare_reach``, and prints the cluster count and the worst distance. It
-ends with 1 on such a failure and with 2 on a component line that it cannot read, a count that differs from the
-DEF's header, a cell without a LEF size, or a DEF without registers or clusters. The spare flip-flops' clock, reset
-and chain are held by ``check-floorplan`` and ``check-scan`` like every other flip-flop's.
+(``build/<level>/6_final.def``) with ``scripts/check_spares.py``. It groups the cells named ``spare_*`` by cluster
+and fails where a cluster holds fewer of a cell than ``spare_mix`` of ``flow/<level>/settings.tcl`` asks or no tie.
+A cluster with the whole mix is whole.
 
-``test-spares`` copies the partition's routed DEF, moves the south-west cluster ``spare_core_00`` 700 um north and
-takes ``spare_core_03_xor2_1_0`` out (``tests/cases/spares_event_partition_moved.txt``). The check must fail on
-both. In the run of ``runs/spare_cells.rst`` it named the cluster without its XOR gate and 106 registers out of
-reach, the worst 466.7 um from a cluster.
+Reach is measured within each clock domain. The check follows the clock pin of every flip-flop (every cell with an
+``ff`` group in the slow Liberty) back through the DEF's nets, single-input cells (buffers, inverters) and the clock
+pins of clock gates to an input port, ``clk_core`` or ``clk_link``. A cluster's domain is that of its two spare
+flip-flops, which must agree with each other and with the cluster's name. On the 2.0 top the traced domain of every
+register agrees with the domain of its scan chain. From the centre of each register the check measures to every
+whole cluster of the register's domain, taking the cluster's farthest cell centre (Manhattan distance, cell sizes
+from the LEF), and prints the worst distance of each domain. A register whose nearest cluster is farther than
+``spare_reach`` fails unless the level's list of measured misses holds it (``SPARE_MISSES_<level>``,
+``runs/spare_misses_stub_finder.txt`` at the top, 93 link and four core registers of release 2.0), and the list
+fails in turn on a register that is now in reach or farther than listed. ``make spare-misses`` writes the list again from the
+routed top. The check ends with 1 on any of these failures and with 2 on a component line that it cannot read, a
+count that differs from the DEF's header, a cell without a LEF size, a clock that passes any other cell or reaches
+no input port, a net without exactly one driver, or a DEF without registers or clusters. The spare flip-flops'
+clock, reset and chain are held by ``check-floorplan`` and ``check-scan`` like every other flip-flop's.
+
+A metal-only change of the top (release 2.1) is checked in the ``eco`` mode, on its routed DEF against the 2.0 top's
+(``make check-spares TOP=stub_finder_eco2``, or ``check-spares-eco2`` alone). A spare is used once one of its pins
+is on another net than in 2.0, unless an input has only moved to another tie net, or once its 2.0 net reaches a cell
+outside the spares. A cluster with a used or missing cell is no longer whole. Every other spare must keep its 2.0
+cell, place and orientation, and no spare input may be open, or the check fails. The worst reach of each domain to
+the clusters still whole and every register past 300 um are then printed as figures, not held to a limit.
+
+On the 2.0 build:
+
+=============================== ====================== ============= =========================================
+Level and domain                Registers and clusters Worst reach   Registers past 300 um
+=============================== ====================== ============= =========================================
+``event_partition``, clk_core   1,856, 12              291.5 um      none
+``stub_finder``, clk_core       2,060, 27              318.3 um      4, from 304.0 um (the check fails)
+``stub_finder``, clk_link       328, 2                 715.6 um      93, from 300.4 um (listed)
+=============================== ====================== ============= =========================================
+
+The four core registers (``u_merge1.second_dropped_reg[0]``, ``[3]`` and ``[4]`` and ``u_tap1.u_word.q[59]``) stand
+in the lattice cell whose cluster became ``spare_link_17``, 116 to 223 um from it, so the top fails the check
+measured by domain. The link misses are the stub port registers under the FIFOs (57, up to 715.6 um from
+``spare_link_17`` in ``u_port0``), 32 FIFO registers, most of them ``u_fifo1``'s write pointer synchronizers, and
+four stages of the link reset synchronizers. Only a new placement can bring them within reach.
+
+``test-spares`` plants each case ``tests/cases/spares_*.txt`` into a copy of its level's routed DEF, runs the check
+in the case's mode and requires the case's exit status and its ``expect:`` lines:
+
+======================================= ===== ================================================ ====================
+Case                                    Mode  Change to the routed DEF                         Result
+======================================= ===== ================================================ ====================
+``spares_event_partition_moved``        check ``spare_core_00`` 700 um north, the XOR gate of  fails on both
+                                              ``spare_core_03`` removed
+``spares_stub_finder_link_moved``       check ``spare_link_00`` 1,400 um east, among the core  fails on link
+                                              clusters                                         registers with only
+                                                                                               core clusters in
+                                                                                               reach
+``spares_stub_finder_eco_used``         eco   the NAND gate and a flip-flop of                 passes, with
+                                              ``spare_core_05`` on a functional net            ``spare_core_05``
+                                                                                               not whole
+``spares_stub_finder_eco_moved``        eco   the NAND gate as above, an inverter of           fails on both
+                                              ``spare_core_07`` one site east, input B of a
+                                              NOR gate of ``spare_core_09`` off its tie net
+======================================= ===== ================================================ ====================
+
+In the link case ``u_port1.u_data.q[30]``, 40.7 um from ``spare_core_28`` and 298.8 um from ``spare_link_00``
+before the move, ends 1,275.9 um from a link cluster.
+
+Partition views
+---------------
+
+The top's layout and sign-off read the partition's views (``build/event_partition/views``). Every layout stage of
+the top hashes them into its stamp, so a change of their content redoes the top from its floorplan on, and a rewrite
+with the same content redoes nothing. The sign-off run is no make stage, though. An own check run alone, without
+``make signoff``'s ``PARTITION_SIGNOFF``, writes the views again from a parasitics-only sign-off run of the
+partition (``flow/layout.mk``), and views with new content would leave the top's sign-off behind. ``check-views``
+(``scripts/check_views.py``) compares the SHA-256 of each view with the hashes in the top's stage stamps (floorplan
+to GDS, ``build/stub_finder/*.sha``) and among the inputs of the top's sign-off report, and fails on any difference.
+It ends with 2 when a stamp or the report is missing or names none of the views. It runs last in ``make
+signoff-checks``, after the checks whose prerequisites can write the views. ``test-views`` rewrites the slow view
+with the clock-to-output arcs of ``stub_data[4]`` 5 ps later (``tests/cases/views_partition_output_late.txt``), and
+the check must fail on the nine stages and the sign-off run that read it.
+
+On the 2.0 build we wrote the views twice more, from the partition's whole run and from its parasitics-only run.
+Both sets came out byte-identical to each other and to the views that the top's stamps and sign-off report name,
+since the two runs' SPEF files differ only in their date line. ``make signoff`` therefore rebuilds nothing for them.
 
 Results
 -------

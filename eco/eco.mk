@@ -45,7 +45,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds.sha
 signoff-checks-eco2: eco-layout eco-sources
 	$(MAKE) --no-print-directory signoff-checks TOP=stub_finder_eco2 CHECKS=build/checks_eco2 \
 		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) check-eco-pins" \
-		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt XCHECK_RTL="$(ECO_RTL)"
+		TOP_CLOCK_REPORT=$(ECO_DIR)/reports/6_final_clock.rpt XCHECK_RTL="$(ECO_RTL)" \
+		VIEWS_STAMPS="$(VIEWS_TOP_STAGES:%=$(ECO_BASE)/%.sha) $(ECO_DIR)/6_final.sha $(ECO_DIR)/6_final.gds.sha"
 
 # Pins of the change: every released pin keeps its net or moves as the table lists, and every row holds
 .PHONY: check-eco-pins test-eco-pins

@@ -12,7 +12,7 @@ ECO_SIGNOFF := build/signoff/stub_finder_eco2
 ECO_HANDOFF_TOP_FILES := $(ECO_HANDOFF_TOP)/stub_finder.gds $(ECO_HANDOFF_TOP)/stub_finder.lef \
 	$(LAYOUT_CORNERS:%=$(ECO_HANDOFF_TOP)/stub_finder_%.lib) $(ECO_HANDOFF_TOP)/stub_finder.v \
 	$(ECO_HANDOFF_TOP)/stub_finder_physical.v $(LAYOUT_CORNERS:%=$(ECO_HANDOFF_TOP)/stub_finder_%.spef) \
-	$(HANDOFF_MODES:%=$(ECO_HANDOFF_TOP)/stub_finder_%.sdc)
+	$(HANDOFF_MODES:%=$(ECO_HANDOFF_TOP)/stub_finder_%.sdc) $(ECO_HANDOFF_TOP)/stub_finder_spares.txt
 ECO_HANDOFF_PARTITION_FILES := $(patsubst $(HANDOFF)/event_partition/%,$(ECO_HANDOFF_PARTITION)/%,\
 	$(call handoff_files,event_partition))
 ECO_HANDOFF_SDC_CHECKS := $(HANDOFF_MODES:%=$(ECO_HANDOFF_WORK)/%_standalone.pass)
@@ -36,6 +36,15 @@ handoff-eco2: $(ECO_HANDOFF)/MANIFEST.txt
 $(ECO_HANDOFF_TOP)/stub_finder.gds: $(ECO_DIR)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# Spare-cell map: the cells that the change used are marked with their new nets, written by the spare check of
+# the change, which must pass
+$(ECO_HANDOFF_TOP)/stub_finder_spares.txt: $(ECO_DIR)/6_final.done $(ECO_BASE)/6_final.done scripts/check_spares.py \
+		flow/stub_finder/settings.tcl
+	mkdir -p $(@D)
+	$(call spare_eco,stub_finder,$(ECO_DIR)/6_final.def,--map $@.new) > $(ECO_DIR)/handoff_spares.log \
+		|| { tail -n 5 $(ECO_DIR)/handoff_spares.log; exit 1; }
+	mv -f $@.new $@
 
 # Netlists
 $(ECO_HANDOFF_TOP)/stub_finder.v $(ECO_HANDOFF_TOP)/stub_finder_physical.v &: $(ECO_DIR)/6_final.done \

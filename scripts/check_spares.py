@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a routed level: their mix, their reach to every register, and the spare-cell map."""
+"""Spare cell clusters of a routed level: their mix, their reach to the registers of their clock domain, what a
+metal-only change left of them, and the spare-cell map."""
 
 import argparse
 import re
@@ -13,7 +14,9 @@ COMPONENT = re.compile(
     r"(?:\s+\+\s+(PLACED|FIXED|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?)?"
     r"(?:\s+\+\s+HALO\s+[\d\s]+)?\s*;\s*$"
 )
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ROTATED = {"E", "W", "FE", "FW"}
+LONGEST_CLOCK_PATH = 200
 
 
 class Unread(Exception):
@@ -50,57 +53,161 @@ def read_sizes(paths):
     return sizes
 
 
-def read_flops(path):
-    """Cells of a Liberty file that hold an ff group"""
-    flops = set()
-    cell = None
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
-        if found:
-            cell = found.group(1)
-        elif cell and re.match(r"\s*ff\s*\(", line):
-            flops.add(cell)
-    if not flops:
-        raise Unread(f"{path}: no flip-flop cells")
-    return flops
+class Library:
+    """Pin directions, flip-flop clocks and clock gates of a cell Liberty"""
+
+    def __init__(self, path):
+        self.directions = defaultdict(dict)
+        self.flop_clocks = {}
+        self.gate_clocks = {}
+        depth = 0
+        cell = pin = None
+        cell_depth = pin_depth = ff_depth = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', line)
+            if found and cell is None:
+                cell, cell_depth = found.group(1), depth
+            elif cell and pin is None and ff_depth is None:
+                found = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', line)
+                if found and depth == cell_depth + 1:
+                    pin, pin_depth = found.group(1), depth
+                elif re.match(r"\s*ff\s*\(", line) and depth == cell_depth + 1:
+                    ff_depth = depth
+            elif pin is not None:
+                found = re.match(r'\s*direction\s*:\s*"?(\w+)"?', line)
+                if found and depth == pin_depth + 1:
+                    self.directions[cell][pin] = found.group(1)
+                if re.match(r"\s*clock_gate_clock_pin\s*:\s*true", line):
+                    self.gate_clocks[cell] = pin
+            elif ff_depth is not None:
+                found = re.match(r'\s*clocked_on\s*:\s*"?([^";\s]+)"?', line)
+                if found:
+                    self.flop_clocks[cell] = found.group(1)
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if ff_depth is not None and depth <= ff_depth:
+                ff_depth = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+        if not self.flop_clocks:
+            raise Unread(f"{path}: no flip-flop cells")
+
+    def inputs(self, master):
+        return [pin for pin, direction in self.directions.get(master, {}).items() if direction == "input"]
+
+    def is_output(self, master, pin):
+        return self.directions.get(master, {}).get(pin) == "output"
 
 
-def read_components(path):
-    """Name, master and placement of every component, and the DEF's units"""
-    units = None
-    declared = None
-    components = []
-    inside = False
-    pending = ""
-    with open(path) as handle:
-        for line in handle:
-            if not inside:
-                found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-                if found:
-                    units = int(found.group(1))
-                found = re.match(r"\s*COMPONENTS (\d+) ;", line)
-                if found:
-                    declared = int(found.group(1))
-                    inside = True
+class Design:
+    """Components, nets and port directions of a DEF"""
+
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.components = []
+        self.masters = {}
+        self.places = {}
+        self.nets = {}
+        self.pin_nets = defaultdict(dict)
+        self.port_directions = {}
+        declared = {}
+        section = None
+        pending = ""
+        net = None
+        header = False
+        with open(path) as handle:
+            for line in handle:
+                stripped = line.strip()
+                if section is None:
+                    found = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+                    if found:
+                        self.units = int(found.group(1))
+                    found = re.match(r"(COMPONENTS|PINS|NETS) (\d+) ;", stripped)
+                    if found:
+                        section = found.group(1)
+                        declared[section] = int(found.group(2))
+                    continue
+                if stripped == f"END {section}":
+                    section = None
+                    continue
+                if section == "COMPONENTS":
+                    pending += " " + stripped
+                    if not pending.rstrip().endswith(";"):
+                        continue
+                    self.add_component(pending)
+                    pending = ""
+                elif section == "PINS":
+                    found = re.match(r"-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+)", stripped)
+                    if found:
+                        self.port_directions[found.group(1).replace("\\", "")] = found.group(2)
+                else:
+                    if stripped.startswith("- "):
+                        net = stripped.split()[1].replace("\\", "")
+                        if net in self.nets:
+                            raise Unread(f"{path}: net {net} twice")
+                        self.nets[net] = []
+                        header = True
+                        stripped = stripped[2:].split(None, 1)[1] if len(stripped.split()) > 2 else ""
+                    if header:
+                        part = re.split(r"(?:^|\s)[+;]", stripped, maxsplit=1)
+                        for inst, pin in CONNECTION.findall(part[0]):
+                            inst = inst.replace("\\", "")
+                            self.nets[net].append((inst, pin))
+                            if inst != "PIN":
+                                self.pin_nets[inst][pin] = net
+                        if len(part) > 1:
+                            header = False
+        if self.units is None or "COMPONENTS" not in declared:
+            raise Unread(f"{path}: no UNITS or COMPONENTS section")
+        if len(self.components) != declared["COMPONENTS"]:
+            raise Unread(f"{path}: {len(self.components)} components read, {declared['COMPONENTS']} declared")
+        if len(self.nets) != declared.get("NETS", -1):
+            raise Unread(f"{path}: {len(self.nets)} nets read, {declared.get('NETS')} declared")
+
+    def add_component(self, text):
+        found = COMPONENT.match(text)
+        if not found:
+            raise Unread(f"{self.path}: component line not read: {text.strip()}")
+        name, master, status, x, y, orient = found.groups()
+        if status not in ("PLACED", "FIXED", "COVER"):
+            raise Unread(f"{self.path}: {name} is not placed")
+        name = name.replace("\\", "")
+        self.components.append((name, master, int(x), int(y), orient))
+        self.masters[name] = master
+        self.places[name] = (int(x), int(y), orient)
+
+    def driver(self, net, library):
+        drivers = []
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                if self.port_directions.get(pin) == "INPUT":
+                    drivers.append((inst, pin))
+            elif library.is_output(self.masters.get(inst), pin):
+                drivers.append((inst, pin))
+        if len(drivers) != 1:
+            raise Unread(f"{self.path}: net {net} has {len(drivers)} drivers that the Liberty or the ports name")
+        return drivers[0]
+
+    def clock_root(self, inst, pin, library):
+        """The input port that a clock pin is driven from, through single-input cells and clock gates"""
+        for _ in range(LONGEST_CLOCK_PATH):
+            net = self.pin_nets[inst].get(pin)
+            if net is None:
+                raise Unread(f"{self.path}: {inst}/{pin} has no clock net")
+            driver, output = self.driver(net, library)
+            if driver == "PIN":
+                return output
+            master = self.masters[driver]
+            if master in library.gate_clocks:
+                inst, pin = driver, library.gate_clocks[master]
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
-            pending += " " + line.strip()
-            if not pending.rstrip().endswith(";"):
-                continue
-            found = COMPONENT.match(pending)
-            if not found:
-                raise Unread(f"{path}: component line not read: {pending.strip()}")
-            name, master, status, x, y, orient = found.groups()
-            if status not in ("PLACED", "FIXED", "COVER"):
-                raise Unread(f"{path}: {name} is not placed")
-            components.append((name.replace("\\", ""), master, int(x), int(y), orient))
-            pending = ""
-    if units is None or declared is None:
-        raise Unread(f"{path}: no UNITS or COMPONENTS section")
-    if len(components) != declared:
-        raise Unread(f"{path}: {len(components)} components read, {declared} declared")
-    return units, components
+            inputs = library.inputs(master)
+            if len(inputs) != 1:
+                raise Unread(f"{self.path}: the clock of {inst}/{pin} passes {master} {driver}")
+            inst, pin = driver, inputs[0]
+        raise Unread(f"{self.path}: the clock of {inst}/{pin} passes over {LONGEST_CLOCK_PATH} cells")
 
 
 def centre(component, sizes, units):
@@ -113,29 +220,101 @@ def centre(component, sizes, units):
     return x / units + width / 2, y / units + height / 2
 
 
-def analyse(arguments):
-    mix, tie, reach = read_settings(arguments.settings)
-    sizes = read_sizes(arguments.lef)
-    flops = read_flops(arguments.lib)
-    units, components = read_components(arguments.def_file)
+def cluster_of(name):
+    found = SPARE_NAME.match(name)
+    if not found:
+        raise Unread(f"spare cell {name} has no cluster in its name")
+    return f"spare_{found.group(1)}_{found.group(2)}", "clk_" + found.group(1)
 
+
+def group_clusters(design):
     clusters = defaultdict(list)
-    registers = []
-    for component in components:
-        name, master = component[0], component[1]
-        if name.startswith("spare_"):
-            found = SPARE_NAME.match(name)
-            if not found:
-                raise Unread(f"spare cell {name} has no cluster in its name")
-            domain, number = found.group(1), found.group(2)
-            clusters[f"spare_{domain}_{number}"].append(component)
-        elif master in flops:
-            registers.append(component)
-    if not registers:
-        raise Unread(f"{arguments.def_file}: no registers")
-    if not clusters:
-        raise Unread(f"{arguments.def_file}: no spare clusters")
+    for component in design.components:
+        if component[0].startswith("spare_"):
+            clusters[cluster_of(component[0])[0]].append(component)
+    return clusters
 
+
+def registers_by_domain(design, library, spares):
+    """Every flip-flop that is not a spare in reserve, with the port that clocks it"""
+    registers = []
+    for component in design.components:
+        name, master = component[0], component[1]
+        if master in library.flop_clocks and name not in spares:
+            registers.append((component, design.clock_root(name, library.flop_clocks[master], library)))
+    if not registers:
+        raise Unread(f"{design.path}: no registers")
+    return registers
+
+
+def cluster_domains(design, library, clusters, failures):
+    """The port that clocks a cluster's spare flip-flops, which must agree with each other and with its name"""
+    domains = {}
+    for cluster, members in sorted(clusters.items()):
+        roots = {design.clock_root(name, library.flop_clocks[master], library)
+                 for name, master, *_ in members if master in library.flop_clocks}
+        named = cluster_of(members[0][0])[1]
+        if len(roots) > 1:
+            failures.append(f"FAIL domain: the flip-flops of {cluster} are on {' and '.join(sorted(roots))}")
+        elif roots and roots != {named}:
+            failures.append(f"FAIL domain: {cluster} is named for {named} and its flip-flops are on {roots.pop()}")
+        elif roots:
+            domains[cluster] = roots.pop()
+    return domains
+
+
+def measure_reach(registers, clusters, domains, sizes, units):
+    """For each register, the nearest whole cluster of its domain, by the cluster's farthest cell"""
+    centres = {cluster: [centre(component, sizes, units) for component in clusters[cluster]] for cluster in domains}
+    reach = []
+    for register, domain in registers:
+        x, y = centre(register, sizes, units)
+        distances = {
+            cluster: max(abs(x - cx) + abs(y - cy) for cx, cy in points)
+            for cluster, points in centres.items() if domains[cluster] == domain
+        }
+        if distances:
+            nearest = min(distances, key=distances.get)
+            reach.append((domain, register[0], distances[nearest], nearest))
+        else:
+            reach.append((domain, register[0], float("inf"), None))
+    return reach
+
+
+def reach_lines(reach, domains, reach_limit):
+    lines = []
+    for domain in sorted({item[0] for item in reach}):
+        own = [item for item in reach if item[0] == domain]
+        worst = max(own, key=lambda item: item[2])
+        count = sum(1 for cluster in domains if domains[cluster] == domain)
+        misses = sum(1 for item in own if item[2] > reach_limit)
+        where = f"{worst[1]}, {worst[3]}" if worst[3] else f"{worst[1]}, no whole {domain} cluster"
+        lines.append(f"worst {domain} register-to-cluster distance {worst[2]:.1f} um ({where}), "
+                     f"{len(own)} registers, {count} whole clusters, {misses} past {reach_limit:.0f} um")
+    return lines
+
+
+def miss_line(item):
+    domain, register, distance, cluster = item
+    if cluster is None:
+        return f"{domain} {register} has no whole {domain} cluster"
+    return f"{domain} {register} {distance:.1f} um from {cluster}"
+
+
+def read_accepted(path):
+    """Registers accepted out of reach: domain, register and distance in um, one a line"""
+    accepted = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            raise Unread(f"{path}:{number}: not domain, register and distance")
+        accepted[words[1]] = (words[0], float(words[2]))
+    return accepted
+
+
+def mix_failures(clusters, mix, tie):
     failures = []
     for cluster, members in sorted(clusters.items()):
         counts = Counter(component[1] for component in members)
@@ -144,52 +323,197 @@ def analyse(arguments):
                 failures.append(f"FAIL mix: {cluster} has {counts[master]} {master}, needs {count}")
         if counts[tie] == 0:
             failures.append(f"FAIL mix: {cluster} has no {tie}")
+    return failures
 
-    # A register's distance to a cluster is that of the cluster's farthest cell
-    cluster_centres = {
-        cluster: [centre(component, sizes, units) for component in members] for cluster, members in clusters.items()
-    }
-    worst = (0.0, None, None)
-    out_of_reach = []
-    for register in registers:
-        x, y = centre(register, sizes, units)
-        distances = {
-            cluster: max(abs(x - cx) + abs(y - cy) for cx, cy in centres)
-            for cluster, centres in cluster_centres.items()
-        }
-        nearest = min(distances, key=distances.get)
-        if distances[nearest] > worst[0]:
-            worst = (distances[nearest], register[0], nearest)
-        if distances[nearest] > reach:
-            out_of_reach.append((distances[nearest], register[0], nearest))
-    for distance, register, cluster in sorted(out_of_reach, reverse=True)[: arguments.worst]:
-        failures.append(f"FAIL reach: {register} is {distance:.1f} um from the nearest whole cluster ({cluster}), "
-                        f"over {reach:.0f} um")
-    if len(out_of_reach) > arguments.worst:
-        failures.append(f"FAIL reach: {len(out_of_reach)} registers out of reach in all")
 
-    by_domain = Counter(cluster.split("_")[1] for cluster in clusters)
-    spare_cells = sum(len(members) for members in clusters.values())
+def whole(members, mix, tie):
+    counts = Counter(component[1] for component in members)
+    return counts[tie] > 0 and all(counts[master] >= count for master, count in mix.items())
+
+
+def analyse(arguments):
+    mix, tie, reach_limit = read_settings(arguments.settings)
+    sizes = read_sizes(arguments.lef)
+    library = Library(arguments.lib)
+    design = Design(arguments.def_file)
+    units = design.units
+
+    clusters = group_clusters(design)
+    if not clusters:
+        raise Unread(f"{arguments.def_file}: no spare clusters")
+    spares = {component[0] for members in clusters.values() for component in members}
+    registers = registers_by_domain(design, library, spares)
+
+    failures = mix_failures(clusters, mix, tie)
+    domains = cluster_domains(design, library, clusters, failures)
+    domains = {cluster: domain for cluster, domain in domains.items() if whole(clusters[cluster], mix, tie)}
+    reach = measure_reach(registers, clusters, domains, sizes, units)
+
+    # A miss fails unless the level's list of measured misses holds it, at no more than its listed distance. The
+    # list records what a layout in all layers left; a metal-only change can't move a cluster.
+    register_domains = Counter(domain for _, domain in registers)
+    accepted = read_accepted(arguments.accepted) if arguments.accepted else {}
+    misses = sorted((item for item in reach if item[2] > reach_limit), key=lambda item: -item[2])
+    for domain in sorted(register_domains):
+        new = [item for item in misses if item[0] == domain and item[1] not in accepted]
+        for item in new[: arguments.worst]:
+            failures.append(f"FAIL reach: {miss_line(item)}, over {reach_limit:.0f} um")
+        if len(new) > arguments.worst:
+            failures.append(f"FAIL reach: {len(new)} {domain} registers out of reach of their domain's clusters")
+    if arguments.list_misses:
+        write_misses(arguments.list_misses, arguments.def_file, misses)
+    measured = {item[1]: item for item in reach}
+    for register, (domain, distance) in sorted(accepted.items()):
+        item = measured.get(register)
+        if item is None or item[0] != domain:
+            failures.append(f"FAIL accepted: {register} is no {domain} register of this level")
+        elif item[2] <= reach_limit:
+            failures.append(f"FAIL accepted: {register} is listed but stands {item[2]:.1f} um from {item[3]}")
+        elif item[2] > distance + arguments.tolerance:
+            failures.append(f"FAIL accepted: {miss_line(item)}, farther than the {distance:.1f} um listed")
+
+    by_domain = Counter(cluster_of(members[0][0])[1] for members in clusters.values())
     lines = [
         f"level {arguments.def_file}",
         f"spare clusters {len(clusters)} ("
         + ", ".join(f"{count} {domain}" for domain, count in sorted(by_domain.items()))
-        + f"), {spare_cells} cells",
-        f"registers {len(registers)}, reach {reach:.0f} um",
-        f"worst register-to-cluster distance {worst[0]:.1f} um ({worst[1]}, {worst[2]})",
+        + f"), {len(spares)} cells, {len(domains)} whole",
+        f"registers {len(registers)} ("
+        + ", ".join(f"{count} {domain}" for domain, count in sorted(register_domains.items()))
+        + f"), reach {reach_limit:.0f} um",
     ]
+    lines += reach_lines(reach, domains, reach_limit)
+    lines += [f"accepted miss {miss_line(item)}" for item in misses if item[1] in accepted]
     lines += failures
     lines.append(("FAIL" if failures else "PASS") + f" spares: {len(failures)} failures")
 
     if arguments.map:
-        write_map(arguments.map, clusters, sizes, units)
+        write_map(arguments.map, clusters, domains, units)
     return lines, 1 if failures else 0
 
 
-def write_map(path, clusters, sizes, units):
+# Metal-only change
+# A spare stays in reserve while every pin keeps its 2.0 net, or an input moves to another tie net, and no output's
+# net gains a load outside the spares. Anything else makes it used, and its cluster is then no longer whole.
+def spare_use(name, start, eco, library, tie_nets):
+    master = start.masters[name]
+    inputs = set(library.inputs(master))
+    before = start.pin_nets.get(name, {})
+    after = eco.pin_nets.get(name, {})
+    used = []
+    opened = []
+    for pin in sorted(set(before) | set(after)):
+        old, new = before.get(pin), after.get(pin)
+        if new is None:
+            if pin in inputs:
+                opened.append(pin)
+            else:
+                used.append(f"{pin} off {old}")
+        elif new == old and pin not in inputs:
+            added = set(eco.nets[new]) - set(start.nets.get(old, []))
+            outside = sorted(f"{inst}/{other}" for inst, other in added if not inst.startswith("spare_"))
+            if outside:
+                used.append(f"{pin} on {new}, which now reaches {outside[0]}")
+        elif new != old and not (pin in inputs and new in tie_nets):
+            used.append(f"{pin} on {new}")
+    return used, opened
+
+
+def analyse_eco(arguments):
+    mix, tie, reach_limit = read_settings(arguments.settings)
+    sizes = read_sizes(arguments.lef)
+    library = Library(arguments.lib)
+    start = Design(arguments.start)
+    eco = Design(arguments.def_file)
+    if start.units != eco.units:
+        raise Unread(f"{arguments.def_file} and {arguments.start} differ in their units")
+
+    start_clusters = group_clusters(start)
+    if not start_clusters:
+        raise Unread(f"{arguments.start}: no spare clusters")
+    tie_nets = {net for net, pins in eco.nets.items() if any(eco.masters.get(inst) == tie for inst, _ in pins)}
+    failures = []
+    lost = []
+    used = {}
+    for cluster, members in sorted(start_clusters.items()):
+        for name, master, x, y, orient in sorted(members):
+            if name not in eco.masters:
+                lost.append(name)
+                continue
+            if eco.masters[name] != master:
+                failures.append(f"FAIL changed: {name} is {eco.masters[name]}, was {master}")
+            if eco.places[name] != (x, y, orient):
+                ex, ey, eorient = eco.places[name]
+                failures.append(f"FAIL moved: {name} at {ex / eco.units:.3f} {ey / eco.units:.3f} {eorient}, "
+                                f"was {x / start.units:.3f} {y / start.units:.3f} {orient}")
+            pins, opened = spare_use(name, start, eco, library, tie_nets)
+            for pin in opened:
+                failures.append(f"FAIL untied: {name}/{pin} is open, was on {start.pin_nets[name][pin]}")
+            if pins:
+                used[name] = pins
+
+    # Clusters still whole: every cell of 2.0 there and in reserve, with the mix complete
+    reserve = {name: component for name, component in ((c[0], c) for c in eco.components)
+               if name.startswith("spare_") and name not in used}
+    clusters = defaultdict(list)
+    for name, component in reserve.items():
+        clusters[cluster_of(name)[0]].append(component)
+    broken = {cluster for cluster, members in start_clusters.items()
+              if any(component[0] in used or component[0] in lost for component in members)}
+    intact = {cluster: clusters[cluster] for cluster in start_clusters
+              if cluster not in broken and whole(clusters[cluster], mix, tie)}
+    domains = cluster_domains(eco, library, intact, failures)
+    registers = registers_by_domain(eco, library, set(reserve))
+    reach = measure_reach(registers, intact, domains, sizes, eco.units)
+    misses = sorted((item for item in reach if item[2] > reach_limit), key=lambda item: -item[2])
+
+    spare_count = sum(len(members) for members in start_clusters.values())
+    lines = [
+        f"level {arguments.def_file}, started from {arguments.start}",
+        f"spare cells {spare_count} in {len(start_clusters)} clusters: {len(used)} used, {len(lost)} gone, "
+        f"{spare_count - len(used) - len(lost)} in reserve",
+    ]
+    lines += [f"used {name}: {'; '.join(pins)}" for name, pins in sorted(used.items())]
+    lines += [f"gone {name}" for name in lost]
+    not_whole = sorted(set(start_clusters) - set(domains))
+    lines.append(f"whole clusters {len(domains)} of {len(start_clusters)}"
+                 + (f", not whole: {' '.join(not_whole)}" if not_whole else ""))
+    lines.append(f"registers {len(registers)}, reach {reach_limit:.0f} um (reported, not a limit here)")
+    lines += reach_lines(reach, domains, reach_limit)
+    lines += [f"past reach {miss_line(item)}" for item in misses]
+    lines += failures
+    lines.append(("FAIL" if failures else "PASS") + f" spares after the change: {len(failures)} failures")
+
+    # The map of every 2.0 spare, marked in reserve or with the nets of a used cell
+    if arguments.map:
+        placed = {component[0]: component for component in eco.components}
+        rows = ["# cluster domain instance cell x_um y_um orientation use (lower left corner, from the routed DEF;",
+                "# a used cell lists each pin on its new net)"]
+        for cluster, members in sorted(start_clusters.items()):
+            for member in sorted(members):
+                domain = cluster_of(member[0])[1]
+                name, master, x, y, orient = placed.get(member[0], member)
+                use = "used " + ",".join(pin.replace(" on ", "=") for pin in used[name]) if name in used else (
+                    "gone" if name in lost else "reserve")
+                rows.append(f"{cluster} {domain} {name} {master} {x / eco.units:.3f} {y / eco.units:.3f} {orient} "
+                            + use.replace("; ", ","))
+        Path(arguments.map).write_text("\n".join(rows) + "\n")
+    return lines, 1 if failures else 0
+
+
+def write_misses(path, def_file, misses):
+    rows = [f"# Registers of {def_file} farther than the reach from every whole cluster of their clock domain,",
+            "# written by make spare-misses. The spare check fails on a miss that is not listed, on a listed",
+            "# register in reach and on one farther than listed.",
+            "# domain register distance_um"]
+    rows += [f"{domain} {register} {distance:.1f}" for domain, register, distance, _ in misses]
+    Path(path).write_text("\n".join(rows) + "\n")
+
+
+def write_map(path, clusters, domains, units):
     rows = ["# cluster domain instance cell x_um y_um orientation (lower left corner, from the routed DEF)"]
     for cluster, members in sorted(clusters.items()):
-        domain = "clk_" + cluster.split("_")[1]
+        domain = domains.get(cluster, cluster_of(members[0][0])[1])
         for name, master, x, y, orient in sorted(members):
             rows.append(f"{cluster} {domain} {name} {master} {x / units:.3f} {y / units:.3f} {orient}")
     Path(path).write_text("\n".join(rows) + "\n")
@@ -197,8 +521,8 @@ def write_map(path, clusters, sizes, units):
 
 def check(arguments):
     try:
-        lines, status = analyse(arguments)
-    except (Unread, OSError, ValueError) as error:
+        lines, status = analyse_eco(arguments) if arguments.command == "eco" else analyse(arguments)
+    except (Unread, OSError, ValueError, KeyError) as error:
         print(f"FAIL spares: {error}")
         return 2
     text = "\n".join(lines)
@@ -208,10 +532,49 @@ def check(arguments):
     return status
 
 
+def edit_nets(lines, connects, disconnects):
+    """Moves the listed pins onto other nets, or off every net, in the DEF's NETS section"""
+    pins = {(inst, pin) for inst, pin, _ in connects} | disconnects
+    targets = defaultdict(list)
+    for inst, pin, net in connects:
+        targets[net].append((inst, pin))
+    found_pins = set()
+    found_nets = set()
+    inside = header = False
+    net = None
+    out = []
+    for line in lines:
+        if re.match(r"NETS \d+ ;", line):
+            inside = True
+        elif line.startswith("END NETS"):
+            inside = False
+        stripped = line.strip()
+        if inside and stripped.startswith("- "):
+            header = True
+            net = stripped.split()[1]
+        if inside and header:
+            for inst, pin in pins:
+                text = f" ( {inst} {pin} )"
+                if text in line:
+                    line = line.replace(text, "", 1)
+                    found_pins.add((inst, pin))
+            if stripped.startswith("- ") and net in targets:
+                found_nets.add(net)
+                line = line.replace(f"- {net}", f"- {net}" + "".join(f" ( {i} {p} )" for i, p in targets[net]), 1)
+            if re.search(r"(?:^|\s)[+;]", stripped):
+                header = False
+        out.append(line)
+    missing = [f"{inst}/{pin}" for inst, pin in disconnects - found_pins]
+    missing += [name for name in targets if name not in found_nets]
+    return out, missing
+
+
 def plant(arguments):
-    """Writes a copy of the DEF with the case's clusters moved and cells removed"""
+    """Writes a copy of the DEF with the case's clusters or cells moved, cells removed and pins rewired"""
     moves = {}
     removals = set()
+    connects = []
+    disconnects = set()
     for line in Path(arguments.case).read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -220,6 +583,10 @@ def plant(arguments):
             moves[words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "remove" and len(words) == 2:
             removals.add(words[1])
+        elif words[0] == "connect" and len(words) == 4:
+            connects.append((words[1], words[2], words[3]))
+        elif words[0] == "disconnect" and len(words) == 3:
+            disconnects.add((words[1], words[2]))
         else:
             print(f"{arguments.case}: line not read: {line}")
             return 2
@@ -243,13 +610,15 @@ def plant(arguments):
         if found:
             cluster = SPARE_NAME.match(found.group(2))
             key = cluster and f"spare_{cluster.group(1)}_{cluster.group(2)}"
+            key = found.group(2) if found.group(2) in moves else key
             if key in moves:
                 found_moves.add(key)
                 dx, dy = moves[key]
                 line = (found.group(1) + found.group(2) + found.group(3) + str(int(found.group(4)) + round(dx * units))
                         + found.group(5) + str(int(found.group(6)) + round(dy * units)) + found.group(7))
         out.append(line)
-    missing = (set(moves) - found_moves) | (removals - found_removals)
+    out, unfound = edit_nets(out, connects, disconnects)
+    missing = (set(moves) - found_moves) | (removals - found_removals) | set(unfound)
     if missing:
         print(f"{arguments.case}: not in {arguments.def_file}: {' '.join(sorted(missing))}")
         return 2
@@ -257,7 +626,8 @@ def plant(arguments):
     declared = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
     text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {declared - removed} ;", text, count=1, flags=re.M)
     Path(arguments.out).write_text(text)
-    print(f"planted: {len(found_moves)} clusters moved, {removed} cells removed, into {arguments.out}")
+    print(f"planted: {len(found_moves)} clusters or cells moved, {removed} cells removed, "
+          f"{len(connects)} pins moved and {len(disconnects)} opened, into {arguments.out}")
     return 0
 
 
@@ -265,19 +635,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     checking = commands.add_parser("check", help="mix and reach of the clusters in a routed DEF")
-    checking.add_argument("--def", dest="def_file", required=True)
-    checking.add_argument("--settings", required=True, help="the level's layout settings, with the spare mix")
-    checking.add_argument("--lef", action="append", default=[], required=True, help="LEF with the cell sizes")
-    checking.add_argument("--lib", required=True, help="cell Liberty, for the flip-flops")
-    checking.add_argument("--summary", help="file for the printed summary")
-    checking.add_argument("--map", help="file for the spare-cell map")
-    checking.add_argument("--worst", type=int, default=10, help="registers out of reach to list")
-    planting = commands.add_parser("plant", help="a copy of a DEF with clusters moved or cells removed")
+    changed = commands.add_parser("eco", help="spares in reserve after a metal-only change, and their reach")
+    for command in (checking, changed):
+        command.add_argument("--def", dest="def_file", required=True)
+        command.add_argument("--settings", required=True, help="the level's layout settings, with the spare mix")
+        command.add_argument("--lef", action="append", default=[], required=True, help="LEF with the cell sizes")
+        command.add_argument("--lib", required=True, help="cell Liberty, for flip-flops, clock gates and pins")
+        command.add_argument("--summary", help="file for the printed summary")
+    for command in (checking, changed):
+        command.add_argument("--map", help="file for the spare-cell map")
+    checking.add_argument("--worst", type=int, default=10, help="registers out of reach to list, by domain")
+    checking.add_argument("--accepted", help="registers accepted out of reach, as measured on a layout")
+    checking.add_argument("--tolerance", type=float, default=0.5, help="um an accepted miss may grow")
+    checking.add_argument("--list-misses", help="file for the misses, as --accepted reads")
+    changed.add_argument("--start", required=True, help="the routed DEF that the change started from")
+    planting = commands.add_parser("plant", help="a copy of a DEF with clusters moved, cells removed, pins rewired")
     planting.add_argument("--case", required=True)
     planting.add_argument("--def", dest="def_file", required=True)
     planting.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    return check(arguments) if arguments.command == "check" else plant(arguments)
+    return plant(arguments) if arguments.command == "plant" else check(arguments)
 
 
 if __name__ == "__main__":
