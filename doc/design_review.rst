@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reading it against the requireme
 through it. A second reading of the plan and the requirements added cases S1 to S5, and a hand-off review of the
 signed-off block added H1 to H7. The review of release 1.0 added H8 to H11, and the review of the stub class filter
 of release 1.1, read against the released RTL, added E1. The review of the plan for revision B (release 2.0) added
-B1 to B5, and the review of release 1.1 added H12 to H16. Each row gives the failing
+B1 to B5, and the review of release 1.1 added H12 to H16. The review of the plan for release 2.1 added C1 to C5, and
+the review of release 2.0 added H17 to H20. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -295,6 +296,79 @@ Findings
      - Release 2.0 runs both at its release commit: ``make extra-drc`` on both final GDS files and ``make
        test-checks``.
      - ``runs/release_2_0.rst``.
+   * - C1
+     - A patch of the RTL alone fails the bench's configuration case, which reads every address up to 0x4F after
+       reset and expects 0 at 0x4E, and whose random writes below 0x50 now clear all nine counters at 0x4F.
+     - high
+     - The RTL, model and bench changes are patches in ``eco/`` that make applies to a copy. The patched model knows
+       both registers, the old cases stay with the new expectations, and new cases clear at an event on each
+       counter, read in the next slot, clear at 0xFFFF and read the revision into a full reply queue.
+     - ``stub_finder_eco2``'s bench, coverage and mutants on the patched copy, and its gate simulation of the
+       change's netlist (``runs/release_2_1.rst``).
+   * - C2
+     - Judged by ``stub_finder``, the change's netlist would be compared with 2.0's RTL and synthesis and fail at
+       0x4E and 0x4F.
+     - high
+     - ``stub_finder_eco2`` reads the patched copy's design and synthesis, the change's DEF and GDS, with the same
+       locked limits and a ``[frozen]`` table started from the rebuilt 2.0 top. Its goals are 0 cells added,
+       removed, moved and resized and at most the 58 nets that the table names routed again. ``stub_finder`` keeps
+       judging the rebuilt 2.0 top.
+     - Both top configurations in the release run.
+   * - C3
+     - The write strobe is ``slot_judged & slot_good & (packet_type == 1)`` of about ten receiver registers, so a
+       register stage on the whole clear would land it one edge late, and a drop at that edge would count.
+     - high
+     - The strobe survived synthesis (``_00727_``, active low, and its buffered copies) and is tapped. Setup on
+       the new paths had 2.96 ns to spare, so nothing is registered and the clear lands in the judging cycle.
+     - The bench case with a FIFO held by a link reset and a drop at every edge, on the patched RTL and in gate
+       simulation of the change's netlist.
+   * - C4
+     - Every insertion moves a released pin: a counter's clear loads to the new gate, the reply register's D pins
+       of bits 9 and 0 to the read-data gates.
+     - high
+     - A released input pin moves only where the reconnection table (``eco/reconnect.tsv``) lists it, 44 in all.
+       Released output pins stay on their nets. The stage stops on any other move.
+     - ``frozen`` with ``base_layers`` and ``clock_tree``, the goals, and ``check-eco-pins`` with its two failing
+       cases.
+   * - C5
+     - The counters are clock gated by ``reset, clear or step``, so a clear that reaches only the zeroing leaves a
+       counter unchanged in a slot without an event. The all-clear net has more loads than the fanout limit of 8.
+     - medium
+     - Each counter's clear is taken at the one net that feeds both its clock gate's enable and its zeroing (checked
+       on the netlist for all nine), and the all-clear net is split by two ``buf_4`` cells into nets of three,
+       four and two loads. Drive-1 cells drive the short nets only.
+     - The bench case that clears ``count_framing`` in a slot without a framing error, ``electrical`` on the change's
+       top, and ``equiv`` against the patched RTL's synthesis.
+   * - H17
+     - The spare check held a register to a whole cluster of any clock domain. Measured by domain, 2.0's top leaves
+       93 link registers (up to 715.6 um) and four core registers (up to 318.3 um) out of reach.
+     - high
+     - ``check-spares`` measures reach within each domain, traced from each flip-flop's clock pin. The misses are
+       listed in ``runs/spare_misses_stub_finder.txt`` and only a new one fails. A revision in all layers must mend
+       them.
+     - ``test-spares`` (a link cluster moved away) and the release run's ``check-spares``.
+   * - H18
+     - The correlation left out the top's port paths, because flat timing picked the budgets' reference register
+       among the partitions' registers too.
+     - medium
+     - Flat timing picks each corner's reference as sign-off does and states output budgets as sign-off reads them.
+       The 20 worst paths from and to the ports join the table in each mode and corner.
+     - ``check-correlation`` on both tops, ``test-correlation`` with moved port budgets.
+   * - H19
+     - An own check run alone writes the partition's views again from a parasitics-only run, and nothing checked
+       that the top's layout and sign-off read the same views.
+     - medium
+     - ``check-views`` compares the views' SHA-256 with every stage stamp of the top and with the sign-off run's
+       inputs. Views written both ways were byte-identical on the 2.0 build.
+     - ``test-views`` (a slow view with one output 5 ps later).
+   * - H20
+     - The partition's clock tree went from 539 buffers (368 ``buf_8``) to 434 (86) with 1% more sinks, and its
+       power fell by 8%, for no known reason.
+     - medium
+     - Analysed, not changed. Without the spare step the 2.0 flow builds 1.0's tree byte for byte. The clusters move
+       registers by 12.8 um at the median, and the tree builder settles on a shallower tree, which gives up 0.07 ns
+       of register spread, 0.03 ns of hold at sign-off and 0.83 mW of clock power.
+     - ``runs/clock_tree_2_0.rst``.
 
 The review of release 1.1 also worked these cases through the plan and found them sound: the crossing-order rule (a
 write executed in slot n misses slot n - 1's entry and reaches slot n + 1's, also for writes in consecutive slots),

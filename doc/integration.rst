@@ -24,6 +24,20 @@ map, the scan chains are longer by the spare flip-flops (``Test`` below), and th
 the top was built and signed off with, come from the partition's sign-off parasitics. The port budgets are met as
 before (``check-liberty-ports``).
 
+Release 2.1 is handed off beside release 2.0, with the change's top over the unchanged partition in
+``build/handoff/release_2_1/`` (``make handoff``). Nothing changes at the pins, in the outline, the supply straps or
+the timing budgets, and the partition's files are 2.0's byte for byte. Two registers join the map, ``revision``
+(0x4E, reads 0x0201) and ``clear_counters`` (0x4F, ``doc/interface.rst``). The change is made in the metal layers
+alone: every cell, fill included, keeps its 2.0 master and place. Eight mask layers change, Metal2 to Metal5 and
+Via1 to Via4. Metal1, TopVia1 and TopMetal1 keep 2.0's shapes, as do all the layers below Metal1. The top's
+netlist, parasitics, timing models and constraints are new, and its spare map marks the 23 cells that the change
+used with their new nets::
+
+    spare_core_20_nor2_2_0 ... used A=_00727_,B=eco_match_4f_n,Y=eco_clear_all
+
+A used cell is no longer in reserve, and the three clusters that lost cells (``spare_core_06``, ``19`` and ``20``)
+no longer count as whole.
+
 Release 1.1 was handed off beside release 1.0, with the ECO's top over the unchanged partition in
 ``build/handoff/release_1_1/``, at its commit (32bde64).
 
