@@ -95,3 +95,25 @@ $(ECO_PICTURES) &: $(ECO_DIR)/6_final_eco.png.sha
 doc-pictures-eco2: $(ECO_PICTURES)
 	convert $(ECO_DIR)/6_final_eco.png -strip -resize 800x -colors 64 doc/images/stub_finder_eco2.png
 	convert $(ECO_DIR)/6_final_eco_zoom.png -strip -resize 900x -colors 64 doc/images/stub_finder_eco2_zoom.png
+
+# The kit's extra DRC rule groups on the change's GDS, from a copy of its configuration as for the levels
+.PHONY: extra-drc-stub_finder_eco2 extra-drc-config-stub_finder_eco2
+extra-drc: extra-drc-stub_finder_eco2
+
+extra-drc-config-stub_finder_eco2: extra-drc-config-stub_finder
+	sed -e 's|"signoff/stub_finder.settings.toml"|"$(EXTRA_DRC)/stub_finder.settings.toml"|' \
+		-e '/^design = /a patience = 8' signoff/stub_finder_eco2.toml > $(EXTRA_DRC)/stub_finder_eco2.toml
+	grep -qF '"$(EXTRA_DRC)/stub_finder.settings.toml"' $(EXTRA_DRC)/stub_finder_eco2.toml
+
+extra-drc-stub_finder_eco2: $(ECO_DIR)/6_final.gds extra-drc-config-stub_finder_eco2
+	$(SIGNOFF) run $(EXTRA_DRC)/stub_finder_eco2.toml --only drc -j $(EXTRA_DRC_CORES) \
+		--out build/signoff/stub_finder_eco2.extra_drc
+
+# Mask layers that the change moved: 2.0's and 2.1's top GDS compared layer by layer
+.PHONY: eco-masks
+eco-masks: $(ECO_DIR)/masks.tsv
+
+$(ECO_DIR)/masks.tsv: $(ECO_DIR)/6_final.gds $(ECO_BASE)/6_final.gds scripts/compare_masks.py
+	$(PYTHON_EXE) scripts/compare_masks.py $(ECO_BASE)/6_final.gds $(ECO_DIR)/6_final.gds --top stub_finder \
+		--out $@.new | tee $(ECO_DIR)/masks.log
+	mv -f $@.new $@
