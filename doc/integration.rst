@@ -258,29 +258,31 @@ chip must supply each clock within these uncertainties, with a driver as strong 
 at most 0.75 ns, which are the constraints' assumptions.
 
 The table gives the rising edge's insertion delay, early to late with the 5% derates, and the mean at the
-registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics of the
-release run (``runs/release.rst``), with the cell Liberty that sign-off reads
-(``build/stub_finder/handoff/func_clock.rpt`` and ``build/event_partition/handoff/func_clock.rpt``).
+registers. The figures come from the constraints session of ``make handoff`` on the handed-off parasitics of
+release 2.0, with the cell Liberty that sign-off reads (``build/stub_finder/handoff/func_clock.rpt`` and
+``build/event_partition/handoff/func_clock.rpt``). Release 2.1 changes no clock net, and its sign-off gives the same
+mean arrivals.
 
 =================================================== ========================== ==========================
 Insertion delay (ns)                                slow                       fast
 =================================================== ========================== ==========================
-``clk_core`` at the top's 2,010 registers           3.865..4.543, mean 4.189   1.580..1.830, mean 1.707
-``clk_core`` at the earliest partition clock pin    2.394                      0.969
-``clk_core`` inside a partition, from its pin       1.445..1.810, mean 1.595   0.605..0.783, mean 0.673
-``clk_link`` at the top's 328 registers             1.383..1.582, mean 1.479   0.579..0.676, mean 0.629
+``clk_core`` at the top's 2,114 registers           3.611..4.312, mean 3.937   1.477..1.778, mean 1.642
+``clk_core`` at the earliest partition clock pin    2.053                      0.855
+``clk_core`` inside a partition, from its pin       1.470..1.915, mean 1.636   0.583..0.840, mean 0.658
+``clk_link`` at the top's 332 registers             1.104..1.285, mean 1.195   0.467..0.542, mean 0.506
 =================================================== ========================== ==========================
 
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
-through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.835 to 4.605 ns at the
-slow corner (``doc/signoff.rst``, results). Sign-off's own mean arrivals agree with the table: 4.188 ns
-(``clk_core``) and 1.479 ns (``clk_link``) at the slow corner, 1.707 and 0.629 ns at the fast corner.
+through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.497 to 4.313 ns at the
+slow corner (``check-targets``). Sign-off's own mean arrivals agree with the table: 3.938 ns (``clk_core``) and
+1.195 ns (``clk_link``) at the slow corner, 1.642 and 0.506 ns at the fast corner.
 
-The port budgets are not referenced to the clock pin. Each is referenced to the clock pin nearest the mean arrival
-of its clock, which the standalone SDC names (``clk_core`` at ``u_fifo0.u_ram.u_macro/A_CLK``, ``clk_link`` at
-``u_port0.u_data.q[20]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
+The port budgets are not referenced to the clock pin. Each is referenced to the clock pin of the top's own register nearest
+the mean arrival of its clock, which the standalone SDC names (``clk_core`` at
+``u_merge1.u_first_queue.u_entry.q[14]$_DFF_PP0_/CLK``, ``clk_link`` at
+``u_fifo0.g_buffer[1].u_entry.q[18]$_DFF_PP0_/CLK`` in release 2.0). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
 must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's registers, which
-at the slow corner is about 4.19 ns after it reaches the pin. The chip's clock tree must balance its interface
+at the slow corner is about 3.94 ns after it reaches the pin. The chip's clock tree must balance its interface
 registers against that mean arrival. The clock report also gives the early and late arrival of each reference
 register at every corner, which a timing run on the top's model adds to the budgets (Port timing through the
 model, above).
