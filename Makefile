@@ -229,7 +229,8 @@ signoff:
 	$(SIGNOFF) run signoff/stub_finder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder"; \
 	$(MAKE) --no-print-directory signoff-checks PARTITION_SIGNOFF=build/signoff/event_partition \
 		|| failed="$$failed own-checks"; \
-	$(MAKE) eco-synth eco-layout || { echo "signoff: failed:$$failed eco-layout"; exit 1; }; \
+	$(MAKE) eco-synth eco-layout PARTITION_SIGNOFF=build/signoff/event_partition \
+		|| { echo "signoff: failed:$$failed eco-layout"; exit 1; }; \
 	$(SIGNOFF) run signoff/stub_finder_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder_eco2"; \
 	$(MAKE) --no-print-directory signoff-checks-eco2 PARTITION_SIGNOFF=build/signoff/event_partition \
 		|| failed="$$failed own-checks-eco2"; \
