@@ -117,3 +117,13 @@ $(ECO_DIR)/masks.tsv: $(ECO_DIR)/6_final.gds $(ECO_BASE)/6_final.gds scripts/com
 	$(PYTHON_EXE) scripts/compare_masks.py $(ECO_BASE)/6_final.gds $(ECO_DIR)/6_final.gds --top stub_finder \
 		--out $@.new | tee $(ECO_DIR)/masks.log
 	mv -f $@.new $@
+
+# Planted faults of the change: each fault in eco/faults/ goes onto a copy of the patched sources, and the bench's
+# tests of the change must fail on it. count_truncated never steps at TOP_SLOTS = 9, so no port can show the fault
+# that leaves it out of the clear, and the bench must pass with that one.
+.PHONY: test-eco-bench
+ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+
+test-eco-bench: eco-sources
+	python3 scripts/eco_bench_faults.py $(ECO_FAULTS) $(ECO_PATCHES:%=--patch %) --unseen truncated_left_out \
+		--out $(ECO)/faults --cores $(SIGNOFF_CORES) --summary $(ECO)/faults/summary.txt
