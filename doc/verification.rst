@@ -452,3 +452,139 @@ flag stuck at 0), and both were caught. The three survivors are 3, 26 and 109, t
 by ECO in release 1.1: release 1.0's top survivors 2, 25 and 108 of the table above, renumbered by the draw, with
 the same changes and the same reasons. Sign-off's ``gatesim`` check runs the bench on the synthesized and final
 netlists in a whole run, which was not part of this check.
+
+Release 2.1 registers
+---------------------
+
+Release 2.1 adds ``revision`` (0x4E) and ``clear_counters`` (0x4F) to the register map. Its bench is a patch of
+the 2.0 bench (``eco/bench.patch``), which ``make eco-sources`` applies after ``eco/rtl.patch`` to a copy in
+``build/eco2/src``, so ``tb/`` and ``design.json`` stay as released. The patch was written from the specification
+(``doc/interface.rst``, registers and the paragraphs after the map), not from the RTL change. The model reads
+0x0201 at 0x4E and ignores writes there, and the scoreboard takes a write to 0x4F as a clear of all nine counters
+when it bounds a counter read. The old cases therefore run unchanged with the new expectations, for example the
+reads of every address up to 0x4F in ``test=config`` and the random writes to 0x4F in the random runs. Three new
+tests follow existing ones in the same simulation, so the bench keeps its twelve runs:
+``+test=votes,filter_settings,clear_quiet``, ``+test=config,filter_order,revision`` and
+``+test=core_reset,filter_resets,clear_edges``. ``filter_wrap`` and ``filter_saturation`` gain cases whose clear
+is a write to 0x4F.
+
+The patch also runs each test in a process of its own, which ``run_test`` starts in its turn. The simulator inlines
+every task into its caller, so with the new tests the one process that held them all became a single routine of
+about 240,000 lines, and the compiler had not finished it after 30 minutes. With a process for each test the bench
+builds in under a minute, as 2.0's does.
+
+A write to ``clear_counters`` must clear each counter at the edge where a write to the counter's own address in
+the same slot would, and win over an event at that edge in the same way. The ports do not show the edge of most
+events, so most new cases run twice with the same stimulus at the same slot number modulo 4, once with the clear at
+the counter's own address and once at 0x4F, and the two counts read afterwards must be equal. Where the event edge
+can be placed, as for ``count_filtered``, the thresholds found with the counter's own clears also hold the clears
+at 0x4F, edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - ``clear_quiet``, lost crossings
+     - Two crossings on each side of a clear while the partitions clear their memories, with the clear at 0x46 and
+       at 0x4F.
+     - The same ``count_lost`` after both.
+   * - ``clear_quiet``, quiet clear (review case C5)
+     - Every counter but ``count_truncated`` counted up (over the cap, filtered, framing, voided, lost, overrun and
+       both drops), then a write to 0x4F in a slot with no event near it, and the nine counters read in the nine
+       slots behind it, ``count_framing`` in the first.
+     - Every counter counted before the clear, and every read after it returns 0.
+   * - ``clear_quiet``, the new registers
+     - ``revision`` read, written with 0xFDFE and read again, ``clear_counters`` read before and after a write of
+       0xFFFF, then all 256 addresses read.
+     - 0x0201 at 0x4E only, 0 at 0x4F, through the model.
+   * - ``clear_quiet``, framing errors
+     - Voided slots right before and after the clear, with misplaced and missing starts in three patterns, the
+       clear at 0x44, at 0x45 and at 0x4F.
+     - The same ``count_framing`` and ``count_voided`` after the own clear and after 0x4F.
+   * - ``clear_quiet``, overruns
+     - Port 0 held off, eleven reads, the clear at 0x47 or 0x4F, three more reads.
+     - The same ``count_overrun`` after both.
+   * - ``clear_edges``, held FIFOs (review case C3)
+     - A link reset holds both FIFO write sides while every slot brings six stubs, a drop at every edge on both
+       ports. The clear comes after 24 crossings, at 0x42, at 0x43 or at 0x4F, and once more at 0x4F one slot
+       later. The reset rises 72 core cycles after it fell, before the gap of the clear slot reaches the FIFOs.
+     - The count read afterwards is the drops from the clear's edge to the release (11 on each port). It is the
+       same after the own clears and after 0x4F, and the clear one slot later leaves exactly 3 fewer (8).
+   * - ``clear_edges``, over the cap
+     - Review case S5's crossing (33 stubs over the cap at one edge), with the clear in each of the 14 slots
+       behind it, at 0x41 and at 0x4F.
+     - 33 or 0, switching once from 33 to 0, and the same for both addresses in every slot.
+   * - ``filter_wrap``, clears at 0x4F
+     - 15 more edge cases: single steps from 0x00FF on each port with the clear at every offset from the reads'
+       threshold less 3 to the threshold plus 2, and steps of 2 from 0x00FE at offsets less 2 to 0.
+     - Every read and final count from the thresholds of the own clears (reads from offset 27, clears from 26).
+   * - ``filter_saturation``, clear at 0xFFFF
+     - Two more fills to 0xFFFE, a step of 2 into saturation, then a step of 2 at 0xFFFF with the clear at 0x4F
+       one offset before the clearing threshold and at it, and reads in the 16 slots behind.
+     - The counter stops at 0xFFFF, the clear at the threshold leaves 0 and the one before it leaves 2, and the
+       reads after the clear count from 0.
+   * - ``revision``
+     - Port 0 held off, eight reads of the top masks (each with its own value) three idle slots apart, then a read
+       of ``revision`` as the ninth and two more reads, one of them ``revision``. Then ``revision`` reads while
+       stubs wait on port 0.
+     - The nine replies leave in read order, 0x0201 last, the two later reads go unanswered and ``count_overrun``
+       reads exactly 2. A revision read after the queue drains returns 0x0201, and replies go ahead of waiting
+       stubs.
+
+Note that at ``TOP_SLOTS`` = 9 nothing steps ``count_truncated``, so no port shows whether ``clear_counters``
+reaches it. The bench only reads it as 0.
+
+The equality of the two clears rests on runs that repeat exactly. The held FIFO case ends its drops by releasing
+the link reset at a set time, and the link clock is not an exact multiple of the core clock, so the phase drifts
+between cases and a case can differ from its twin by one drop. In this bench the twins agree, but a version that
+added the own clears one slot later saw 8 after the own clear and 7 after 0x4F on port 0. A sounder case ends the
+drops by ending the stream while the reset is still low. It is not in the patch.
+
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault in ``eco/faults/`` is applied to a copy of the sources after both patches, and the copy runs through
+sign-off's design and bench checks with only the five tests that aim at the change (``make test-eco-bench``,
+``scripts/eco_bench_faults.py``). The target fails when a fault passes the bench, except for
+``truncated_left_out``, which must pass because nothing steps ``count_truncated``.
+
+========================= =============================================== ============================================
+Fault                     Change                                          Failing runs and first error
+========================= =============================================== ============================================
+``drop0_left_out``        ``clear_counters`` misses ``count_fifo0_drop``  ``clear_quiet`` (0x42 reads 20 in the slot
+                                                                          after the quiet clear), ``clear_edges``
+``event_wins``            a drop, framing error, voided slot, lost        ``clear_edges`` (58 drops after 0x4F where
+                          crossing or overrun wins over                   the own clear leaves 11)
+                          ``clear_counters`` (0x42 to 0x47)
+``clear_late``            ``clear_counters`` one edge late on 0x40 to     ``clear_edges`` (7 where the own clear
+                          0x47                                            leaves 8)
+``filtered_left_out``     ``clear_counters`` misses ``count_filtered``    ``clear_quiet`` (0x48 reads 89),
+                                                                          ``filter_wrap``, ``filter_saturation``
+``filter_clear_late``     ``clear_counters`` one edge late on 0x48        ``filter_wrap`` (0 read where 1 is due),
+                                                                          ``filter_saturation``
+``revision_bit``          ``revision`` reads 0x0203                       ``clear_quiet``, ``revision`` (reply 0x0203
+                                                                          where 0x0201 is due)
+``revision_alias``        ``revision`` also read at 0xCE                  ``clear_quiet`` (0x0201 at 0xCE in the
+                                                                          address sweep)
+``truncated_left_out``    ``clear_counters`` misses ``count_truncated``   none, as expected at ``TOP_SLOTS`` = 9
+========================= =============================================== ============================================
+
+Every fault but the last failed loudly (BENCH FAIL) in the tests that aim at it. When the clear itself is faulty,
+the held FIFO case first reports that its stimulus missed a drop at every edge, because that check compares with
+the later clear at 0x4F, and the mismatch follows.
+
+Figures
+~~~~~~~
+
+``make bench-stub_finder_eco2 SIGNOFF_CORES=8`` at 7c34c20 (``build/signoff/stub_finder_eco2.bench``) passed lock,
+design, bench, coverage and mutants in 5 min 40 s, the bench itself in 112 s with its build. The bench covers 99.7% of the
+lines (631 of 633) and 98.4% of the branches (248 of 252), and catches 28 of 30 drawn mutants (two more proved
+equivalent) and 19 of 20 in control logic. Seven drawn mutants fell in the changed modules (``config_registers``,
+``event_counter`` and ``stub_filter``), and all seven were caught. No mutant fell on the new decode of 0x4E and 0x4F,
+which the planted faults stand in for. The survivors are 3, 26 and 109, the same three as in 2.0's check, with the
+reasons given for release 1.0's top survivors 2, 25 and 108 above. Gate simulation of the change's synthesized and
+final netlists is part of ``stub_finder_eco2``'s whole sign-off run (``runs/release_2_1.rst``).

@@ -37,3 +37,25 @@ stub_finder,setup_slack_ns,2.89657
 stub_finder,synth_cells,7766
 stub_finder,timed_endpoints,16345
 stub_finder,wire_length_um,1.45495e+06
+stub_finder_eco2,bench_crossing_cycles,3
+stub_finder_eco2,bench_drops,1179
+stub_finder_eco2,bench_fifo_drops_setting0,769
+stub_finder_eco2,bench_fifo_drops_setting2,0
+stub_finder_eco2,bench_filtered_stubs,3701
+stub_finder_eco2,bench_high_class_drops_setting0,263
+stub_finder_eco2,bench_high_class_drops_setting2,0
+stub_finder_eco2,bench_latency_cycles,34
+stub_finder_eco2,bench_port_latency_cycles,38
+stub_finder_eco2,cell_area_um2,280562
+stub_finder_eco2,core_area_um2,2.11679e+06
+stub_finder_eco2,die_area_um2,7.0677e+06
+stub_finder_eco2,excepted_endpoints,5030
+stub_finder_eco2,exceptions,10
+stub_finder_eco2,hold_slack_ns,0.095155
+stub_finder_eco2,max_delays_ns,8.3167
+stub_finder_eco2,period_ns,8.3167
+stub_finder_eco2,power_mw,50.6692
+stub_finder_eco2,setup_slack_ns,2.89611
+stub_finder_eco2,synth_cells,7831
+stub_finder_eco2,timed_endpoints,16345
+stub_finder_eco2,wire_length_um,1.45951e+06
