@@ -550,7 +550,8 @@ Planted faults
 Each fault in ``eco/faults/`` is applied to a copy of the sources after both patches, and the copy runs through
 sign-off's design and bench checks with only the five tests that aim at the change (``make test-eco-bench``,
 ``scripts/eco_bench_faults.py``). The target fails when a fault passes the bench, except for
-``truncated_left_out``, which must pass because nothing steps ``count_truncated``.
+``truncated_left_out``, which must pass because nothing steps ``count_truncated``. Run on that fault without
+naming it as unseen, the script ends with ``FAIL eco bench faults: truncated_left_out not as expected``.
 
 ========================= =============================================== ============================================
 Fault                     Change                                          Failing runs and first error
@@ -575,7 +576,8 @@ Fault                     Change                                          Failin
 
 Every fault but the last failed loudly (BENCH FAIL) in the tests that aim at it. When the clear itself is faulty,
 the held FIFO case first reports that its stimulus missed a drop at every edge, because that check compares with
-the later clear at 0x4F, and the mismatch follows.
+the later clear at 0x4F, and the mismatch follows. ``make test-eco-bench SIGNOFF_CORES=2`` at d569250 ended with
+``PASS eco bench faults: 7 caught, 1 unseen as expected`` in about 20 minutes.
 
 Figures
 ~~~~~~~

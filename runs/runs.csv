@@ -67,3 +67,9 @@ release_2_0_extra_drc,stub_finder,drc_extra,,,,0,7067698,,,before f792048 (GDS a
 clock_tree_1_0,event_partition,signoff_try,1.322,0.118,,,1194891,,,508005b (clean clone; GDS 11fde8e45e77 as released),checks power slack and clocks only; 539 tree buffers (368 buf_8); power 8.693 mW of which clock network 2.748 mW
 clock_tree_2_0_nospares,event_partition,signoff_try,1.322,0.118,,,1194891,,,ab9a53d without the spare cell step (not committed),checks power slack and clocks only; placement and tree as release 1.0; power 8.691 mW of which clock network 2.748 mW
 clock_tree_2_0,event_partition,signoff_try,0.968,0.088,,,1194891,,,b756318 (GDS 158574b2b84d),checks power slack and clocks only; 434 tree buffers (86 buf_8); power 7.984 mW of which clock network 1.923 mW
+eco2_old_bench,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,162d7c1,whole run before the bench patch; fails bench coverage mutants gatesim (2.0 bench expects 0 at 0x4E) and record; all else passes
+release_2_1_extra_drc,stub_finder_eco2,drc_extra,,,,0,7067698,,,5a0bc3d (GDS bf48c663b37f as released),kit's extra DRC rule groups (862 rules) clean in 1450 s
+eco2_record,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,7c34c20,whole run with --record after the bench patch; SIGNOFF PASS
+release_2_1,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,d569250,release 2.1; GDS 158574b2b84d as in 2.0
+release_2_1,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,d569250,2.0 top rebuilt as the change's base; GDS aa3d8c5c9db4 as in 2.0
+release_2_1,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,d569250,release 2.1; GDS bf48c663b37f; 23 spares used; 58 nets rerouted; 0 cells changed
