@@ -303,8 +303,9 @@ Findings
      - The RTL, model and bench changes are patches in ``eco/`` that make applies to a copy. The patched model knows
        both registers, the old cases stay with the new expectations, and new cases clear at an event on each
        counter, read in the next slot, clear at 0xFFFF and read the revision into a full reply queue.
-     - ``stub_finder_eco2``'s bench, coverage and mutants on the patched copy, and its gate simulation of the
-       change's netlist (``runs/release_2_1.rst``).
+     - ``stub_finder_eco2``'s bench, coverage and mutants on the patched copy, its gate simulation of the
+       change's netlist (``runs/release_2_1.rst``), and ``make test-eco-bench`` with eight planted faults
+       (``doc/verification.rst``).
    * - C2
      - Judged by ``stub_finder``, the change's netlist would be compared with 2.0's RTL and synthesis and fail at
        0x4E and 0x4F.
