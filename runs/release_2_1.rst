@@ -271,6 +271,21 @@ Continuous integration
 ``lock,design,bench,coverage,mutants`` on the partition, the 2.0 top and the 2.1 top's patched copy, besides the
 flow through placement, the early runs and the failing cases that need no routed layout.
 
+Runs before the release
+-----------------------
+
+A whole run of ``stub_finder_eco2`` in the working tree at 162d7c1, before the bench patch, passed every check but
+``bench``, ``coverage``, ``mutants``, ``gatesim`` and ``record`` (``eco2_old_bench`` in ``runs/runs.csv``). The 2.0
+bench expects 0 at 0x4E, and the change's netlist returns 0x0201 there, as the specification asks, so this run
+showed that the 2.0 bench cannot judge the change (review case C1). ``record`` failed because ``runs/signoff.csv``
+had no rows for the configuration yet.
+
+The first version of the bench patch did not finish compiling after 30 minutes, because the simulator inlined every
+test into one routine of about 240,000 lines. Running each test in a process of its own fixed it
+(``doc/verification.rst``), and ``make bench-stub_finder_eco2`` at 7c34c20 then passed in 5 min 40 s. A whole run
+with ``--record`` at that commit gave SIGNOFF PASS (``eco2_record``) and wrote the configuration's rows in
+``runs/signoff.csv``, which the release run's ``record`` check compared against.
+
 Not run
 -------
 

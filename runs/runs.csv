@@ -73,3 +73,6 @@ eco2_record,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,7c34c20,who
 release_2_1,event_partition,signoff,0.968,0.088,0,0,1194891,276275,,d569250,release 2.1; GDS 158574b2b84d as in 2.0
 release_2_1,stub_finder,signoff,2.897,0.095,0,0,7067698,280562,,d569250,2.0 top rebuilt as the change's base; GDS aa3d8c5c9db4 as in 2.0
 release_2_1,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,d569250,release 2.1; GDS bf48c663b37f; 23 spares used; 58 nets rerouted; 0 cells changed
+eco2_bench,stub_finder_eco2,bench,,,,,,,,7c34c20,lock design bench coverage mutants pass in 5 min 40 s; lines 99.7% branches 98.4%; mutants 28 of 30 and 19 of 20
+eco2_bench_faults,stub_finder_eco2,bench,,,,,,,,d569250,make test-eco-bench: 7 planted faults caught and 1 unseen as expected
+ci_2_1,all,ci,,,,,,,,d569250,.ci/run from a clean clone with an empty HOME passed in 862 s
