@@ -68,11 +68,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=votes,filter_settings",
-      "+test=config,filter_order",
+      "+test=votes,filter_settings,clear_quiet",
+      "+test=config,filter_order,revision",
       "+test=truncation,filter_counter",
       "+test=fifo,filter_sustained",
-      "+test=core_reset,filter_resets",
+      "+test=core_reset,filter_resets,clear_edges",
       "+test=link_reset,filter_wrap",
       "+test=framing,filter_saturation",
       "+test=reset_traffic",

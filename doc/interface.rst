@@ -212,7 +212,7 @@ Register             Address     Access   Reset     Contents
 ``count_lost``       0x46        rc       0x0000    good cluster slots not admitted after reset
 ``count_overrun``    0x47        rc       0x0000    read replies dropped at a full reply queue
 ``count_filtered``   0x48        rc       0x0000    stubs below the minimum class
-``revision``         0x4E        r        0x0201    bits 15:8 major, bits 7:0 minor revision
+``revision``         0x4E        r        0x0300    bits 15:8 major, bits 7:0 minor revision
 ``clear_counters``   0x4F        w        0x0000    a write of any value clears 0x40 to 0x48
 ==================== =========== ======== ========= ==============================================
 
@@ -220,9 +220,10 @@ Unused bits of a register read as 0, and writes to them are ignored. Any other a
 writes. The counters are 16 bits wide and saturate at 0xFFFF. Writing any value to a counter (access rc) clears it.
 All registers are reset by the core reset only.
 
-``revision`` and ``clear_counters`` were added in release 2.1, made in metal only on the 2.0 top. In releases
-1.0 to 2.0 address 0x4E reads 0, so software can tell a 2.1 part (0x0201) from an earlier one before it uses
-``clear_counters``. A write to ``revision`` is ignored, and ``clear_counters`` reads as 0.
+``revision`` reads 0x0300 in revision C (release 3.0) and 0x0201 in release 2.1, where ``revision`` and
+``clear_counters`` were added in metal only on the 2.0 top. In releases 1.0 to 2.0 address 0x4E reads 0, so
+software can tell a part that has ``clear_counters`` from an earlier one before it uses it. A write to
+``revision`` is ignored, and ``clear_counters`` reads as 0.
 
 A write to ``clear_counters`` restarts a monitoring interval in one slot. It clears each of the nine counters at
 the edge where a write to that counter's own address in the same slot would clear it, and it wins over an event at

@@ -51,6 +51,11 @@ module config_registers
 
   localparam int COUNTERS = 8;
 
+  // Revision of the block, major in bits 15:8 and minor in bits 7:0
+  localparam logic [15:0] REVISION = 16'h0300;
+  localparam logic [7:0] REVISION_ADDRESS = 8'h4E;
+  localparam logic [7:0] CLEAR_COUNTERS_ADDRESS = 8'h4F;
+
   // Reset values: tight 2, loose 5, vote threshold 1
   localparam logic [9:0] LIMIT_RESET = {5'd5, 5'd2};
   localparam logic [1:0] VOTE_RESET = 2'd1;
@@ -71,6 +76,11 @@ module config_registers
 
   assign write_strobe = slot_judged & slot_good & (packet_type == 2'd1);
   assign read_strobe = slot_judged & slot_good & (packet_type == 2'd2);
+
+  // A write to clear_counters clears every counter at the edge where a write to its own address would
+  logic clear_all;
+
+  assign clear_all = write_strobe & (packet_address == CLEAR_COUNTERS_ADDRESS);
 
   // Strip masks
   for (genvar k = 0; k < 16; k++) begin : g_mask
@@ -257,7 +267,7 @@ module config_registers
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .clear  (write_strobe & (packet_address == 8'h40)),
+    .clear  (clear_all | (write_strobe & (packet_address == 8'h40))),
     .step   (clusters_truncated),
     .count  (count[0])
   );
@@ -268,7 +278,7 @@ module config_registers
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .clear  (write_strobe & (packet_address == 8'h41)),
+    .clear  (clear_all | (write_strobe & (packet_address == 8'h41))),
     .step   (over_cap_step),
     .count  (count[1])
   );
@@ -289,7 +299,7 @@ module config_registers
       .clk    (clk),
       .rst_n  (rst_n),
       .scan_en(scan_en),
-      .clear  (write_strobe & (packet_address == 8'(64 + i))),
+      .clear  (clear_all | (write_strobe & (packet_address == 8'(64 + i)))),
       .step   (single_event[i]),
       .count  (count[i])
     );
@@ -325,6 +335,8 @@ module config_registers
       4'h4: begin
         if (!packet_address[3]) begin
           read_value = count[packet_address[2:0]];
+        end else if (packet_address == REVISION_ADDRESS) begin
+          read_value = REVISION;
         end
       end
       default: begin

@@ -34,6 +34,7 @@ module stub_filter (
 
   localparam logic [7:0] FILTER_ADDRESS = 8'h31;
   localparam logic [7:0] COUNT_ADDRESS = 8'h48;
+  localparam logic [7:0] CLEAR_COUNTERS_ADDRESS = 8'h4F;
 
   // Packet decode
   logic write_strobe;
@@ -78,7 +79,7 @@ module stub_filter (
   logic [16:0] sum;
   logic [15:0] filtered_count;
 
-  assign clear = write_strobe & (packet_address == COUNT_ADDRESS);
+  assign clear = write_strobe & ((packet_address == COUNT_ADDRESS) | (packet_address == CLEAR_COUNTERS_ADDRESS));
   assign step = {1'b0, filtered[0]} + {1'b0, filtered[1]};
   assign sum = {1'b0, filtered_count} + 17'(step);
 

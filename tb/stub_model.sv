@@ -31,6 +31,11 @@ package stub_model_pkg;
   localparam bit [7:0] ADDRESS_VOTE_THRESHOLD = 8'h30;
   localparam bit [7:0] ADDRESS_STUB_FILTER = 8'h31;
   localparam bit [7:0] ADDRESS_COUNTERS = 8'h40;
+  localparam bit [7:0] ADDRESS_REVISION = 8'h4E;
+  localparam bit [7:0] ADDRESS_CLEAR_COUNTERS = 8'h4F;
+
+  // Major in bits 15:8, minor in bits 7:0
+  localparam bit [15:0] REVISION = 16'h0300;
 
   localparam int COUNTER_TRUNCATED = 0;
   localparam int COUNTER_OVER_CAP = 1;
@@ -101,6 +106,11 @@ package stub_model_pkg;
 
   function automatic bit is_counter_address(bit [7:0] address);
     return address >= ADDRESS_COUNTERS && address < ADDRESS_COUNTERS + COUNTERS;
+  endfunction
+
+  // A write to a counter's own address or to clear_counters clears that counter
+  function automatic bit clears_counter(bit [7:0] write_address, bit [7:0] counter_address);
+    return write_address == counter_address || write_address == ADDRESS_CLEAR_COUNTERS;
   endfunction
 
   function automatic bit [31:0] reply_word(bit [7:0] address, bit [15:0] data);
@@ -213,6 +223,8 @@ package stub_model_pkg;
         return {14'd0, vote_threshold};
       if (address == ADDRESS_STUB_FILTER)
         return {14'd0, stub_filter};
+      if (address == ADDRESS_REVISION)
+        return REVISION;
       return 16'h0000;
     endfunction
 

@@ -529,7 +529,7 @@ package stub_scoreboard_pkg;
       foreach (records[r]) begin
         slot_record record = records[r];
         if (record.epoch == read.epoch && record.number < read.number && record.kind == SLOT_WRITE &&
-            record.address == read.address)
+            clears_counter(record.address, read.address))
           clear = record;
       end
       foreach (events[e]) begin
