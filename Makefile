@@ -161,15 +161,10 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 EARLY_INPUT_event_partition := build/event_partition/3_1_gplace.def
 EARLY_INPUT_stub_finder := build/stub_finder/3_2_place.def
 
-.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%) bench-stub_finder_eco2
+.PHONY: ci $(LEVELS:%=bench-%) $(LEVELS:%=early-%)
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
-
-# Release 2.1's patched copy
-bench-stub_finder_eco2: eco-sources
-	$(SIGNOFF) run signoff/stub_finder_eco2.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) \
-		--out build/signoff/stub_finder_eco2.bench
 
 $(LEVELS:%=early-%): early-%: $(EARLY_INPUT_$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff/$*.early
@@ -180,8 +175,8 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # Continuous integration: the bench and its mutants, the flow through placement with its checks, equivalence of the
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 # that need no routed layout
-ci: $(LEVELS:%=bench-%) bench-stub_finder_eco2 gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
-		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table
+ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
+		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table test-eco-pins
 
 # Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
 # The sign-off configurations include the committed points. check-feed-points writes them again from each routed
@@ -210,13 +205,10 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
 
 -include checks.mk
--include eco/sources.mk
--include eco/eco.mk
--include eco/handoff.mk
+-include flow/metal_eco.mk
 
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
-# top to GDS and its whole run, then the own checks of both levels. Release 2.1's metal-only change follows on the
-# 2.0 top, with its own whole run and own checks. Every step runs, and the target fails at the end
+# top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end
 # if any did. SIGNOFF_FLAGS=--release gives the release runs. The own checks read the same partition run, so that
 # the views stay those that the top was built and signed off with.
 .PHONY: signoff
@@ -229,11 +221,6 @@ signoff:
 	$(SIGNOFF) run signoff/stub_finder.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder"; \
 	$(MAKE) --no-print-directory signoff-checks PARTITION_SIGNOFF=build/signoff/event_partition \
 		|| failed="$$failed own-checks"; \
-	$(MAKE) eco-synth eco-layout PARTITION_SIGNOFF=build/signoff/event_partition \
-		|| { echo "signoff: failed:$$failed eco-layout"; exit 1; }; \
-	$(SIGNOFF) run signoff/stub_finder_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed stub_finder_eco2"; \
-	$(MAKE) --no-print-directory signoff-checks-eco2 PARTITION_SIGNOFF=build/signoff/event_partition \
-		|| failed="$$failed own-checks-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Pictures for the documents: the routed levels, scaled down to 64 colours

@@ -10,8 +10,8 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PARTITION_NETLIST := build/event_partition/6_final.v
 
-# The top's files. An ECO top has a build and sign-off run of its own name (TOP=stub_finder_eco2) and keeps the
-# design's top module and constraints.
+# The top's files. A metal-only change of the top has a build and sign-off run of its own name (TOP=NAME, see
+# flow/metal_eco.mk) and keeps the design's top module and constraints.
 TOP := stub_finder
 TOP_MODULE := stub_finder
 TOP_BUILD := build/$(TOP)
@@ -507,7 +507,7 @@ test-correlation:
 SPARE_LEVELS := $(CHECK_LEVELS)
 SPARE_MISSES_stub_finder := runs/spare_misses_stub_finder.txt
 SPARE_CELL_VIEWS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lib $(CELL_LIB)
-.PHONY: check-spares test-spares spare-misses spares-case check-spares-eco2 $(LEVELS:%=check-spares-%)
+.PHONY: check-spares test-spares spare-misses spares-case $(LEVELS:%=check-spares-%)
 
 # $(call spare_check,LEVEL,DEF,OPTIONS): ends with 1 on a cluster short of a cell or a register out of reach, and
 # with 2 when a file or line can't be read
@@ -528,23 +528,16 @@ spare-misses: build/stub_finder/6_final.done
 	[ $$status -le 1 ] || { echo "spare-misses: the check ended with $$status"; exit 1; }
 	grep -c '^clk_' $(SPARE_MISSES_stub_finder)
 
-# Release 2.1's top is a metal-only change of the 2.0 top (SPARE_START_<top>). Every spare that the change leaves in
-# reserve must keep its 2.0 place, orientation and tie nets, and the reach of the clusters still whole is
-# reported by domain, not judged. The check reads both routed DEFs and builds neither, and TOP=stub_finder_eco2
-# makes it part of check-spares.
-SPARE_ECO_TOPS := stub_finder_eco2
-SPARE_START_stub_finder_eco2 := stub_finder
-.PHONY: $(SPARE_ECO_TOPS:%=check-spares-%)
-
+# A metal-only change of a level (flow/metal_eco.mk) is checked in the eco mode against the level's DEF: every spare
+# that it leaves in reserve keeps its place, orientation and tie nets, and the reach of the clusters still whole is
+# reported by domain, not judged.
 # $(call spare_eco,START LEVEL,DEF,OPTIONS): ends with 1 on a spare in reserve moved, changed or left open
 spare_eco = python3 scripts/check_spares.py eco --def $2 --start build/$1/6_final.def --settings flow/$1/settings.tcl \
 	$(SPARE_CELL_VIEWS) $3
 
-$(SPARE_ECO_TOPS:%=check-spares-%): check-spares-%:
-	mkdir -p $(CHECKS)
-	$(call spare_eco,$(SPARE_START_$*),build/$*/6_final.def,--summary $(CHECKS)/spares_$*.txt)
-
-check-spares-eco2: check-spares-stub_finder_eco2
+check-spares-metal-eco: metal-eco-table
+	mkdir -p $(METAL_ECO_DIR)/checks
+	$(call spare_eco,$(METAL_ECO_BASE),$(METAL_ECO_DIR)/6_final.def,--summary $(METAL_ECO_DIR)/checks/spares.txt)
 
 # Each case is planted into a copy of its level's routed DEF and checked in its mode, check or eco (against the
 # level's routed DEF as the start). The check must end with the case's status and print its "expect:" lines.

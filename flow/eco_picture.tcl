@@ -1,8 +1,8 @@
-# Pictures of the 2.1 top: the spare cells that the change used, and their new nets
+# Pictures of a metal-only change: the spare cells that it used, and their new nets
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-source $root/flow/stub_finder/settings.tcl
+source $root/flow/$::env(LEVEL)/settings.tcl
 
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
