@@ -205,6 +205,7 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 	for level in $(LEVELS); do cp build/$$level/feed_points.toml signoff/$$level.sources.toml; done
 
 -include checks.mk
+include power.mk
 -include flow/metal_eco.mk
 
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
