@@ -223,3 +223,4 @@ $(CONGESTION_MAP): $(CONGESTION_MAP).sha
 		|| { tail -n 20 build/event_partition/5_1_grt_congestion.log; exit 1; }
 
 -include flow/handoff.mk
+-include flow/scatter.mk
