@@ -501,32 +501,20 @@ test-correlation:
 
 # Spare cells
 # Each level's routed clusters must hold the mix of its layout settings, and every register must have a whole
-# cluster of its own clock domain within the reach. A register may stand out of reach only as its level's
-# committed list of misses has it (SPARE_MISSES_<level>), which make spare-misses writes again from the routed
-# level.
+# cluster of its own clock domain within the reach.
 SPARE_LEVELS := $(CHECK_LEVELS)
-SPARE_MISSES_stub_finder := runs/spare_misses_stub_finder.txt
 SPARE_CELL_VIEWS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lib $(CELL_LIB)
-.PHONY: check-spares test-spares spare-misses spares-case $(LEVELS:%=check-spares-%)
+.PHONY: check-spares test-spares spares-case check-spares-metal-eco $(LEVELS:%=check-spares-%)
 
 # $(call spare_check,LEVEL,DEF,OPTIONS): ends with 1 on a cluster short of a cell or a register out of reach, and
 # with 2 when a file or line can't be read
-spare_check = python3 scripts/check_spares.py check --def $2 --settings flow/$1/settings.tcl $(SPARE_CELL_VIEWS) \
-	$(SPARE_MISSES_$1:%=--accepted %) $3
+spare_check = python3 scripts/check_spares.py check --def $2 --settings flow/$1/settings.tcl $(SPARE_CELL_VIEWS) $3
 
 check-spares: $(SPARE_LEVELS:%=check-spares-%)
 
 $(LEVELS:%=check-spares-%): check-spares-%: build/%/6_final.done
 	mkdir -p $(CHECKS)
 	$(call spare_check,$*,build/$*/6_final.def,--summary $(CHECKS)/spares_$*.txt)
-
-# The list is written without the old one, so the check ends with 1 on the misses that it lists
-spare-misses: build/stub_finder/6_final.done
-	status=0; \
-	python3 scripts/check_spares.py check --def build/stub_finder/6_final.def --settings flow/stub_finder/settings.tcl \
-		$(SPARE_CELL_VIEWS) --list-misses $(SPARE_MISSES_stub_finder) > /dev/null || status=$$?; \
-	[ $$status -le 1 ] || { echo "spare-misses: the check ended with $$status"; exit 1; }
-	grep -c '^clk_' $(SPARE_MISSES_stub_finder)
 
 # A metal-only change of a level (flow/metal_eco.mk) is checked in the eco mode against the level's DEF: every spare
 # that it leaves in reserve keeps its place, orientation and tie nets, and the reach of the clusters still whole is
@@ -559,7 +547,7 @@ test-spares: build/event_partition/6_final.done build/stub_finder/6_final.done
 		python3 scripts/check_spares.py plant --case $$case --def build/$$level/6_final.def --out $$dir/$$level.def; \
 		$(MAKE) --no-print-directory spares-case SPARES_CASE_MODE=$$mode SPARES_CASE_LEVEL=$$level SPARES_CASE_DIR=$$dir; \
 		status=$$(cat $$dir/status); \
-		grep -v '^accepted miss' $$dir/check.log; \
+		cat $$dir/check.log; \
 		if [ "$$status" != "$$expected" ]; then echo "$$case: the check ended with $$status, not $$expected"; exit 1; fi; \
 		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
 		sed -n 's/^# expect: *//p' $$case | while read -r line; do \

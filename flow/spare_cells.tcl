@@ -1,4 +1,4 @@
-# Spare cell clusters, laid out after the first placement and before the scan stitch
+# Spare cell clusters, one lattice a clock domain, laid out after the first placement and before the scan stitch
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -135,90 +135,6 @@ foreach cell $footprint centre_x $centres_x {
 }
 set extent [microns $extent]
 
-# Lattice
-# A lattice cell of w by h keeps every point within w/2 + h/2 of its centre,
-# so the cells are sized until that plus the cluster's extent and the margin
-# stays within the reach, with the fewest cells.
-set xs [lmap register $registers {lindex $register 1}]
-set ys [lmap register $registers {lindex $register 2}]
-set x0 [tcl::mathfunc::min {*}$xs]
-set y0 [tcl::mathfunc::min {*}$ys]
-set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $x0, 1.0)}]
-set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $y0, 1.0)}]
-set limit [expr {$spare_reach - $spare_margin - $extent}]
-set best ""
-for {set columns 1} {$columns <= 200} {incr columns} {
-  set half_x [expr {$span_x / (2.0 * $columns)}]
-  if {$half_x >= $limit} {
-    continue
-  }
-  set rows [expr {max(1, int(ceil($span_y / (2.0 * ($limit - $half_x)) - 1e-9)))}]
-  if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
-    set best [list $columns $rows]
-  }
-}
-lassign $best columns rows
-set pitch_x [expr {$span_x / $columns}]
-set pitch_y [expr {$span_y / $rows}]
-puts [format "Spare cells: registers over %.1f x %.1f um, cluster %.2f x %.2f um with extent %.1f um,\
-  lattice %d x %d at %.1f x %.1f um, half-diagonal %.1f of %.1f um" \
-  $span_x $span_y [microns $block_width] [microns $block_height] $extent $columns $rows $pitch_x $pitch_y \
-  [expr {($pitch_x + $pitch_y) / 2}] $limit]
-
-proc lattice_cell {x y} {
-  global x0 y0 pitch_x pitch_y columns rows
-  set i [expr {min($columns - 1, max(0, int(($x - $x0) / $pitch_x)))}]
-  set j [expr {min($rows - 1, max(0, int(($y - $y0) / $pitch_y)))}]
-  return [expr {$j * $columns + $i}]
-}
-
-# Registers and logic of each lattice cell
-set cell_registers [dict create]
-foreach register $registers {
-  dict lappend cell_registers [lattice_cell [lindex $register 1] [lindex $register 2]] $register
-}
-set cell_logic [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set x [microns [$box xCenter]]
-  set y [microns [$box yCenter]]
-  set key [lattice_cell $x $y]
-  if {![dict exists $cell_logic $key]} {
-    dict set cell_logic $key {0.0 0.0 0.0}
-  }
-  lassign [dict get $cell_logic $key] sum sum_x sum_y
-  dict set cell_logic $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
-}
-
-# Clusters: one for each lattice cell with registers, in the main domain but
-# for the cells that hold the most registers of each domain in spare_domains
-set clusters {}
-foreach key [lsort -integer [dict keys $cell_registers]] {
-  lappend clusters [list $key $main_domain]
-}
-foreach {domain count} $spare_domains {
-  if {![dict exists $domain_counts $domain]} {
-    error "spare domain $domain clocks no register"
-  }
-  set ranking {}
-  foreach cluster $clusters {
-    set key [lindex $cluster 0]
-    set members [llength [lsearch -all -exact -index 3 [dict get $cell_registers $key] $domain]]
-    if {[lindex $cluster 1] eq $main_domain && $members > 0} {
-      lappend ranking [list $key $members]
-    }
-  }
-  foreach item [lrange [lsort -integer -decreasing -index 1 $ranking] 0 [expr {$count - 1}]] {
-    set position [lsearch -exact -index 0 $clusters [lindex $item 0]]
-    lset clusters $position 1 $domain
-  }
-}
-
 # Free room in each row, less blockages, fixed cells and macros
 set levels [dict create]
 foreach row [$block getRows] {
@@ -343,83 +259,157 @@ proc worst_distance {place members} {
   return $worst
 }
 
-# Each cluster moves from its lattice point towards the centre of its logic (or
-# of its domain's registers), as far as it keeps the registers of its lattice
-# cell within the reach less the margin.
-set bound [expr {$spare_reach - $spare_margin}]
-set places {}
-foreach cluster $clusters {
-  lassign $cluster key domain
-  set i [expr {$key % $columns}]
-  set j [expr {$key / $columns}]
-  set lattice_x [expr {$x0 + ($i + 0.5) * $pitch_x}]
-  set lattice_y [expr {$y0 + ($j + 0.5) * $pitch_y}]
-  set members [dict get $cell_registers $key]
-  if {$domain ne $main_domain} {
-    set own [lsearch -all -inline -exact -index 3 $members $domain]
-    set center_x [expr {[tcl::mathop::+ {*}[lmap register $own {lindex $register 1}]] / [llength $own]}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap register $own {lindex $register 2}]] / [llength $own]}]
-  } elseif {[dict exists $cell_logic $key]} {
-    lassign [dict get $cell_logic $key] sum sum_x sum_y
-    set center_x [expr {$sum_x / $sum}]
-    set center_y [expr {$sum_y / $sum}]
-  } else {
-    set center_x $lattice_x
-    set center_y $lattice_y
-  }
-  set chosen ""
-  foreach share {1.0 0.75 0.5 0.25 0.0} {
-    set place [nearest_place [um [expr {$lattice_x + $share * ($center_x - $lattice_x)}]] \
-      [um [expr {$lattice_y + $share * ($center_y - $lattice_y)}]]]
-    set worst [worst_distance $place $members]
-    if {$chosen eq "" || $worst < [lindex $chosen 1]} {
-      set chosen [list $place $worst $share]
-    }
-    if {$worst <= $bound} {
-      set chosen [list $place $worst $share]
-      break
-    }
-  }
-  lassign $chosen place worst share
-  lassign $place x y
-  subtract_box [expr {$x - 2 * $site_width}] $y [expr {$x + $block_width + 2 * $site_width}] [expr {$y + $block_height}]
-  lappend places [list $place $domain $key $share]
+# Lattice of each clock domain, the largest first
+# A lattice cell of w by h keeps every point within w/2 + h/2 of its centre,
+# so the cells are sized until that plus the cluster's extent and the margin
+# stays within the reach, with the fewest cells. Every domain gets a lattice of
+# its own registers, so a register counts only clusters of its own clock.
+proc lattice_cell {x y} {
+  global x0 y0 pitch_x pitch_y columns rows
+  set i [expr {min($columns - 1, max(0, int(($x - $x0) / $pitch_x)))}]
+  set j [expr {min($rows - 1, max(0, int(($y - $y0) / $pitch_y)))}]
+  return [expr {$j * $columns + $i}]
 }
 
-# Registers out of reach of every cluster get a cluster of their own, at the
-# worst of them first
-for {set round 0} {$round < 20} {incr round} {
-  set worst ""
-  foreach register $registers {
-    set nearest ""
-    foreach item $places {
-      set distance [cluster_distance [lindex $item 0] [lindex $register 1] [lindex $register 2]]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
+set limit [expr {$spare_reach - $spare_margin - $extent}]
+set bound [expr {$spare_reach - $spare_margin}]
+set places {}
+set lattices {}
+foreach domain [dict keys [lsort -integer -decreasing -stride 2 -index 1 $domain_counts]] {
+  set own [lsearch -all -inline -exact -index 3 $registers $domain]
+  set xs [lmap register $own {lindex $register 1}]
+  set ys [lmap register $own {lindex $register 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $x0, 1.0)}]
+  set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $y0, 1.0)}]
+  set best ""
+  for {set columns 1} {$columns <= 200} {incr columns} {
+    set half_x [expr {$span_x / (2.0 * $columns)}]
+    if {$half_x >= $limit} {
+      continue
+    }
+    set rows [expr {max(1, int(ceil($span_y / (2.0 * ($limit - $half_x)) - 1e-9)))}]
+    if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $columns $rows]
+    }
+  }
+  lassign $best columns rows
+  set pitch_x [expr {$span_x / $columns}]
+  set pitch_y [expr {$span_y / $rows}]
+  puts [format "Spare cells: $domain registers over %.1f x %.1f um, cluster %.2f x %.2f um with extent %.1f um,\
+    lattice %d x %d at %.1f x %.1f um, half-diagonal %.1f of %.1f um" \
+    $span_x $span_y [microns $block_width] [microns $block_height] $extent $columns $rows $pitch_x $pitch_y \
+    [expr {($pitch_x + $pitch_y) / 2}] $limit]
+  lappend lattices [format "%s lattice %d x %d, pitch %.1f x %.1f um" $domain $columns $rows $pitch_x $pitch_y]
+
+  # Registers and logic of each lattice cell
+  # The largest domain moves its clusters towards all the logic of a lattice
+  # cell, by area, and the others towards their own registers there.
+  set cell_registers [dict create]
+  foreach register $own {
+    dict lappend cell_registers [lattice_cell [lindex $register 1] [lindex $register 2]] $register
+  }
+  set cell_logic [dict create]
+  if {$domain eq $main_domain} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set x [microns [$box xCenter]]
+      set y [microns [$box yCenter]]
+      set key [lattice_cell $x $y]
+      if {![dict exists $cell_logic $key]} {
+        dict set cell_logic $key {0.0 0.0 0.0}
+      }
+      lassign [dict get $cell_logic $key] sum sum_x sum_y
+      dict set cell_logic $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
+    }
+  } else {
+    dict for {key members} $cell_registers {
+      set sum_x [tcl::mathop::+ {*}[lmap register $members {lindex $register 1}]]
+      set sum_y [tcl::mathop::+ {*}[lmap register $members {lindex $register 2}]]
+      dict set cell_logic $key [list [llength $members] $sum_x $sum_y]
+    }
+  }
+
+  # Each cluster moves from its lattice point towards the centre of its logic,
+  # as far as it keeps the registers of its lattice cell within the reach less
+  # the margin.
+  foreach key [lsort -integer [dict keys $cell_registers]] {
+    set i [expr {$key % $columns}]
+    set j [expr {$key / $columns}]
+    set lattice_x [expr {$x0 + ($i + 0.5) * $pitch_x}]
+    set lattice_y [expr {$y0 + ($j + 0.5) * $pitch_y}]
+    set members [dict get $cell_registers $key]
+    if {[dict exists $cell_logic $key]} {
+      lassign [dict get $cell_logic $key] sum sum_x sum_y
+      set center_x [expr {$sum_x / $sum}]
+      set center_y [expr {$sum_y / $sum}]
+    } else {
+      set center_x $lattice_x
+      set center_y $lattice_y
+    }
+    set chosen ""
+    foreach share {1.0 0.75 0.5 0.25 0.0} {
+      set place [nearest_place [um [expr {$lattice_x + $share * ($center_x - $lattice_x)}]] \
+        [um [expr {$lattice_y + $share * ($center_y - $lattice_y)}]]]
+      set worst [worst_distance $place $members]
+      if {$chosen eq "" || $worst < [lindex $chosen 1]} {
+        set chosen [list $place $worst $share]
+      }
+      if {$worst <= $bound} {
+        set chosen [list $place $worst $share]
+        break
       }
     }
-    if {$worst eq "" || $nearest > [lindex $worst 0]} {
-      set worst [list $nearest $register]
+    lassign $chosen place worst share
+    lassign $place x y
+    subtract_box [expr {$x - 2 * $site_width}] $y [expr {$x + $block_width + 2 * $site_width}] [expr {$y + $block_height}]
+    lappend places [list $place $domain $key $share]
+  }
+
+  # Registers out of reach of every cluster of their domain get a cluster of
+  # their own, at the worst of them first
+  for {set round 0} {$round < 20} {incr round} {
+    set worst ""
+    foreach register $own {
+      set nearest ""
+      foreach item [lsearch -all -inline -exact -index 1 $places $domain] {
+        set distance [cluster_distance [lindex $item 0] [lindex $register 1] [lindex $register 2]]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$worst eq "" || $nearest > [lindex $worst 0]} {
+        set worst [list $nearest $register]
+      }
     }
+    lassign $worst worst_reach register
+    if {$worst_reach <= $bound} {
+      break
+    }
+    puts [format "Spare cells: [[lindex $register 0] getName] is %.1f um from a $domain cluster, one is added" \
+      $worst_reach]
+    set place [nearest_place [um [lindex $register 1]] [um [lindex $register 2]]]
+    lassign $place x y
+    subtract_box [expr {$x - 2 * $site_width}] $y [expr {$x + $block_width + 2 * $site_width}] [expr {$y + $block_height}]
+    lappend places [list $place $domain -1 0.0]
   }
-  lassign $worst worst_reach register
-  if {$worst_reach <= $bound} {
-    break
+  if {$worst_reach > $bound} {
+    error [format "spare clusters leave a $domain register %.1f um away, over %.1f um" $worst_reach $bound]
   }
-  puts [format "Spare cells: [[lindex $register 0] getName] is %.1f um from a cluster, one is added" $worst_reach]
-  set place [nearest_place [um [lindex $register 1]] [um [lindex $register 2]]]
-  lassign $place x y
-  subtract_box [expr {$x - 2 * $site_width}] $y [expr {$x + $block_width + 2 * $site_width}] [expr {$y + $block_height}]
-  lappend places [list $place $main_domain -1 0.0]
-}
-if {$worst_reach > $bound} {
-  error [format "spare clusters leave a register %.1f um away, over %.1f um" $worst_reach $bound]
 }
 
 # Cells, wired and fixed in place
 set spare_report [open $report_dir/3_1_gplace_spares.rpt w]
-puts $spare_report [format "lattice %d x %d, pitch %.1f x %.1f um, cluster %.2f x %.2f um, extent %.1f um" \
-  $columns $rows $pitch_x $pitch_y [microns $block_width] [microns $block_height] $extent]
+puts $spare_report [format "cluster %.2f x %.2f um, extent %.1f um" [microns $block_width] [microns $block_height] $extent]
+foreach line $lattices {
+  puts $spare_report $line
+}
 set touch {}
 set number 0
 foreach item $places {

@@ -301,19 +301,6 @@ def miss_line(item):
     return f"{domain} {register} {distance:.1f} um from {cluster}"
 
 
-def read_accepted(path):
-    """Registers accepted out of reach: domain, register and distance in um, one a line"""
-    accepted = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if len(words) != 3:
-            raise Unread(f"{path}:{number}: not domain, register and distance")
-        accepted[words[1]] = (words[0], float(words[2]))
-    return accepted
-
-
 def mix_failures(clusters, mix, tie):
     failures = []
     for cluster, members in sorted(clusters.items()):
@@ -349,28 +336,14 @@ def analyse(arguments):
     domains = {cluster: domain for cluster, domain in domains.items() if whole(clusters[cluster], mix, tie)}
     reach = measure_reach(registers, clusters, domains, sizes, units)
 
-    # A miss fails unless the level's list of measured misses holds it, at no more than its listed distance. The
-    # list records what a layout in all layers left; a metal-only change can't move a cluster.
     register_domains = Counter(domain for _, domain in registers)
-    accepted = read_accepted(arguments.accepted) if arguments.accepted else {}
     misses = sorted((item for item in reach if item[2] > reach_limit), key=lambda item: -item[2])
     for domain in sorted(register_domains):
-        new = [item for item in misses if item[0] == domain and item[1] not in accepted]
-        for item in new[: arguments.worst]:
+        own = [item for item in misses if item[0] == domain]
+        for item in own[: arguments.worst]:
             failures.append(f"FAIL reach: {miss_line(item)}, over {reach_limit:.0f} um")
-        if len(new) > arguments.worst:
-            failures.append(f"FAIL reach: {len(new)} {domain} registers out of reach of their domain's clusters")
-    if arguments.list_misses:
-        write_misses(arguments.list_misses, arguments.def_file, misses)
-    measured = {item[1]: item for item in reach}
-    for register, (domain, distance) in sorted(accepted.items()):
-        item = measured.get(register)
-        if item is None or item[0] != domain:
-            failures.append(f"FAIL accepted: {register} is no {domain} register of this level")
-        elif item[2] <= reach_limit:
-            failures.append(f"FAIL accepted: {register} is listed but stands {item[2]:.1f} um from {item[3]}")
-        elif item[2] > distance + arguments.tolerance:
-            failures.append(f"FAIL accepted: {miss_line(item)}, farther than the {distance:.1f} um listed")
+        if len(own) > arguments.worst:
+            failures.append(f"FAIL reach: {len(own)} {domain} registers out of reach of their domain's clusters")
 
     by_domain = Counter(cluster_of(members[0][0])[1] for members in clusters.values())
     lines = [
@@ -383,7 +356,6 @@ def analyse(arguments):
         + f"), reach {reach_limit:.0f} um",
     ]
     lines += reach_lines(reach, domains, reach_limit)
-    lines += [f"accepted miss {miss_line(item)}" for item in misses if item[1] in accepted]
     lines += failures
     lines.append(("FAIL" if failures else "PASS") + f" spares: {len(failures)} failures")
 
@@ -499,15 +471,6 @@ def analyse_eco(arguments):
                             + use.replace("; ", ","))
         Path(arguments.map).write_text("\n".join(rows) + "\n")
     return lines, 1 if failures else 0
-
-
-def write_misses(path, def_file, misses):
-    rows = [f"# Registers of {def_file} farther than the reach from every whole cluster of their clock domain,",
-            "# written by make spare-misses. The spare check fails on a miss that is not listed, on a listed",
-            "# register in reach and on one farther than listed.",
-            "# domain register distance_um"]
-    rows += [f"{domain} {register} {distance:.1f}" for domain, register, distance, _ in misses]
-    Path(path).write_text("\n".join(rows) + "\n")
 
 
 def write_map(path, clusters, domains, units):
@@ -645,9 +608,6 @@ def main():
     for command in (checking, changed):
         command.add_argument("--map", help="file for the spare-cell map")
     checking.add_argument("--worst", type=int, default=10, help="registers out of reach to list, by domain")
-    checking.add_argument("--accepted", help="registers accepted out of reach, as measured on a layout")
-    checking.add_argument("--tolerance", type=float, default=0.5, help="um an accepted miss may grow")
-    checking.add_argument("--list-misses", help="file for the misses, as --accepted reads")
     changed.add_argument("--start", required=True, help="the routed DEF that the change started from")
     planting = commands.add_parser("plant", help="a copy of a DEF with clusters moved, cells removed, pins rewired")
     planting.add_argument("--case", required=True)

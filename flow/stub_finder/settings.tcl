@@ -57,9 +57,11 @@ set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 
 set place_density 0.45
 
 # Spare cells
-# Clusters for metal-only changes, laid out after the first placement on a
-# lattice sized so that a whole cluster lies within spare_reach (Manhattan) of
-# every register, then moved towards the logic of their lattice cell. The
+# Clusters for metal-only changes, laid out after the first placement on one
+# lattice for each clock domain, sized so that a whole cluster of the domain
+# lies within spare_reach (Manhattan) of each of its registers. The core
+# clusters move towards the logic of their lattice cell and the link clusters
+# towards their own registers (stub ports, FIFO read sides, reply queue). The
 # margin is kept back for the registers' moves in the placements that follow.
 # The Liberty limits every output to a fanout of 8, ties included.
 set spare_mix {
@@ -72,10 +74,6 @@ set spare_tie_fanout 8
 set spare_rows 4
 set spare_reach 300.0
 set spare_margin 20.0
-# The link domain takes the clusters of the two lattice cells that hold the
-# most of its registers, at its west end, and these take clk_link, its
-# synchronized reset and its chain.
-set spare_domains {clk_link 2}
 
 # Scan: chain index, clock domain, partition chain it passes first
 set scan_chains {
