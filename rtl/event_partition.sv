@@ -377,6 +377,9 @@ module event_partition import stub_finder_pkg::*; (
     .stub_dropped(stub_dropped)
   );
 
+  // The assertions are off while the reset pin is low as well. A netlist run from a random state can start with the
+  // pin low and no falling edge, and the synchronizer then holds its random value until the first clock edge.
+
   // Slots to one partition are at least 12 cycles apart
   logic slot_accepted;
 
@@ -384,14 +387,14 @@ module event_partition import stub_finder_pkg::*; (
 
   for (genvar k = 1; k <= 10; k++) begin : g_spacing
     property slot_spacing;
-      @(posedge clk_core) disable iff (!rst_n)
+      @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
         slot_accepted |-> !$past(slot_accepted, k);
     endproperty
     assert_slot_spacing: assert property (slot_spacing);
   end
 
   property slot_spacing_last;
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
       slot_accepted |-> !$past($past(slot_accepted, 10), 1);
   endproperty
   assert_slot_spacing_last: assert property (slot_spacing_last);
@@ -403,13 +406,13 @@ module event_partition import stub_finder_pkg::*; (
   // A reset in between loses the slot's end. Ready stays low for 256 cycles after a reset, so ready at both ends
   // of the window shows that none came.
   property end_follows_slot;
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
       ready && $past($past($past(slot_accepted && ready, 10), 10), END_LATENCY - 20) |-> stub_end;
   endproperty
   assert_end_follows_slot: assert property (end_follows_slot);
 
   property end_has_slot;
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
       stub_end && $past($past($past(ready, 10), 10), END_LATENCY - 20) |->
         $past($past($past(slot_accepted, 10), 10), END_LATENCY - 20);
   endproperty
@@ -420,7 +423,7 @@ module event_partition import stub_finder_pkg::*; (
 
   for (genvar k = 0; k < STUB_CAP; k++) begin : g_window
     property stub_tag;
-      @(posedge clk_core) disable iff (!rst_n)
+      @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
         (stub_valid && $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + k - 20))
           |-> stub_data[30:19] == $past($past($past(cluster_tag, 10), 10), WINDOW_LATENCY + k - 20);
     endproperty
@@ -428,7 +431,7 @@ module event_partition import stub_finder_pkg::*; (
   end
 
   property stub_in_window;
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
       stub_valid |-> $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY - 20)
                   || $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + 1 - 20)
                   || $past($past($past(slot_accepted, 10), 10), WINDOW_LATENCY + 2 - 20)
@@ -441,7 +444,7 @@ module event_partition import stub_finder_pkg::*; (
   // An event's banks never accumulate and drain in the same cycle
   for (genvar e = 0; e < 2; e++) begin : g_event_use
     property accumulate_apart_from_drain;
-      @(posedge clk_core) disable iff (!rst_n)
+      @(posedge clk_core) disable iff (!rst_n || !rst_core_n)
         !((accumulate_event == 1'(e)) && (head_valid || (|update_busy))
           && (drain_event == 1'(e)) && (read_valid || clear_valid));
     endproperty
