@@ -386,19 +386,26 @@ the macro stack put their clusters into the two bank channels, two in each, sinc
 There a block of four rows left two gcell edges in the east part of the lower channel one track over capacity at
 global route, and five rows routed clean.
 
-The link domain at the top (328 registers: stub ports, FIFO read sides and the reply queue) takes the clusters of
-the two lattice cells that hold most of its registers (``spare_domains``), ``spare_link_00`` at x = 328 um and
-``spare_link_17`` at x = 1,147 um (routed centres). Their flip-flops are on ``clk_link``, the link queue's
-synchronized reset and chain 8. The other 27 clusters have their flip-flops on ``clk_core``, the core reset and the
-chain of their place.
+Release 2.0 laid one lattice over all registers and gave the link domain the clusters of the two lattice cells
+that held most of its registers. Measured by clock domain, that left 93 of the 328 link registers between 300.4 and
+715.6 um from a link cluster (worst ``u_port0.u_data.q[1]``) and four core registers up to 318.3 um from a core
+cluster. Revision C therefore lays one lattice for each clock domain over that domain's registers, the largest
+domain first, and a register counts only clusters of its own clock (``flow/spare_cells.tcl``). The core clusters
+move towards the logic of their lattice cell as before, the link clusters towards their own registers. At the top
+the link registers (stub ports, FIFO read sides, reply queue and the link reset synchronizers) span 1,141 x 442 um,
+which a lattice of 4 x 2 cells of 285.3 x 221.2 um covers within 253.2 um, so seven link clusters stand along the
+stub ports, FIFO 1's read side and FIFO 0 with the reply queue. The core lattice keeps 14 x 2 cells and gives 25
+clusters. In all the top holds 32 clusters, 672 spare cells and 10,683 um2 (29, 609 and 9,682 um2 in 2.0), and chain
+8 grows from 332 to 342 flip-flops. The partition has one domain, so its plan and layout are unchanged.
 
-Measured by clock domain, which release 2.0 did not do, the plan falls short of the reach at the top. The link
-registers span the FIFOs' read ports, stub ports and reset synchronizers from about x = 45 to 1,456 um, and two
-clusters leave 93 of the 328 between 300.4 and 715.6 um from a link cluster (worst ``u_port0.u_data.q[1]``). The
-lattice cell that became ``spare_link_17`` also held four core registers (``u_merge1``, ``u_tap1``), now 304.0 to
-318.3 um from a core cluster. ``runs/spare_misses_stub_finder.txt`` lists all 97 with their distances. A
-metal-only change cannot move a cluster, so only a revision in all layers can mend them, with more link clusters
-along the FIFOs and stub ports. The partition's 1,856 registers are all within 291.5 um of a core cluster.
+================================ ============ ====================== ==========================================
+Level and domain                 Registers    Lattice and clusters   Worst register to a whole cluster, routed
+================================ ============ ====================== ==========================================
+``event_partition``, clk_core    1,856        2 x 6, 12              291.5 um
+``stub_finder``, clk_core        2,060        14 x 2, 25             269.0 um
+``stub_finder``, clk_link        328          4 x 2, 7               242.7 um
+================================ ============ ====================== ==========================================
+
 Clusters are named ``spare_<domain>_<number>``, and each cell after its cluster, cell and index
 (``spare_core_03_nand2_2_1``).
 

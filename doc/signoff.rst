@@ -279,40 +279,37 @@ A cluster with the whole mix is whole.
 Reach is measured within each clock domain. The check follows the clock pin of every flip-flop (every cell with an
 ``ff`` group in the slow Liberty) back through the DEF's nets, single-input cells (buffers, inverters) and the clock
 pins of clock gates to an input port, ``clk_core`` or ``clk_link``. A cluster's domain is that of its two spare
-flip-flops, which must agree with each other and with the cluster's name. On the 2.0 top the traced domain of every
-register agrees with the domain of its scan chain. From the centre of each register the check measures to every
+flip-flops, which must agree with each other and with the cluster's name. On the 2.0 top and on revision C's the
+traced domain of every register agrees with the domain of its scan chain. From the centre of each register the check measures to every
 whole cluster of the register's domain, taking the cluster's farthest cell centre (Manhattan distance, cell sizes
 from the LEF), and prints the worst distance of each domain. A register whose nearest cluster is farther than
-``spare_reach`` fails unless the level's list of measured misses holds it (``SPARE_MISSES_<level>``,
-``runs/spare_misses_stub_finder.txt`` at the top, 93 link and four core registers of release 2.0), and the list
-fails in turn on a register that is now in reach or farther than listed. ``make spare-misses`` writes the list again from the
-routed top. The check ends with 1 on any of these failures and with 2 on a component line that it cannot read, a
+``spare_reach`` fails, and no list of accepted misses exists. The check ends with 1 on any of these failures and with 2 on a component line that it cannot read, a
 count that differs from the DEF's header, a cell without a LEF size, a clock that passes any other cell or reaches
 no input port, a net without exactly one driver, or a DEF without registers or clusters. The spare flip-flops'
 clock, reset and chain are held by ``check-floorplan`` and ``check-scan`` like every other flip-flop's.
 
-A metal-only change of the top (release 2.1) is checked in the ``eco`` mode, on its routed DEF against the 2.0 top's
-(``make check-spares TOP=stub_finder_eco2``, or ``check-spares-eco2`` alone). A spare is used once one of its pins
-is on another net than in 2.0, unless an input has only moved to another tie net, or once its 2.0 net reaches a cell
-outside the spares. A cluster with a used or missing cell is no longer whole. Every other spare must keep its 2.0
-cell, place and orientation, and no spare input may be open, or the check fails. The worst reach of each domain to
-the clusters still whole and every register past 300 um are then printed as figures, not held to a limit.
+A metal-only change of a level (``flow/metal_eco.mk``) is checked in the ``eco`` mode, on its routed DEF against the
+level's own (``make check-spares-metal-eco``). A spare is used once one of its pins is on another net than before,
+unless an input has only moved to another tie net, or once its earlier net reaches a cell outside the spares. A
+cluster with a used or missing cell is no longer whole. Every other spare must keep its cell, place and orientation,
+and no spare input may be open, or the check fails. The worst reach of each domain to the clusters still whole and
+every register past 300 um are then printed as figures, not held to a limit. Release 2.1 was checked this way on
+the 2.0 top (``runs/release_2_1.rst``).
 
-On the 2.0 build:
+Release 2.0's spare plan laid clusters on one lattice and gave two of them to the link domain, which left 93 link
+registers (up to 715.6 um, mostly in ``u_port0``) and four core registers (up to 318.3 um) out of reach of their
+domain's clusters. Revision C lays one lattice a domain (``flow/spare_cells.tcl``, ``doc/plan.rst``, spare cells),
+and on its layout the check passes with no list:
 
 =============================== ====================== ============= =========================================
 Level and domain                Registers and clusters Worst reach   Registers past 300 um
 =============================== ====================== ============= =========================================
 ``event_partition``, clk_core   1,856, 12              291.5 um      none
-``stub_finder``, clk_core       2,060, 27              318.3 um      4, from 304.0 um (the check fails)
-``stub_finder``, clk_link       328, 2                 715.6 um      93, from 300.4 um (listed)
+``stub_finder``, clk_core       2,060, 25              269.0 um      none
+``stub_finder``, clk_link       328, 7                 242.7 um      none
 =============================== ====================== ============= =========================================
 
-The four core registers (``u_merge1.second_dropped_reg[0]``, ``[3]`` and ``[4]`` and ``u_tap1.u_word.q[59]``) stand
-in the lattice cell whose cluster became ``spare_link_17``, 116 to 223 um from it, so the top fails the check
-measured by domain. The link misses are the stub port registers under the FIFOs (57, up to 715.6 um from
-``spare_link_17`` in ``u_port0``), 32 FIFO registers, most of them ``u_fifo1``'s write pointer synchronizers, and
-four stages of the link reset synchronizers. Only a new placement can bring them within reach.
+The same check without a list fails on the 2.0 top with the 97 registers above.
 
 ``test-spares`` plants each case ``tests/cases/spares_*.txt`` into a copy of its level's routed DEF, runs the check
 in the case's mode and requires the case's exit status and its ``expect:`` lines:
@@ -322,20 +319,20 @@ Case                                    Mode  Change to the routed DEF          
 ======================================= ===== ================================================ ====================
 ``spares_event_partition_moved``        check ``spare_core_00`` 700 um north, the XOR gate of  fails on both
                                               ``spare_core_03`` removed
-``spares_stub_finder_link_moved``       check ``spare_link_00`` 1,400 um east, among the core  fails on link
+``spares_stub_finder_link_moved``       check ``spare_link_28`` 1,400 um east, among the core  fails on 13 link
                                               clusters                                         registers with only
                                                                                                core clusters in
                                                                                                reach
 ``spares_stub_finder_eco_used``         eco   the NAND gate and a flip-flop of                 passes, with
-                                              ``spare_core_05`` on a functional net            ``spare_core_05``
+                                              ``spare_core_03`` on a functional net            ``spare_core_03``
                                                                                                not whole
 ``spares_stub_finder_eco_moved``        eco   the NAND gate as above, an inverter of           fails on both
-                                              ``spare_core_07`` one site east, input B of a
-                                              NOR gate of ``spare_core_09`` off its tie net
+                                              ``spare_core_05`` one site east, input B of a
+                                              NOR gate of ``spare_core_07`` off its tie net
 ======================================= ===== ================================================ ====================
 
-In the link case ``u_port1.u_data.q[30]``, 40.7 um from ``spare_core_28`` and 298.8 um from ``spare_link_00``
-before the move, ends 1,275.9 um from a link cluster.
+In the link case ``u_fifo1.g_buffer[1].u_entry.q[1]``, 121.3 um from ``spare_core_00`` and 193.5 um from
+``spare_link_28`` before the move, ends 347.9 um from a link cluster.
 
 Partition views
 ---------------
