@@ -6,7 +6,8 @@ through it. A second reading of the plan and the requirements added cases S1 to 
 signed-off block added H1 to H7. The review of release 1.0 added H8 to H11, and the review of the stub class filter
 of release 1.1, read against the released RTL, added E1. The review of the plan for revision B (release 2.0) added
 B1 to B5, and the review of release 1.1 added H12 to H16. The review of the plan for release 2.1 added C1 to C5, and
-the review of release 2.0 added H17 to H20. Each row gives the failing
+the review of release 2.0 added H17 to H20. The review of the plan for revision C (release 3.0) added D1 to D5, and
+the review of release 2.1 added H21 and H22. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -370,6 +371,63 @@ Findings
        registers by 12.8 um at the median, and the tree builder settles on a shallower tree, which gives up 0.07 ns
        of register spread, 0.03 ns of hold at sign-off and 0.83 mW of clock power.
      - ``runs/clock_tree_2_0.rst``.
+   * - D1
+     - The top counts each partition with the power of the partition's own run, which reads the sustained workload.
+       A top run on an idle window would add 4 x 7.98 mW of full-load partitions, and a partial load that
+       alternates full and empty crossings loads ``u_partition0`` unlike the other three.
+     - high
+     - Every power figure comes from a pair of runs on the same window, the partition's first, and the top's run
+       names the partition run that it counted (``partition_report``). Each window loads every four consecutive
+       crossings alike.
+     - The power analysis record (``runs/power_analysis_c.rst``), with the pair of runs named for each figure.
+   * - D2
+     - A clock tree changed for power moves the mean arrival at the top's reference registers, which the chip
+       balances its interface registers against, and block sign-off cannot see it, since the reference moves with
+       the tree.
+     - high
+     - The mean arrival at each clock's reference registers stays within 50 ps of the published figures at each
+       corner, or the integration notes announce the move as a change at the pins.
+     - The baseline's arrivals against the published ones (``runs/revision_c_baseline.rst``); release 3.0's
+       hand-off clock report.
+   * - D3
+     - A lock of ``tb/`` alone leaves the bench's runs (the plusargs in both design files), the power windows (the
+       sign-off settings) and the latency monitor (``rtl/latency_check.sv``) free to change.
+     - medium-high
+     - The lock also holds ``rtl/latency_check.sv``. The runs and the windows are recorded in ``tb/bench_runs.toml``,
+       and ``check-bench-record`` fails where a design file or a setting differs from it.
+     - ``check-bench-record`` in ``make ci`` and ``test-bench-record`` with its planted changes.
+   * - D4
+     - The tree builder scatters: the spare clusters alone moved the partition's clock network from 2.75 to
+       1.92 mW, more than any clock gate saves, so a saving judged against the baseline's total can be false.
+     - medium-high
+     - The scatter is measured group by group on moved placements, each lever is judged on its own group, and a
+       saving counts only beyond the band.
+     - ``make tree-scatter-<level>`` (``runs/tree_scatter.rst``) and the bands in ``runs/power_analysis_c.rst``.
+   * - D5
+     - Both design files already hold twelve runs, a run with no clusters fails the bench's end rule, and
+       ``TOP_SLOTS`` cannot be overridden by the bench.
+     - medium
+     - The power loads are windows inside the workload run, marked by printed FIGURE times, with traffic around the
+       idle window. Truncation at 6 is a project run on an RTL copy.
+     - The workload run's windows in ``tb/bench_runs.toml`` and the ``TOP_SLOTS`` = 6 run
+       (``doc/verification.rst``).
+   * - H21
+     - The integration notes gave release 1.0's power (8.69 mW a partition, 51.73 mW for the block, FIFO macros
+       6.18 mW) and described release 1.1's checks (eight own checks, ports within 7 ps) in a document that hands
+       off 2.0 and 2.1.
+     - medium
+     - Every figure in ``doc/integration.rst`` names the run that gave it, and the notes carry the figures of
+       revision C's baseline run.
+     - The baseline run (``runs/revision_c_baseline.rst``), its hand-off and ``check-liberty-ports``.
+   * - H22
+     - The layout tool's limit report listed a fanout of 9 on ``rebuffer722`` in 2.0 and 2.1, while sign-off counts
+       no pin over 8.
+     - low
+     - The tools count different pins: the layout tool counts partition input pins and antenna diodes as loads,
+       sign-off's verdict neither, and the net of ``rebuffer722`` is a ``scan_en`` branch, checked only once the case
+       analysis is removed. On revision C's top the report lists only two partition outputs (12 and 10), whose
+       extra loads are the diodes at the partitions.
+     - ``runs/fanout_report.rst`` and ``electrical`` in the baseline run.
 
 The review of release 1.1 also worked these cases through the plan and found them sound: the crossing-order rule (a
 write executed in slot n misses slot n - 1's entry and reaches slot n + 1's, also for writes in consecutive slots),
