@@ -207,6 +207,7 @@ feed-points: $(LEVELS:%=build/%/feed_points.toml)
 -include checks.mk
 include power.mk
 -include flow/metal_eco.mk
+-include tests/top_slots.mk
 
 # Sign-off: the partition from the checkout to GDS and its whole run, then its views on that run's parasitics, the
 # top to GDS and its whole run, then the own checks of both levels. Every step runs, and the target fails at the end

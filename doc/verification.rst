@@ -16,7 +16,8 @@ The bench has three parts.
 * The driver (``tb/stub_finder_tb.sv``) queues one entry per core cycle, holding the bus word and the level of
   ``rst_core_n``, so a reset can be placed on an exact word of the stream. The core clock runs at the period that
   sign-off passes in (``+period_ns``), the link clock at 12.475 ns with a phase drawn from the seed, and each
-  port's ready is drawn every link cycle at a set percentage.
+  port's ready is drawn every link cycle at a set percentage. A case can lock the link clock to the core clock by
+  stretching one low phase, after which link rising edges fall a quarter core period from a core rising edge.
 * The model (``tb/stub_model.sv``) samples ``cluster_in`` from the second core edge after each release, as the core
   logic does. It locks on the first valid start, judges every slot and records what the slot must produce: the
   stubs in port order with their tag, the reply of a read, its counter events and the configuration in crossing
@@ -456,11 +457,11 @@ netlists in a whole run, which was not part of this check.
 Release 2.1 registers
 ---------------------
 
-Release 2.1 adds ``revision`` (0x4E) and ``clear_counters`` (0x4F) to the register map. Its bench is a patch of
-the 2.0 bench (``eco/bench.patch``), which ``make eco-sources`` applies after ``eco/rtl.patch`` to a copy in
-``build/eco2/src``, so ``tb/`` and ``design.json`` stay as released. The patch was written from the specification
-(``doc/interface.rst``, registers and the paragraphs after the map), not from the RTL change. The model reads
-0x0201 at 0x4E and ignores writes there, and the scoreboard takes a write to 0x4F as a clear of all nine counters
+Release 2.1 added ``revision`` (0x4E) and ``clear_counters`` (0x4F) to the register map. At its commit (d569250) the
+bench was a patch of the 2.0 bench, applied with the RTL patch to a copy in the build folder, and in revision C the
+patch is folded into ``tb/`` and ``design.json``, with ``revision`` reading 0x0300. The patch was written from the
+specification (``doc/interface.rst``, registers and the paragraphs after the map), not from the RTL change. The model reads
+the revision at 0x4E and ignores writes there, and the scoreboard takes a write to 0x4F as a clear of all nine counters
 when it bounds a counter read. The old cases therefore run unchanged with the new expectations, for example the
 reads of every address up to 0x4F in ``test=config`` and the random writes to 0x4F in the random runs. Three new
 tests follow existing ones in the same simulation, so the bench keeps its twelve runs:
@@ -474,11 +475,11 @@ about 240,000 lines, and the compiler had not finished it after 30 minutes. With
 builds in under a minute, as 2.0's does.
 
 A write to ``clear_counters`` must clear each counter at the edge where a write to the counter's own address in
-the same slot would, and win over an event at that edge in the same way. The ports do not show the edge of most
-events, so most new cases run twice with the same stimulus at the same slot number modulo 4, once with the clear at
-the counter's own address and once at 0x4F, and the two counts read afterwards must be equal. Where the event edge
-can be placed, as for ``count_filtered``, the thresholds found with the counter's own clears also hold the clears
-at 0x4F, edge by edge.
+the same slot would, and win over an event at that edge in the same way. The 2.1 patch compared twin runs, one
+clear at the counter's own address and one at 0x4F. The bench now holds every clear, by either address, to the
+exact count that the model gives, and places an event at the clear's own edge wherever the schedule lets one fall
+there (see clears at the event edge below). Folded into the RTL, ``revision`` reads 0x0300, and the model and
+the cases below expect that value.
 
 .. list-table::
    :header-rows: 1
@@ -490,33 +491,49 @@ at 0x4F, edge by edge.
    * - ``clear_quiet``, lost crossings
      - Two crossings on each side of a clear while the partitions clear their memories, with the clear at 0x46 and
        at 0x4F.
-     - The same ``count_lost`` after both.
+     - ``count_lost`` reads exactly 2 after each address.
    * - ``clear_quiet``, quiet clear (review case C5)
-     - Every counter but ``count_truncated`` counted up (over the cap, filtered, framing, voided, lost, overrun and
-       both drops), then a write to 0x4F in a slot with no event near it, and the nine counters read in the nine
-       slots behind it, ``count_framing`` in the first.
+     - Every counter counted up (over the cap, filtered, framing, voided, lost, overrun, both drops, and truncated
+       below ``TOP_SLOTS`` = 9), then a write to 0x4F in a slot with no event near it, and the nine counters read
+       in the nine slots behind it, ``count_framing`` in the first.
      - Every counter counted before the clear, and every read after it returns 0.
    * - ``clear_quiet``, the new registers
      - ``revision`` read, written with 0xFDFE and read again, ``clear_counters`` read before and after a write of
        0xFFFF, then all 256 addresses read.
-     - 0x0201 at 0x4E only, 0 at 0x4F, through the model.
+     - 0x0300 at 0x4E only, 0 at 0x4F, through the model.
    * - ``clear_quiet``, framing errors
      - Voided slots right before and after the clear, with misplaced and missing starts in three patterns, the
        clear at 0x44, at 0x45 and at 0x4F.
-     - The same ``count_framing`` and ``count_voided`` after the own clear and after 0x4F.
+     - ``count_framing`` and ``count_voided`` read exactly the errors and voided slots that the model counts after
+       the clear.
    * - ``clear_quiet``, overruns
-     - Port 0 held off, eleven reads, the clear at 0x47 or 0x4F, three more reads.
-     - The same ``count_overrun`` after both.
+     - Port 0 held off, nine reads three idle slots apart, then a read in the slot before the clear (at 0x47 or
+       0x4F) and two in the slots after it, all three dropped.
+     - ``count_overrun`` reads exactly 2 after each address.
    * - ``clear_edges``, held FIFOs (review case C3)
-     - A link reset holds both FIFO write sides while every slot brings six stubs, a drop at every edge on both
-       ports. The clear comes after 24 crossings, at 0x42, at 0x43 or at 0x4F, and once more at 0x4F one slot
-       later. The reset rises 72 core cycles after it fell, before the gap of the clear slot reaches the FIFOs.
-     - The count read afterwards is the drops from the clear's edge to the release (11 on each port). It is the
-       same after the own clears and after 0x4F, and the clear one slot later leaves exactly 3 fewer (8).
+     - The link clock is locked to the core clock, then a link reset holds both FIFO write sides from before the
+       first stub of 24 six-stub crossings until the last stub has passed, so each port drops a stub at every
+       edge. The clear comes in slot 12 at 0x42, at 0x43 or at 0x4F, and once more at 0x4F in slot 13.
+     - Each drop counter reads exactly the stubs of its port written after the clear's edge, which the model
+       times from the schedule. The drop at the clear's edge is not counted. The port whose counter was not
+       cleared reads all its 72 drops.
+   * - ``clear_edges``, filtered at every edge
+     - ``stub_filter`` at 3 and the same stream, so both ports filter a stub at every edge, the clear in slot 12
+       at 0x48 or 0x4F and in slot 13 at 0x4F.
+     - ``count_filtered`` reads exactly the stubs filtered after the clear's edge.
+   * - ``clear_edges``, truncation
+     - Two crossings with nine top clusters on each side of a clear at 0x40 or 0x4F.
+     - ``count_truncated`` reads exactly the clusters that the model truncates after the clear, which is 0 at
+       ``TOP_SLOTS`` = 9.
    * - ``clear_edges``, over the cap
-     - Review case S5's crossing (33 stubs over the cap at one edge), with the clear in each of the 14 slots
-       behind it, at 0x41 and at 0x4F.
-     - 33 or 0, switching once from 33 to 0, and the same for both addresses in every slot.
+     - Review case S5's crossing (33 stubs over the cap at one edge) on each partition in turn, with a clear at
+       0x41, a clear at 0x4F or a read in each of the 14 slots behind it.
+     - Every count exactly as the model times the step. The clears and the read in the tenth slot fall on the
+       step's edge: the clears leave 0 and the read may return either value.
+   * - ``clear_edges``, writes before a short core reset
+     - A vote threshold of 3 and a region limit of 0 written, in either order, right before a one-cycle core
+       reset, then crossings after admission.
+     - The crossings give the stubs of the reset values (threshold 1, limits 0x0502).
    * - ``filter_wrap``, clears at 0x4F
      - 15 more edge cases: single steps from 0x00FF on each port with the clear at every offset from the reads'
        threshold less 3 to the threshold plus 2, and steps of 2 from 0x00FE at offsets less 2 to 0.
@@ -530,28 +547,19 @@ at 0x4F, edge by edge.
      - Port 0 held off, eight reads of the top masks (each with its own value) three idle slots apart, then a read
        of ``revision`` as the ninth and two more reads, one of them ``revision``. Then ``revision`` reads while
        stubs wait on port 0.
-     - The nine replies leave in read order, 0x0201 last, the two later reads go unanswered and ``count_overrun``
-       reads exactly 2. A revision read after the queue drains returns 0x0201, and replies go ahead of waiting
+     - The nine replies leave in read order, 0x0300 last, the two later reads go unanswered and ``count_overrun``
+       reads exactly 2. A revision read after the queue drains returns 0x0300, and replies go ahead of waiting
        stubs.
-
-Note that at ``TOP_SLOTS`` = 9 nothing steps ``count_truncated``, so no port shows whether ``clear_counters``
-reaches it. The bench only reads it as 0.
-
-The equality of the two clears rests on runs that repeat exactly. The held FIFO case ends its drops by releasing
-the link reset at a set time, and the link clock is not an exact multiple of the core clock, so the phase drifts
-between cases and a case can differ from its twin by one drop. In this bench the twins agree, but a version that
-added the own clears one slot later saw 8 after the own clear and 7 after 0x4F on port 0. A sounder case ends the
-drops by ending the stream while the reset is still low. It is not in the patch.
-
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``eco/faults/`` is applied to a copy of the sources after both patches, and the copy runs through
-sign-off's design and bench checks with only the five tests that aim at the change (``make test-eco-bench``,
-``scripts/eco_bench_faults.py``). The target fails when a fault passes the bench, except for
-``truncated_left_out``, which must pass because nothing steps ``count_truncated``. Run on that fault without
-naming it as unseen, the script ends with ``FAIL eco bench faults: truncated_left_out not as expected``.
+At d569250 each of eight planted faults was applied to a copy of the sources after both patches, and the copy ran
+through sign-off's design and bench checks with only the five tests that aim at the change (``make
+test-eco-bench`` at that commit). The faults and the target left main with the fold, where mutants are drawn on the
+clear and the decode with the rest of the top. The target failed when a fault passes the bench, except for
+``truncated_left_out``, which had to pass because nothing steps ``count_truncated``. Run on that fault without
+naming it as unseen, the script ended with ``FAIL eco bench faults: truncated_left_out not as expected``.
 
 ========================= =============================================== ============================================
 Fault                     Change                                          Failing runs and first error
@@ -590,3 +598,186 @@ equivalent) and 19 of 20 in control logic. Seven drawn mutants fell in the chang
 which the planted faults stand in for. The survivors are 3, 26 and 109, the same three as in 2.0's check, with the
 reasons given for release 1.0's top survivors 2, 25 and 108 above. Gate simulation of the change's synthesized and
 final netlists is part of ``stub_finder_eco2``'s whole sign-off run (``runs/release_2_1.rst``).
+
+Clears at the event edge
+------------------------
+
+Every clear in ``clear_quiet`` and ``clear_edges`` is now held to the exact count that the model gives, after a
+write to the counter's own address and after a write to ``clear_counters`` alike, so no case leans on a twin run.
+A clear executes at edge 4 of its slot (the slot's first word sampled at edge 1, as in the plan's schedule). An
+event at that edge is discarded and an event one edge later counts. The table gives where each counter's events
+fall and whether the bench can put one on a clear's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Counter
+     - Event edge
+     - Event on a clear's edge
+   * - ``count_fifo0_drop``, ``count_fifo1_drop``, ``count_filtered``
+     - FIFO write of stub j of a crossing, edge 30 + j (the plan's schedule)
+     - yes, at every edge of the held FIFO and filter streams
+   * - ``count_over_cap``
+     - edge 34, found at the ports (below)
+     - yes, by the clears of the tenth slot behind the crossing
+   * - ``count_truncated``, ``count_framing``, ``count_voided``, ``count_lost``
+     - within the three edges from the slot's third word
+     - no
+   * - ``count_overrun``
+     - within the read's own slot
+     - no
+
+Drops and filtered stubs are placed by a stream of 24 six-stub crossings in consecutive slots, so each port writes,
+drops or filters a stub at every edge, and the clear comes in slot 12 or 13. In the held FIFO cases a link reset
+holds both write sides from before the first stub until the last one has passed, so the count no longer depends
+on when the release reaches the core side. The link clock is locked to the core clock before each case, which
+fixes the phase at which the reset meets the core edges. The bench times each stub's write from the schedule and
+expects, for example, 61 and 64 drops after a clear at 0x4F in slot 12. A clear one edge later would leave 60
+and 63, and an event that won at the clear's edge 62 and 65. The schedule does not give the edge of the over-cap step. The ports of the RTL fix it
+at edge 34: a read in the tenth slot behind the crossing still returns 0, a read in the eleventh returns 33, and a
+clear in the tenth removes the step. The bench holds every later run to that edge, on all four partitions.
+
+A receiver event can never share an edge with a clear, because a clear comes from a good write slot, which has no
+receiver event, and no other slot counts at its edge. The same holds for an overrun, which the read's own slot
+counts. The cases put events in the slots right before and right after the clear (three edges away on each side)
+and expect exactly those after it. A clear that acted one edge late, or lost to an event at its edge, would give
+the same counts there, so the ports cannot tell it for these six counters.
+
+Each check was seen to fail. Faults were planted in copies of the sources, which were built with Verilator outside
+sign-off and run with the two runs that hold the clear cases. None of the copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - First error
+   * - A drop or receiver event wins over ``clear_counters`` (0x42 to 0x47)
+     - ``clear_edges``: 72 drops on port 0 after a clear at 0x4F in slot 12, 61 expected
+   * - ``clear_counters`` one edge late (0x40 to 0x47)
+     - ``clear_edges``: 60 drops where 61 are expected
+   * - An over-cap step wins over ``clear_counters``
+     - ``clear_edges``: 33 after the clear at the step's edge on partition 2
+   * - ``clear_counters`` misses ``count_truncated`` (``TOP_SLOTS`` = 6)
+     - ``clear_edges``: 12 after the clear where 6 are expected, and ``clear_quiet``: 29 after the quiet clear
+   * - ``clear_counters`` misses ``count_fifo0_drop``
+     - both runs
+   * - The bench expects the FIFO write one edge late
+     - ``clear_edges``: 61 read where 62 is expected, in every held case
+   * - The bench expects the over-cap step one edge late
+     - ``clear_edges``: 0 read where 33 is expected, and the case misses the step's edge
+
+The first three faults pass ``clear_quiet``, as the paragraph above expects.
+
+Truncation at TOP_SLOTS = 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``TOP_SLOTS`` is a package constant in ``rtl/stub_finder_pkg.sv``, and the bench and model read it from the
+package. ``make bench-top-slots-6`` (``tests/top_slots.mk``) copies the RTL, the bench and ``design.json`` into
+``build/top_slots_6``, sets the constant to 6 in the copy, points the copied ``design.json`` at the copy with
+``scripts/relocate_design.py`` and runs sign-off's design and bench checks on a copy of the top's configuration. The
+target fails when the constant or the configuration was not replaced. It is an RTL run only, since no netlist is
+built at 6.
+
+All twelve runs must pass there too. Three directed cases change with the setting. Review case S5 loses two of
+its eight tops, so its over-cap count is the model's 26 instead of 33, and the crossing with nine stubs of
+``filter_settings`` cannot be built from six tops, so that stimulus check is waived below 9. The quiet clear adds
+``count_truncated`` to the counters that must have stepped, and the truncation case of ``clear_edges`` reads
+exactly the truncated clusters after each clear.
+
+The target passed the design and bench checks, all twelve runs, in 72 s with the build
+(``build/signoff/top_slots_6``). ``count_truncated`` read 29 before the quiet clear and 0 after it, and 6 after
+each clear of the truncation case, the three tops removed from each of the two crossings behind the clear. A copy
+in which ``clear_counters`` misses ``count_truncated`` fails both runs there (table above). The target's guard was
+seen to fail when pointed at a file without the constant
+(``FAIL bench-top-slots-6: TOP_SLOTS not set in ...``). Coverage, mutants and gate-level runs were not run at 6.
+
+Mutants of the folded RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's design, bench, coverage and mutant checks ran at both levels on the folded RTL and this bench
+(``build/signoff/top.final`` and ``build/signoff/part.final``, ``-j 4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 16 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Control
+     - Survivors
+   * - Top
+     - 99.7% (633 of 635)
+     - 98.4% (249 of 253)
+     - 28 of 30, 2 more equivalent
+     - 19 of 20
+     - 3, 26, 109
+   * - Partition
+     - 100% (315 of 315)
+     - 99% (99 of 100)
+     - 28 of 30, 1 more equivalent
+     - 17 of 20, 1 set aside
+     - 11, 12, 92, 99, 106
+
+The bars are 26 of 30 and 14 of 20 at each level. The top's check took 7 min 35 s and the partition's 3 min 32 s,
+and the twelve runs took 30.2 s together in the top's bench check against the 40 s allowed, 20.4 s of it in
+``test=framing,filter_saturation``.
+
+The fold moved no survivor. Top 3, 26 and 109 are release 1.0's 2, 25 and 108, and the partition's five are those
+of the table above, each with the same change and the reason given there. No mutant of the default draw falls on
+the decode of 0x4E and 0x4F. A second draw of the top (``--seed 2``, ``build/signoff/top.seed2`` before the last
+case below and ``build/signoff/top.seed2b`` after it) reached further into the counters and the queues. It
+catches 26 of 30 (3 more equivalent) and 17 of 20 in control logic (2 set aside), the bar exactly for all
+mutants, with the same seven survivors in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant (seed 2)
+     - Change
+     - Why no port shows it, or the test that catches it
+   * - 4, 32, 93, 103
+     - The clock gate of a counter (``count_voided``, ``count_fifo0_drop``, ``count_framing``) is open in every
+       cycle.
+     - The counter then reloads the value it holds, since its next value equals the count when nothing steps
+       or clears it. Only power changes.
+   * - 9
+     - Port 0's read buffer count is not reset.
+     - While the read side is held, the port register takes a buffered word at every link edge, so the count
+       runs down to zero in the two or more link edges that the reset synchronizer holds the side. A copy that
+       keeps the count through the reset fails the link reset, core reset and first random runs with a stale
+       word 0x00000000 at port 0.
+   * - 10
+     - The entry of port 1's first merge queue loads in every cycle.
+     - A pushed stub is popped at the next edge (plan, stub merge), so the entry is never read after a cycle
+       in which it was not pushed.
+   * - 90
+     - One valid bit of the delay line from configuration writes to the working copies is not reset.
+     - The line is clocked in reset, so that bit takes the reset value of the stage in front of it at the first
+       edge of a reset, which lasts at least two edges. A copy whose whole line keeps its contents through a
+       reset fails the new case at the end of ``clear_edges``: a vote threshold of 3 and a region limit of 0
+       written right before a one-cycle core reset outlive it, and the crossings after admission lose their
+       one-vote stubs.
+
+Weak points
+~~~~~~~~~~~
+
+* For the four receiver counters and ``count_overrun`` no event can fall on a clear's edge, so a clear that acts
+  one edge late, or loses to an event at its edge, passes for them. Only the drop, filter and over-cap
+  counters show it.
+* The FIFO write edges come from the plan's schedule and the over-cap edge from the RTL's own ports. A later
+  revision that adds a register stage within the 40-cycle limit fails the edge cases although the specification
+  allows it, and the constants must then move with the schedule.
+* ``filter_resets`` reads ``count_filtered`` in the first slot after a short link reset. Depending on the phase
+  of the two clocks there, the read can find the reply queue still held, which the specification allows. With two
+  cases added at the end of ``core_reset``, which shifted the phase there, the read was dropped and the scoreboard
+  paired the next reply of the same address with it (256 read where 270 to 292 was due, and a later reply missing).
+  Those cases now sit at the end of ``clear_edges`` instead, and the fragility remains. Locking the link phase
+  before that reset would make the outcome fixed.
+* The twelve runs take 30 to 36 s of the 40 s allowed, most of it in ``test=framing,filter_saturation``.
+* At ``TOP_SLOTS`` = 6 the nine-stub crossing of ``filter_settings`` cannot be built, so the filter's order
+  against the cap is shown at 9 only.

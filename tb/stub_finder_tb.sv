@@ -103,6 +103,7 @@ module stub_finder_tb;
   int ready_percent [2] = '{100, 100};
   longint link_cycle;
   real last_link_rise = -1.0;
+  real last_core_rise = -1.0;
   int core_held_edges;
   int core_released_edges = 99;
   int link_release_edges = 99;
@@ -123,6 +124,7 @@ module stub_finder_tb;
   bit window_open;
   int window_edges;
   int window_idle_edges [2];
+  bit link_lock_requested;
   longint trace_from = 0;
   longint trace_to = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -157,7 +159,15 @@ module stub_finder_tb;
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
       begin
         #(link_phase_ns);
-        forever #(LINK_PERIOD_NS / 2.0) clk_link = ~clk_link;
+        forever begin
+          #(LINK_PERIOD_NS / 2.0) clk_link = ~clk_link;
+          // A phase lock stretches this low phase, so no link period is ever shorter than its own
+          if (!clk_link && link_lock_requested) begin
+            @(posedge clk_core);
+            #(core_period_ns / 2.0);
+            link_lock_requested = 0;
+          end
+        end
       end
       begin
         #(WATCHDOG_NS * test_names.size());
@@ -208,6 +218,7 @@ module stub_finder_tb;
   // Model feed: the core logic runs from the second edge after the reset rises
   always @(posedge clk_core) begin
     core_cycle++;
+    last_core_rise = $realtime;
     if (model != null) begin
       if (!rst_core_n)
         release_count = 0;
@@ -608,6 +619,16 @@ module stub_finder_tb;
     rst_link_n = 1'b1;
   endtask
 
+  // Link rising edges then fall a quarter core period after a core rising edge, and a quarter before one a link
+  // period later. At the nominal periods (2:3) that phase holds to 0.1 ps in three core cycles.
+  task automatic lock_link_phase();
+    link_lock_requested = 1;
+    wait (!link_lock_requested);
+    @(posedge clk_link);
+    $display("NOTE link phase locked: link edge at %.3f ns, %.3f ns after the core edge of cycle %0d", $realtime,
+             $realtime - last_core_rise, core_cycle);
+  endtask
+
   task automatic link_reset_after(int label, int delay_cycles, int held_link_cycles);
     wait_label(label);
     repeat (delay_cycles)
@@ -1004,18 +1025,22 @@ module stub_finder_tb;
     $display("FIGURE drops %0d", dropped);
   endtask
 
-  // Review case S5 in the model, at the port and in the over-cap counter
+  // Review case S5 in the model, at the port and in the over-cap counter. Below TOP_SLOTS = 8 the crossing loses
+  // tops to truncation, and the counter is held to the model's smaller count.
   function automatic void check_review_case();
     int crossings = 0;
     int reads = 0;
+    int over_cap = 33;
     foreach (board.records[r]) begin
       slot_record record = board.records[r];
       if (record.label != LABEL_REVIEW_CASE || record.kind != SLOT_CLUSTERS)
         continue;
       crossings++;
-      expect_model(record.stubs.size() == 6 && record.over_cap == 33,
-                   $sformatf("review case S5 gives %0d stubs sent and %0d over the cap, expected 6 and 33",
-                             record.stubs.size(), record.over_cap));
+      if (TOP_SLOTS < 8)
+        over_cap = record.over_cap;
+      expect_model(record.stubs.size() == 6 && record.over_cap == over_cap && over_cap > 0,
+                   $sformatf("review case S5 gives %0d stubs sent and %0d over the cap, expected 6 and %0d",
+                             record.stubs.size(), record.over_cap, over_cap));
     end
     foreach (board.items[i]) begin
       port_item item = board.items[i];
@@ -1023,8 +1048,8 @@ module stub_finder_tb;
         bench_error($sformatf("review case S5 lost %s", item.describe()));
       if (item.reply && item.record.label == LABEL_REVIEW_READ && item.state == ITEM_OBSERVED) begin
         reads++;
-        if (item.observed_data != 16'd33)
-          bench_error($sformatf("review case S5: count_over_cap read %0d, expected 33", item.observed_data));
+        if (item.observed_data != 16'(over_cap))
+          bench_error($sformatf("review case S5: count_over_cap read %0d, expected %0d", item.observed_data, over_cap));
       end
     end
     if (crossings != 1 || reads != 1)
@@ -2271,7 +2296,7 @@ module stub_finder_tb;
       expect_model(settings[phase] == 3 || kept[phase] > 0, $sformatf("stubs kept at setting %0d", settings[phase]));
       expect_model(settings[phase] == 0 || filtered[phase] > 0,
                    $sformatf("stubs filtered at setting %0d", settings[phase]));
-      expect_model(settings[phase] == 0 || cap_cases[phase] > 0,
+      expect_model(settings[phase] == 0 || TOP_SLOTS < 9 || cap_cases[phase] > 0,
                    $sformatf("six stubs filtered ahead of three over the cap at setting %0d", settings[phase]));
     end
   endtask
@@ -3028,16 +3053,84 @@ module stub_finder_tb;
   localparam int LABEL_HOLD = 3300;
   localparam int LABEL_REVISION = 3400;
 
-  // A case run once with a write to the counter's own address and once with a write to clear_counters, reads of
-  // both at labels pair + 0 and pair + 1 behind it; both must see the same count
-  function automatic void check_pair(int pair, string text);
-    int own = reply_data(LABEL_CLEAR_PAIR + 2 * pair);
-    int all = reply_data(LABEL_CLEAR_PAIR + 2 * pair + 1);
-    if (own < 0 || all < 0)
-      bench_error($sformatf("%s: a counter read went unanswered (%0d, %0d)", text, own, all));
-    else if (own != all)
-      bench_error($sformatf("%s: %0d after a write to the counter, %0d after a write to clear_counters", text, own,
-                            all));
+  // Edges from a slot's third word to the execution of its packet, and from a crossing's first word to the FIFO
+  // write of its stub j less j (Stub finder plan, schedule and latency: edges 3, 4 and 30 to 35)
+  localparam int EXECUTE_EDGES = 1;
+  localparam int FIFO_WRITE_EDGES = 29;
+
+  function automatic slot_record labelled_record(int label);
+    foreach (board.records[r])
+      if (board.records[r].label == label && in_test(this_test(), board.records[r].epoch))
+        return board.records[r];
+    return null;
+  endfunction
+
+  function automatic longint execute_edge(slot_record record);
+    return record.judge_cycle + EXECUTE_EDGES;
+  endfunction
+
+  // Stubs of the crossings with this label that reach port p's FIFO write after the given edge, the kept ones or
+  // the filtered ones. A case keeps or filters every stub of a crossing, so the list gives each stub's index.
+  function automatic int stubs_after(int label, int port, longint after_edge, bit filtered);
+    int count = 0;
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      int stubs;
+      if (record.label != label || record.kind != SLOT_CLUSTERS || !in_test(this_test(), record.epoch) ||
+          int'(record.tag) % 2 != port)
+        continue;
+      expect_model(record.admission == ADMIT_YES, $sformatf("%s admitted", record.describe()));
+      expect_model(filtered ? record.stubs.size() == 0 : record.filtered.size() == 0,
+                   $sformatf("every stub of %s %s", record.describe(), filtered ? "filtered" : "kept"));
+      stubs = filtered ? record.filtered.size() : record.stubs.size();
+      for (int j = 0; j < stubs; j++)
+        if (record.first_cycle + FIFO_WRITE_EDGES + j > after_edge)
+          count++;
+    end
+    return count;
+  endfunction
+
+  // Exact count of a receiver counter at a read: the events of the slots after the latest clear of the counter
+  // and before the read. The receiver counts the events of a slot within the three edges from its third word,
+  // where no write or read of another slot executes, so slot order is edge order.
+  function automatic int receiver_count(int counter, int read_label);
+    slot_record read = labelled_record(read_label);
+    longint first_number = 0;
+    int count = 0;
+    if (read == null) begin
+      bench_error($sformatf("no read with label %0d", read_label));
+      return -1;
+    end
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      if (record.epoch == read.epoch && record.number < read.number && record.kind == SLOT_WRITE &&
+          clears_counter(record.address, 8'(ADDRESS_COUNTERS + counter)))
+        first_number = record.number + 1;
+    end
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      if (record.epoch != read.epoch || record.number < first_number || record.number >= read.number)
+        continue;
+      case (counter)
+        COUNTER_FRAMING: if (record.kind == SLOT_VOIDED) count += record.framing_errors;
+        COUNTER_VOIDED: if (record.kind == SLOT_VOIDED) count++;
+        COUNTER_TRUNCATED: if (record.kind == SLOT_CLUSTERS) count += record.truncated;
+        COUNTER_LOST:
+          if (record.kind == SLOT_CLUSTERS) begin
+            expect_model(record.admission != ADMIT_MAYBE, $sformatf("admission of %s known", record.describe()));
+            if (record.admission == ADMIT_NO)
+              count++;
+          end
+        default: bench_error($sformatf("counter %02h is not counted by the receiver", ADDRESS_COUNTERS + counter));
+      endcase
+    end
+    return count > 16'hFFFF ? 16'hFFFF : count;
+  endfunction
+
+  function automatic void check_count(int label, int expected, string text);
+    int value = reply_data(label);
+    if (value != expected)
+      bench_error($sformatf("%s: read %0d, expected exactly %0d", text, value, expected));
   endfunction
 
   // Lost crossings before and after a clear while the partitions are still clearing their memories
@@ -3067,18 +3160,23 @@ module stub_finder_tb;
     read_register(ADDRESS_COUNTERS + COUNTER_VOIDED, voided_label);
   endtask
 
-  // Reads into a full reply queue on both sides of a clear, with port 0 held off
+  // Reads into a full reply queue on both sides of a clear, with port 0 held off: nine replies wait, spaced so that
+  // each finds the queue as the one before left it, then a read in the slot before the clear and two in the slots
+  // after it are dropped. Only the last two may count.
   task automatic overrun_case(bit [7:0] address, int label);
     write_register(ADDRESS_COUNTERS + COUNTER_OVERRUN, 16'h0000);
     settle(1000);
     ready_percent[0] = 0;
     repeat (3)
       @(posedge clk_link);
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < 9; i++) begin
       read_register(8'(i));
+      idle_slots(3);
+    end
+    read_register(ADDRESS_REVISION);
     write_register(address, 16'(stimulus.next()));
-    for (int i = 0; i < 3; i++)
-      read_register(ADDRESS_REVISION);
+    read_register(ADDRESS_REVISION);
+    read_register(ADDRESS_REVISION);
     wait_drive_empty();
     repeat (40)
       @(posedge clk_core);
@@ -3106,12 +3204,15 @@ module stub_finder_tb;
     lost_case(ADDRESS_CLEAR_COUNTERS, LABEL_CLEAR_PAIR + 1);
     wait_admission();
 
-    // Every counter that this top can step: over the cap and filtered, framing and voided, overrun, drops
+    // Every counter that this top can step: over the cap and filtered, framing and voided, overrun, drops, and
+    // truncated below TOP_SLOTS = 9
     write_register(ADDRESS_STUB_FILTER, 16'h0001);
     for (int n = 0; n < 8; n++) begin
       push_slot(capped_class_crossing(1'b1));
       push_slot(with_starts(marked_crossing(), 3'b111, 3'b111));
     end
+    push_slot(nine_top_crossing());
+    push_slot(review_case_crossing());
     board.allow_reply_drops = 1;
     ready_percent[0] = 0;
     repeat (3)
@@ -3146,7 +3247,7 @@ module stub_finder_tb;
     for (int k = 0; k < COUNTERS; k++) begin
       counts_before[k] = reply_data(LABEL_CLEAR_BEFORE + k);
       counts_after[k] = reply_data(LABEL_CLEAR_AFTER + k);
-      if (k != COUNTER_TRUNCATED)
+      if (k != COUNTER_TRUNCATED || TOP_SLOTS < 9)
         expect_model(counts_before[k] > 0, $sformatf("counter %02h stepped before the quiet clear", ADDRESS_COUNTERS + k));
       if (counts_after[k] != 0)
         bench_error($sformatf("counter %02h read %0d in slot %0d after a write to clear_counters, expected 0",
@@ -3181,125 +3282,274 @@ module stub_finder_tb;
       push_slot(marked_crossing());
     settle(1000);
 
-    check_pair(0, "count_lost around a clear");
-    for (int pattern = 0; pattern < 3; pattern++) begin
-      check_pair(2 + 2 * pattern, $sformatf("count_framing around a clear, pattern %0d", pattern));
-      check_pair(3 + 2 * pattern, $sformatf("count_voided around a clear, pattern %0d", pattern));
+    for (int pair = 0; pair < 2; pair++) begin
+      int expected = receiver_count(COUNTER_LOST, LABEL_CLEAR_PAIR + pair);
+      expect_model(expected == 2, "two crossings lost after the clear and two before it");
+      check_count(LABEL_CLEAR_PAIR + pair, expected,
+                  $sformatf("count_lost after a clear at %02h", pair == 0 ? ADDRESS_COUNTERS + COUNTER_LOST :
+                            ADDRESS_CLEAR_COUNTERS));
     end
-    check_pair(8, "count_overrun around a clear");
-    expect_model(reply_data(LABEL_CLEAR_PAIR) > 0, "crossings lost after a clear");
-    expect_model(reply_data(LABEL_CLEAR_PAIR + 16) > 0, "reply overruns after a clear");
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      int pair = 2 + 2 * pattern;
+      for (int k = 0; k < 4; k++) begin
+        int counter = k < 2 ? COUNTER_FRAMING : COUNTER_VOIDED;
+        int label = LABEL_CLEAR_PAIR + 2 * pair + k;
+        int expected = receiver_count(counter, label);
+        expect_model(counter == COUNTER_FRAMING ? expected >= 2 : expected == 2,
+                     $sformatf("voided slots right after the clear, pattern %0d", pattern));
+        check_count(label, expected, $sformatf("counter %02h after a clear at %02h, pattern %0d",
+                                               ADDRESS_COUNTERS + counter,
+                                               k % 2 == 0 ? ADDRESS_COUNTERS + counter : ADDRESS_CLEAR_COUNTERS, pattern));
+      end
+    end
+    check_count(LABEL_CLEAR_PAIR + 16, 2, "count_overrun after a clear at 47 between dropped reads");
+    check_count(LABEL_CLEAR_PAIR + 17, 2, "count_overrun after a clear at 4F between dropped reads");
   endtask
 
-  // A FIFO held by a link reset, with a drop at every edge on both ports. The reset rises at a fixed edge of the
-  // case, and the clear lands in slot 24 or 25 of it, so the count read afterwards is the drops from the clear to
-  // the release. The release comes before the stream's gap at the clear slot reaches the FIFOs.
-  task automatic held_case(bit [7:0] address, int shift, int number);
-    int start = LABEL_HOLD + 4 * number;
+  // Six-stub crossings in every slot with a clear among them, each port writing or filtering a stub at every edge.
+  // The clear's edge therefore meets a stub of each port, which it must discard, and the count read once the
+  // stream has passed is every stub after that edge.
+  task automatic stream_case(bit [7:0] address, int clear_slot, int label);
+    align_slot(0);
+    for (int n = 0; n < 24; n++) begin
+      if (n == clear_slot)
+        write_register(address, 16'(stimulus.next()), label + 1);
+      push_slot(six_stub_crossing(), label);
+    end
+  endtask
+
+  // FIFO write sides held by a link reset from before the first stub of the case until its last one has passed,
+  // so that every stub is dropped. The link clock is locked to the core clock first, so the reset meets the
+  // same core edges in every case.
+  task automatic held_case(bit [7:0] address, int clear_slot, int label);
     write_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, 16'h0000);
     write_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP, 16'h0000);
-    align_slot(0);
-    fork
-      begin
-        wait_label(start);
-        repeat (6)
-          @(posedge clk_core);
-        @(negedge clk_link);
-        rst_link_n = 1'b0;
-        repeat (72)
-          @(posedge clk_core);
-        @(negedge clk_link);
-        rst_link_n = 1'b1;
-      end
-    join_none
-    for (int n = 0; n < 40; n++) begin
-      if (n == 24 + shift)
-        write_register(address, 16'(stimulus.next()));
-      push_slot(six_stub_crossing(), n == 0 ? start : LABEL_NONE);
-    end
-    settle(2000);
-    read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, start + 1);
-    read_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP, start + 2);
+    settle(1000);
+    lock_link_phase();
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    stream_case(address, clear_slot, label);
+    drain(1000);
+    @(negedge clk_link);
+    rst_link_n = 1'b1;
+    settle(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, label + 2);
+    read_register(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP, label + 3);
     settle(1000);
   endtask
 
-  // Over-cap steps of 33 at one edge, with a clear in each of the fourteen slots behind the crossing
-  localparam int CAP_SLOTS = 14;
+  function automatic void check_held_case(bit [7:0] address, int label);
+    slot_record clear = labelled_record(label + 1);
+    if (clear == null) begin
+      bench_error($sformatf("no clear in the held FIFO case with label %0d", label));
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      bit cleared = clears_counter(address, 8'(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP + p));
+      int expected = stubs_after(label, p, cleared ? execute_edge(clear) : 0, 0);
+      expect_model(!cleared || expected < stubs_after(label, p, execute_edge(clear) - 1, 0),
+                   $sformatf("a port %0d stub at the edge of the clear at %02h", p, address));
+      check_count(label + 2 + p, expected, $sformatf("count_fifo%0d_drop after a clear at %02h in slot %0d of a held FIFO",
+                                                     p, address, clear.number));
+      $display("NOTE held FIFO, clear at %02h at core cycle %0d: count_fifo%0d_drop %0d, expected %0d", address,
+               execute_edge(clear), p, reply_data(label + 2 + p), expected);
+    end
+  endfunction
 
-  task automatic cap_case(bit [7:0] address, int slot, int label);
+  // Every stub filtered at setting 3, by both ports at every edge
+  task automatic filtered_case(bit [7:0] address, int clear_slot, int label);
+    write_register(ADDRESS_STUB_FILTER, 16'h0003);
+    write_register(ADDRESS_COUNTERS + COUNTER_FILTERED, 16'h0000);
+    stream_case(address, clear_slot, label);
+    write_register(ADDRESS_STUB_FILTER, 16'h0000);
+    drain(1000);
+    read_register(ADDRESS_COUNTERS + COUNTER_FILTERED, label + 2);
+    settle(1000);
+  endtask
+
+  function automatic void check_filtered_case(bit [7:0] address, int label);
+    slot_record clear = labelled_record(label + 1);
+    longint clear_edge;
+    int expected;
+    if (clear == null) begin
+      bench_error($sformatf("no clear in the filtered case with label %0d", label));
+      return;
+    end
+    clear_edge = execute_edge(clear);
+    expected = stubs_after(label, 0, clear_edge, 1) + stubs_after(label, 1, clear_edge, 1);
+    expect_model(expected + 2 == stubs_after(label, 0, clear_edge - 1, 1) + stubs_after(label, 1, clear_edge - 1, 1),
+                 $sformatf("a stub of each port filtered at the edge of the clear at %02h", address));
+    check_count(label + 2, expected, $sformatf("count_filtered after a clear at %02h in slot %0d", address,
+                                               clear.number));
+    $display("NOTE filtered at every edge, clear at %02h at core cycle %0d: count_filtered %0d, expected %0d", address,
+             clear_edge, reply_data(label + 2), expected);
+  endfunction
+
+  // Top clusters over TOP_SLOTS in the two slots on each side of a clear. At TOP_SLOTS = 9 nothing is removed and
+  // the reads must stay at 0.
+  task automatic truncation_case(bit [7:0] address, int label);
+    write_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED, 16'h0000);
+    push_slot(nine_top_crossing());
+    push_slot(nine_top_crossing());
+    write_register(address, 16'(stimulus.next()));
+    push_slot(nine_top_crossing());
+    push_slot(nine_top_crossing());
+    read_register(ADDRESS_COUNTERS + COUNTER_TRUNCATED, label);
+    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP);
+  endtask
+
+  // Over-cap steps of review case S5 (33 at one edge), with a clear or a read in each of the fourteen slots behind
+  // the crossing, on each partition in turn. The step lands at edge 34 of the schedule, where the packet of the
+  // tenth slot behind executes. The schedule does not give that edge, and the RTL's ports fix it: a read in the
+  // tenth slot still returns 0 and a clear there removes the step.
+  localparam int CAP_SLOTS = 14;
+  localparam int OVER_CAP_EDGES = 33;
+
+  function automatic slot_t review_case_crossing();
     int bottom [$];
     int top [$];
     for (int i = 0; i < 6; i++)
       bottom.push_back(100 + 2 * i);
     for (int j = 0; j < 8; j++)
       top.push_back(98 + 2 * j);
+    return crossing(bottom, top);
+  endfunction
+
+  task automatic cap_case(bit [7:0] address, int slot, int label, bit read_only);
     write_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, 16'h0000);
-    align_slot(0);
-    push_slot(crossing(bottom, top), LABEL_HOLD + 50);
+    align_slot(slot % 4);
+    push_slot(review_case_crossing(), label - 150);
     idle_slots(slot - 1);
-    write_register(address, 16'(stimulus.next()));
+    if (read_only)
+      read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, label);
+    else
+      write_register(address, 16'(stimulus.next()));
     drain(1000);
-    read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, label);
+    if (!read_only)
+      read_register(ADDRESS_COUNTERS + COUNTER_OVER_CAP, label);
   endtask
 
+  // One-cycle core resets right behind writes still on their way to the working copies. A vote threshold of 3 and
+  // a region limit of 0 must not outlive the reset, in either order of the two writes. The idle slot lets the later
+  // write execute before the reset falls.
+  task automatic reset_behind_writes();
+    for (int k = 0; k < 2; k++) begin
+      settle(1500);
+      if (k == 0) begin
+        write_register(ADDRESS_REGION_LIMIT + 1, 16'h0000);
+        write_register(ADDRESS_VOTE_THRESHOLD, 16'h0003);
+      end else begin
+        write_register(ADDRESS_VOTE_THRESHOLD, 16'h0003);
+        write_register(ADDRESS_REGION_LIMIT + 1, 16'h0000);
+      end
+      idle_slots(1);
+      core_reset_pulse(1);
+      wait_admission();
+      for (int n = 0; n < 12; n++)
+        push_slot(isolated_crossing(4, 0));
+    end
+  endtask
+
+  localparam int LABEL_HELD = 3600;
+  localparam int LABEL_FILTERED = 3700;
+  localparam int LABEL_TRUNCATION = 3800;
+
   task automatic test_clear_edges();
-    int own [2];
-    int all [2];
-    int later [2];
-    int kept = 0;
-    int removed = 0;
-    int previous = -1;
+    bit [7:0] held_addresses [3] = '{ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, ADDRESS_COUNTERS + COUNTER_FIFO1_DROP,
+                                    ADDRESS_CLEAR_COUNTERS};
+    int values [3][CAP_SLOTS + 1];
+    int clears_at_step = 0;
+    int reads_at_step = 0;
+    int truncated = 0;
     initial_reset();
     wait_admission();
+    board.allow_stub_drops = '{1'b1, 1'b1};
 
-    // Held FIFOs: the own clears, clear_counters in the same slot, and clear_counters one slot later
-    held_case(ADDRESS_COUNTERS + COUNTER_FIFO0_DROP, 0, 0);
-    held_case(ADDRESS_COUNTERS + COUNTER_FIFO1_DROP, 0, 1);
-    held_case(ADDRESS_CLEAR_COUNTERS, 0, 2);
-    held_case(ADDRESS_CLEAR_COUNTERS, 1, 3);
-    own[0] = reply_data(LABEL_HOLD + 1);
-    own[1] = reply_data(LABEL_HOLD + 4 + 2);
-    for (int p = 0; p < 2; p++) begin
-      all[p] = reply_data(LABEL_HOLD + 8 + 1 + p);
-      later[p] = reply_data(LABEL_HOLD + 12 + 1 + p);
-    end
-    $display("NOTE held FIFOs, drops after the clear: own %p, clear_counters %p, one slot later %p", own, all, later);
-    for (int p = 0; p < 2; p++) begin
-      expect_model(own[p] >= 6 && later[p] == own[p] - 3,
-                   $sformatf("a drop at every edge on port %0d around the clear (%0d, then %0d a slot later)", p,
-                             own[p], later[p]));
-      if (all[p] != own[p])
-        bench_error($sformatf("count_fifo%0d_drop read %0d after clear_counters in a held FIFO, %0d after its own clear",
-                              p, all[p], own[p]));
-    end
+    // Held FIFOs: each address, and clear_counters one slot later too
+    foreach (held_addresses[a])
+      held_case(held_addresses[a], 12, LABEL_HELD + 10 * a);
+    held_case(ADDRESS_CLEAR_COUNTERS, 13, LABEL_HELD + 30);
+    foreach (held_addresses[a])
+      check_held_case(held_addresses[a], LABEL_HELD + 10 * a);
+    check_held_case(ADDRESS_CLEAR_COUNTERS, LABEL_HELD + 30);
+    board.allow_stub_drops = '{1'b0, 1'b0};
 
-    // Over the cap, a clear in each slot behind the crossing by each address
+    // Filtered at every edge: both addresses, and one slot later
+    filtered_case(ADDRESS_COUNTERS + COUNTER_FILTERED, 12, LABEL_FILTERED);
+    filtered_case(ADDRESS_CLEAR_COUNTERS, 12, LABEL_FILTERED + 10);
+    filtered_case(ADDRESS_CLEAR_COUNTERS, 13, LABEL_FILTERED + 20);
+    check_filtered_case(ADDRESS_COUNTERS + COUNTER_FILTERED, LABEL_FILTERED);
+    check_filtered_case(ADDRESS_CLEAR_COUNTERS, LABEL_FILTERED + 10);
+    check_filtered_case(ADDRESS_CLEAR_COUNTERS, LABEL_FILTERED + 20);
+
+    // Truncation on both sides of a clear by each address
+    truncation_case(ADDRESS_COUNTERS + COUNTER_TRUNCATED, LABEL_TRUNCATION);
+    truncation_case(ADDRESS_CLEAR_COUNTERS, LABEL_TRUNCATION + 1);
+    settle(1000);
+    for (int k = 0; k < 2; k++) begin
+      int expected = receiver_count(COUNTER_TRUNCATED, LABEL_TRUNCATION + k);
+      truncated += expected;
+      check_count(LABEL_TRUNCATION + k, expected, $sformatf("count_truncated after a clear at %02h",
+                                                            k == 0 ? ADDRESS_COUNTERS + COUNTER_TRUNCATED :
+                                                            ADDRESS_CLEAR_COUNTERS));
+    end
+    expect_model(TOP_SLOTS >= 9 || truncated > 0, "top clusters truncated after a clear");
+
+    // Over the cap: a clear in each slot behind the crossing by each address, and a read in each
     for (int slot = 1; slot <= CAP_SLOTS; slot++) begin
-      cap_case(ADDRESS_COUNTERS + COUNTER_OVER_CAP, slot, LABEL_HOLD + 200 + 2 * slot);
-      cap_case(ADDRESS_CLEAR_COUNTERS, slot, LABEL_HOLD + 200 + 2 * slot + 1);
+      cap_case(ADDRESS_COUNTERS + COUNTER_OVER_CAP, slot, LABEL_HOLD + 200 + 3 * slot, 0);
+      cap_case(ADDRESS_CLEAR_COUNTERS, slot, LABEL_HOLD + 200 + 3 * slot + 1, 0);
+      cap_case(ADDRESS_CLEAR_COUNTERS, slot, LABEL_HOLD + 200 + 3 * slot + 2, 1);
     end
     settle(1000);
-    foreach (board.records[r])
-      if (board.records[r].label == LABEL_HOLD + 50 && in_test(this_test(), board.records[r].epoch))
-        expect_model(board.records[r].over_cap == 33, "33 stubs over the cap at one edge");
     for (int slot = 1; slot <= CAP_SLOTS; slot++) begin
-      int value = reply_data(LABEL_HOLD + 200 + 2 * slot);
-      int value_all = reply_data(LABEL_HOLD + 200 + 2 * slot + 1);
-      if (value == 33)
-        kept++;
-      else if (value == 0)
-        removed++;
-      else
-        bench_error($sformatf("count_over_cap read %0d after its own clear in slot %0d behind the crossing", value,
-                              slot));
-      if (previous == 0 && value == 33)
-        bench_error($sformatf("count_over_cap: a clear in slot %0d kept the step that an earlier one removed", slot));
-      previous = value;
-      if (value_all != value)
-        bench_error($sformatf("count_over_cap read %0d after clear_counters in slot %0d behind the crossing, %0d after its own clear",
-                              value_all, slot, value));
+      for (int k = 0; k < 3; k++) begin
+        int label = LABEL_HOLD + 200 + 3 * slot + k;
+        slot_record step = labelled_record(label - 150);
+        slot_record access = labelled_record(label);
+        slot_record clear = null;
+        longint step_edge;
+        longint access_edge;
+        values[k][slot] = reply_data(label);
+        if (step == null || access == null) begin
+          bench_error($sformatf("over-cap case %0d of slot %0d not judged", k, slot));
+          continue;
+        end
+        expect_model(step.over_cap == (TOP_SLOTS >= 8 ? 33 : step.over_cap) && step.over_cap > 0 &&
+                     step.admission == ADMIT_YES, "review case S5's stubs over the cap at one edge");
+        step_edge = step.first_cycle + OVER_CAP_EDGES;
+        foreach (board.records[r])
+          if (board.records[r].epoch == access.epoch && board.records[r].number < access.number &&
+              board.records[r].number > step.number && board.records[r].kind == SLOT_WRITE)
+            clear = board.records[r];
+        if (k < 2 && clear == null) begin
+          bench_error($sformatf("over-cap case %0d of slot %0d has no clear", k, slot));
+          continue;
+        end
+        access_edge = execute_edge(k < 2 ? clear : access);
+        if (access_edge == step_edge) begin
+          if (k < 2)
+            clears_at_step++;
+          else
+            reads_at_step++;
+        end
+        if (k == 2 && access_edge == step_edge) begin
+          if (values[k][slot] != 0 && values[k][slot] != step.over_cap)
+            bench_error($sformatf("count_over_cap read %0d at the edge of its step, expected 0 or %0d",
+                                  values[k][slot], step.over_cap));
+        end else
+          check_count(label, (k < 2) == (access_edge < step_edge) ? step.over_cap : 0,
+                      $sformatf("count_over_cap %s %0d edges after the step at %02h, partition %0d",
+                                k == 2 ? "read" : "after a clear", access_edge - step_edge,
+                                k == 0 ? ADDRESS_COUNTERS + COUNTER_OVER_CAP : ADDRESS_CLEAR_COUNTERS, step.number % 4));
+      end
     end
-    expect_model(kept > 0 && removed > 0, "clears of count_over_cap on both sides of its step");
+    expect_model(clears_at_step == 2 && reads_at_step == 1, "a clear by each address and a read at the over-cap step");
+    $display("NOTE over-cap after clears at 41 in slots 1 to 14: %p", values[0]);
+    $display("NOTE over-cap after clears at 4F in slots 1 to 14: %p", values[1]);
+    $display("NOTE over-cap read in slots 1 to 14: %p", values[2]);
+
+    reset_behind_writes();
   endtask
 
   // Revision read into a full reply queue: with port 0 held off, nine replies wait and the last of them is the
