@@ -176,7 +176,8 @@ early-stub_finder: $(EARLY_INPUT_stub_finder)
 # partition's placed netlist, the early sign-off of both levels, the cell audits and the checks' own failing cases
 # that need no routed layout
 ci: $(LEVELS:%=bench-%) gplace-event_partition equivalence-event_partition layout $(LEVELS:%=early-%) \
-		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table test-eco-pins
+		$(LEVELS:%=audit-%) test test-check-floorplan check-xcheck test-xcheck test-pin-table test-eco-pins \
+		check-bench-record test-bench-record
 
 # Feed points of the chip's TopMetal2 grid (doc/plan.rst, power)
 # The sign-off configurations include the committed points. check-feed-points writes them again from each routed

@@ -604,3 +604,36 @@ test-views:
 		grep -qF -- "$$line" $(VIEWS_FAULT)/check.log || { echo "$(VIEWS_CASE): '$$line' not reported"; exit 1; }; \
 	done
 	@echo "test-views: the rewritten view was found"
+
+# The bench record: both design files' runs, the sign-off power windows and the FIGURE lines that bound them
+BENCH_RECORD_CASES := $(sort $(wildcard tests/cases/bench_record_*.sed))
+BENCH_RECORD_FAULT := $(CHECKS)/test_bench_record
+
+.PHONY: check-bench-record test-bench-record
+
+check-bench-record:
+	python3 scripts/check_bench_record.py
+
+# Each case edits a copy of the file that it names, and the check must fail with the expected line
+test-bench-record:
+	rm -rf $(BENCH_RECORD_FAULT)
+	mkdir -p $(BENCH_RECORD_FAULT)
+	test -n "$(BENCH_RECORD_CASES)"
+	python3 scripts/check_bench_record.py
+	for case in $(BENCH_RECORD_CASES); do \
+		name=$$(basename $$case .sed); \
+		file=$$(sed -n 's/^# file: *//p' $$case); \
+		test -n "$$file" || { echo "$$case: no file: line"; exit 1; }; \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -f $$case $$file > $(BENCH_RECORD_FAULT)/$$name.copy; \
+		if cmp -s $$file $(BENCH_RECORD_FAULT)/$$name.copy; then echo "$$case: $$file unchanged"; exit 1; fi; \
+		status=0; \
+		python3 scripts/check_bench_record.py --replace $$file=$(BENCH_RECORD_FAULT)/$$name.copy \
+			> $(BENCH_RECORD_FAULT)/$$name.log 2>&1 || status=$$?; \
+		cat $(BENCH_RECORD_FAULT)/$$name.log; \
+		if [ $$status -ne 1 ]; then echo "$$case: the check ended with $$status, not with a failure"; exit 1; fi; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $(BENCH_RECORD_FAULT)/$$name.log || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done || exit 1; \
+	done
+	@echo "test-bench-record: every planted change was named"

@@ -40,5 +40,13 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Activity is taken over the bench's sustained window. Another window of the workload run, or its halves, can be
+# named with -D power_from=FIGURE -D power_to=FIGURE (tb/bench_runs.toml lists them).
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [vars]
 power_sources = "signoff/event_partition.sources.toml"
+power_from = "power_sustained_from_ns"
+power_to = "power_sustained_to_ns"

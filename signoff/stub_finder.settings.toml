@@ -26,6 +26,7 @@ name = "event_partition"
 lef = "build/event_partition/views/event_partition.lef"
 gds = "build/event_partition/6_final.gds"
 lib = { slow = "build/event_partition/views/event_partition_slow.lib", typical = "build/event_partition/views/event_partition_typ.lib", fast = "build/event_partition/views/event_partition_fast.lib" }
+report = "$partition_report"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,8 +8,20 @@ synth = "build/stub_finder/1_synth.v"
 def = "build/stub_finder/6_final.def"
 gds = "build/stub_finder/6_final.gds"
 
+# Activity is taken over the bench's sustained window, as at the partition. An analysis of another window names it
+# with -D power_from=FIGURE -D power_to=FIGURE, and the partition's run of the same window with
+# -D partition_report=FILE. That run's power counts for each partition only if it also judged the partition's GDS
+# (lvs, for instance). A partition run of power alone is passed over, and the partitions then count only with what
+# their Liberty states.
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [vars]
 power_sources = "signoff/stub_finder.sources.toml"
+power_from = "power_sustained_from_ns"
+power_to = "power_sustained_to_ns"
+partition_report = "build/signoff/event_partition/report.json"
 
 # The stub class filter's purpose: under the bench's sustained workload above four stubs a crossing, no stub of
 # class 2 is lost at a full FIFO once stub_filter is 2 (263 were at 0 in the first run of that test)

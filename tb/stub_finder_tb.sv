@@ -902,8 +902,72 @@ module stub_finder_tb;
     $finish;
   endtask
 
-  // Workload: sustained full load at one crossing per slot, and the latency of lone crossings
+  // Power phases of the workload run, in slots. Each phase settles for POWER_SETTLE_SLOTS before its window, and
+  // every length is a whole number of eight slots, so that both halves of a window give each partition the same
+  // number of crossings.
+  localparam int SUSTAINED_BOTTOMS = 6;
+  localparam int POWER_SETTLE_SLOTS = 16;
+  localparam int POWER_IDLE_SLOTS = 96;
+  localparam int POWER_PARTIAL_SLOTS = 256;
+  localparam int POWER_SUSTAINED_FROM = 604;
+  localparam int POWER_WAIT_LIMIT_CYCLES = 60;
+
+  // A port sends four stubs a crossing, so a phase with more backlogs its FIFOs
+  localparam int PORT_STUBS_PER_CROSSING = 4;
+  localparam int LABEL_POWER_IDLE = 4000;
+  localparam int LABEL_POWER_QUARTER = 4001;
+  localparam int LABEL_POWER_HALF = 4002;
+
+  typedef struct {
+    real from_ns;
+    real middle_ns;
+    real to_ns;
+  } power_window_t;
+
+  // A good cluster slot with every field empty
+  function automatic slot_t empty_crossing();
+    slot_t slot;
+    for (int w = 0; w < 3; w++)
+      slot[w] = {PACKET_CLUSTERS, w == 0, 1'b1, 60'd0};
+    return slot;
+  endfunction
+
+  // A group's part of a sustained count divided by parts, rounded so that every parts consecutive groups hold the
+  // count exactly
+  function automatic int group_share(int total, int parts, int group);
+    return (group + 1) * total / parts - group * total / parts;
+  endfunction
+
+  // Bottom clusters 18 half-strips apart, so that a top pairs with its own bottom alone, and the tops dealt to the
+  // bottoms in turn, each at least two bins from the last top of its bottom. Every top then makes exactly one vote
+  // and one stub, which keeps the work of a partial load the same in every crossing. Takes at most three tops for
+  // each bottom.
+  function automatic slot_t paired_crossing(int bottoms, int tops);
+    int bottom [$];
+    int top [$];
+    int base = stimulus.range(8, POSITIONS - 8 - 18 * bottoms);
+    for (int i = 0; i < bottoms; i++)
+      bottom.push_back(base + 18 * i);
+    for (int j = 0; j < tops; j++)
+      top.push_back(bottom[j % bottoms] - 8 + 5 * (j / bottoms) + stimulus.range(0, 3));
+    return crossing(bottom, top);
+  endfunction
+
+  // One crossing drawn for each group of four slots and sent to all four partitions; parts 0 sends empty crossings
+  task automatic power_phase(int label, int parts, int slots);
+    for (int group = 0; group < slots / 4; group++) begin
+      slot_t slot = empty_crossing();
+      if (parts > 0)
+        slot = paired_crossing(group_share(SUSTAINED_BOTTOMS, parts, group), group_share(TOP_SLOTS, parts, group));
+      repeat (4)
+        push_slot(slot, label);
+    end
+  endtask
+
+  // Workload: the latency of lone crossings, the power phases at rising load, and sustained full load at one
+  // crossing per slot
   task automatic test_workload();
+    model_random latency_and_sustained;
     board.allow_stub_drops = '{1'b1, 1'b1};
     initial_reset();
     wait_admission();
@@ -917,9 +981,17 @@ module stub_finder_tb;
     end
     idle_slots(12);
 
+    // The power phases draw from a stream of their own, so the latency and sustained crossings keep their draws
+    latency_and_sustained = stimulus;
+    stimulus = new(seed * 17 + 11);
+    power_phase(LABEL_POWER_IDLE, 0, POWER_SETTLE_SLOTS + POWER_IDLE_SLOTS);
+    power_phase(LABEL_POWER_QUARTER, 4, POWER_SETTLE_SLOTS + POWER_PARTIAL_SLOTS);
+    power_phase(LABEL_POWER_HALF, 2, POWER_SETTLE_SLOTS + POWER_PARTIAL_SLOTS);
+    stimulus = latency_and_sustained;
+
     for (int n = 0; n < SUSTAINED_SLOTS; n++) begin
       int label = n == 100 ? LABEL_WINDOW_OPEN : n == SUSTAINED_SLOTS - 1 ? LABEL_WINDOW_CLOSE : LABEL_SUSTAINED;
-      push_slot(random_crossing(6, TOP_SLOTS, 24), label);
+      push_slot(random_crossing(SUSTAINED_BOTTOMS, TOP_SLOTS, 24), label);
     end
   endtask
 
@@ -942,6 +1014,7 @@ module stub_finder_tb;
     int dropped = 0;
     longint steady_from;
     real interval;
+    power_window_t window;
 
     foreach (board.records[r]) begin
       slot_record record = board.records[r];
@@ -1023,7 +1096,156 @@ module stub_finder_tb;
 
     // Stubs lost at the full FIFOs, which the final counter reads have already matched
     $display("FIGURE drops %0d", dropped);
+
+    // Power windows, each printed with its middle so that its halves can be compared
+    window = power_window("idle", LABEL_POWER_IDLE, POWER_SETTLE_SLOTS, POWER_SETTLE_SLOTS + POWER_IDLE_SLOTS, 0);
+    $display("FIGURE power_idle_from_ns %.3f", window.from_ns);
+    $display("FIGURE power_idle_middle_ns %.3f", window.middle_ns);
+    $display("FIGURE power_idle_to_ns %.3f", window.to_ns);
+    window = power_window("quarter", LABEL_POWER_QUARTER, POWER_SETTLE_SLOTS, POWER_SETTLE_SLOTS + POWER_PARTIAL_SLOTS,
+                          0);
+    $display("FIGURE power_quarter_from_ns %.3f", window.from_ns);
+    $display("FIGURE power_quarter_middle_ns %.3f", window.middle_ns);
+    $display("FIGURE power_quarter_to_ns %.3f", window.to_ns);
+    window = power_window("half", LABEL_POWER_HALF, POWER_SETTLE_SLOTS, POWER_SETTLE_SLOTS + POWER_PARTIAL_SLOTS,
+                          TOP_SLOTS > 2 * PORT_STUBS_PER_CROSSING);
+    $display("FIGURE power_half_from_ns %.3f", window.from_ns);
+    $display("FIGURE power_half_middle_ns %.3f", window.middle_ns);
+    $display("FIGURE power_half_to_ns %.3f", window.to_ns);
+    window = power_window("sustained", LABEL_SUSTAINED, POWER_SUSTAINED_FROM, SUSTAINED_SLOTS, 1, steady_from);
+    $display("FIGURE power_sustained_from_ns %.3f", window.from_ns);
+    $display("FIGURE power_sustained_middle_ns %.3f", window.middle_ns);
+    $display("FIGURE power_sustained_to_ns %.3f", window.to_ns);
   endtask
+
+  function automatic int cluster_count(slot_record record);
+    int count = 0;
+    foreach (record.words[w]) begin
+      if (!word_valid(record.words[w]))
+        continue;
+      for (int f = 0; f < 5; f++)
+        if (record.words[w][12 * f +: 3] != 3'd0)
+          count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void check_port_busy(string prefix, int port, real times [$], power_window_t window);
+    real previous = window.from_ns;
+    times.sort();
+    times.push_back(window.to_ns);
+    foreach (times[k]) begin
+      if (times[k] - previous > LINK_PERIOD_NS + 0.01) begin
+        bench_error($sformatf("%s: port %0d sent nothing from %.3f to %.3f ns", prefix, port, previous, times[k]));
+        return;
+      end
+      previous = times[k];
+    end
+  endfunction
+
+  // Times of a power window, for the sign-off power check. A window runs over whole slots of one phase, from
+  // a slot whose number is a multiple of 4, and its bounds lie a quarter of a core period before a rising edge, so
+  // that no core edge sits on them. Below the port rate, a window starts once the ports have sent every stub of the
+  // phases before it, and no stub waits behind a backlog. Above it, both ports send in every link cycle of the
+  // window, and at full load both FIFOs are full before it starts. Only the sustained load may drop stubs.
+  function automatic power_window_t power_window(string name, int label, int from_offset, int to_offset,
+                                                bit backlogged, longint full_from = 0);
+    real first_time [longint];
+    bit in_window_phase [longint];
+    longint phase_first = -1;
+    longint from_number;
+    longint to_number;
+    longint middle_number;
+    power_window_t window = '{from_ns: 0.0, middle_ns: 0.0, to_ns: 0.0};
+    real last_before = 0.0;
+    real worst_wait = 0.0;
+    real sent_port0 [$];
+    real sent_port1 [$];
+    int clusters = 0;
+    int stubs = 0;
+    int lost = 0;
+    bit sustained = label == LABEL_SUSTAINED;
+    string prefix = $sformatf("power window %s", name);
+
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      bit in_phase = sustained ? record.label >= LABEL_SUSTAINED && record.label <= LABEL_WINDOW_CLOSE :
+                                 record.label == label;
+      first_time[record.number] = record.first_time;
+      in_window_phase[record.number] = in_phase;
+      if (in_phase && phase_first < 0)
+        phase_first = record.number;
+    end
+    if (phase_first < 0) begin
+      bench_error({prefix, ": its phase never reached the model"});
+      return window;
+    end
+    from_number = phase_first + from_offset;
+    to_number = phase_first + to_offset;
+    middle_number = (from_number + to_number) / 2;
+    if (from_number % 4 != 0 || (to_number - from_number) % 8 != 0)
+      bench_error($sformatf("%s: slots %0d to %0d do not split into whole groups of four crossings", prefix,
+                            from_number, to_number));
+    for (longint n = from_number; n <= to_number; n++)
+      if (!first_time.exists(n) || (n < to_number && !in_window_phase[n])) begin
+        bench_error($sformatf("%s: slot %0d is missing or outside its phase", prefix, n));
+        return window;
+      end
+    if (in_window_phase[to_number])
+      bench_error($sformatf("%s: its phase goes on after slot %0d", prefix, to_number));
+    window.from_ns = first_time[from_number] - core_period_ns / 4.0;
+    window.middle_ns = first_time[middle_number] - core_period_ns / 4.0;
+    window.to_ns = first_time[to_number] - core_period_ns / 4.0;
+
+    foreach (board.records[r]) begin
+      slot_record record = board.records[r];
+      if (record.number >= from_number && record.number < to_number) begin
+        clusters += cluster_count(record);
+        stubs += record.stubs.size();
+      end
+    end
+    foreach (board.items[i]) begin
+      port_item item = board.items[i];
+      if (item.reply)
+        continue;
+      if (item.record.number < phase_first && item.state == ITEM_OBSERVED && item.appear_time > last_before)
+        last_before = item.appear_time;
+      if (in_window_phase[item.record.number] && item.state == ITEM_MISSING)
+        lost++;
+      if (item.state != ITEM_OBSERVED)
+        continue;
+      if (item.appear_time >= window.from_ns && item.appear_time < window.to_ns && item.queue == 0)
+        sent_port0.push_back(item.appear_time);
+      if (item.appear_time >= window.from_ns && item.appear_time < window.to_ns && item.queue == 1)
+        sent_port1.push_back(item.appear_time);
+      if (item.record.number >= from_number && item.record.number < to_number &&
+          item.appear_time - item.record.first_time > worst_wait)
+        worst_wait = item.appear_time - item.record.first_time;
+    end
+    if (sustained && full_from > from_number)
+      bench_error($sformatf("%s: starts at slot %0d, before both FIFOs are full from slot %0d", prefix,
+                            from_number, full_from));
+    if (!sustained && lost > 0)
+      bench_error($sformatf("%s: %0d stubs of its phase were dropped", prefix, lost));
+    if (backlogged) begin
+      check_port_busy(prefix, 0, sent_port0, window);
+      check_port_busy(prefix, 1, sent_port1, window);
+    end else begin
+      if (last_before >= window.from_ns)
+        bench_error($sformatf("%s: starts at %.3f ns, while the ports send stubs of earlier phases until %.3f ns",
+                              prefix, window.from_ns, last_before));
+      if (worst_wait / core_period_ns > POWER_WAIT_LIMIT_CYCLES)
+        bench_error($sformatf("%s: a stub reached its port %.1f core cycles after its crossing, over %0d", prefix,
+                              worst_wait / core_period_ns, POWER_WAIT_LIMIT_CYCLES));
+    end
+
+    $display("NOTE workload: %s over slots %0d to %0d, %.2f clusters and %.2f stubs a crossing", prefix, from_number,
+             to_number - 1, real'(clusters) / real'(to_number - from_number),
+             real'(stubs) / real'(to_number - from_number));
+    $display("NOTE workload: %s sent %0d and %0d stubs on ports 0 and 1, each within %.1f core cycles of its crossing",
+             prefix, sent_port0.size(), sent_port1.size(), worst_wait / core_period_ns);
+    return window;
+  endfunction
 
   // Review case S5 in the model, at the port and in the over-cap counter. Below TOP_SLOTS = 8 the crossing loses
   // tops to truncation, and the counter is held to the model's smaller count.
