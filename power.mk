@@ -55,3 +55,36 @@ test-power-analysis:
 	@echo "test-power-analysis: each damaged run was refused"
 
 test-checks: test-power-analysis
+
+# Power of each window of the workload run, a pair of sign-off runs on the same window, the partition's first
+# The top counts each partition with the power of the partition run that it names. That run must also judge the
+# layout (lvs), or the top takes the partition's power from its Liberty view alone.
+POWER_WINDOWS := sustained idle quarter half
+POWER_PAIRS := build/signoff/power_windows
+POWER_PAIR_CORES ?= 4
+power_window_vars = -D power_from=power_$1_from_ns -D power_to=power_$1_to_ns
+
+.PHONY: power-windows $(POWER_WINDOWS:%=power-window-%)
+
+power-windows: $(POWER_WINDOWS:%=power-window-%)
+
+define power_window_rules
+power-window-$1:
+	rm -rf $(POWER_PAIRS)/$1
+	mkdir -p $(POWER_PAIRS)
+	$(SIGNOFF) run signoff/event_partition.toml --only power,lvs -j $(POWER_PAIR_CORES) $(call power_window_vars,$1) \
+		--out $(POWER_PAIRS)/$1/event_partition > $(POWER_PAIRS)_$1_event_partition.log 2>&1 \
+		|| { tail -n 20 $(POWER_PAIRS)_$1_event_partition.log; exit 1; }
+	$(SIGNOFF) run signoff/stub_finder.toml --only power -j $(POWER_PAIR_CORES) $(call power_window_vars,$1) \
+		-D partition_report=$(POWER_PAIRS)/$1/event_partition/report.json \
+		--out $(POWER_PAIRS)/$1/stub_finder > $(POWER_PAIRS)_$1_stub_finder.log 2>&1 \
+		|| { tail -n 20 $(POWER_PAIRS)_$1_stub_finder.log; exit 1; }
+	grep -qF '"$(POWER_PAIRS)/$1/event_partition/report.json"' $(POWER_PAIRS)/$1/stub_finder/report.json \
+		|| { echo "power-window-$1: the top's run did not read the partition run of its window"; exit 1; }
+	$(MAKE) --no-print-directory power-analysis POWER_RUN=$(POWER_PAIRS)/$1/event_partition LEVEL=event_partition \
+		WINDOW_FIGURES="power_$1_from_ns power_$1_to_ns" POWER_OUT=build/power/$1/event_partition
+	$(MAKE) --no-print-directory power-analysis POWER_RUN=$(POWER_PAIRS)/$1/stub_finder LEVEL=stub_finder \
+		PARTITION_RUN=$(POWER_PAIRS)/$1/event_partition WINDOW_FIGURES="power_$1_from_ns power_$1_to_ns" \
+		POWER_OUT=build/power/$1/stub_finder
+endef
+$(foreach window,$(POWER_WINDOWS),$(eval $(call power_window_rules,$(window))))
