@@ -296,6 +296,16 @@ def read_figures(run):
     for name in ["power_mw"] + [f"{group}_power_mw" for group in GROUPS] + ["workload_ns"]:
         if not isinstance(figures.get(name), (int, float)):
             raise Unread(f"{path}: no figure {name}")
+    # A run of the power check alone has no timing figures, and its period items give the periods
+    if not any(re.match(r"^period_\w+_ns$", key) for key in figures):
+        for item in report["checks"]["power"].get("items", []):
+            match = re.match(r"^period/(\w+)$", item.get("name", ""))
+            if not match:
+                continue
+            found = re.search(r"signs it off at ([0-9.]+) ns", item.get("text", ""))
+            if not found:
+                raise Unread(f"{path}: unread period item {item.get('text')!r}")
+            figures[f"period_{match.group(1)}_ns"] = float(found.group(1))
     return top, figures, notes
 
 
@@ -371,7 +381,8 @@ class Level:
         for note in self.notes:
             match = re.match(r"each (\S+) counts with the ([\d.]+) mW of its own run", note)
             if match:
-                counted[match.group(1)] = float(match.group(2))
+                digits = len(match.group(2).partition(".")[2])
+                counted[match.group(1)] = (float(match.group(2)), 0.5 * 10 ** -digits + 1e-4)
         for instance, cell in self.netlist.cell.items():
             if not cell.macro or cell.memory:
                 continue
@@ -379,12 +390,12 @@ class Level:
                 self.blocks[instance] = blocks[cell.name]
             elif cell.name in counted:
                 raise Unread(f"{cell.name}: give its own sign-off run with --block {cell.name}=RUN "
-                             f"(this run counts it with {counted[cell.name]} mW)")
+                             f"(this run counts it with {counted[cell.name][0]} mW)")
             else:
                 raise Unread(f"{self.run}: no power for the block {instance} ({cell.name})")
         for name, block in blocks.items():
-            if name in counted and abs(block.total_mw - counted[name]) > 0.0015:
-                raise Unread(f"{name}: its run gives {block.total_mw:.4f} mW, this run counted {counted[name]} mW")
+            if name in counted and abs(block.total_mw - counted[name][0]) > counted[name][1]:
+                raise Unread(f"{name}: its run gives {block.total_mw:.4f} mW, this run counted {counted[name][0]} mW")
         total = sum(row[4] for row in self.power.values()) * 1e3
         total += sum(block.total_mw for block in self.blocks.values())
         if abs(total - self.figures["power_mw"]) > TOTAL_TOLERANCE * self.figures["power_mw"]:
@@ -394,11 +405,12 @@ class Level:
 
     def clock_frequencies(self):
         clocks = {}
+        periods = {}
         for key, period in self.figures.items():
             match = re.match(r"^period_(\w+)_ns$", key)
-            if not match:
-                continue
-            name = match.group(1)
+            if match:
+                periods[match.group(1)] = period
+        for name, period in periods.items():
             if name not in self.netlist.ports or name not in self.activity:
                 raise Unread(f"{self.run}: the clock {name} is no port with activity")
             measured = self.activity[name][0] / 2
