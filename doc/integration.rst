@@ -16,6 +16,11 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
+Main holds revision C's baseline, which is not handed off; the chip takes release 2.1. Where a figure below is the
+baseline's, it names the baseline run (``runs/revision_c_baseline.rst``, commit 12538a0); the others name the
+release run that gave them. The baseline keeps the outlines, pins, pin order, supply straps, port budgets and
+clocks, and its clock arrival at the top's registers is later than published (Clocks).
+
 Release 2.0 changes nothing at the pins. The outlines, every pin shape and layer, the pin order, the supply straps
 and pins, the keep-outs and the chip's feed points are those of releases 1.0 and 1.1, and both levels keep their
 cell and file names. What changed is inside both levels, so every view of both is new: the stub class filter is
@@ -272,6 +277,11 @@ Insertion delay (ns)                                slow                       f
 ``clk_link`` at the top's 332 registers             1.104..1.285, mean 1.195   0.467..0.542, mean 0.506
 =================================================== ========================== ==========================
 
+In revision C's baseline (hand-off clock report of the run at 2ca5786, the baseline's layout) the means are
+4.056 ns slow and 1.679 ns fast for ``clk_core`` and 1.907 and 0.791 ns for ``clk_link``, 119, 37, 712 and 285 ps
+later than the table. That is more than the 50 ps that release 3.0 may move them without announcing a change at
+the pins, and it is open (``runs/revision_c_baseline.rst``).
+
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
 through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.497 to 4.313 ns at the
 slow corner (``check-targets``). Sign-off's own mean arrivals agree with the table: 3.938 ns (``clk_core``) and
@@ -364,21 +374,24 @@ about 15 mV across the middle of the block when it is fed from both edges. That 
 to the block's edges and in the TopVia2 cuts, and none of them is in the figures below. ``doc/plan.rst`` (power)
 derives both values.
 
-The power comes from sign-off's power check on the workload run (``test=workload``, 45,625.734 ns, function mode,
-typical corner), with activity from a simulation without cell delays, so glitch power is left out. The top's
-figure counts each partition with the power of the partition's own run. The currents are the power over the
-typical corner's 1.20 V.
+The power comes from sign-off's power check on the workload run (``test=workload``, function mode, typical
+corner), with activity from a simulation without cell delays, so glitch power is left out. The top's figure counts
+each partition with the power of the partition's own run. The currents are the power over the typical corner's
+1.20 V. Release 2.0's release run (b756318, also 2.1's at d569250) took the whole run of 45,625.7 ns. Revision C's
+baseline run (12538a0) takes the bench's sustained window, 36,002.0 to 48,376.3 ns, where both FIFOs are full, and
+``runs/power_analysis_c.rst`` gives the other windows:
 
-==================================== ============= ============ ==========
-Part                                 Power (mW)    Current (mA) Share
-==================================== ============= ============ ==========
-one ``event_partition``              8.69          7.24         16.8%
-four partitions                      34.77         28.98        67.2%
-top logic and FIFOs                  16.96         14.13        32.8%
-whole block                          51.73         43.11        100%
-==================================== ============= ============ ==========
-
-The FIFO SRAMs take 6.18 mW of the top's share.
+==================================== ============= ============ ============= ============
+Part                                 2.0 and 2.1,  Current (mA) Baseline,     Current (mA)
+                                     whole run                  sustained
+                                     (mW)                       (mW)
+==================================== ============= ============ ============= ============
+one ``event_partition``              7.98          6.65         10.54         8.78
+four partitions                      31.93         26.61        42.15         35.12
+top logic and FIFOs                  18.74         15.61        24.87         20.72
+of which the FIFO SRAMs              not published              10.49         8.74
+whole block                          50.67         42.22        67.01         55.85
+==================================== ============= ============ ============= ============
 
 The static drop of each level is analysed with its supplies fed only at the TopVia2 cuts of the grid above, at the
 phase that leaves the longest strap end at the south edge fed from one side (``signoff/<level>.sources.toml``). At
@@ -484,14 +497,15 @@ What was checked and what was not
 Item                                            State
 =============================================== ==================================================================
 Sign-off of both levels                         SIGNOFF PASS in the release runs (``signoff run --release``) of
-                                                both levels and of release 1.1's top, inside ``make signoff``
-                                                from a clean checkout (``runs/release_1_1.rst``,
-                                                ``signoff/reports/``). The manifests confirm that the runs read
-                                                the handed-off layouts.
-Own checks                                      all eight pass in the same run on both tops: cell audit, scan
-                                                shift, four-state outputs on RTL and netlists, flat timing,
-                                                targets, the strict antenna check and current density
-                                                (``doc/signoff.rst``, results)
+                                                both levels and of release 2.1's top at d569250
+                                                (``runs/release_2_1.rst``), and of both levels of revision C's
+                                                baseline at 12538a0 (``runs/revision_c_baseline.rst``), each
+                                                inside ``make signoff`` from a clean checkout. The release
+                                                manifests confirm that the runs read the handed-off layouts.
+Own checks                                      all twelve pass in the same runs: cell audit, scan shift,
+                                                four-state outputs on RTL and netlists, flat timing, targets,
+                                                strict antenna, current density, partition ports, correlation,
+                                                spares and views (``doc/signoff.rst``)
 Top's DRC with the kit's extra rules            clean, in a run of its own on the same top GDS
                                                 (``runs/release.rst``); the release runs use the main rules
 Cell audit                                      no cell outside the approved list in either level's final
@@ -500,9 +514,11 @@ Standalone constraints                          read back into exactly the const
                                                 levels and modes
 Netlists                                        physical cells counted in and out against the database
 Pin order                                       checked against the plan (``make pin-table``)
-Top's timing model                              ports timed through it at the slow and fast corners within 7 ps
-                                                of sign-off's port paths (``make check-liberty-ports``); the
-                                                typical corner and the paths inside were not compared
+Top's timing model                              release 2.1: ports timed through it at the slow and fast corners
+                                                within 11 ps of sign-off's port paths (``make
+                                                check-liberty-ports``, ``runs/release_2_1.rst``); baseline: 15 of
+                                                16 groups within 4 ps, ``stub*_ready`` hold 57 ps apart (open);
+                                                the typical corner and the paths inside were not compared
 Top's abstract                                  written, not used in any run here
 Shift mode timing                               signed off at each level, no timing model
 Capture mode, test patterns                     not constrained, not generated

@@ -467,3 +467,68 @@ The RTL is ``rtl/stub_filter.sv``, a read-back input of ``config_registers`` and
 valid with its pass flag in ``stub_finder``. Release 1.1 (commit 32bde64) held the same RTL and bench changes as
 patches and inserted the synthesized filter into release 1.0's routed top by a script (``runs/eco1.rst``). That
 flow stays at its commit.
+
+Power plan (revision C)
+-----------------------
+
+Revision C recovers power with the function unchanged. The baseline draws 67.01 mW in the sustained window of the
+workload run and 24.12 mW in the idle window, 10.54 and 4.06 mW a partition (``runs/power_analysis_c.rst``). In a
+partition 4.90 mW of the 10.54 mW is the flip-flops' clock pins and 2.26 mW the clock tree, and at idle those two
+still take 3.83 of 4.06 mW, so the levers below act mainly on the clock. Each is judged on its own power group,
+against the scatter band of that group: a clock-tree saving must exceed 1.25 mW a partition or 0.94 mW at the
+top to count. Sequential and combinational savings need no such margin, since those groups moved by under
+0.08 mW over the moved placements.
+
+The candidates, ranked by their saving in the block at full load and at idle:
+
+==== ========================================= =============== =============== ============================================
+Rank Change                                    Saving, block   Saving, block   Cost and risk
+                                               sustained (mW)  idle (mW)
+==== ========================================= =============== =============== ============================================
+1    Enable ``u_peak_finder.u_results`` only   about 4.4       about 4.4       Partition change. Its gate is open in every
+     in the cycles that load a result (its     (1.1 a          (1.1 a          cycle while a flip-flop changes in 8% of
+     246 flip-flops change in 8% of cycles     partition)      partition)      them. The enable joins the partition's worst
+     on average)                                                               path (bank read data into the peak finder,
+                                                                               0.968 ns of slack). The flip-flops stay on
+                                                                               their chains through the gate's test enable.
+                                                                               The partition's insertion delay and so the
+                                                                               top's arrival can move.
+2    Split ``u_vote_generator.u_entries``      about 1.6       about 0.2       Partition change. 246 flip-flops behind one
+     into per-entry gates (enabled 58%,        (0.4 a                          gate that is open in 58% of cycles, with 11%
+     changing 11%)                             partition)                      of them changing. Area of 8 to 16 gates,
+                                                                               more clock sinks for the tree.
+3    Gate the spare flip-flops' clock behind   0.8             0.8             Both levels. Every spare flip-flop (88 at
+     a clock gate whose enable is tied, and                                    the top and in the partitions) takes its
+     opened by the metal change that uses it                                   clock now. A change that uses a spare must
+                                                                               then also rewire the gate's enable, and the
+                                                                               spares must still shift in scan through the
+                                                                               test enable.
+4    Gate the ungated registers that change    about 1.0       about 0.8       Both levels. ``u_drain_sequencer`` (35
+     rarely: the drain sequencer and phase                                     flip-flops, 10% change) and the phase
+     register in each partition, the                                           register (25) in a partition, the receiver's
+     receiver's registers and bus gate at                                      103 ungated registers and its bus gate that
+     the top                                                                   is never closed. Top change for the latter.
+5    A clock tree built for power: fewer       0 to 1.2 a      the same        Counts only beyond the bands. The baseline's
+     levels and larger leaves in the           partition, 0 to                 trees lie at the low end of both, so a
+     partitions, delay cells for the top's     1 at the top                    setting must give the same tree power on
+     long ``clk_core`` chain                                                   every moved placement. The top's chain sets
+                                                                               the arrival that the chip balances against
+                                                                               (50 ps).
+6    Sizing recovery within the slack          about 0.5       under 0.1       Both levels. Combinational power is 1.69 mW
+                                                                               a partition and 2.88 mW at the top at full
+                                                                               load; the partition has 0.968 ns of slack,
+                                                                               the top 2.73 ns.
+7    SRAM enables only on the accesses that    none found      none            The banks take one read and one write a vote
+     the function needs                                                        word, the FIFOs one write a stub accepted
+                                                                               and one read a stub sent, and every enable
+                                                                               is low at idle. The FIFOs' 10.5 mW is access
+                                                                               energy that the function needs.
+==== ========================================= =============== =============== ============================================
+
+The savings of ranks 1, 2 and 4 are the flip-flops' clock power behind the gate less a gate's own (about 0.004 mW),
+estimated from the measured enable and change rates. None of the changes moves a port, a latency or a counter,
+which the locked bench holds. Ranks 1, 2, 3 and 4 change the partition, so its layout, views and GDS change, and its
+spare plan must keep every register within 300 um of a whole cluster. The clock arrival at the top's reference
+registers already stands 119 ps (``clk_core``) and 712 ps (``clk_link``) later than the published figures at the
+slow corner in the baseline (``runs/revision_c_baseline.rst``), and step 2 must bring it back within 50 ps or
+announce it as a change at the pins.

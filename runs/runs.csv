@@ -76,3 +76,10 @@ release_2_1,stub_finder_eco2,signoff,2.896,0.095,0,0,7067698,280562,,d569250,rel
 eco2_bench,stub_finder_eco2,bench,,,,,,,,7c34c20,lock design bench coverage mutants pass in 5 min 40 s; lines 99.7% branches 98.4%; mutants 28 of 30 and 19 of 20
 eco2_bench_faults,stub_finder_eco2,bench,,,,,,,,d569250,make test-eco-bench: 7 planted faults caught and 1 unseen as expected
 ci_2_1,all,ci,,,,,,,,d569250,.ci/run from a clean clone with an empty HOME passed in 862 s
+pre_record_c,both,signoff,2.728,0.086,,0,7067698,280027,,2ca5786,make signoff --record before the power windows: SIGNOFF PASS both levels and 12 own checks; top GDS a7d8d4a8d73c; clk_link arrival +712 ps slow against the published figure
+record_c,both,signoff,2.728,0.086,,0,7067698,280027,,2a02372,whole runs with --record on the same layout and the windowed bench: both PASS; sustained power 10.54 and 67.01 mW
+revision_c_baseline,both,signoff,2.728,0.086,,0,7067698,280027,,12538a0,clean make signoff --release in 23 min 6 s: SIGNOFF PASS event_partition (29) and stub_finder (30) and 12 own checks; partition GDS 158574b2b84d top a7d8d4a8d73c
+power_windows_c,both,power,,,,,,,,12538a0,make power-windows: sustained 10.537/67.014 half 7.680/55.547 quarter 6.105/39.082 idle 4.056/24.121 mW (partition/block)
+tree_scatter_c,both,cts,,,,,,,,12538a0,tree built on 4 moved placements: clock band 2.405-3.653 mW partition 5.017-5.952 mW top; clk_link insertion 1.710-2.478 ns
+bench_top_slots_6,stub_finder,bench,,,,,,,,2a02372,make bench-top-slots-6 (RTL only): design and bench pass 16 of 16
+ci0_c,all,ci,,,,,,,,2a02372,make ci SIGNOFF_CORES=4 from a clean clone with an empty HOME passed
