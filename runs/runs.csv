@@ -83,3 +83,5 @@ power_windows_c,both,power,,,,,,,,12538a0,make power-windows: sustained 10.537/6
 tree_scatter_c,both,cts,,,,,,,,12538a0,tree built on 4 moved placements: clock band 2.405-3.653 mW partition 5.017-5.952 mW top; clk_link insertion 1.710-2.478 ns
 bench_top_slots_6,stub_finder,bench,,,,,,,,2a02372,make bench-top-slots-6 (RTL only): design and bench pass 16 of 16
 ci0_c,all,ci,,,,,,,,2a02372,make ci SIGNOFF_CORES=4 from a clean clone with an empty HOME passed
+ci_c,all,ci,,,,,,,,b292c79,.ci/run from a clean clone with an empty HOME passed in 508 s
+test_checks_c,both,checks,,,,,,,,4644703,make test-checks failed at test-correlation: planted case fails the check on other paths than its expect line names
