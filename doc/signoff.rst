@@ -157,11 +157,15 @@ removal). On a path through a partition the model's arc is one cell delay, while
 clock tree in the launch clock and its logic in cell and wire delay, so these parts move against each other there.
 A difference over 50 ps fails unless ``runs/correlation_explained.csv`` lists the path with its reason, and an
 entry there that matches no compared path fails too. A modelling fault is fixed, not listed.
-``test-correlation`` moves the clock-to-output arcs of ``stub_data[4]`` in a copy of the partition's slow model
+``test-correlation`` moves the clock-to-output arcs of ``stub_data[12]`` in a copy of the partition's slow model
 80 ps later and holds flat timing to the hierarchical session on that copy
 (``tests/cases/correlation_partition_output_late.txt``), and in the flat sessions it tightens the budgets of
-``cluster_in[27]`` and ``stub1_data[14]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
-must fail on the hold paths out of ``u_partition1/stub_data[4]`` and on the paths through both ports. The runs on
+``cluster_in[1]`` and ``stub0_data[0]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
+must fail on the hold paths out of ``u_partition1/stub_data[12]`` and on the paths through both ports. A planted
+fault counts only on the paths that the check compares, the worst of each kind in sign-off's lists, so the cases
+name the worst partition output and the worst ports of the revision C baseline's top. On the 2.0 top's choices
+(``stub_data[4]``, ``cluster_in[27]``, ``stub1_data[14]``) the baseline's check still failed, but on other lines
+than the cases expected. The runs on
 release 1.0's and 2.0's data are recorded in ``runs/correlation.rst``.
 
 Targets
