@@ -187,11 +187,16 @@ Clock        Reference register                      slow (ns)       typ (ns)   
 ``clk_link`` ``u_port0.u_data.q[20]$_DFF_PP0_/CLK``  1.403..1.551    0.881..0.974    0.599..0.662
 ============ ======================================= =============== =============== ===============
 
-Setup is read at the slow corner and hold at the fast one. The check compares the worst slack of each port group
-with sign-off's figure for the same ports and fails on a difference over 50 ps, or on a port without a path on
-either side. Sign-off's figures are the worst path to each end point that its timing session lists
+Setup is read at the slow corner and hold at the fast one. Sign-off lists only the worst path to each end point
 (``timing/func/<corner>/sta.tsv`` of the release run, ``slack`` lines): an output by its end point and an input by
-its start point. On the release layout the model gives:
+its start point, so an input's own worst path has no line wherever it ends at a register whose worst path starts
+elsewhere. The check therefore also runs a timing session of sign-off's netlists and parasitics with the partitions
+as models, as sign-off times the top (``scripts/flat_timing.tcl`` with ``PORT_SLACKS``), which gives each port's
+own worst path. A port's reference is sign-off's line, or the session's figure where that is more than 5 ps worse
+(the path is then another than the line's, marked ``*`` in the table); a session that reads a port more than
+50 ps later than sign-off's line fails. Each port is held to its reference within 50 ps, and each group's worst as
+well, and a port without a path on either side fails. On release 1.0's layout (508005b, ``runs/liberty_ports.rst``),
+before the session was added, the model gave:
 
 ================= ============ ============ ========= ============ ============ =========
 Ports             Model setup  Sign-off     Diff.     Model hold   Sign-off     Diff.
@@ -209,13 +214,15 @@ Ports             Model setup  Sign-off     Diff.     Model hold   Sign-off     
 
 Sign-off picks its own reference register at each corner, and its arrival differs from the one above by 6 ps at
 most. ``make test-liberty-ports`` shows the check failing on a slow model whose setup check at ``stub0_ready`` is
-0.3 ns longer, and on a fast model without the arcs to ``stub0_valid`` (``tests/cases/liberty_ports_*.txt``). The
-check does not cover the resets, whose paths sign-off bounds by a maximum delay that ignores clock latency, the
-typical corner, setup at the fast corner and hold at the slow one, or the shift mode. Note that sign-off's line for
-an input is the worst path from that input only where no other path to the same end point is worse. At the fast
-corner the line for ``stub0_ready`` reads 0.479 ns, while a flat session with sign-off's Liberty and SPEF finds
-0.228 ns from that port (0.229 ns in the model). The groups' worst ports are not affected. The run is recorded in
-``runs/liberty_ports.rst``.
+0.3 ns longer (not the group's worst port), on a fast model whose hold check at ``stub0_ready`` is 80 ps longer
+(a port whose worst path sign-off hides), and on a fast model without the arcs to ``stub0_valid``
+(``tests/cases/liberty_ports_*.txt``). The check does not cover the resets, whose paths sign-off bounds by a maximum delay that ignores clock latency, the
+typical corner, setup at the fast corner and hold at the slow one, or the shift mode. Before the session was added
+the check held only each group's worst port to sign-off's lines. On the revision C baseline that failed by 57 ps on
+``stub*_ready`` hold: the model's 0.1557 ns at ``stub0_ready`` is that port's path into the ``B_MEN`` pin of the
+FIFO macro, where sign-off lists a worse path from ``u_fifo0.buffered[1]`` (0.1088 ns), so sign-off's own line for
+``stub0_ready`` read 0.2486 ns and the group's 0.2128 ns at ``stub1_ready``. The session finds 0.1557 ns from that
+port. The runs are recorded in ``runs/liberty_ports.rst``.
 
 Abstracts
 ~~~~~~~~~

@@ -144,13 +144,30 @@ CORNER=$2 VIEW=$4 CELL_LIB=$(SIGNOFF_CELL_LIB_DIR)/sg13g2_stdcell_$3.lib ARRIVAL
 	|| { tail -n 20 $5/session.log; echo "FAIL liberty ports: the $2 session ended with an error"; exit 1; }
 endef
 
+# Sign-off lists the worst path to each end point only, which hides an input's own worst path wherever that ends
+# at a register whose worst path starts elsewhere (stub0_ready into the FIFO macro's B_MEN at the fast corner). For
+# the top, a timing session of sign-off's netlists and parasitics with the partitions as models, as sign-off times
+# the top (scripts/flat_timing.tcl), gives every port's own worst path in function mode, and the table takes it
+# where it is worse than sign-off's line. The partition is read as sign-off lists it.
+port_timer_stub_finder = yes
+port_timer_event_partition =
+
+# $(call liberty_port_timer,DIR): the two sessions of the top's ports
+define liberty_port_timer
+$(call flat_timing,func,slow,$1/timer_slow,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_slow.lib PORT_SLACKS=1)
+$(call flat_timing,func,fast,$1/timer_fast,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_fast.lib PORT_SLACKS=1)
+endef
+
 # $(call liberty_ports,BLOCK,VIEW DIR,DIR): the models BLOCK_slow.lib and BLOCK_fast.lib of VIEW DIR
 define liberty_ports
 $(call liberty_port_session,$1,slow,slow_1p08V_125C,$2/$1_slow.lib,$3/slow)
 $(call liberty_port_session,$1,fast,fast_1p32V_m40C,$2/$1_fast.lib,$3/fast)
+$(if $(port_timer_$1),$(call liberty_port_timer,$3))
 python3 scripts/liberty_ports.py compare --view-setup $3/slow/port_slack.tsv --view-hold $3/fast/port_slack.tsv \
 	--signoff-setup $(port_signoff_$1)/slow_1p08V_125C/sta.tsv \
-	--signoff-hold $(port_signoff_$1)/fast_1p32V_m40C/sta.tsv --limit $(LIBERTY_PORT_LIMIT) --out $3/table.txt
+	--signoff-hold $(port_signoff_$1)/fast_1p32V_m40C/sta.tsv \
+	$(if $(port_timer_$1),--timer-setup $3/timer_slow/port_slacks.tsv --timer-hold $3/timer_fast/port_slacks.tsv) \
+	--limit $(LIBERTY_PORT_LIMIT) --out $3/table.txt
 endef
 
 # $(call liberty_port_cases,BLOCK,CASES,DIR): each case edits one timing group of a copy of one corner's view, and

@@ -297,6 +297,43 @@ if {[info exists ::env(PATHS)]} {
   close $paths
 }
 
+# Each port's own worst path
+# Sign-off lists the worst path to each end point only, so an input's worst path is missing there wherever it ends
+# at a register whose worst path starts elsewhere. With PORT_SLACKS every data port gets the worst slack of the
+# paths from or to it on the side of this corner (setup at slow, hold at fast), "none" where no path reaches it.
+if {[info exists ::env(PORT_SLACKS)]} {
+  set side [dict get {slow max fast min} $corner]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set file [open $out_dir/port_slacks.tsv w]
+  puts $file "# $mode $corner, [dict get {max setup min hold} $side]"
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in $clock_ports || $direction ni {input output}} {
+      continue
+    }
+    set way [dict get {input -from output -to} $direction]
+    set slack none
+    foreach end [find_timing_paths $way $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set value [expr {[$end slack] * 1e9}]
+      if {$slack eq "none" || $value < $slack} {
+        set slack $value
+      }
+    }
+    if {$slack ne "none"} {
+      set slack [format %.4f $slack]
+    }
+    puts $file "port\t$name\t$direction\t$slack"
+  }
+  puts $file "end"
+  close $file
+}
+
 # Results
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap} -digits 3 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap} -digits 3 > $out_dir/hold.rpt

@@ -81,14 +81,80 @@ def read_signoff(path, check):
     return slacks
 
 
+def read_timer(path, check):
+    """A timing session's worst slack of each port's own paths (flat_timing.tcl with PORT_SLACKS): sign-off's own
+    method, partitions as models, with every path from or to a port rather than one path per end point."""
+    slacks = {}
+    header = ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            header = header or line.endswith(f", {check}")
+            continue
+        words = line.split("\t")
+        if words == ["end"]:
+            ended = True
+            continue
+        if len(words) != 4 or words[0] != "port" or words[2] not in ("input", "output"):
+            raise Unreadable(f"{path}:{number}: unread line '{line}'")
+        if words[3] == "none":
+            slacks[words[1]] = None
+            continue
+        try:
+            slacks[words[1]] = float(words[3])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: slack '{words[3]}' is no number") from None
+    if not header:
+        raise Unreadable(f"{path}: no header for {check}")
+    if not ended:
+        raise Unreadable(f"{path}: the session's list ends early")
+    return slacks
+
+
+# A session's figure this far below sign-off's line is another path than the line's; the session and sign-off read
+# one path within 5 ps (check-correlation)
+HIDDEN = 0.005
+
+
+def references(ports, signoff, timer, check, limit, failures, notes):
+    """Each port's reference slack and where it comes from. Without a session it is sign-off's line. With one, a
+    port's own worst path that sign-off hides behind a worse path from elsewhere is taken from the session, and a
+    session that reads a port's path later than sign-off by more than the limit fails, and so does a port that the
+    session does not list."""
+    result = {}
+    for name, (group, _, direction) in ports.items():
+        listed = signoff.get(name)
+        if timer is None:
+            if listed is not None:
+                result[name] = (listed, "sign-off")
+            continue
+        if name not in timer:
+            failures.append(f"{group} {check}: {name} is not in the timing session's list")
+            continue
+        own = timer[name]
+        if listed is not None and own is not None and own > listed + limit + 1e-9:
+            failures.append(f"{group} {check}: the timing session reads {name} at {own:.4f} ns, sign-off at "
+                            f"{listed:.4f} ns")
+        if own is not None and (listed is None or own < listed - HIDDEN):
+            result[name] = (own, "session")
+            notes.append(f"{group} {check}: {name}'s own worst path, {own:.4f} ns, is hidden in sign-off's list "
+                         f"({'no line' if listed is None else f'its line {listed:.4f} ns'}); the session's figure "
+                         "is used")
+        elif listed is not None:
+            result[name] = (listed, "sign-off")
+    return result
+
+
 def compare(args):
     rows = []
     failures = []
     notes = []
-    for check, view_path, signoff_path in (("setup", args.view_setup, args.signoff_setup),
-                                           ("hold", args.view_hold, args.signoff_hold)):
+    for check, view_path, signoff_path, timer_path in (
+            ("setup", args.view_setup, args.signoff_setup, args.timer_setup),
+            ("hold", args.view_hold, args.signoff_hold, args.timer_hold)):
         ports, groups, untimed, order = read_view(view_path, check)
         signoff = read_signoff(signoff_path, check)
+        timer = read_timer(timer_path, check) if timer_path else None
+        reference = references(ports, signoff, timer, check, args.limit, failures, notes)
         for name in sorted(set(signoff) - set(ports) - untimed):
             failures.append(f"{name} {check}: timed in sign-off, not a port of the view")
         for group in order:
@@ -96,13 +162,14 @@ def compare(args):
             view_missing = [name for name in members if ports[name][1] == "none"]
             # Sign-off lists the worst path to each end point only, so an input whose paths all end where another
             # input's path is worse has no line. An output always has its own.
-            signoff_missing = [name for name in members if name not in signoff and ports[name][2] == "output"]
-            hidden = [name for name in members if name not in signoff and ports[name][2] == "input"]
+            signoff_missing = [name for name in members if name not in reference and ports[name][2] == "output"]
+            hidden = [name for name in members if name not in reference and ports[name][2] == "input"]
             if hidden:
                 notes.append(f"{group} {check}: {len(hidden)} of {len(members)} inputs have no line of their own in "
                              f"sign-off ({', '.join(sorted(hidden)[:4])}{', ...' if len(hidden) > 4 else ''})")
             view_worst = groups.get(group)
-            signoff_worst = min(((signoff[name], name) for name in members if name in signoff), default=None)
+            signoff_worst = min(((reference[name][0], name + ("*" if reference[name][1] == "session" else ""))
+                                 for name in members if name in reference), default=None)
             if view_worst is None or view_missing:
                 failures.append(f"{group} {check}: no path at {', '.join(view_missing) or 'any port'} in the view")
             if signoff_worst is None or signoff_missing:
@@ -114,6 +181,18 @@ def compare(args):
                     failures.append(f"{group} {check}: view {view_worst[0]:.4f} ns at {view_worst[1]}, sign-off "
                                     f"{signoff_worst[0]:.4f} ns at {signoff_worst[1]}, "
                                     f"{difference * 1000:+.0f} ps")
+            # With a session every port has its own reference, so each port is held to it, not only the group's
+            # worst, where a fault on a port that is not the worst would hide
+            if timer is not None:
+                for name in sorted(members):
+                    view_slack = ports[name][1]
+                    if view_slack == "none" or name not in reference:
+                        continue
+                    own, source = reference[name]
+                    if abs(view_slack - own) > args.limit + 1e-9:
+                        failures.append(f"{group} {check}: view {view_slack:.4f} ns, sign-off {own:.4f} ns at "
+                                        f"{name}{'*' if source == 'session' else ''}, "
+                                        f"{(view_slack - own) * 1000:+.0f} ps")
             rows.append((group, check, len(members), view_worst, signoff_worst, difference))
 
     lines = [f"{'group':<14} {'check':<6} {'ports':>5} {'view (ns)':>10} {'sign-off (ns)':>14} {'diff (ps)':>9}"
@@ -125,6 +204,8 @@ def compare(args):
         where = f"{view_worst[1] if view_worst else '-'}, {signoff_worst[1] if signoff_worst else '-'}"
         lines.append(f"{group:<14} {check:<6} {count:>5} {view_text:>10} {signoff_text:>14} {difference_text:>9}"
                      f"  {where}")
+    if any(signoff_worst and signoff_worst[1].endswith("*") for _, _, _, _, signoff_worst, _ in rows):
+        lines.append("* the port's own worst path from the timing session, hidden in sign-off's list")
     lines.extend(f"note: {note}" for note in notes)
     lines.extend(f"FAIL {failure}" for failure in failures)
     failing = {tuple(failure.split(":", 1)[0].split(" ")) for failure in failures}
@@ -229,6 +310,10 @@ def main():
     table.add_argument("--view-hold", type=pathlib.Path, required=True, help="port_slack.tsv of the fast session")
     table.add_argument("--signoff-setup", type=pathlib.Path, required=True, help="sign-off's sta.tsv, slow corner")
     table.add_argument("--signoff-hold", type=pathlib.Path, required=True, help="sign-off's sta.tsv, fast corner")
+    table.add_argument("--timer-setup", type=pathlib.Path,
+                       help="port_slacks.tsv of a timing session at the slow corner, for paths sign-off hides")
+    table.add_argument("--timer-hold", type=pathlib.Path,
+                       help="port_slacks.tsv of a timing session at the fast corner, for paths sign-off hides")
     table.add_argument("--limit", type=float, default=0.050, help="largest difference that passes (ns)")
     table.add_argument("--out", type=pathlib.Path)
     planted = commands.add_parser("plant", help="a copy of a view with one timing group moved")
