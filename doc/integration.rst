@@ -17,7 +17,8 @@ SHA-256, the commit and whether the checkout differed from it, and the sign-off 
 fails if a run did not pass or if any file that the run read has changed since.
 
 Main holds revision C's baseline, which is not handed off; the chip takes release 2.1. Where a figure below is the
-baseline's, it names the baseline run (``runs/revision_c_baseline.rst``, commit 12538a0); the others name the
+baseline's, it names the baseline run (``runs/revision_c_baseline.rst``, commits 12538a0 and 1cc4712, same GDS and
+figures); the others name the
 release run that gave them. The baseline keeps the outlines, pins, pin order, supply straps, port budgets and
 clocks, and its clock arrival at the top's registers is later than published (Clocks).
 
@@ -385,7 +386,7 @@ The power comes from sign-off's power check on the workload run (``test=workload
 corner), with activity from a simulation without cell delays, so glitch power is left out. The top's figure counts
 each partition with the power of the partition's own run. The currents are the power over the typical corner's
 1.20 V. Release 2.0's release run (b756318, also 2.1's at d569250) took the whole run of 45,625.7 ns. Revision C's
-baseline run (12538a0) takes the bench's sustained window, 36,002.0 to 48,376.3 ns, where both FIFOs are full, and
+baseline run (12538a0, and 1cc4712 with the same figures) takes the bench's sustained window, 36,002.0 to 48,376.3 ns, where both FIFOs are full, and
 ``runs/power_analysis_c.rst`` gives the other windows:
 
 ==================================== ============= ============ ============= ============
@@ -506,7 +507,7 @@ Item                                            State
 Sign-off of both levels                         SIGNOFF PASS in the release runs (``signoff run --release``) of
                                                 both levels and of release 2.1's top at d569250
                                                 (``runs/release_2_1.rst``), and of both levels of revision C's
-                                                baseline at 12538a0 (``runs/revision_c_baseline.rst``), each
+                                                baseline at 1cc4712 (``runs/revision_c_baseline.rst``), each
                                                 inside ``make signoff`` from a clean checkout. The release
                                                 manifests confirm that the runs read the handed-off layouts.
 Own checks                                      all twelve pass in the same runs: cell audit, scan shift,
@@ -514,7 +515,9 @@ Own checks                                      all twelve pass in the same runs
                                                 strict antenna, current density, partition ports, correlation,
                                                 spares and views (``doc/signoff.rst``)
 Top's DRC with the kit's extra rules            clean, in a run of its own on the same top GDS
-                                                (``runs/release.rst``); the release runs use the main rules
+                                                (``runs/release.rst``); the release runs use the main rules;
+                                                clean on both levels of the baseline at 1cc4712
+                                                (``runs/revision_c_baseline.rst``)
 Cell audit                                      no cell outside the approved list in either level's final
                                                 netlist and routed DEF
 Standalone constraints                          read back into exactly the constraints of the originals, both
@@ -523,9 +526,10 @@ Netlists                                        physical cells counted in and ou
 Pin order                                       checked against the plan (``make pin-table``)
 Top's timing model                              release 2.1: ports timed through it at the slow and fast corners
                                                 within 11 ps of sign-off's port paths (``make
-                                                check-liberty-ports``, ``runs/release_2_1.rst``); baseline: 15 of
-                                                16 groups within 4 ps, ``stub*_ready`` hold 57 ps apart (open);
-                                                the typical corner and the paths inside were not compared
+                                                check-liberty-ports``, ``runs/release_2_1.rst``); baseline at
+                                                1cc4712: every port within 10 ps of its own worst path, the 16
+                                                groups within 4 ps (``runs/liberty_ports.rst``); the typical
+                                                corner and the paths inside were not compared
 Top's abstract                                  written, not used in any run here
 Shift mode timing                               signed off at each level, no timing model
 Capture mode, test patterns                     not constrained, not generated

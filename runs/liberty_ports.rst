@@ -139,3 +139,45 @@ Not covered
   lines, they have the same clock-to-output tables, so these delays are nominal there too. The top's sign-off read
   them so, and neither the partition's models nor the top's sign-off were redone.
 * The top's typical model was rewritten the same way and not timed.
+
+Revision C baseline: ports whose worst path sign-off hides
+----------------------------------------------------------
+
+On the revision C baseline's top (GDS ``a7d8d4a8d73c``) the check as it stood failed on one of its 16 group checks,
+run at 2ca5786::
+
+    FAIL stub*_ready hold: view 0.1557 ns at stub0_ready, sign-off 0.2128 ns at stub1_ready, -57 ps
+
+A timing session of sign-off's netlists and fast-corner parasitics found the path behind the model's figure: from
+``stub0_ready`` through seven cells into ``u_fifo0.u_ram.u_macro/B_MEN``, slack 0.1557 ns, the model's figure to the
+picosecond. Sign-off lists that end point with a worse path from ``u_fifo0.buffered[1]`` (0.1088 ns), so its lines
+starting at ``stub0_ready`` are only those into ``u_port0.stub_valid`` (0.2486 ns) and ``u_fifo0.buffered[1]``. The
+model was right and the check's reference was short. The check had also held only each group's worst port to
+sign-off, so ``test-liberty-ports``' setup case at ``stub0_ready`` passed on the baseline, where ``stub1_ready`` stays
+the group's worst port after the planted 0.3 ns.
+
+The check now runs a second pair of sessions, ``scripts/flat_timing.tcl`` with ``PORT_SLACKS`` on sign-off's
+netlists and parasitics with the partitions as models, as sign-off times the top, and writes each port's own worst
+slack (setup at slow, hold at fast). A port's reference is sign-off's line, or the session's figure where that is
+more than 5 ps worse (marked ``*``); a session that reads a port more than 50 ps later than sign-off fails. Every
+port is held to its reference within 50 ps, as well as each group's worst. A third planted case moves the hold
+check of ``stub0_ready`` in the fast model by 80 ps.
+
+In the clean run at 1cc4712 (``runs/revision_c_baseline.rst``)::
+
+    stub*_ready    hold       2     0.1557         0.1557        +0  stub0_ready, stub0_ready*
+    * the port's own worst path from the timing session, hidden in sign-off's list
+    note: stub*_ready hold: stub0_ready's own worst path, 0.1557 ns, is hidden in sign-off's list (its line 0.2486 ns); the session's figure is used
+    PASS liberty ports: 16 group checks within 50 ps of sign-off
+
+Every other group is within 4 ps of sign-off, and port by port the model is within 10 ps of the session (the
+largest: ``scan_out[5]`` setup -9.4 ps, ``cluster_in[3]`` hold +9.3 ps). ``make test-liberty-ports`` named all
+three planted faults::
+
+    FAIL stub*_ready hold: view 0.0757 ns, sign-off 0.1557 ns at stub0_ready*, -80 ps
+    FAIL stub*_ready setup: view 3.8958 ns, sign-off 4.1940 ns at stub0_ready, -298 ps
+    FAIL stub*_valid hold: no path at stub0_valid in the view
+
+The session's choice of a hidden path rests on its agreement with sign-off, which ``check-correlation`` holds
+within 5 ps on the paths it compares. A session that read a port too early would be taken as a hidden path and
+could mask a model fault of the same size; the check does not catch that.

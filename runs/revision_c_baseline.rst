@@ -1,26 +1,42 @@
 Revision C baseline run
 =======================
 
-Revision C's baseline is commit 12538a0. It folds release 2.1's counter clear and revision register into the RTL
-and bench (``revision`` reads 0x0300), lays the top's spare clusters by clock domain, and adds the bench's power
-windows. The partition's RTL (but for the guards of its assertions, which are not synthesized), flow and spare plan
-are release 2.0's. The baseline is not a release. A clean clone of the commit, with ``build`` a link to an empty
-folder, ran::
+Revision C's baseline was first built at commit 12538a0. It folds release 2.1's counter clear and revision register
+into the RTL and bench (``revision`` reads 0x0300), lays the top's spare clusters by clock domain, and adds the
+bench's power windows. The partition's RTL (but for the guards of its assertions, which are not synthesized), flow
+and spare plan are release 2.0's. The baseline is not a release.
 
-    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 LAYOUT_THREADS=4
-    make test-checks
+The recorded baseline is commit 1cc4712, which differs from 12538a0 only in documents, run records, two project
+checks and their planted cases (the correlation cases name the new top's paths, and ``check-liberty-ports`` reads
+each port's own worst path, below), so it lays out the same GDS. A clean clone of it, standing beside the locked
+limits with ``build`` a link to an empty folder, ran in turn::
 
-``make signoff`` took 23 min 6 s of wall time::
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 LAYOUT_THREADS=4     28 min 48 s
+    make test-checks                                                          9 min 58 s
+    make handoff                                                              12 s
+    make check-liberty-ports                                                  1 s
+    make test-liberty-ports                                                   5 s
+    make extra-drc EXTRA_DRC_CORES=6                                          31 min 23 s
 
-    SIGNOFF PASS event_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS stub_finder: 30 passed; not applicable: lock, frozen, rebuilt, faults
+``make signoff`` gave::
+
+    SIGNOFF PASS event_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS stub_finder: 31 passed; not applicable: frozen, rebuilt, faults
     signoff-checks: all 12 passed
 
-The clone stood in a cache folder without the locked limits beside it, so ``lock`` had nothing to compare there;
-``signoff lock`` in the working checkout at the same commit gave LOCK PASS, and the committed limits files are the
-locked ones. The partition's GDS came out as release 2.0's byte for byte (``158574b2b84d``), and the top's is
-``a7d8d4a8d73c``, the same as in an earlier whole run at 2ca5786, which recorded the figures, and its copy at 2a02372. Excerpts of the
-reports are in ``signoff/reports/revision_c_baseline/``.
+``lock`` passed at both levels (``0 of 2 locked files are missing or changed``). The partition's GDS is release
+2.0's byte for byte (``158574b2b84d``) and the top's is ``a7d8d4a8d73c``, the same as at 12538a0, and every figure
+below is the same in both runs. ``make test-checks`` passed in one piece: its 15 targets each failed on their
+planted cases as they must. ``make handoff`` wrote both levels' views, and its manifest names 1cc4712 with a clean
+tree. ``check-liberty-ports`` passed with every port of the top within 10 ps of its reference, and
+``test-liberty-ports`` named its three planted faults (``runs/liberty_ports.rst``). The extra DRC rule groups are
+under Extra DRC below.
+
+The first clean run at 12538a0 (23 min 6 s) gave SIGNOFF PASS for both levels with 29 and 30 checks and all 12 own
+checks. That clone stood in a cache folder without the locked limits beside it, so ``lock`` had nothing to compare
+there. ``make test-checks`` on its layouts then failed at ``test-correlation``: the planted faults still made the
+check fail, but on other lines than the cases named, which were the 2.0 top's paths (``doc/signoff.rst``,
+correlation). Excerpts of the reports are in ``signoff/reports/revision_c_baseline/``.
 
 The layout picture is ``doc/images/stub_finder.png``, with the core clusters S0 to S24 and the link clusters L25 to
 L31.
@@ -107,13 +123,20 @@ The layout tool's own limit report on the baseline top lists ``u_partition3/stub
 places at the partitions, which the layout tool counts as loads and sign-off's verdict does not
 (``runs/fanout_report.rst``).
 
-Not run
--------
+Extra DRC
+---------
 
-The kit's extra DRC rule groups were not run on the baseline's GDS. ``make handoff`` and ``check-liberty-ports``
-ran on the run at 2ca5786 (the same GDS), not in the baseline's clean clone. ``make handoff`` passed there.
-``check-liberty-ports`` failed on one of 16 port groups: for ``stub*_ready`` hold at the fast corner the top's
-timing model gives 0.1557 ns at ``stub0_ready`` and sign-off lists 0.2128 ns at ``stub1_ready``, 57 ps apart against
-the check's 50 ps. Every other group is within 4 ps. This is the listing that ``doc/integration.rst`` (port timing
-through the model) describes, where sign-off's line for ``stub0_ready`` is hidden by a worse path to the same end
-point, so the model is the more pessimistic figure; it was not traced further and stays open.
+``make extra-drc EXTRA_DRC_CORES=6`` in the same clone ran the kit's extra rule groups (862 KLayout rules) on both
+final GDS files, each in a sign-off run of the DRC check alone, and both passed with no marker: partition 393 s,
+top 1,487 s (``PASS drc 3 of 3 items passed`` at each level; the runs read as SIGNOFF PARTIAL since only that check
+ran).
+
+Port timing of the hand-off models
+----------------------------------
+
+At 2ca5786 (the same GDS) ``check-liberty-ports`` failed on one of 16 port groups: for ``stub*_ready`` hold at the
+fast corner the top's timing model gave 0.1557 ns at ``stub0_ready`` and sign-off listed 0.2128 ns at
+``stub1_ready``, 57 ps apart against the check's 50 ps. The model was right: sign-off's list hides that port's own
+worst path, into the FIFO macro's ``B_MEN`` pin, behind a worse path to the same pin. The check now takes such a
+port's reference from a timing session, and at 1cc4712 it passed with every port within 10 ps
+(``runs/liberty_ports.rst``).

@@ -85,3 +85,7 @@ bench_top_slots_6,stub_finder,bench,,,,,,,,2a02372,make bench-top-slots-6 (RTL o
 ci0_c,all,ci,,,,,,,,2a02372,make ci SIGNOFF_CORES=4 from a clean clone with an empty HOME passed
 ci_c,all,ci,,,,,,,,b292c79,.ci/run from a clean clone with an empty HOME passed in 508 s
 test_checks_c,both,checks,,,,,,,,4644703,make test-checks failed at test-correlation: planted case fails the check on other paths than its expect line names
+release_run_c2,both,signoff,2.728,0.086,,,,,,1cc4712,clean clone beside the lock: make signoff SIGNOFF_FLAGS=--release gave SIGNOFF PASS event_partition (30) and stub_finder (31) with 12 own checks in 28 min 48 s; GDS as at 12538a0
+test_checks_c2,both,checks,,,,,,,,1cc4712,make test-checks passed in the same clone: 15 targets each failed on its planted case (9 min 58 s)
+liberty_ports_c2,stub_finder,handoff,,,,,,,,1cc4712,make handoff then check-liberty-ports passed (16 groups within 4 ps; each port within 10 ps of its own worst path) and test-liberty-ports named its three cases
+extra_drc_c2,both,drc,,,,,,,,1cc4712,make extra-drc: 862 extra rules clean on both final GDS files (partition 393 s; top 1487 s)
