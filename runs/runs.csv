@@ -89,3 +89,4 @@ release_run_c2,both,signoff,2.728,0.086,,,,,,1cc4712,clean clone beside the lock
 test_checks_c2,both,checks,,,,,,,,1cc4712,make test-checks passed in the same clone: 15 targets each failed on its planted case (9 min 58 s)
 liberty_ports_c2,stub_finder,handoff,,,,,,,,1cc4712,make handoff then check-liberty-ports passed (16 groups within 4 ps; each port within 10 ps of its own worst path) and test-liberty-ports named its three cases
 extra_drc_c2,both,drc,,,,,,,,1cc4712,make extra-drc: 862 extra rules clean on both final GDS files (partition 393 s; top 1487 s)
+ci_c2,all,ci,,,,,,,,7d60fed,.ci/run from a clean clone with an empty HOME passed in 470 s
