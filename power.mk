@@ -88,3 +88,70 @@ power-window-$1:
 		POWER_OUT=build/power/$1/stub_finder
 endef
 $(foreach window,$(POWER_WINDOWS),$(eval $(call power_window_rules,$(window))))
+
+# Power targets over the paired runs of the four windows, each judged with its level's clock group at the upper edge
+# of the tree scatter band. The sustained targets are the [[goal]] bounds on power_mw in the sign-off configurations.
+# The half and quarter windows may draw no more than the revision C baseline (runs/power_analysis_c.rst). The check
+# reads the pairs and bands as they stand and builds none of them, so it runs after make power-windows and
+# make tree-scatter-<level> on the same layouts.
+POWER_TARGETS := event_partition:idle=3.2 event_partition:half=7.680 event_partition:quarter=6.105 \
+	stub_finder:idle=20.5 stub_finder:half=55.547 stub_finder:quarter=39.082
+POWER_TARGET_PAIRS ?= $(POWER_PAIRS)
+POWER_BAND_event_partition ?= build/event_partition/scatter/band.txt
+POWER_BAND_stub_finder ?= build/stub_finder/scatter/band.txt
+POWER_PENDING ?= signoff/pending
+power_target_options = --windows $(POWER_WINDOWS) $(LEVELS:%=--goals signoff/%.toml) $(POWER_TARGETS:%=--target %)
+
+.PHONY: check-power-targets test-power-targets power-table
+
+check-power-targets:
+	mkdir -p build/power
+	python3 scripts/power_targets.py check $(power_target_options) --pairs $(POWER_TARGET_PAIRS) \
+		$(foreach level,$(LEVELS),--band $(level)=$(POWER_BAND_$(level))) --pending $(POWER_PENDING) \
+		--table build/power/targets.txt
+
+# Each case is planted into a set of runs, bands and open list that meets every target, and the check must end with
+# the case's status and print its expect: lines. The base case plants nothing and must pass.
+POWER_TARGET_CASES := $(sort $(wildcard tests/cases/power_targets_*.txt))
+POWER_TARGET_TESTS := build/power/test_targets
+
+test-power-targets:
+	test -n "$(POWER_TARGET_CASES)"
+	rm -rf $(POWER_TARGET_TESTS)
+	for case in $(POWER_TARGET_CASES); do \
+		dir=$(POWER_TARGET_TESTS)/$$(basename $$case .txt); \
+		expected=$$(sed -n 's/^# status: *//p' $$case); \
+		[ -n "$$expected" ] && grep -q '^# expect:' $$case || { echo "$$case: no status or expect: line"; exit 1; }; \
+		python3 scripts/power_targets.py plant $(power_target_options) --case $$case --out $$dir; \
+		status=0; \
+		python3 scripts/power_targets.py check $(power_target_options) --pairs $$dir/pairs \
+			$(foreach level,$(LEVELS),--band $(level)=$$dir/bands/$(level).txt) --pending $$dir/pending \
+			> $$dir/check.log 2>&1 || status=$$?; \
+		cat $$dir/check.log; \
+		if [ $$status -ne $$expected ]; then echo "$$case: the check ended with $$status, not $$expected"; exit 1; fi; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $$dir/check.log || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done || exit 1; \
+	done
+	@echo "test-power-targets: every case ended as expected and was reported"
+
+test-checks: test-power-targets
+
+# Power by window, level and group before and after, from two sets of paired runs and their analyses, as a table for
+# a run record. POWER_BEFORE names the earlier set's run folder (build/signoff/power_windows of its build) and
+# POWER_BEFORE_ANALYSIS its build/power. The names, such as "revision C baseline, 12538a0", go into the caption.
+POWER_BEFORE ?=
+POWER_BEFORE_ANALYSIS ?=
+POWER_BEFORE_NAME ?=
+POWER_AFTER_NAME ?=
+POWER_TABLE ?= build/power/before_after.rst
+POWER_TABLE_WINDOWS := sustained half quarter idle
+
+power-table:
+	@test -n "$(POWER_BEFORE)" -a -n "$(POWER_BEFORE_ANALYSIS)" \
+		|| { echo "power-table: give POWER_BEFORE and POWER_BEFORE_ANALYSIS"; exit 1; }
+	mkdir -p $(dir $(POWER_TABLE))
+	python3 scripts/power_targets.py table --windows $(POWER_TABLE_WINDOWS) --before $(POWER_BEFORE) \
+		--before-analysis $(POWER_BEFORE_ANALYSIS) --after $(POWER_TARGET_PAIRS) --after-analysis build/power \
+		$(if $(POWER_BEFORE_NAME),--before-name "$(POWER_BEFORE_NAME)") \
+		$(if $(POWER_AFTER_NAME),--after-name "$(POWER_AFTER_NAME)") --out $(POWER_TABLE)

@@ -357,6 +357,91 @@ On the 2.0 build we wrote the views twice more, from the partition's whole run a
 Both sets came out byte-identical to each other and to the views that the top's stamps and sign-off report name,
 since the two runs' SPEF files differ only in their date line. ``make signoff`` therefore rebuilds nothing for them.
 
+Power targets
+-------------
+
+Sign-off's power check gives one figure for one window of the workload run, and its ``[[goal]]`` on ``power_mw``
+holds only the sustained window of each level (9.4 mW for the partition, 62.0 mW for the block). The other windows,
+the pairing of the two levels' runs and the scatter of the clock tree fall outside it. ``make check-power-targets``
+(``scripts/power_targets.py``) covers them. It reads the paired runs of the four windows that ``make power-windows``
+writes (``build/signoff/power_windows/<window>/<level>``) and the bands of ``make tree-scatter-<level>``
+(``build/<level>/scatter/band.txt``), and builds neither. It is therefore not one of ``make signoff-checks``, and the
+release runs it after the pairs and the scatter on the same layouts.
+
+=========== ================= ================= =================================================
+Window      Partition (mW)    Block (mW)        From
+=========== ================= ================= =================================================
+sustained   9.4               62.0              the ``[[goal]]`` in ``signoff/<level>.toml``
+idle        3.2               20.5              ``POWER_TARGETS`` in ``power.mk``
+half        7.680             55.547            the same, the revision C baseline's figures
+quarter     6.105             39.082            the same, the revision C baseline's figures
+=========== ================= ================= =================================================
+
+Every figure is judged as if the level's clock tree had come out at the upper edge of its scatter band. We take the
+distance from the unmoved variant's clock power to the band's maximum, both on the estimate's scale of
+``scripts/tree_band.py``, and add it to the run's figure. The block adds its own distance and that of each partition
+it places, since each partition could land at the edge as well. On the baseline the partition's tree estimates
+2.405 mW in a band of 2.405 to 3.653 mW and the top's 5.217 mW in 5.017 to 5.952 mW, so a partition figure is judged
+1.248 mW higher and the block's 0.735 + 4 x 1.248 = 5.727 mW higher. The band is measured with the sustained
+window's activity and is added as it stands to every window, which errs high for the lighter ones.
+
+Before it judges, the check makes sure that the runs belong together:
+
+* Each run's power check passed in function mode at the typical corner, over the span that the bench's FIGURE
+  lines give for its window.
+* Each top run names exactly one partition report among its inputs, with the SHA-256 of its own window's partition
+  run, and its note counts each partition with that run's figure. A copied run keeps its hash, so the path may
+  differ.
+* Each band was measured against a sign-off total equal to its level's sustained run, which ties it to the same
+  layout and activity.
+
+A missing or unreadable file, a failed power check or a band of another layout ends the check with 2. A missed target
+or a broken pairing ends it with 1 and a ``FAIL`` line. The table goes to ``build/power/targets.txt``.
+
+While a target is missed, its row stands in ``signoff/pending`` with the judged figure to two decimals, and the check
+then prints the target as open and passes. The key carries no colon, so sign-off leaves the row to us:
+
+.. code-block:: text
+
+   power-event_partition-idle    judged 5.30 mW against 3.2 mW (4.056 mW and 1.248 mW to the band's upper edge)
+
+A row whose figure differs from the judged one, or that stands for a target that is met, fails the check. The
+sustained targets also need sign-off's own rows while they are missed (``event_partition:goals:power_mw``), and a
+``--release`` run admits none.
+
+``test-power-targets`` plants each case ``tests/cases/power_targets_*.txt`` into a set of runs, bands and open list
+that meets every target by 0.1 mW, and requires the case's exit status and its ``expect:`` lines:
+
+=================================== ================================================================ =========
+Case                                Change to the set                                                Status
+=================================== ================================================================ =========
+``power_targets_base``              none                                                             0, pass
+``power_targets_idle_over``         the partition's idle run at 3.05 mW, judged 3.35 mW with the     1
+                                    band's 0.3 mW
+``power_targets_missing_run``       the top's quarter window run removed                             2
+``power_targets_other_partition``   the top's half window run counts the sustained partition run     1
+``power_targets_pending_open``      the partition's quarter run over its target, with its row        0, open
+``power_targets_pending_stale``     a row for a met target and a row with another figure             1
+=================================== ================================================================ =========
+
+On the revision C baseline's pairs and bands (``runs/power_analysis_c.rst``) the check fails on all eight targets:
+
+========= ================ ================= ================ =================
+Window    Partition, run   Partition, judged Block, run       Block, judged
+          (mW)             (mW)              (mW)             (mW)
+========= ================ ================= ================ =================
+sustained 10.537           11.785            67.014           72.741
+half      7.680            8.928             55.547           61.274
+quarter   6.105            7.353             39.082           44.809
+idle      4.056            5.304             24.121           29.848
+========= ================ ================= ================ =================
+
+``make power-table`` writes the power of two sets of paired runs by window, level (partition, the top's own logic,
+block) and group (clock, sequential, combinational, macro, spares) as a reStructuredText table for a run record.
+``POWER_BEFORE`` and ``POWER_BEFORE_ANALYSIS`` name the earlier set's runs and ``make power-analysis`` tables, and
+the later set is the build's own. The spares come from the analysis tables, which must be of the same runs. Run
+once for each lever against the step before it, the table gives that lever's saving on its own group.
+
 Results
 -------
 

@@ -46,6 +46,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# Power target of the sustained window at the typical corner. The other windows and the judgement at the upper edge of
+# the clock tree's scatter band are held by make check-power-targets (doc/signoff.rst, power targets).
+[[goal]]
+figure = "power_mw"
+max = 9.4
+
 [vars]
 power_sources = "signoff/event_partition.sources.toml"
 power_from = "power_sustained_from_ns"

@@ -23,6 +23,12 @@ power_from = "power_sustained_from_ns"
 power_to = "power_sustained_to_ns"
 partition_report = "build/signoff/event_partition/report.json"
 
+# Power target of the whole block, its four partitions included, in the sustained window at the typical corner. The
+# other windows and the judgement at the upper edge of the scatter bands are held by make check-power-targets.
+[[goal]]
+figure = "power_mw"
+max = 62.0
+
 # The stub class filter's purpose: under the bench's sustained workload above four stubs a crossing, no stub of
 # class 2 is lost at a full FIFO once stub_filter is 2 (263 were at 0 in the first run of that test)
 [[goal]]
