@@ -27,7 +27,8 @@ FINAL_LEVELS := build/event_partition/6_final.done $(TOP_BUILD)/6_final.done
 
 # Every check runs, and the target fails if any of them did
 SIGNOFF_CHECKS := check-audit check-scan check-xcheck check-xcheck-netlist check-flat-timing check-antenna \
-	check-targets check-current-density check-partition-ports check-correlation check-spares check-views
+	check-targets check-current-density check-partition-ports check-correlation check-spares check-views \
+	check-clock-arrival
 
 signoff-checks:
 	failed=""; \
@@ -38,7 +39,7 @@ signoff-checks:
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
-	test-antenna test-current-density test-partition-ports test-correlation test-spares test-views
+	test-antenna test-current-density test-partition-ports test-correlation test-spares test-views test-clock-arrival
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -637,3 +638,41 @@ test-bench-record:
 		done || exit 1; \
 	done
 	@echo "test-bench-record: every planted change was named"
+
+# Clock arrival at the top's registers
+# The mean arrival of each clock at every corner, from the top's sign-off report (func mode), must lie within 50 ps of
+# the figures that the integration notes publish and against which the chip balances its interface registers. A
+# hand-off clock report of the same layout can be held to sign-off's figures too (CLOCK_ARRIVAL_HANDOFF). The check
+# also fails while it passes and its row still stands in signoff/pending.
+CLOCK_ARRIVAL_PUBLISHED := clk_core=3.937,2.443,1.642 clk_link=1.195,0.749,0.506
+CLOCK_ARRIVAL_REPORT ?= $(SIGNOFF_REPORT_stub_finder)
+CLOCK_ARRIVAL_HANDOFF ?=
+.PHONY: check-clock-arrival test-clock-arrival
+
+# $(call clock_arrival,REPORT,OPTIONS): ends with 1 on a figure beyond 50 ps, and with 2 when one can't be read
+clock_arrival = python3 scripts/check_clock_arrival.py check --report $1 \
+	$(CLOCK_ARRIVAL_PUBLISHED:%=--published %) --pending signoff/pending $2
+
+check-clock-arrival:
+	mkdir -p $(CHECKS)
+	$(call clock_arrival,$(CLOCK_ARRIVAL_REPORT),$(if $(CLOCK_ARRIVAL_HANDOFF),--clock-report $(CLOCK_ARRIVAL_HANDOFF)) \
+		--summary $(CHECKS)/clock_arrival.txt)
+
+# The case sets one figure of a copy of the report 51 ps late, and the check must name it
+CLOCK_ARRIVAL_CASE := tests/cases/clock_arrival_link_late.txt
+CLOCK_ARRIVAL_FAULT := $(CHECKS)/test_clock_arrival
+
+test-clock-arrival:
+	rm -rf $(CLOCK_ARRIVAL_FAULT)
+	mkdir -p $(CLOCK_ARRIVAL_FAULT)
+	python3 scripts/check_clock_arrival.py plant --case $(CLOCK_ARRIVAL_CASE) --report $(CLOCK_ARRIVAL_REPORT) \
+		--out $(CLOCK_ARRIVAL_FAULT)/report.json
+	status=0; \
+	$(call clock_arrival,$(CLOCK_ARRIVAL_FAULT)/report.json,) > $(CLOCK_ARRIVAL_FAULT)/check.log 2>&1 || status=$$?; \
+	cat $(CLOCK_ARRIVAL_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "$(CLOCK_ARRIVAL_CASE): the check ended with $$status, not with a miss"; exit 1; fi
+	grep -q '^# expect:' $(CLOCK_ARRIVAL_CASE) || { echo "$(CLOCK_ARRIVAL_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(CLOCK_ARRIVAL_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(CLOCK_ARRIVAL_FAULT)/check.log || { echo "$(CLOCK_ARRIVAL_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-clock-arrival: the late clk_link arrival was found"

@@ -160,6 +160,89 @@ After the merge queue change the top's tree reaches its 2,010 core registers at 
 and its link registers at 1.48 ns, and flat timing puts all core registers at 3.84 to 4.61 ns (sign-off and
 ``make check-flat-timing`` in the clean run at commit 882b84c, ``runs/release.rst``).
 
+Clock trunks of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From revision C the top's trees are no longer the tree builder's alone. The tree builder gave the top a different
+tree for every small move of the placement (``clk_core`` insertion 4.05 to 4.58 ns and ``clk_link`` 1.71 to 2.48 ns
+over moved placements, ``runs/power_analysis_c.rst``), and the chip balances its interface registers against the
+mean clock arrival that the integration notes publish. That arrival is the trunk's aim at every corner:
+
+============ ========== ========== ==========
+Clock        slow (ns)  typ (ns)   fast (ns)
+============ ========== ========== ==========
+``clk_core`` 3.937      2.443      1.642
+``clk_link`` 1.195      0.749      0.506
+============ ========== ========== ==========
+
+A script in the tree stage (``flow/clock_trunk.tcl``, settings under "Clock tree" in
+``flow/stub_finder/settings.tcl``) builds a trunk of ``sg13g2_buf_8`` from each clock pin, with a repeater at least
+every 400 um and the same number of cells on every branch of a level. The tree builder then builds only the leaves
+below the trunk's taps and below the clock gates that hang from them. It balances a tree against the trees that
+already stand behind its gates, but not against those that it builds in the same call, so the gates' own nets are
+built first, the deepest first, and the taps last. Its buffers may stand 320 um apart there. At the flow's 160 um the
+link tree below a single tap came out eight levels deep, about 1.0 ns.
+
+The ``clk_core`` trunk starts with a common delay chain at the pin and then splits. One branch runs north to a
+buffer under the middle of the partition row and on to the four partition clock pins, which lie 843 um apart, as a
+balanced binary tree (nodes at 918 and 2,605 um, one buffer 15 um below each pin). The other branch runs to the
+centroid of the top's sinks and feeds the register groups. The sinks (registers, FIFO write ports and clock gates,
+each gate weighed by the registers behind it, 2,112 in all) are split by weighted bisection along the longer side
+into groups of at most 150, which gives two levels of four and 16 taps of about 130 sinks. ``clk_link`` has 344 sinks
+and no partitions, so its root buffer stands at the centroid of its registers and is the one tap, and the pin's
+own driver takes the wire there.
+
+The delay stands in three places on the trunk, each a chain of delay cells that ends on a trunk buffer, so the
+trunk beyond it sees a sharp edge:
+
+* the balance chain ahead of the register groups, which brings the registers' mean arrival to that of the
+  partitions' own registers. These are the partition pins' arrival plus the partition's insertion delay, the mean of
+  the shortest and longest clock tree path of its timing view (``BLOCK_VIEWS``) at the pin's slew, 1.66 ns at the
+  slow corner and 0.71 ns at the fast one today. The view is read at run time, so the trunk follows the partition's
+  tree when it changes. A negative balance puts the chain on the partition branch instead;
+* the common chain at the pin, which brings the registers' mean arrival to the aim;
+* a trim ahead of each tap whose leaves came out shorter than the latest group's, by as much as the difference.
+
+The chains are built of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_2``. Each cell's delay is measured in the chain on the placed layout, at the slow and the fast corner,
+and the cells are picked for the least miss at both corners, in three rounds of placing and timing and then single
+cells added, removed or swapped while the larger miss of the two corners shrinks. On the first trial placement (the
+baseline's partition and top RTL with the trunk) the cells gave:
+
+=========================== ============ ============
+Cell                        slow (ns)    fast (ns)
+=========================== ============ ============
+``sg13g2_dlygate4sd3_1``    0.548        0.240
+``sg13g2_dlygate4sd2_1``    0.282        0.120
+``sg13g2_dlygate4sd1_1``    0.201        0.083
+``sg13g2_buf_2``            0.115        0.049
+=========================== ============ ============
+
+The cells' fast to slow ratios lie between 0.41 and 0.44, and the whole tree's is 0.43 in the estimate, against
+0.417 in the published figures, so the choice of cells can centre the two corners but not move one far against the
+other. On that placement the chains came out
+as ``dlygate4sd2``, ``dlygate4sd1``, ``dlygate4sd1`` and ``buf_2`` at the pin and ``dlygate4sd3``, ``dlygate4sd2``
+and ``buf_2`` ahead of the registers, and 15 of the 16 taps have a trim of one to three cells (up to 0.56 ns, since
+the latest group holds the long gated branches in the east of the strip). The estimate puts the partitions' pins at
+2.26 ns, and ``clk_link`` needs no delay cell: its tree alone lands 25 ps over the aim in the estimate, and the
+smallest cell would add 0.115 ns.
+
+The trunk holds 105 cells (66 ``buf_8``, 20 ``buf_2`` and 19 delay cells), all dont_touch so that the repairs
+leave them. Its nets stay free, since the route stage puts antenna diodes on the partitions' clock pins. The tree
+stage's report ``4_cts_trunk.rpt`` gives each cell's measured delay, each group's arrival and trim, the rounds and
+the chains. The estimate on placement parasitics reads later than sign-off's extraction: by 16 ps (slow) and 35 ps
+(fast) for ``clk_core`` and by 66 and 61 ps for ``clk_link``. Sign-off's timing of that trial layout, routed, gave:
+
+============ ============== ============== ============== ==============================
+Clock        slow (ns)      typ (ns)       fast (ns)      Skew at port registers, slow
+============ ============== ============== ============== ==============================
+``clk_core`` 3.907 (-30 ps) 2.445 (+2 ps)  1.645 (+3 ps)  0.068 ns
+``clk_link`` 1.154 (-41 ps) 0.719 (-30 ps) 0.480 (-26 ps) 0.023 ns
+============ ============== ============== ============== ==============================
+
+Setup slack is 3.03 ns and hold slack 0.096 ns there, and the clock slew at typical is 55 ps. The moves are
+against the published figures, and ``make check-clock-arrival`` holds each within 50 ps.
+
 Each reset is synchronized in its own domain and also into the other one. The core logic is released two core edges
 after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
 write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain

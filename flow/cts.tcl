@@ -16,12 +16,16 @@ foreach {layer adjustment} $layer_adjustments {
 # The partitions' clock pins at the top are sinks whose views give their
 # insertion delay, so the tree reaches them that much ahead of the registers.
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew
+if {[info exists clock_trunk] && $clock_trunk} {
+  source $flow_dir/clock_trunk.tcl
+} else {
+  clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size \
+    -distance_between_buffers $clock_buffer_distance \
+    -max_skew $clock_max_skew
+}
 report_cts -out_file $report_dir/4_cts_tree.rpt
 
 # The port budgets count from the registers' mean clock arrival, which exists

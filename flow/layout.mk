@@ -11,6 +11,9 @@ PYTHON_EXE ?= python3
 LAYOUT_SDC_event_partition ?= constraints/event_partition_func.sdc
 LAYOUT_SDC_stub_finder ?= constraints/stub_finder_func.sdc
 
+# The top's clock trunks are built by a script of their own inside the tree stage
+CTS_SCRIPTS_stub_finder := flow/clock_trunk.tcl
+
 PLACED_NETLIST_event_partition := build/event_partition/3_1_gplace.v
 AUDIT_LAYOUT_event_partition := build/event_partition/3_2_place.def
 AUDIT_LAYOUT_stub_finder := build/stub_finder/3_2_place.def
@@ -62,7 +65,7 @@ $(call stage_rules,$1,3_1_gplace,flow/global_place.tcl,2_3_grid,\
 $(call stage_rules,$1,3_2_place,flow/place.tcl,3_1_gplace,\
 	$(call layout_constraints,$1),3_2_place.odb 3_2_place.def 3_2_place.v)
 $(call stage_rules,$1,4_cts,flow/cts.tcl,3_2_place,\
-	$(call layout_constraints,$1),4_cts.odb 4_cts.def,CORNERS="slow fast")
+	$(CTS_SCRIPTS_$1) $(call layout_constraints,$1),4_cts.odb 4_cts.def,CORNERS="slow fast")
 $(call stage_rules,$1,5_2_route,flow/route.tcl,4_cts,\
 	$(call layout_constraints,$1),5_2_route.odb 5_2_route.def,CORNERS="slow fast")
 $(call stage_rules,$1,5_3_eco,flow/eco.tcl,5_2_route,\

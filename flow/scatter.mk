@@ -27,7 +27,7 @@ scatter_estimate = CORNERS="typ slow" CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) \
 # The placed and routed levels are read as they stand: the scatter never starts a flow stage.
 define scatter_rules
 build/$1/scatter/$2.sha: FORCE
-	@$$(call stamp,$$@,flow/tree_scatter.tcl flow/cts.tcl flow/handoff_common.tcl $(call LAYOUT_COMMON,$1) \
+	@$$(call stamp,$$@,flow/tree_scatter.tcl flow/cts.tcl $(CTS_SCRIPTS_$1) flow/handoff_common.tcl $(call LAYOUT_COMMON,$1) \
 		$(call layout_constraints,$1) $(SIGNOFF_CELL_LIBS) build/$1/3_2_place.odb \
 		$(SCATTER_SIGNOFF)/$1/activity/activity.tcl,$$(LAYOUT_VERSION) $(SCATTER_MOVE_$2))
 

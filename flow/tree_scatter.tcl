@@ -157,9 +157,10 @@ if {$::env(PARASITICS) eq "placement"} {
 set figures [open $build_dir/tree_scatter.txt w]
 
 # Clock trees
-# Buffers, inverters and the clock gates pass a clock on. Every other clock
-# input is a sink, and only the registers count for insertion delay and skew:
-# spare flops, macros, partitions and the router's antenna diodes do not.
+# Buffers, inverters, the trunks' delay cells and the clock gates pass a
+# clock on. Every other clock input is a sink, and only the registers count
+# for insertion delay and skew: spare flops, macros, partitions and the
+# router's antenna diodes do not.
 set register_masters [dict create]
 foreach library_cell [get_lib_cells */*] {
   if {[get_property $library_cell is_sequential]} {
@@ -185,6 +186,7 @@ foreach clock [all_clocks] {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+            || [string match sg13g2_dlygate* $master]
             || ([string match sg13g2_*lgcp_* $master] && $pin eq "CLK")} {
           dict set tree_cells [$inst getName] $master
           dict set tree_names [string map {\\ {}} [$inst getName]] 1

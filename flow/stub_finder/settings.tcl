@@ -102,6 +102,26 @@ set clock_buffer_distance 160.0
 set clock_layers Metal3-TopMetal1
 set clock_max_skew 0.15
 
+# Trunks built by script from the clock ports (flow/clock_trunk.tcl), with the
+# tree builder's leaves below the taps of the register groups
+set clock_trunk 1
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 400.0
+set leaf_buffer_distance 320.0
+set trunk_root_clearance 5.0
+set partition_pin_clearance 15.0
+set clock_group_size {clk_core 150 clk_link 400}
+set trunk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set trunk_delay_counts {8 2 2 3}
+set trunk_rounds 3
+set trunk_steps 3
+
+# Mean clock arrival at the registers that the integration notes publish
+set clock_arrival_aim {
+  clk_core {slow 3.937 typ 2.443 fast 1.642}
+  clk_link {slow 1.195 typ 0.749 fast 0.506}
+}
+
 # Hold
 set hold_margin 0.10
 
