@@ -39,7 +39,8 @@ signoff-checks:
 	@echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 test-checks: test-audit test-scan test-xcheck test-xcheck-netlist test-flat-timing test-targets test-targets-antenna \
-	test-antenna test-current-density test-partition-ports test-correlation test-spares test-views test-clock-arrival
+	test-antenna test-current-density test-partition-ports test-correlation test-correlation-outputs test-spares test-views \
+	test-handoff-sdc test-liberty-ports-early test-clock-arrival
 
 # Approved cells in each level's final netlist and routed DEF
 check-audit: audit-final-event_partition audit-final-top
@@ -434,6 +435,7 @@ CORRELATION_TABLE ?= runs/correlation_$(TOP).txt
 CORRELATION_DIR ?= $(CHECKS)/correlation_$(TOP)
 CORRELATION_SESSIONS := func_slow func_fast shift_slow shift_fast
 CORRELATION_FLAT_CASE ?=
+CORRELATION_HIERARCHICAL_CASE ?=
 # $(call correlation_run,DIR,SESSION): sign-off's facts, the paths and both sessions' folders of one mode and corner
 correlation_timing = $(FLAT_SIGNOFF_TOP)/timing/$(firstword $(subst _, ,$1))/$(FLAT_CORNER_$(lastword $(subst _, ,$1)))
 correlation_run = $(subst _,:,$2):$(call correlation_timing,$2)/sta.tsv:$1/$2/paths.tsv:$1/$2/hierarchical:$1/$2/flat
@@ -456,7 +458,7 @@ python3 scripts/correlation.py compare $(foreach session,$(CORRELATION_SESSIONS)
 	$(if $2,--explained $2) --against $(CORRELATION_AGAINST) --out $3
 endef
 
-.PHONY: check-correlation test-correlation correlation-hierarchical correlation-flat
+.PHONY: check-correlation test-correlation test-correlation-outputs correlation-hierarchical correlation-flat
 
 check-correlation:
 	$(call correlation,$(CORRELATION_DIR),$(CORRELATION_EXPLAINED),$(CORRELATION_TABLE))
@@ -465,7 +467,9 @@ check-correlation:
 correlation-hierarchical:
 	$(call flat_timing,$(CORRELATION_MODE),$(CORRELATION_CORNER),$(CORRELATION_SESSION_DIR)/hierarchical,\
 		PATHS=$(CORRELATION_SESSION_DIR)/paths.tsv \
-		PARTITION_VIEW=$(CORRELATION_VIEWS)/event_partition_$(CORRELATION_CORNER).lib)
+		OUTPUT_READINGS=$(call correlation_timing,$(CORRELATION_MODE)_$(CORRELATION_CORNER))/sta.tsv \
+		PARTITION_VIEW=$(CORRELATION_VIEWS)/event_partition_$(CORRELATION_CORNER).lib \
+		$(if $(CORRELATION_HIERARCHICAL_CASE),CASE=$(CORRELATION_HIERARCHICAL_CASE)))
 
 correlation-flat:
 	$(call flat_timing,$(CORRELATION_MODE),$(CORRELATION_CORNER),$(CORRELATION_SESSION_DIR)/flat,\
@@ -499,6 +503,28 @@ test-correlation:
 		done; \
 	done
 	@echo "test-correlation: the late partition output and both moved port budgets were found"
+
+# The case tightens one output's setup budget in both sessions until it meets the budget read on the data path's
+# side and misses it on the capture side, and the check must name that reading alone. Flat timing is held to the
+# hierarchical session, which carries the same budget.
+CORRELATION_OUTPUT_CASE := tests/cases/correlation_output_capture_side.tcl
+CORRELATION_OUTPUT_FAULT := $(CHECKS)/test_correlation_outputs
+
+test-correlation-outputs:
+	rm -rf $(CORRELATION_OUTPUT_FAULT) && mkdir -p $(CORRELATION_OUTPUT_FAULT)
+	status=0; \
+	$(MAKE) --no-print-directory check-correlation CORRELATION_AGAINST=hierarchical \
+		CORRELATION_HIERARCHICAL_CASE=$(CORRELATION_OUTPUT_CASE) CORRELATION_FLAT_CASE=$(CORRELATION_OUTPUT_CASE) \
+		CORRELATION_DIR=$(CORRELATION_OUTPUT_FAULT) CORRELATION_TABLE=$(CORRELATION_OUTPUT_FAULT)/correlation.txt \
+		> $(CORRELATION_OUTPUT_FAULT)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(CORRELATION_OUTPUT_FAULT)/check.log | head -n 5 || true; \
+	if [ $$status -eq 0 ]; then echo "$(CORRELATION_OUTPUT_CASE): the check passed"; exit 1; fi
+	grep -q '^# expect:' $(CORRELATION_OUTPUT_CASE) || { echo "$(CORRELATION_OUTPUT_CASE): no expect: line"; exit 1; }
+	sed -n 's/^# expect: *//p' $(CORRELATION_OUTPUT_CASE) | while read -r line; do \
+		grep -qF -- "$$line" $(CORRELATION_OUTPUT_FAULT)/correlation.txt \
+			|| { echo "$(CORRELATION_OUTPUT_CASE): '$$line' not reported"; exit 1; }; \
+	done
+	@echo "test-correlation-outputs: the output budget missed on the capture side alone was found"
 
 # Spare cells
 # Each level's routed clusters must hold the mix of its layout settings, and every register must have a whole

@@ -57,8 +57,8 @@ Timing models      ``<level>_<corner>.lib``         one Liberty cell a corner
 Netlist            ``<level>.v``                    the final netlist without fill, decap and antenna cells
 Physical netlist   ``<level>_physical.v``           every placed cell, with the supply connections, for LVS
 Parasitics         ``<level>_<corner>.spef``        extraction of the routed wires
-Constraints        ``<level>_func.sdc``,            each mode's constraints standing alone
-                   ``<level>_shift.sdc``
+Constraints        ``<level>_func_<corner>.sdc``,   each mode's constraints standing alone, one file
+                   ``<level>_shift_<corner>.sdc``   a corner
 Spare-cell map     ``<level>_spares.txt``           every spare cell with its cluster, clock domain, cell, place
                                                     and orientation
 ================== ================================ ==============================================================
@@ -179,7 +179,8 @@ moved from the reference register to the clock pin. An input delay gains the reg
 and its early arrival for hold, and an output delay loses the same. For ``cluster_in`` at the slow corner the
 input delay for setup is 3.3 + 4.403 = 7.703 ns after the edge at ``clk_core``, and at the fast corner the one for
 hold is 0 + 1.618 = 1.618 ns. The arrivals come from the hand-off's clock report
-(``build/stub_finder/handoff/func_clock.rpt``), on the handed-off parasitics:
+(``build/stub_finder/handoff/func_clock.rpt``), on the handed-off parasitics. That report gives the arrival at each
+corner's own reference register (Constraints, below). In release 2.0 one register served every corner:
 
 ============ ======================================= =============== =============== ===============
 Clock        Reference register                      slow (ns)       typ (ns)        fast (ns)
@@ -195,8 +196,11 @@ elsewhere. The check therefore also runs a timing session of sign-off's netlists
 as models, as sign-off times the top (``scripts/flat_timing.tcl`` with ``PORT_SLACKS``), which gives each port's
 own worst path. A port's reference is sign-off's line, or the session's figure where that is more than 5 ps worse
 (the path is then another than the line's, marked ``*`` in the table); a session that reads a port more than
-50 ps later than sign-off's line fails. Each port is held to its reference within 50 ps, and each group's worst as
-well, and a port without a path on either side fails. On release 1.0's layout (508005b, ``runs/liberty_ports.rst``),
+50 ps later than sign-off's line fails. A hidden path must be one that sign-off's list can hide, so the check also
+fails on a session figure below an output's line, which is the output's own worst path, or below sign-off's line at
+the end point where an input's path ends. A session that reads a port early then cannot carry a model fault
+through. Each port is held to its reference within 50 ps, and each group's worst as well, and a port without a path
+on either side fails. On release 1.0's layout (508005b, ``runs/liberty_ports.rst``),
 before the session was added, the model gave:
 
 ================= ============ ============ ========= ============ ============ =========
@@ -213,11 +217,14 @@ Ports             Model setup  Sign-off     Diff.     Model hold   Sign-off     
 ``scan_out[8]``   8.6394       8.6447       -5        0.4301       0.4303       0
 ================= ============ ============ ========= ============ ============ =========
 
-Sign-off picks its own reference register at each corner, and its arrival differs from the one above by 6 ps at
-most. ``make test-liberty-ports`` shows the check failing on a slow model whose setup check at ``stub0_ready`` is
-0.3 ns longer (not the group's worst port), on a fast model whose hold check at ``stub0_ready`` is 80 ps longer
-(a port whose worst path sign-off hides), and on a fast model without the arcs to ``stub0_valid``
-(``tests/cases/liberty_ports_*.txt``). The check does not cover the resets, whose paths sign-off bounds by a maximum delay that ignores clock latency, the
+Sign-off picks its own reference register at each corner, and in release 2.0 its arrival differed from the one
+above by 6 ps at most. The hand-off now names sign-off's register of each corner, and on revision C's baseline the
+model is within 4 ps of sign-off in every group and within 11.3 ps on every port (``runs/liberty_ports.rst``).
+``make test-liberty-ports`` shows the check failing on a slow model whose setup check at ``stub0_ready`` is 0.3 ns
+longer (not the group's worst port), on a fast model whose hold check at ``stub0_ready`` is 80 ps longer (a port
+whose worst path sign-off hides), on a fast model without the arcs to ``stub0_valid``, and on two model faults that
+the timing session reads early by the same amount (``tests/cases/liberty_ports_*.txt``, the last two also in
+``make test-liberty-ports-early``). The check does not cover the resets, whose paths sign-off bounds by a maximum delay that ignores clock latency, the
 typical corner, setup at the fast corner and hold at the slow one, or the shift mode. Before the session was added
 the check held only each group's worst port to sign-off's lines. On the revision C baseline that failed by 57 ps on
 ``stub*_ready`` hold: the model's 0.1557 ns at ``stub0_ready`` is that port's path into the ``B_MEN`` pin of the
@@ -237,12 +244,39 @@ partitions they lie exactly on the partitions' own straps (see Power).
 Constraints
 ~~~~~~~~~~~
 
-``<level>_func.sdc`` and ``<level>_shift.sdc`` are the constraints of sign-off (``constraints/``), with the ports
-file copied in where each mode sources it. The port budgets of the originals ask a helper of the sign-off command
-for the register nearest the mean clock arrival. The handed-off files name that register instead, chosen on the
-routed layout with all three corners at once (``flow/handoff_sdc.tcl``), so they need no helper. A second session
-reads each standalone file, and ``make handoff`` fails unless the constraints that the timer then holds are exactly
-those of the original (``build/<level>/handoff/<mode>_standalone.diff``).
+``<level>_<mode>_<corner>.sdc`` holds the constraints of sign-off (``constraints/``) for one mode and corner, with
+the ports file copied in where each mode sources it. The port budgets of the originals ask a helper of the sign-off
+command for the register nearest the mean clock arrival at the level's own registers. Sign-off times each mode and
+corner in a session of its own and picks a register for each corner. The handed-off files name that register in
+place of the helper's call. The hand-off reads sign-off's picks from its timing facts
+(``timing/<mode>/<corner>/sta.tsv`` of the level's run, ``reference`` lines), and its own session of all three
+corners (``flow/handoff_sdc.tcl``) refuses a register that is not one of the level's own, or that lies more than
+2 ps farther from the mean arrival there than that session's own nearest register. On the baseline they lie within
+0.2 ps of the mean. A chip timer that reads several corners in one session takes each corner's file for its
+scenario.
+
+A second session reads each standalone file, and ``make handoff`` fails unless the constraints that the timer then
+holds are the original's with every budget counting from sign-off's register of that mode and corner
+(``scripts/resolve_sdc.py check``, ``build/<level>/handoff/<mode>_<corner>_standalone.txt``). ``make
+test-handoff-sdc`` gives the top's fast file of the function mode the slow corner's registers, as the hand-off did
+while it named one register for all corners, and the check names both clocks' budgets. The baseline's registers:
+
+=================== ============ ====== ====================================
+Level               Clock        Corner Reference register (clock pin)
+=================== ============ ====== ====================================
+``stub_finder``     ``clk_core`` slow   ``u_config.delay_stage[1][6]``
+\                   \            typ    ``u_merge0.u_write_data.q[18]``
+\                   \            fast   ``u_merge1.u_write_data.q[6]``
+``stub_finder``     ``clk_link`` slow   ``u_reply_queue.read_pointer[0]``
+\                   \            typ    ``u_port0.u_data.q[23]``
+\                   \            fast   ``u_port1.u_data.q[11]``
+``event_partition`` ``clk_core`` slow   ``u_cluster_store.u_voted.q[56]``
+\                   \            typ    ``u_cluster_store.u_voted.q[88]``
+\                   \            fast   ``u_cluster_store.u_voted.q[45]``
+=================== ============ ====== ====================================
+
+Both modes pick the same registers. The names carry the synthesis suffix (``$_DFF_PP0_``, ``$_DFFE_PP0P_``) in the
+files.
 
 Pin order
 ---------
@@ -295,15 +329,23 @@ through the partitions' netlists, the registers of the whole block see ``clk_cor
 slow corner (``check-targets``). Sign-off's own mean arrivals agree with the table: 3.938 ns (``clk_core``) and
 1.195 ns (``clk_link``) at the slow corner, 1.642 and 0.506 ns at the fast corner.
 
-The port budgets are not referenced to the clock pin. Each is referenced to the clock pin of the top's own register nearest
-the mean arrival of its clock, which the standalone SDC names (``clk_core`` at
+The port budgets are not referenced to the clock pin. Each is referenced to the clock pin of the top's own register
+nearest the mean arrival of its clock at each corner, which sign-off picks and each corner's standalone SDC names
+(Constraints, above). In release 2.0 the files named one register for all corners (``clk_core`` at
 ``u_merge1.u_first_queue.u_entry.q[14]$_DFF_PP0_/CLK``, ``clk_link`` at
-``u_fifo0.g_buffer[1].u_entry.q[18]$_DFF_PP0_/CLK`` in release 2.0). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
+``u_fifo0.g_buffer[1].u_entry.q[18]$_DFF_PP0_/CLK``). An input delay of 3.3 ns on ``cluster_in`` therefore means that the data
 must arrive no later than 3.3 ns and no earlier than 0 ns after the clock edge reaches the block's registers, which
 at the slow corner is about 3.94 ns after it reaches the pin. The chip's clock tree must balance its interface
 registers against that mean arrival. The clock report also gives the early and late arrival of each reference
 register at every corner, which a timing run on the top's model adds to the budgets (Port timing through the
 model, above).
+
+An output budget counts from the reference register's arrival on the data path's side, late for setup and early
+for hold, as sign-off reads it. A timer that keeps the reference pin of the standalone SDC reads it on the capture
+side, early for setup and late for hold, and credits the clock path that the register shares with the launching
+one, which reads up to 0.33 ns less slack at the slow corner. Both readings must meet every output's budget, and
+``make check-correlation`` fails otherwise (``runs/correlation.rst``). On the baseline the tightest is the capture
+side's hold on ``stub*_data`` at the fast corner, 0.0898 ns against 0.1577 ns on the data path's side.
 
 =============================================== ============ ================= =====================
 Pins                                            Clock        Outside, max (ns) Outside, min (ns)
@@ -520,8 +562,9 @@ Top's DRC with the kit's extra rules            clean, in a run of its own on th
                                                 (``runs/revision_c_baseline.rst``)
 Cell audit                                      no cell outside the approved list in either level's final
                                                 netlist and routed DEF
-Standalone constraints                          read back into exactly the constraints of the originals, both
-                                                levels and modes
+Standalone constraints                          each corner's file read back into the constraints of the
+                                                original with every budget at sign-off's register of that
+                                                mode and corner, both levels and modes
 Netlists                                        physical cells counted in and out against the database
 Pin order                                       checked against the plan (``make pin-table``)
 Top's timing model                              release 2.1: ports timed through it at the slow and fast corners

@@ -7,11 +7,19 @@ SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
 handoff_files = $(HANDOFF)/$1/$1.gds $(HANDOFF)/$1/$1.lef $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.lib) \
 	$(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_physical.v $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) \
-	$(HANDOFF_MODES:%=$(HANDOFF)/$1/$1_%.sdc) $(HANDOFF)/$1/$1_spares.txt
+	$(foreach mode,$(HANDOFF_MODES),$(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_$(mode)_%.sdc)) $(HANDOFF)/$1/$1_spares.txt
 HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(call handoff_files,$(level)))
-HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$(level)/handoff/%_standalone.pass))
+HANDOFF_SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(LAYOUT_CORNERS:%=build/$(level)/handoff/$(mode)_%_standalone.pass)))
 .SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach file,references.txt effective.sdc clock.rpt,build/$(level)/handoff/$(mode)_$(file))))
+
+# The budgets' reference registers are sign-off's, read from its timing facts of each mode and corner, and each
+# must lie no more than this much farther from the mean clock arrival than the nearest register in the hand-off's
+# own session (ns)
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_REFERENCE_LIMIT := 0.002
+handoff_facts = $(HANDOFF_SIGNOFF)/$1/timing/$2/$(SIGNOFF_CORNER_$3)/sta.tsv
 
 # The timing sessions of the hand-off read the flow platform's copy of the cell Liberty, which sign-off times with
 # (SIGNOFF_CELL_LIB_DIR, flow/layout.mk), in place of the kit's own revision that the layout steps read.
@@ -58,32 +66,48 @@ build/$1/handoff/views_%.done: build/$1/6_final.done flow/handoff_views.tcl $(ca
 	$$(call handoff_session,$1,flow/handoff_views.tcl,handoff_views_$$*,CORNERS=$$*)
 	touch $$@
 
-# Constraints of each mode: the reference registers and the constraints as timed, on the original files, then a
-# standalone copy that must be timed exactly alike
+# Constraints of each mode as timed, sign-off's reference registers of each corner and the clock arrivals, on the
+# original files
 build/$1/handoff/%_references.txt build/$1/handoff/%_effective.sdc build/$1/handoff/%_clock.rpt: \
 		build/$1/6_final.done flow/handoff_sdc.tcl $(LAYOUT_CORNERS:%=$(HANDOFF)/$1/$1_%.spef) constraints/$1_%.sdc \
-		constraints/$1_ports.sdc $(SIGNOFF_HELPER) $(call HANDOFF_TIMING,$1)
+		constraints/$1_ports.sdc $(SIGNOFF_HELPER) $(call HANDOFF_TIMING,$1) \
+		$(foreach corner,$(LAYOUT_CORNERS),$(call handoff_facts,$1,%,$(corner)))
 	mkdir -p build/$1/handoff
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*,CORNERS="$(LAYOUT_CORNERS)" \
 		MODE_SDC=constraints/$1_$$*.sdc EFFECTIVE_SDC=build/$1/handoff/$$*_effective.sdc \
-		REFERENCES=build/$1/handoff/$$*_references.txt CLOCK_REPORT=build/$1/handoff/$$*_clock.rpt)
-
-$(HANDOFF)/$1/$1_%.sdc: build/$1/handoff/%_references.txt constraints/$1_%.sdc constraints/$1_ports.sdc \
-		scripts/resolve_sdc.py
-	python3 scripts/resolve_sdc.py --sdc constraints/$1_$$*.sdc --helper $(SIGNOFF_HELPER) \
-		--references $$< --layout build/$1/6_final.odb --out $$@
-
-build/$1/handoff/%_standalone.pass: $(HANDOFF)/$1/$1_%.sdc build/$1/handoff/%_effective.sdc $(call HANDOFF_TIMING,$1)
-	$$(call handoff_session,$1,flow/handoff_sdc.tcl,handoff_sdc_$$*_standalone,CORNERS="$(LAYOUT_CORNERS)" \
-		MODE_SDC=$$< EFFECTIVE_SDC=build/$1/handoff/$$*_standalone_effective.sdc)
-	grep -q '^create_clock' build/$1/handoff/$$*_effective.sdc
-	diff <(grep -v '^#' build/$1/handoff/$$*_effective.sdc) \
-		<(grep -v '^#' build/$1/handoff/$$*_standalone_effective.sdc) > build/$1/handoff/$$*_standalone.diff \
-		|| { head -n 20 build/$1/handoff/$$*_standalone.diff; echo "$$<: not timed as the original"; exit 1; }
-	touch $$@
+		REFERENCES=build/$1/handoff/$$*_references.txt CLOCK_REPORT=build/$1/handoff/$$*_clock.rpt \
+		SIGNOFF_FACTS="$(foreach corner,$(LAYOUT_CORNERS),$(corner)=$(call handoff_facts,$1,$$*,$(corner)))" \
+		REFERENCE_LIMIT=$(HANDOFF_REFERENCE_LIMIT))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# $(call handoff_standalone,LEVEL,MODE,CORNER,SDC,DIR,LOG): times SDC as the original was timed, and fails unless
+# its constraints are the original's with every budget counting from sign-off's register of that mode and corner
+define handoff_standalone
+mkdir -p $5
+$(call handoff_session,$1,flow/handoff_sdc.tcl,$6,CORNERS="$(LAYOUT_CORNERS)" \
+	MODE_SDC=$4 EFFECTIVE_SDC=$5/$2_$3_standalone_effective.sdc)
+python3 scripts/resolve_sdc.py check --original build/$1/handoff/$2_effective.sdc \
+	--standalone $5/$2_$3_standalone_effective.sdc --facts $(call handoff_facts,$1,$2,$3) --label "$1 $2 $3" \
+	> $5/$2_$3_standalone.txt 2>&1 || { cat $5/$2_$3_standalone.txt; exit 1; }
+endef
+
+# One standalone copy of each mode's constraints a corner
+define handoff_sdc_rules
+$(HANDOFF)/$1/$1_$2_$3.sdc: build/$1/handoff/$2_references.txt constraints/$1_$2.sdc constraints/$1_ports.sdc \
+		scripts/resolve_sdc.py
+	python3 scripts/resolve_sdc.py write --sdc constraints/$1_$2.sdc --helper $(SIGNOFF_HELPER) --references $$< \
+		--corner $3 --layout build/$1/6_final.odb --out $$@
+
+build/$1/handoff/$2_$3_standalone.pass: $(HANDOFF)/$1/$1_$2_$3.sdc build/$1/handoff/$2_effective.sdc \
+		$(call handoff_facts,$1,$2,$3) scripts/resolve_sdc.py $(call HANDOFF_TIMING,$1)
+	$$(call handoff_standalone,$1,$2,$3,$$<,build/$1/handoff,handoff_sdc_$2_$3_standalone)
+	touch $$@
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
+	$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
 
 # The partition's timing views and abstract are the ones that the top was built and signed off with
 $(HANDOFF)/event_partition/event_partition_%.lib: $(PARTITION_VIEWS)/event_partition_%.lib
@@ -109,6 +133,45 @@ $(LAYOUT_CORNERS:%=build/stub_finder/handoff/views_%.done): \
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SDC_CHECKS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
 		$(foreach level,$(LAYOUT_LEVELS),--signoff $(level)=build/signoff/$(level)/report.json) $(HANDOFF_FILES)
+
+# The case gives one corner's constraints another corner's registers, as a hand-off with one register for every
+# corner would, and the check must name the budgets that count from them
+HANDOFF_SDC_CASES := $(sort $(wildcard tests/cases/handoff_sdc_*.txt))
+HANDOFF_SDC_FAULT := build/checks/test_handoff_sdc
+
+.PHONY: test-handoff-sdc handoff-sdc-case
+test-handoff-sdc: $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_MODES:%=build/$(level)/handoff/%_references.txt))
+	test -n "$(HANDOFF_SDC_CASES)"
+	rm -rf $(HANDOFF_SDC_FAULT)
+	for case in $(HANDOFF_SDC_CASES); do \
+		level=$$(sed -n 's/^level *//p' $$case); mode=$$(sed -n 's/^mode *//p' $$case); \
+		corner=$$(sed -n 's/^corner *//p' $$case); other=$$(sed -n 's/^registers of *//p' $$case); \
+		references=build/$$level/handoff/$${mode}_references.txt; \
+		[ -f "$$references" ] && [ -n "$$corner" ] && [ -n "$$other" ] || { echo "$$case: no level, mode, corner or registers line"; exit 1; }; \
+		dir=$(HANDOFF_SDC_FAULT)/$$(basename $$case .txt); \
+		mkdir -p $$dir; \
+		awk -v corner=$$corner -v other=$$other '$$2 == other { print $$1, corner, $$3 } $$2 != corner { print }' \
+			$$references > $$dir/references.txt; \
+		! cmp -s <(grep " $$corner " $$references) <(grep " $$corner " $$dir/references.txt) \
+			|| { echo "$$case: sign-off picks the same registers at $$corner and $$other, so the case changes nothing"; exit 1; }; \
+		python3 scripts/resolve_sdc.py write --sdc constraints/$${level}_$$mode.sdc --helper $(SIGNOFF_HELPER) \
+			--references $$dir/references.txt --corner $$corner --layout build/$$level/6_final.odb \
+			--out $$dir/$${level}_$${mode}_$$corner.sdc || exit 1; \
+		if $(MAKE) --no-print-directory handoff-sdc-case HANDOFF_SDC_CASE_LEVEL=$$level HANDOFF_SDC_CASE_MODE=$$mode \
+				HANDOFF_SDC_CASE_CORNER=$$corner HANDOFF_SDC_CASE_DIR=$$dir; then \
+			echo "$$case: the check passed"; exit 1; \
+		fi; \
+		grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
+		sed -n 's/^# expect: *//p' $$case | while read -r line; do \
+			grep -qF -- "$$line" $$dir/$${mode}_$${corner}_standalone.txt || { echo "$$case: '$$line' not reported"; exit 1; }; \
+		done || exit 1; \
+	done
+	@echo "test-handoff-sdc: every corner's constraints with another corner's registers were found"
+
+handoff_sdc_case_file = $(HANDOFF_SDC_CASE_DIR)/$(HANDOFF_SDC_CASE_LEVEL)_$(HANDOFF_SDC_CASE_MODE)_$(HANDOFF_SDC_CASE_CORNER).sdc
+
+handoff-sdc-case:
+	$(call handoff_standalone,$(HANDOFF_SDC_CASE_LEVEL),$(HANDOFF_SDC_CASE_MODE),$(HANDOFF_SDC_CASE_CORNER),$(handoff_sdc_case_file),$(HANDOFF_SDC_CASE_DIR),handoff_sdc_case)
 
 # Ports of a block through its own timing models
 # One session a corner times the model in a one-cell wrapper with the port budgets (scripts/port_budgets/BLOCK.tcl),
@@ -152,10 +215,15 @@ endef
 port_timer_stub_finder = yes
 port_timer_event_partition =
 
-# $(call liberty_port_timer,DIR): the two sessions of the top's ports
+# $(call liberty_port_timer,DIR): the two sessions of the top's ports. A case may give the sessions a script of
+# their own (LIBERTY_PORT_SESSION_CASE), which flat_timing.tcl sources as it sources its own cases.
+LIBERTY_PORT_SESSION_CASE ?=
+liberty_port_session_case = $(if $(LIBERTY_PORT_SESSION_CASE),CASE=$(LIBERTY_PORT_SESSION_CASE))
 define liberty_port_timer
-$(call flat_timing,func,slow,$1/timer_slow,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_slow.lib PORT_SLACKS=1)
-$(call flat_timing,func,fast,$1/timer_fast,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_fast.lib PORT_SLACKS=1)
+$(call flat_timing,func,slow,$1/timer_slow,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_slow.lib PORT_SLACKS=1 \
+	$(liberty_port_session_case))
+$(call flat_timing,func,fast,$1/timer_fast,PARTITION_VIEW=$(PARTITION_VIEWS)/event_partition_fast.lib PORT_SLACKS=1 \
+	$(liberty_port_session_case))
 endef
 
 # $(call liberty_ports,BLOCK,VIEW DIR,DIR): the models BLOCK_slow.lib and BLOCK_fast.lib of VIEW DIR
@@ -171,7 +239,8 @@ python3 scripts/liberty_ports.py compare --view-setup $3/slow/port_slack.tsv --v
 endef
 
 # $(call liberty_port_cases,BLOCK,CASES,DIR): each case edits one timing group of a copy of one corner's view, and
-# the table must name what it lists
+# the table must name what it lists. A case with a "session" line has the top's timing sessions source that script
+# as well.
 define liberty_port_cases
 test -n "$2"
 for case in $2; do \
@@ -183,7 +252,10 @@ for case in $2; do \
 	python3 scripts/liberty_ports.py plant --case $$case --lib $(port_views_$1)/$1_$$corner.lib \
 		--out $$dir/$1_$$corner.lib; \
 	! cmp -s $$dir/$1_$$corner.lib $(port_views_$1)/$1_$$corner.lib || { echo "$$case changes nothing"; exit 1; }; \
-	if $(MAKE) --no-print-directory liberty-ports-case LIBERTY_PORT_CASE_BLOCK=$1 LIBERTY_PORT_CASE_DIR=$$dir; then \
+	session=$$(sed -n 's/^session *//p' $$case); \
+	[ -z "$$session" ] || [ -f "$$session" ] || { echo "$$case: no $$session"; exit 1; }; \
+	if $(MAKE) --no-print-directory liberty-ports-case LIBERTY_PORT_CASE_BLOCK=$1 LIBERTY_PORT_CASE_DIR=$$dir \
+			LIBERTY_PORT_SESSION_CASE=$$session; then \
 		echo "$$case: the check passed"; exit 1; \
 	fi; \
 	grep -q '^# expect:' $$case || { echo "$$case: no expect: line"; exit 1; }; \
@@ -193,7 +265,7 @@ for case in $2; do \
 done
 endef
 
-.PHONY: check-liberty-ports test-liberty-ports check-partition-ports test-partition-ports liberty-ports-case
+.PHONY: check-liberty-ports test-liberty-ports test-liberty-ports-early check-partition-ports test-partition-ports liberty-ports-case
 
 check-liberty-ports:
 	$(call liberty_ports,stub_finder,$(LIBERTY_PORT_VIEWS),$(LIBERTY_PORT_DIR))
@@ -204,6 +276,13 @@ check-partition-ports:
 test-liberty-ports:
 	$(call liberty_port_cases,stub_finder,$(sort $(wildcard tests/cases/liberty_ports_*.txt)),build/checks/test_liberty_ports)
 	@echo "test-liberty-ports: every planted arc fault was named"
+
+# The cases of a model fault that a timing session's early read of the same port would carry past the check. Run
+# with the other own checks' cases, it builds the top's models and clock report where they are missing.
+test-liberty-ports-early: $(LIBERTY_PORT_VIEWS)/stub_finder_slow.lib $(LIBERTY_PORT_VIEWS)/stub_finder_fast.lib \
+		$(LIBERTY_PORT_CLOCKS)
+	$(call liberty_port_cases,stub_finder,$(sort $(wildcard tests/cases/liberty_ports_*_early_read.txt)),build/checks/test_liberty_ports_early)
+	@echo "test-liberty-ports-early: every model fault was named beside the session's early read"
 
 test-partition-ports:
 	$(call liberty_port_cases,event_partition,$(sort $(wildcard tests/cases/partition_ports_*.txt)),build/checks/test_partition_ports)

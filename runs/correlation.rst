@@ -190,6 +190,65 @@ the flat sessions: the setup budget of ``cluster_in[27]`` and the hold budget of
 written as the constraints write them. The check fails with both paths at -60 ps in every session where they are
 among the 20 worst (six lines) beside the late partition output (-99 ps in both modes).
 
+Output budgets read on both sides, revision C baseline
+------------------------------------------------------
+
+An output budget counts from the clock's arrival at a reference register inside the block. Sign-off reads that
+arrival on the data path's side (late for setup, early for hold) and credits nothing, and the sessions above set
+the budgets that way. A timer that keeps the reference pin, as the layout tool does, reads it on the capture side
+(early for setup, late for hold) and credits the clock path that the reference register shares with the launching
+one. The chip's timer may read the hand-off's constraints either way, so every output of the top must meet its
+budget in both readings.
+
+The hierarchical session of ``check-correlation`` (``scripts/flat_timing.tcl`` with ``OUTPUT_READINGS``) now times
+each output with a budget twice, once as above and once with its budgets set again as the constraints write them,
+and writes the worst setup and hold slack of each. The second reading puts the reference pin at sign-off's register
+of that mode and corner, which the hand-off's file of that corner names, because the credit depends on where the
+register sits in the tree and the session's own pick may be a neighbour of sign-off's elsewhere in it. The check
+fails where either reading is negative, where an output has no path in either, and (against sign-off) where the data
+side's figure is more than 5 ps from sign-off's line for that output. An output is an end point, so sign-off lists
+its worst path, and every one of the 75 outputs is held to it, not only the 20 worst output paths of the table
+above. The readings go to ``runs/correlation_stub_finder.txt``, one line an output, mode, corner and check, with a
+summary by group.
+
+On the baseline's layout and sign-off run at 1cc4712 the check passed with all 640 paths and all 600 output readings
+(75 outputs, setup and hold, four sessions), and the data side within 0.8 ps of sign-off on every output. The
+worst readings in the function mode (ns), with the capture side less the data side (ps):
+
+============================ ====== ====== ============ ============ ================
+Outputs                      Corner Check  Data side    Capture side Capture - data
+============================ ====== ====== ============ ============ ================
+``scan_out[7:0]``            slow   setup  4.3570       4.0993       -330 to -94
+``scan_out[8]``              slow   setup  8.8243       8.7141       -110
+``stub*_data``               slow   setup  5.5246       5.3896       -163 to -110
+``stub*_valid``              slow   setup  5.4724       5.3915       -163 to -81
+``scan_out[7:0]``            fast   hold   0.3316       0.2017       -137 to -116
+``scan_out[8]``              fast   hold   0.3365       0.2685       -68
+``stub*_data``               fast   hold   0.1577       0.0898       -68 to 0
+``stub*_valid``              fast   hold   0.2659       0.2238       -68 to -24
+============================ ====== ====== ============ ============ ================
+
+The difference is the same for setup and hold at one corner: the reference register's spread of early to late
+arrival, less the credit. At the slow corner that spread is 406 ps on ``clk_core`` (3.8536 to 4.2592 ns at
+``u_config.delay_stage[1][6]``) and 191 ps on ``clk_link``, so a ``scan_out`` path launched from the receiver's
+words gets 76 ps of credit and one from the reply queue 312 ps. At the fast corner some stub data registers share
+the whole ``clk_link`` path with the reference register and read the same either way. The tightest capture-side
+figure is 0.0898 ns of hold on ``stub*_data`` at the fast corner, and the shift mode's are the same at hold and
+larger at setup (40 ns period).
+
+``make test-correlation-outputs`` plants ``tests/cases/correlation_output_capture_side.tcl`` in both sessions: the
+setup budget of ``scan_out[0]`` 4.6 ns tighter. Flat timing is held to the hierarchical session, which carries the
+same budget, so the reading is the only thing that can fail. At the slow corner in the function mode the output then
+meets it on the data path's side and misses it on the capture side, and the check names that alone::
+
+    func  slow  setup  scan_out[0]  clk_core  4.7595  0.1594  -0.1700  -329  capture side misses
+    FAIL func slow setup scan_out[0]: -0.1700 ns with the reference on the capture side, the budget is not met
+    FAIL correlation: 1 failure among 640 paths and 600 output budgets
+
+``make check-correlation`` took 26 s on 2 threads, and ``make test-correlation`` still fails on its two cases as
+before. The whole of ``make test-checks``, with this case and the hand-off's new one, passed in 12 min 37 s on 2
+threads.
+
 Not covered
 -----------
 
@@ -198,6 +257,8 @@ Not covered
 * In shift the 20 worst setup paths from the inputs are all recovery paths from ``rst_core_n``, which are bounded by
   a maximum delay that ignores clock latency and have no reference register. The input budgets are compared at
   setup in func only.
+* The partition's output budgets are read on the data path's side alone. The two readings are taken for the top's
+  outputs, which the chip times.
 * The typical corner is not compared, and the ECO top of release 2.1 (``TOP=stub_finder_eco2``) has not been run.
 * The release 1.1 filter path (flat +0.028 ns against sign-off +0.375 ns) is not in release 1.0 and was not rerun.
   Top-internal paths now agree within 2 ps, so the next correlation run on a top with the filter will show whether

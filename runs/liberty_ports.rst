@@ -181,3 +181,56 @@ three planted faults::
 The session's choice of a hidden path rests on its agreement with sign-off, which ``check-correlation`` holds
 within 5 ps on the paths it compares. A session that read a port too early would be taken as a hidden path and
 could mask a model fault of the same size; the check does not catch that.
+
+Revision C baseline: a session that reads a port early
+------------------------------------------------------
+
+The check takes a port's reference from its timing session wherever the session reads the port more than 5 ps
+below sign-off's line. A fault in the session that read a port early would pass for such a hidden path, and a
+model fault of the same size at that port would then match it. Two planted cases test whether that can happen. Each
+plants a model fault and, in the timing sessions alone, the same port's budget 80 ps tighter, written as the
+constraints write it (a ``session`` line of the case names the script, which ``scripts/flat_timing.tcl`` sources
+as it sources its own cases):
+
+=================================== ================================================ =============================
+Case                                Model fault                                      Session's early read
+=================================== ================================================ =============================
+``liberty_ports_valid_early_read``  slow view, arcs to ``stub0_valid`` 80 ps late    setup budget 5.68 ns
+``liberty_ports_ready_early_read``  fast view, hold check of ``stub0_ready`` 80 ps   hold budget -0.08 ns
+                                    longer
+=================================== ================================================ =============================
+
+With the check as it stood at 1cc4712 both passed, and each fault was carried through::
+
+    stub*_valid    setup      2     5.3912         5.3924        -1  stub0_valid, stub0_valid*
+    note: stub*_valid setup: stub0_valid's own worst path, 5.3924 ns, is hidden in sign-off's list (its line 5.4726 ns); the session's figure is used
+    PASS liberty ports: 16 group checks within 50 ps of sign-off
+
+    stub*_ready    hold       2     0.0754         0.0757        -0  stub0_ready, stub0_ready*
+    PASS liberty ports: 16 group checks within 50 ps of sign-off
+
+So it can happen, and it did for an output and for an input. Two facts of sign-off's list close it. An output is an
+end point, and sign-off lists the worst path to every end point, so an output's line is its own worst path and
+can never hide it. An input's path is hidden only behind a path to the same end point that is at least as bad, so
+the session's figure can never be earlier than sign-off's line at the end point where the session's path ends.
+The timing session now writes that end point beside each port's slack, and the check refuses a session figure that
+breaks either fact, keeps sign-off's line as the reference and fails. Both cases now fail on the session and on
+the view::
+
+    FAIL stub*_valid setup: the timing session reads stub0_valid at 5.3924 ns, earlier than sign-off's line for this output (5.4726 ns), which is its own worst path
+    FAIL stub*_valid setup: view 5.3912 ns at stub0_valid, sign-off 5.4726 ns at stub0_valid, -81 ps
+
+    FAIL stub*_ready hold: the timing session reads stub0_ready at 0.0757 ns into u_fifo0.u_ram.u_macro/B_MEN, earlier than sign-off's worst path to that end point (0.1088 ns)
+    FAIL stub*_ready hold: view 0.0754 ns at stub0_ready, sign-off 0.2128 ns at stub1_ready, -137 ps
+
+``make test-liberty-ports-early`` runs the two cases, and ``make test-liberty-ports`` runs them with its three
+older cases, which fail as before. What is left is an early read of an input's hidden path by less than the
+distance to sign-off's line at its end point. On the baseline only ``stub0_ready`` at hold takes the session's
+figure, 0.1557 ns against 0.1088 ns at ``B_MEN``, so an early read of up to 47 ps there would still pass, and with
+it a model fault of the same size, which is within the check's own 50 ps.
+
+The hand-off's clock report now gives sign-off's reference register of each corner (``doc/integration.rst``,
+constraints), so the wrapper moves the budgets by the arrival at that register. On the baseline ``make handoff``
+and ``make check-liberty-ports`` then give every group within 4 ps of sign-off and every port within 11.3 ps of its
+reference (``scan_out[5]`` setup -11.3 ps, ``cluster_in[3]`` hold +8.2 ps), against 10 ps with one register for
+every corner.

@@ -83,7 +83,8 @@ The top's worst func path at the slow corner is now the stub filter's count
 from +1.522 to +0.367 ns on the recovery path from ``rst_core_n`` into ``u_partition3`` in test mode: the top's
 reset buffers to the east end of the row now take 3.74 ns (a chain of ``buf_2`` cells across the strip) before
 the partition's own 3.48 ns. It passes, and it was not mended. Sign-off's exceptions cover 5,042 end points
-against 5,030, with the same ten exceptions and reasons; the 12 more were not traced one by one.
+against 5,030, with the same ten exceptions and reasons. The 12 more are the clear pins of the six spare flip-flops
+that the new cluster plan adds, each under both reset exceptions in shift mode (``runs/exceptions_c.rst``).
 
 Clock arrival at the reference registers
 ----------------------------------------

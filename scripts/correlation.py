@@ -163,6 +163,42 @@ def split(path, setup, name):
     return path["slack"], parts
 
 
+def read_outputs(path):
+    """The hierarchical session's worst slack of each output, with the reference register read on the data path's
+    side and on the capture side"""
+    readings = []
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split("\t")
+        if words == ["end"]:
+            ended = True
+        elif words[0] == "output" and len(words) == 8 and words[3] in SIDES:
+            port, clock, check, data, capture, data_start, capture_start = words[1:]
+            readings.append((port, clock, check, None if data == "none" else float(data),
+                             None if capture == "none" else float(capture), data_start, capture_start))
+        else:
+            raise Unreadable(f"{path}:{number}: unread line '{line}'")
+    if not ended or not readings:
+        raise Unreadable(f"{path}: the list of output readings ends early or is empty")
+    return readings
+
+
+def output_lines(signoff):
+    """Sign-off's worst slack at each output port, by side"""
+    worst = {}
+    for side, _, is_port, slack, end, _ in signoff:
+        if is_port and "/" not in end:
+            worst[(side, end)] = min(slack, worst.get((side, end), slack))
+    return worst
+
+
+def output_group(port, clock):
+    base = port.split("[", 1)[0]
+    return f"{''.join('*' if character.isdigit() else character for character in base)} ({clock})"
+
+
 def read_explained(path):
     explained = {}
     with path.open() as file:
@@ -180,6 +216,7 @@ def compare(args):
     rows = []
     failures = []
     references = []
+    outputs = []
     for run in args.run:
         try:
             mode, corner, facts, paths_file, hierarchical, flat = run.split(":")
@@ -187,6 +224,32 @@ def compare(args):
             raise Unreadable(f"--run {run}: give MODE:CORNER:SIGN-OFF FACTS:PATHS:HIERARCHICAL DIR:FLAT DIR") from None
         folders = (("hierarchical", hierarchical), ("flat", flat))
         sessions = {style: read_paths(pathlib.Path(folder) / "paths.tsv") for style, folder in folders}
+
+        # Each output's budget read on both sides must be met, and the data path's side is sign-off's reading
+        listed = output_lines(read_signoff(pathlib.Path(facts)))
+        for port, clock, check, data, capture, data_start, capture_start in read_outputs(
+                pathlib.Path(hierarchical) / "outputs.tsv"):
+            label = f"{mode} {corner} {check} {port}"
+            line = listed.get((SIDES[check], port))
+            status = []
+            if data is None or capture is None:
+                failures.append(f"{label}: no path with the reference on the "
+                                f"{'data path' if data is None else 'capture'} side")
+                status.append("no path")
+            else:
+                for side, slack in (("data", data), ("capture", capture)):
+                    if slack < 0:
+                        failures.append(f"{label}: {slack:.4f} ns with the reference on the "
+                                        f"{'data path' if side == 'data' else 'capture'} side, the budget is not met")
+                        status.append(f"{side} side misses")
+            if line is None:
+                failures.append(f"{label}: sign-off lists no path to the output")
+                status.append("not in sign-off")
+            elif data is not None and args.against == "signoff" and abs(data - line) > args.retime_limit:
+                failures.append(f"{label}: the data path's side reads {data:.4f} ns, sign-off {line:.4f} ns")
+                status.append("data side off sign-off")
+            outputs.append((mode, corner, check, port, clock, line, data, capture, ", ".join(status) or "ok",
+                            data_start, capture_start))
 
         # Both sessions must pick the budgets' reference register over the same registers as sign-off
         chosen = {"sign-off": read_references(pathlib.Path(facts), True)}
@@ -282,16 +345,47 @@ def compare(args):
                                   for entry in picked[1:]),
                                 ", ".join(entry[0] if entry else "none" for entry in picked)]))
     lines.append("")
+
+    # Outputs read on both sides, each output and then the worst of each group
+    def slack_text(value):
+        return "none" if value is None else f"{value:.4f}"
+
+    lines.append("Output budgets with the reference register read on the data path's side (as sign-off reads it) and on "
+                 "the capture side with the shared clock path credited, worst slack (ns)")
+    each_output = len(lines)
+    lines.append("\t".join(("mode", "corner", "check", "output", "clock", "sign-off", "data side", "capture side",
+                            "capture - data (ps)", "status", "start point (data side; capture side if another)")))
+    for mode, corner, check, port, clock, line, data, capture, status, data_start, capture_start in outputs:
+        credit = f"{(capture - data) * 1000:+.0f}" if data is not None and capture is not None else "-"
+        start = data_start if capture_start == data_start else f"{data_start}; {capture_start}"
+        lines.append("\t".join((mode, corner, check, port, clock, slack_text(line), slack_text(data),
+                                slack_text(capture), credit, status, start)))
+    lines.append("")
+    output_summary = len(lines)
+    lines.append("\t".join(("mode", "corner", "check", "outputs", "count", "worst data side", "worst capture side",
+                            "capture - data (ps), least and most")))
+    output_groups = {}
+    for row in outputs:
+        output_groups.setdefault((*row[:3], output_group(row[3], row[4])), []).append(row)
+    for (mode, corner, check, group), members in output_groups.items():
+        timed = [row for row in members if row[6] is not None and row[7] is not None]
+        gaps = [(row[7] - row[6]) * 1000 for row in timed]
+        lines.append("\t".join((mode, corner, check, group, str(len(members)),
+                                slack_text(min((row[6] for row in timed), default=None)),
+                                slack_text(min((row[7] for row in timed), default=None)),
+                                f"{min(gaps):+.0f} to {max(gaps):+.0f}" if gaps else "-")))
+    lines.append("")
     lines.extend(f"FAIL {failure}" for failure in failures)
     if failures:
-        lines.append(f"FAIL correlation: {len(failures)} of {len(rows)} paths or entries fail")
+        lines.append(f"FAIL correlation: {len(failures)} failure{'' if len(failures) == 1 else 's'} among {len(rows)} "
+                     f"paths and {len(outputs)} output budgets")
     else:
         lines.append(f"PASS correlation: {len(rows)} paths within {args.limit * 1000:.0f} ps of {args.against} or "
-                     "explained")
+                     f"explained, and {len(outputs)} output budgets met with the reference read on either side")
     text = "\n".join(lines) + "\n"
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
-    print("\n".join(lines[summary:]))
+    print("\n".join(lines[summary:each_output] + lines[output_summary:]))
     return 1 if failures else 0
 
 

@@ -300,7 +300,8 @@ if {[info exists ::env(PATHS)]} {
 # Each port's own worst path
 # Sign-off lists the worst path to each end point only, so an input's worst path is missing there wherever it ends
 # at a register whose worst path starts elsewhere. With PORT_SLACKS every data port gets the worst slack of the
-# paths from or to it on the side of this corner (setup at slow, hold at fast), "none" where no path reaches it.
+# paths from or to it on the side of this corner (setup at slow, hold at fast), "none" where no path reaches it,
+# and the other end of that path.
 if {[info exists ::env(PORT_SLACKS)]} {
   set side [dict get {slow max fast min} $corner]
   set clock_ports {}
@@ -319,16 +320,18 @@ if {[info exists ::env(PORT_SLACKS)]} {
     }
     set way [dict get {input -from output -to} $direction]
     set slack none
+    set other none
     foreach end [find_timing_paths $way $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
       set value [expr {[$end slack] * 1e9}]
       if {$slack eq "none" || $value < $slack} {
         set slack $value
+        set other [get_full_name [if {$direction eq "input"} {$end pin} else {$end startpoint}]]
       }
     }
     if {$slack ne "none"} {
       set slack [format %.4f $slack]
     }
-    puts $file "port\t$name\t$direction\t$slack"
+    puts $file "port\t$name\t$direction\t$slack\t$other"
   }
   puts $file "end"
   close $file
@@ -340,6 +343,113 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew c
 report_clock_latency -digits 3 > $out_dir/clock.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+
+# Output budgets read both ways
+# The budgets above read an output's reference register on the data path's side, as sign-off does. A timer that
+# keeps the reference pin reads it on the capture side instead, early for setup and late for hold, and credits the
+# clock path that the register shares with the launching one. With OUTPUT_READINGS, sign-off's timing facts of this
+# mode and corner, every output with a budget gets its worst setup and hold slack both ways. For the second reading
+# its budgets are set again as the constraints write them, with the reference pin at sign-off's register, so this
+# comes after every other result. The credit depends on the register, and this session may pick a neighbour of
+# sign-off's a femtosecond away from the mean but elsewhere in the tree.
+proc worst_to {port side} {
+  set slack none
+  set start none
+  foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set value [expr {[$end slack] * 1e9}]
+    if {$slack eq "none" || $value < $slack} {
+      set slack [format %.4f $value]
+      set start [get_full_name [$end startpoint]]
+    }
+  }
+  list $slack $start
+}
+
+if {[info exists ::env(OUTPUT_READINGS)]} {
+  set outputs {}
+  foreach delay $delays {
+    lassign $delay direction port value rest
+    if {$direction eq "output" && [dict exists $pinned [list output $port]]} {
+      regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $rest -> clock
+      dict set outputs $port $clock
+    }
+  }
+  if {[dict size $outputs] == 0} {
+    puts "FAIL output readings: no output budget refers to a register"
+    exit 1
+  }
+  set picked {}
+  set file [open $::env(OUTPUT_READINGS)]
+  foreach line [split [read $file] "\n"] {
+    set words [split $line "\t"]
+    if {[lindex $words 0] eq "reference"} {
+      dict set picked [lindex $words 1] [lindex $words 2]
+    }
+  }
+  close $file
+  foreach clock [lsort -unique [dict values $outputs]] {
+    if {![dict exists $picked $clock] || [llength [get_pins -quiet [dict get $picked $clock]]] != 1} {
+      puts "FAIL output readings: no reference register of sign-off for $clock in $::env(OUTPUT_READINGS)"
+      exit 1
+    }
+  }
+  set readings {}
+  dict for {port clock} $outputs {
+    foreach side {max min} {
+      dict set readings $port $side [worst_to [get_ports $port] $side]
+    }
+  }
+
+  dict for {removal _} $removals {
+    lassign $removal direction port options
+    if {$direction eq "output"} {
+      unset_output_delay {*}$options [get_ports $port]
+    }
+  }
+  foreach delay $delays {
+    lassign $delay direction port value rest
+    if {$direction eq "output" && [dict exists $outputs $port]} {
+      set pin [dict get $picked [dict get $outputs $port]]
+      regsub -- $pin_pattern $rest "-reference_pin \[get_pins \{$pin\}\]" rest
+      uplevel #0 "set_output_delay $value $rest"
+    }
+  }
+  # A reference pin that the timer dropped would give the data path's reading twice
+  lassign [port_delays $out_dir/constraints_capture_side.sdc] capture_delays
+  set referenced 0
+  foreach delay $capture_delays {
+    lassign $delay direction port value rest
+    if {$direction eq "output" && [dict exists $outputs $port] && [regexp -- $pin_pattern $rest]} {
+      incr referenced
+    }
+  }
+  set wanted 0
+  foreach delay $delays {
+    if {[lindex $delay 0] eq "output" && [dict exists $outputs [lindex $delay 1]]} {
+      incr wanted
+    }
+  }
+  if {$referenced != $wanted} {
+    puts "FAIL output readings: $referenced of $wanted output delays hold their reference pin once set again"
+    exit 1
+  }
+
+  set file [open $out_dir/outputs.tsv w]
+  puts $file "# $mode $corner: output, clock, check, slack with the reference on the data path's side and on the\
+    capture side (ns), and the worst path's start point on each"
+  dict for {port clock} $outputs {
+    foreach side {max min} {
+      lassign [dict get $readings $port $side] data data_start
+      lassign [worst_to [get_ports $port] $side] capture capture_start
+      puts $file [join [list output $port $clock [dict get {max setup min hold} $side] $data $capture $data_start \
+        $capture_start] "\t"]
+    }
+  }
+  puts $file "end"
+  close $file
+  puts "output readings: [dict size $outputs] outputs timed with the reference on both sides"
+}
+
 set kind [expr {$flat ? "flat" : "hierarchical"}]
 set summary [format "%s timing %s %s: setup %.3f ns, hold %.3f ns, %d drivers without parasitics (%d open outputs)" \
   $kind $mode $corner $setup $hold $unannotated $open_outputs]

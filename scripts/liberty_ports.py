@@ -53,10 +53,11 @@ def read_view(path, check):
 
 
 def read_signoff(path, check):
-    """Sign-off's worst path to each end point, from its session's facts: an output by its end point, an input by
-    its start point."""
+    """Sign-off's worst path to each end point, from its session's facts: by port (an output by its end point, an
+    input by its start point) and by end point."""
     side, roles = SIGNOFF_ROLES[check]
     slacks = {}
+    ends = {}
     ended = False
     worst = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -71,6 +72,7 @@ def read_signoff(path, check):
             _, line_side, role, is_port, slack, end, start = words
             if line_side != side or role not in roles:
                 continue
+            ends[end] = min(float(slack), ends.get(end, float("inf")))
             port = end if is_port == "1" else start
             if "/" in port:
                 continue
@@ -78,12 +80,13 @@ def read_signoff(path, check):
     # A session that stopped early lacks its closing lines
     if not ended or worst is None:
         raise Unreadable(f"{path}: the session's facts end early")
-    return slacks
+    return slacks, ends
 
 
 def read_timer(path, check):
     """A timing session's worst slack of each port's own paths (flat_timing.tcl with PORT_SLACKS): sign-off's own
-    method, partitions as models, with every path from or to a port rather than one path per end point."""
+    method, partitions as models, with every path from or to a port rather than one path per end point. Each port
+    has its slack and the other end of that path."""
     slacks = {}
     header = ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -94,13 +97,13 @@ def read_timer(path, check):
         if words == ["end"]:
             ended = True
             continue
-        if len(words) != 4 or words[0] != "port" or words[2] not in ("input", "output"):
+        if len(words) != 5 or words[0] != "port" or words[2] not in ("input", "output"):
             raise Unreadable(f"{path}:{number}: unread line '{line}'")
         if words[3] == "none":
             slacks[words[1]] = None
             continue
         try:
-            slacks[words[1]] = float(words[3])
+            slacks[words[1]] = (float(words[3]), words[4])
         except ValueError:
             raise Unreadable(f"{path}:{number}: slack '{words[3]}' is no number") from None
     if not header:
@@ -119,10 +122,13 @@ def references(ports, signoff, timer, check, limit, failures, notes):
     """Each port's reference slack and where it comes from. Without a session it is sign-off's line. With one, a
     port's own worst path that sign-off hides behind a worse path from elsewhere is taken from the session, and a
     session that reads a port's path later than sign-off by more than the limit fails, and so does a port that the
-    session does not list."""
+    session does not list. A session that read a port early must not pass for a hidden path, or a model fault of the
+    same size would pass with it: an output is an end point, so sign-off's line is its own worst path, and an input's
+    path hides only behind a path to the same end point that is at least as bad."""
+    listed_ports, listed_ends = signoff
     result = {}
     for name, (group, _, direction) in ports.items():
-        listed = signoff.get(name)
+        listed = listed_ports.get(name)
         if timer is None:
             if listed is not None:
                 result[name] = (listed, "sign-off")
@@ -130,14 +136,30 @@ def references(ports, signoff, timer, check, limit, failures, notes):
         if name not in timer:
             failures.append(f"{group} {check}: {name} is not in the timing session's list")
             continue
-        own = timer[name]
+        own, other = timer[name] if timer[name] is not None else (None, None)
         if listed is not None and own is not None and own > listed + limit + 1e-9:
             failures.append(f"{group} {check}: the timing session reads {name} at {own:.4f} ns, sign-off at "
                             f"{listed:.4f} ns")
         if own is not None and (listed is None or own < listed - HIDDEN):
+            if direction == "output":
+                failures.append(f"{group} {check}: the timing session reads {name} at {own:.4f} ns, earlier than "
+                                f"sign-off's line for this output ({'none' if listed is None else f'{listed:.4f} ns'}), "
+                                "which is its own worst path")
+                if listed is not None:
+                    result[name] = (listed, "sign-off")
+                continue
+            at_end = listed_ends.get(other)
+            if at_end is None or own < at_end - HIDDEN:
+                failures.append(f"{group} {check}: the timing session reads {name} at {own:.4f} ns into {other}, "
+                                f"earlier than sign-off's worst path to that end point "
+                                f"({'none' if at_end is None else f'{at_end:.4f} ns'})")
+                if listed is not None:
+                    result[name] = (listed, "sign-off")
+                continue
             result[name] = (own, "session")
-            notes.append(f"{group} {check}: {name}'s own worst path, {own:.4f} ns, is hidden in sign-off's list "
-                         f"({'no line' if listed is None else f'its line {listed:.4f} ns'}); the session's figure "
+            notes.append(f"{group} {check}: {name}'s own worst path, {own:.4f} ns into {other}, is hidden in "
+                         f"sign-off's list behind {at_end:.4f} ns there "
+                         f"({'no line' if listed is None else f'its own line {listed:.4f} ns'}); the session's figure "
                          "is used")
         elif listed is not None:
             result[name] = (listed, "sign-off")
@@ -155,7 +177,7 @@ def compare(args):
         signoff = read_signoff(signoff_path, check)
         timer = read_timer(timer_path, check) if timer_path else None
         reference = references(ports, signoff, timer, check, args.limit, failures, notes)
-        for name in sorted(set(signoff) - set(ports) - untimed):
+        for name in sorted(set(signoff[0]) - set(ports) - untimed):
             failures.append(f"{name} {check}: timed in sign-off, not a port of the view")
         for group in order:
             members = [name for name, (owner, _, _) in ports.items() if owner == group]
