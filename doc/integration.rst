@@ -60,20 +60,25 @@ Parasitics         ``<level>_<corner>.spef``        extraction of the routed wir
 Constraints        ``<level>_func_<corner>.sdc``,   each mode's constraints standing alone, one file
                    ``<level>_shift_<corner>.sdc``   a corner
 Spare-cell map     ``<level>_spares.txt``           every spare cell with its cluster, clock domain, cell, place
-                                                    and orientation
+                                                    and orientation, and the clock gate of each spare flip-flop
 ================== ================================ ==============================================================
 
 Each level carries clusters of spare cells for a fix in the metal layers alone (``doc/plan.rst``, spare cells). The
-map gives one line a cell, from the routed DEF, as in this line of the top's map::
+map gives one line a cell, from the routed DEF, as in these lines of the top's map::
 
-    spare_core_00 clk_core spare_core_00_nand2_2_0 sg13g2_nand2_2 306.720 287.280 FS
+    spare_core_00 clk_core spare_core_00_nand2_2_0 sg13g2_nand2_2 331.680 287.280 FS -
+    spare_core_00 clk_core spare_core_00_sdfrbp_1_1 sg13g2_sdfrbp_1 316.800 279.720 FS spare_core_00_slgcp_1_0
 
-The place is the lower left corner in um. The gates' inputs are tied low and their outputs are open. The two
-``sdfrbp_1`` of a cluster are on their domain's clock, reset and scan chain with D tied low, so a fix rewires only
-their D and Q. The partition's map holds 12 clusters of 22 cells and the top's 29 of 21 (27 on ``clk_core``, 2 on
-``clk_link``). The spares are part of the netlists and the timing models (the logical netlist leaves out their
-diodes, as it does every diode), and the chip needs to do nothing with them. ``make handoff`` writes the map only if
-``check-spares`` passes on that level.
+The place is the lower left corner in um, and the last field names the clock gate that serves a spare flip-flop
+(``-`` for the other cells). The gates' inputs are tied low and their outputs are open. The two ``sdfrbp_1`` of a
+cluster are on their domain's reset and scan chain with D tied low, and take their clock from the cluster's
+``slgcp_1``, which is on the domain's clock. The gate's enable is held low by the first flip-flop
+(``spare_core_00_sdfrbp_1_0``), and ``scan_en`` opens it for shift, so the spare flip-flops shift with their chain
+and stay still in function mode. A fix that uses a spare flip-flop rewires its D and Q and moves the gate's enable
+onto the output of one of the cluster's inverters, whose input is tied low. The partition's map holds 12 clusters of
+23 cells and the top's 32 of 22 (25 on ``clk_core``, 7 on ``clk_link``). The spares are part of the netlists and
+the timing models (the logical netlist leaves out their diodes, as it does every diode), and the chip needs to do
+nothing with them. ``make handoff`` writes the map only if ``check-spares`` passes on that level.
 
 The corners are those of the layout and of sign-off:
 

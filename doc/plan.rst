@@ -420,13 +420,39 @@ Spare cells
 
 Each level carries clusters of spare cells, so that a later fix can be made in the metal layers alone. A cluster
 holds 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1`` and
-``buf_4``, 2 ``dlygate4sd3_1`` for hold, 2 ``antennanp`` diodes and 2 ``sdfrbp_1`` flip-flops, all on the approved
-list (``sg13g2_`` prefix). Their 28 inputs (the flip-flops' D included) go to ``tielo`` cells, at most 8 on each
-because the Liberty limits every output to a fanout of 8, and the gates' outputs stay open. The gates and ties are
-don't-touch. The flip-flops are not, because the tree builder must hang them on the clock tree: they take an
-ungated leaf of their domain's clock, the reset that most registers of the domain take (the output of the domain's
-reset multiplexer, so that ``test_mode`` bypasses it as for every other register), ``scan_en`` and a place in that
-domain's chains. A fix that uses a spare flip-flop rewires only its D and Q and leaves the chain whole.
+``buf_4``, 2 ``dlygate4sd3_1`` for hold, 2 ``antennanp`` diodes, 2 ``sdfrbp_1`` flip-flops and the ``slgcp_1``
+clock gate that clocks them, all on the approved list (``sg13g2_`` prefix). Their 28 inputs (the flip-flops' D
+included) go to ``tielo`` cells, at most 8 on each because the Liberty limits every output to a fanout of 8, and the
+gates' outputs stay open. The logic gates and ties are don't-touch. The clock gate and the flip-flops are not,
+because the tree builder must hang the clock gate on the clock tree and may buffer the gated clock. The clock gate
+takes an ungated leaf of its domain's clock and ``scan_en`` on its test enable (SCE). The flip-flops take the gated
+clock (GCLK), the reset that most registers of the domain take (the output of the domain's reset multiplexer, so
+that ``test_mode`` bypasses it as for every other register), ``scan_en`` and a place in that domain's chains.
+
+The clock gate stays closed in function mode, so the flip-flops' clock pins draw no power until a fix needs them.
+Its enable (GATE) is held low by the cluster's first flip-flop (``spare_core_03_sdfrbp_1_0`` in
+``spare_core_03``), whose Q drives the net ``spare_core_03_enable`` and whose D is tied low. A tie on the enable
+would be simpler, but the timer takes a tied enable with ``scan_en`` at 0 for a constant clock and leaves the
+flip-flops behind it unclocked in function mode, which the flow's check after global placement and sign-off's
+``constrained`` check both refuse. The first flip-flop resets low, and when the gate opens it loads its tied-low D,
+so the gate closes again within a cycle, also after a scan load that left a one in it. In shift the test enable
+opens the gate and both flip-flops shift as before.
+
+A fix that uses a spare flip-flop rewires its D, hangs its loads on the net of its Q, and must also open its gate.
+The gate's enable moves onto a constant one, the output of one of the cluster's inverters, whose input stays tied
+low. The chain stays whole. These rows of a reconnection table (``flow/metal_eco.mk``) take the second flip-flop
+of ``spare_core_03`` into use::
+
+    spare_core_03_sdfrbp_1_1  D     <data net>       spare_core_03_tielo_1_net
+    <load cell>               A     <net of its Q>   <load's net before>
+    spare_core_03_inv_2_0     Y     eco_open_03      -
+    spare_core_03_slgcp_1_0   GATE  eco_open_03      spare_core_03_enable
+
+The metal-change stage (``flow/eco_metal.tcl``) stops if a spare flip-flop that the table uses still has its
+gate's enable on a flip-flop or a tie-low cell, and ``check-eco-pins`` and ``check-spares-metal-eco`` fail on the
+same change (planted cases ``tests/eco_pins/gate_closed`` and ``tests/cases/spares_stub_finder_eco_closed.txt``).
+Note that the open gate also clocks the other flip-flop of the cluster, which then loads its tied-low D in every
+cycle and stays a spare.
 
 The clusters are laid out by ``flow/spare_cells.tcl`` after the first global placement and before the scan stitch,
 with the settings in ``flow/<level>/settings.tcl``. Every cell of a cluster must lie within 300 um (Manhattan
@@ -481,16 +507,23 @@ stub ports, FIFO 1's read side and FIFO 0 with the reply queue. The core lattice
 clusters. In all the top holds 32 clusters, 672 spare cells and 10,683 um2 (29, 609 and 9,682 um2 in 2.0), and chain
 8 grows from 332 to 342 flip-flops. The partition has one domain, so its plan and layout are unchanged.
 
+The clock gate adds one cell to each cluster, 23 in the partition and 22 at the top. The partition's block keeps its
+5 rows of 20.16 x 18.90 um. The top's block grows to 24.48 x 15.12 um with e = 17.2 um, so r = 262.8 um, and the core
+lattice of 14 x 2 cells (262.3 um) still holds with 0.5 um to spare, so another cell in the top's mix would need a
+larger lattice. The partition then holds 276 spare cells in 4,463 um2 and the top 704 in 11,670 um2. The table
+gives the routed reach of the layouts with the gated clusters, from ``make check-spares``.
+
 ================================ ============ ====================== ==========================================
 Level and domain                 Registers    Lattice and clusters   Worst register to a whole cluster, routed
 ================================ ============ ====================== ==========================================
-``event_partition``, clk_core    1,856        2 x 6, 12              291.5 um
-``stub_finder``, clk_core        2,060        14 x 2, 25             269.0 um
-``stub_finder``, clk_link        328          4 x 2, 7               242.7 um
+``event_partition``, clk_core    1,856        2 x 6, 12              288.1 um
+``stub_finder``, clk_core        2,060        14 x 2, 25             270.7 um
+``stub_finder``, clk_link        328          4 x 2, 7               215.3 um
 ================================ ============ ====================== ==========================================
 
-Clusters are named ``spare_<domain>_<number>``, and each cell after its cluster, cell and index
-(``spare_core_03_nand2_2_1``).
+Clusters are named ``spare_<domain>_<number>``, each cell after its cluster, cell and index
+(``spare_core_03_nand2_2_1``), and the clock gate's nets after its cluster (``spare_core_03_gclk``,
+``spare_core_03_enable``).
 
 RTL freeze and outline
 ----------------------

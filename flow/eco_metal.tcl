@@ -17,6 +17,7 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
 set spare_prefix spare_
+set register_masters [dict values $scan_twin]
 set max_fanout 8
 
 # Cells and places before the change
@@ -38,6 +39,21 @@ proc tie_net {net} {
     }
   }
   return 0
+}
+
+# The enable of a spare clock gate is held low by a spare flop, or tied low
+proc closing_net {net} {
+  global register_masters spare_prefix
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_tielo"} {
+    return 1
+  }
+  return [expr {[string match $spare_prefix* [$inst getName]] && [lsearch -exact $register_masters $master] >= 0}]
 }
 
 set rows {}
@@ -78,8 +94,9 @@ foreach row $rows {
     error "reconnection table: $inst_name/$pin_name is on $old_name, not on $was"
   }
   set spare [string match $spare_prefix* $inst_name]
+  set gate_enable [expr {[[$inst getMaster] getName] eq $spare_gate && $pin_name eq "GATE"}]
   if {$spare} {
-    if {[$iterm isInputSignal] && ($old eq "NULL" || ![tie_net $old])} {
+    if {[$iterm isInputSignal] && ($old eq "NULL" || !([tie_net $old] || ($gate_enable && [closing_net $old])))} {
       error "reconnection table: spare input $inst_name/$pin_name is not tied"
     }
     if {[$iterm isOutputSignal] && $old ne "NULL"} {
@@ -115,6 +132,28 @@ foreach row $rows {
   dict set touched $net_name 1
 }
 puts "ECO: $spare_pins spare pins and $moved_pins released input pins reconnected, [dict size $touched] nets touched"
+
+# A spare flop that the change uses needs its clock gate opened: the gate's
+# enable off the flop that holds it and off the ties
+set opened 0
+foreach inst_name [lsort -unique [lmap row $rows {lindex $row 0}]] {
+  set inst [$block findInst $inst_name]
+  if {![string match $spare_prefix* $inst_name] || [lsearch -exact $register_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]
+      || [[[$driver getInst] getMaster] getName] ne $spare_gate} {
+    continue
+  }
+  set gate [$driver getInst]
+  set enable [[$gate findITerm GATE] getNet]
+  if {$enable eq "NULL" || [net_driver $enable] eq "NULL" || [closing_net $enable]} {
+    error "ECO: spare flop $inst_name is used and its clock gate [$gate getName] is still closed"
+  }
+  incr opened
+}
+puts "ECO: $opened used spare flops behind an opened clock gate"
 
 # Every spare output now in use drives a net with loads, and no new net is
 # left without a driver

@@ -2,7 +2,9 @@
 #
 # A change rewires spare cells on the level's final database (METAL_ECO_BASE) as its reconnection table
 # (METAL_ECO_TABLE) lists, in flow/eco_metal.tcl, and is built under build/$(METAL_ECO). The table has four
-# tab-separated fields a row: instance, pin, new net, net before (- for an open output). Release 2.1 was made this
+# tab-separated fields a row: instance, pin, new net, net before (- for an open output). A spare flip-flop runs only
+# once its cluster's clock gate is opened, so a table that uses one also moves the gate's GATE onto a constant one,
+# the output of a spare inverter whose input is tied low (doc/plan.rst, spare cells). Release 2.1 was made this
 # way on the 2.0 top (runs/release_2_1.rst). No change is open now, so the stage runs only when a table is given.
 
 METAL_ECO_BASE ?= stub_finder
@@ -54,7 +56,8 @@ $(METAL_ECO_DIR)/6_final.gds: $(METAL_ECO_DIR)/6_final.gds.sha
 		|| { cat $(METAL_ECO_DIR)/6_final_gds.log; rm -f $@.new; exit 1; }
 	mv -f $@.new $@
 
-# Pins of the change: every pin that is not a spare's keeps its net or moves as the table lists, and every row holds
+# Pins of the change: every pin that is not a spare's keeps its net or moves as the table lists, every row holds, and
+# every spare flip-flop used has its clock gate opened
 ECO_PINS = python3 scripts/check_eco_pins.py
 
 check-eco-pins: metal-eco-table $(METAL_ECO_DIR)/6_final.done
@@ -62,8 +65,9 @@ check-eco-pins: metal-eco-table $(METAL_ECO_DIR)/6_final.done
 	$(ECO_PINS) --start $(METAL_ECO_START)/6_final.def --table $(METAL_ECO_TABLE) --final $(METAL_ECO_DIR)/6_final.def \
 		--summary $(METAL_ECO_DIR)/checks/eco_pins.txt
 
-# The check must pass on a change that its table lists, and fail on a pin moved without a row and on a row that
-# does not hold. The cases are small DEF files of their own, so no change needs to be built.
+# The check must pass on a change that its table lists, and fail on a pin moved without a row, on a row that does
+# not hold and on a spare flip-flop used behind a gate that stays closed. The cases are small DEF files of their own,
+# so no change needs to be built.
 ECO_PIN_CASES := tests/eco_pins
 ECO_PIN_TESTS := build/tests/eco_pins
 
@@ -71,7 +75,9 @@ test-eco-pins:
 	mkdir -p $(ECO_PIN_TESTS)
 	for case in listed:0:'1 released pins moved' \
 			unlisted_pin:1:'gate_b/A moved from data_1 to no net, which the table does not list' \
-			row_not_held:1:'spare_core_01_inv_1_0/A is on spare_core_01_tie_net, not on data_1'; do \
+			row_not_held:1:'spare_core_01_inv_1_0/A is on spare_core_01_tie_net, not on data_1' \
+			gate_opened:0:'spare_flops_behind_opened_gates 1' \
+			gate_closed:1:'spare_core_01_sdfrbp_1_1 is used and its clock gate spare_core_01_slgcp_1_0 is still closed'; do \
 		name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; expect=$${rest#*:}; \
 		status=0; \
 		$(ECO_PINS) --start $(ECO_PIN_CASES)/start.def --final $(ECO_PIN_CASES)/$$name.def \

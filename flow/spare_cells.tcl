@@ -85,7 +85,7 @@ foreach {master_name count} $spare_mix {
     lappend cells [list $master $index]
     if {[lsearch -exact $register_masters $master_name] >= 0} {
       incr inputs
-    } else {
+    } elseif {$master_name ne $spare_gate} {
       foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
           incr inputs
@@ -93,6 +93,9 @@ foreach {master_name count} $spare_mix {
       }
     }
   }
+}
+if {[lsearch -exact $spare_mix $spare_gate] < 0} {
+  error "spare clock gate $spare_gate is not in the spare mix"
 }
 set tie_master [$db findMaster $spare_tie]
 set ties_needed [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
@@ -440,14 +443,43 @@ foreach item $places {
     }
   }
 
+  # Clock gate of the cluster's flops
+  # The gate's enable is held low by the cluster's first flop, not by a tie,
+  # because the timer takes a tied enable for a constant and leaves the flops
+  # behind it unclocked in function mode. That flop resets low and loads its
+  # tied-low D whenever the gate opens, so the gate closes again by itself.
+  set gate "NULL"
+  set holder "NULL"
+  foreach cell $made {
+    set inst [lindex $cell 0]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $spare_gate} {
+      set gate $inst
+    } elseif {[lsearch -exact $register_masters $master_name] >= 0 && [string match *_0 [$inst getName]]} {
+      set holder $inst
+    }
+  }
+  if {$gate eq "NULL" || $holder eq "NULL"} {
+    error "$prefix has no clock gate or no first flop"
+  }
+  set gated_clock [odb::dbNet_create $block "${prefix}_gclk"]
+  set enable [odb::dbNet_create $block "${prefix}_enable"]
+  [$gate findITerm CLK] connect $clock
+  [$gate findITerm SCE] connect $scan_enable
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm GCLK] connect $gated_clock
+  [$holder findITerm Q] connect $enable
+
   foreach cell $made {
     lassign $cell inst offset row
     set master_name [[$inst getMaster] getName]
     if {[lsearch -exact $register_masters $master_name] >= 0} {
-      [$inst findITerm CLK] connect $clock
+      [$inst findITerm CLK] connect $gated_clock
       [$inst findITerm RESET_B] connect $reset
       [$inst findITerm SCE] connect $scan_enable
       set tied {D}
+    } elseif {$master_name eq $spare_gate} {
+      set tied {}
     } else {
       lappend touch [$inst getName]
       set tied {}
@@ -481,7 +513,7 @@ foreach item $places {
 }
 close $spare_report
 
-# The gates and ties keep their cells and wiring. The flops stay free, so that
-# the tree builder can hang them on the clock tree.
+# The logic cells and ties keep their cells and wiring. The clock gates and
+# flops stay free, so that the tree builder can hang them on the clock tree.
 set_dont_touch $touch
 puts "Spare cells: [llength $places] clusters of [llength $footprint] cells"

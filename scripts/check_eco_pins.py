@@ -2,8 +2,9 @@
 """Compare the connections of a metal-only change with its reconnection table.
 
 Every pin of a cell that is not a spare keeps its net, unless the table moves it, and then it is on the table's net.
-Every row of the table holds in the final DEF. The counts of spare cells used, by cluster and type, and of the
-released pins moved are printed for the run record.
+Every row of the table holds in the final DEF, and every spare flip-flop that the table uses has its clock gate
+opened. The counts of spare cells used, by cluster and type, and of the released pins moved are printed for the run
+record.
 """
 
 import argparse
@@ -12,6 +13,13 @@ import re
 import sys
 
 SPARE = re.compile(r"^(spare_[a-z]+_\d+)_(sg13g2_)?(.+?)_\d+$")
+
+# Pins of the kit's cells that the clock gates of the spare flip-flops are traced by
+GATE_OUTPUT = "GCLK"
+GATE_ENABLE = "GATE"
+FLOP_CLOCK = "CLK"
+FLOP_OUTPUTS = ("Q", "Q_N")
+TIE_LOW_OUTPUT = "L_LO"
 
 
 def parse_arguments():
@@ -76,6 +84,41 @@ def read_table(path):
     return rows
 
 
+def net_pins(connections):
+    pins = collections.defaultdict(set)
+    for key, net in connections.items():
+        pins[net].add(key)
+    return pins
+
+
+def closed_gates(start, final, moves, spare_prefix):
+    """Spare flip-flops that the table uses behind a gate still closed, and the count of those behind an opened one
+
+    A gate is found from the start: the spare whose GCLK drives the flip-flop's clock. It is open when its enable is on
+    a net that neither a tie-low cell nor a spare flip-flop drives."""
+    start_pins = net_pins(start)
+    final_pins = net_pins(final)
+    failures = []
+    opened = 0
+    for flop in sorted({instance for instance, _ in moves if instance.startswith(spare_prefix)}):
+        clock = start.get((flop, FLOP_CLOCK))
+        gates = [instance for instance, pin in start_pins.get(clock, ())
+                 if pin == GATE_OUTPUT and instance.startswith(spare_prefix)]
+        if not gates:
+            continue
+        gate = gates[0]
+        after = final.get((gate, GATE_ENABLE))
+        closing = [f"{instance}/{pin}" for instance, pin in sorted(final_pins.get(after, ()))
+                   if pin == TIE_LOW_OUTPUT or (pin in FLOP_OUTPUTS and instance.startswith(spare_prefix))]
+        if after is None or closing:
+            reason = f", driven by {closing[0]}" if closing else ""
+            failures.append(f"{flop} is used and its clock gate {gate} is still closed: {GATE_ENABLE} on "
+                            f"{after or 'no net'}{reason}")
+        else:
+            opened += 1
+    return failures, opened
+
+
 def main():
     arguments = parse_arguments()
     start = read_connections(arguments.start)
@@ -104,6 +147,9 @@ def main():
         failures.append(f"{instance}/{pin} moved from {before or 'no net'} to {after or 'no net'}, "
                         f"which the table does not list")
 
+    gate_failures, gates_opened = closed_gates(start, final, moves, arguments.spare_prefix)
+    failures += gate_failures
+
     used = collections.Counter()
     clusters = collections.defaultdict(set)
     spare_instances = {instance for instance, _ in moves if instance.startswith(arguments.spare_prefix)}
@@ -116,7 +162,7 @@ def main():
         clusters[match.group(1)].add(instance)
 
     lines = [f"released_pins_moved {len(moved)}", f"spare_cells_used {len(spare_instances)}",
-             f"spare_clusters_used {len(clusters)}"]
+             f"spare_clusters_used {len(clusters)}", f"spare_flops_behind_opened_gates {gates_opened}"]
     lines += [f"spare_cells_{cell} {count}" for cell, count in sorted(used.items())]
     lines += [f"cluster {cluster} {len(cells)}" for cluster, cells in sorted(clusters.items())]
     print("\n".join(lines))

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of a routed level: their mix, their reach to the registers of their clock domain, what a
-metal-only change left of them, and the spare-cell map."""
+"""Spare cell clusters of a routed level: their mix, the clock gate of their flip-flops, their reach to the registers
+of their clock domain, what a metal-only change left of them, and the spare-cell map."""
 
 import argparse
 import re
@@ -54,12 +54,14 @@ def read_sizes(paths):
 
 
 class Library:
-    """Pin directions, flip-flop clocks and clock gates of a cell Liberty"""
+    """Pin directions, flip-flop clocks and clock gates (clock, enable and output pins) of a cell Liberty"""
 
     def __init__(self, path):
         self.directions = defaultdict(dict)
         self.flop_clocks = {}
         self.gate_clocks = {}
+        self.gate_enables = {}
+        self.gate_outputs = {}
         depth = 0
         cell = pin = None
         cell_depth = pin_depth = ff_depth = None
@@ -79,6 +81,10 @@ class Library:
                     self.directions[cell][pin] = found.group(1)
                 if re.match(r"\s*clock_gate_clock_pin\s*:\s*true", line):
                     self.gate_clocks[cell] = pin
+                if re.match(r"\s*clock_gate_enable_pin\s*:\s*true", line):
+                    self.gate_enables[cell] = pin
+                if re.match(r"\s*clock_gate_out_pin\s*:\s*true", line):
+                    self.gate_outputs[cell] = pin
             elif ff_depth is not None:
                 found = re.match(r'\s*clocked_on\s*:\s*"?([^";\s]+)"?', line)
                 if found:
@@ -313,6 +319,50 @@ def mix_failures(clusters, mix, tie):
     return failures
 
 
+# Clock gates
+# Each cluster's flip-flops take their clock from the cluster's own clock gate, whose enable one of them holds low: a
+# flip-flop of the cluster with its D on a tie. A tied enable would stop the timer's clock at the gate.
+def tie_nets_of(design, tie):
+    return {net for net, pins in design.nets.items() if any(design.masters.get(inst) == tie for inst, _ in pins)}
+
+
+def gate_service(design, library, clusters, tie):
+    """The gate that clocks each spare flip-flop, and the failures of the clusters' gates"""
+    tie_nets = tie_nets_of(design, tie)
+    served = {}
+    failures = []
+    for cluster, members in sorted(clusters.items()):
+        gates = sorted(name for name, master, *_ in members if master in library.gate_clocks)
+        flops = sorted(name for name, master, *_ in members if master in library.flop_clocks)
+        if len(gates) != 1:
+            failures.append(f"FAIL gate: {cluster} has {len(gates)} clock gates, needs 1")
+            continue
+        gate = gates[0]
+        gate_master = design.masters[gate]
+        gate_clock = design.pin_nets[gate].get(library.gate_outputs.get(gate_master))
+        for flop in flops:
+            clock = design.pin_nets[flop].get(library.flop_clocks[design.masters[flop]])
+            if gate_clock is None or clock != gate_clock:
+                failures.append(f"FAIL gate: {flop} is clocked from {clock or 'no net'}, not from {gate}")
+            else:
+                served[flop] = gate
+        enable_pin = library.gate_enables.get(gate_master)
+        enable = design.pin_nets[gate].get(enable_pin)
+        if enable is None:
+            failures.append(f"FAIL gate: {gate}/{enable_pin} is open")
+            continue
+        try:
+            holder, output = design.driver(enable, library)
+        except Unread as error:
+            failures.append(f"FAIL gate: {gate}/{enable_pin}: {error}")
+            continue
+        held = holder in flops and design.pin_nets[holder].get("D") in tie_nets
+        if not held:
+            failures.append(f"FAIL gate: {gate}/{enable_pin} is on {enable}, which {holder}/{output} drives, "
+                            f"not a flip-flop of {cluster} with D tied")
+    return served, failures
+
+
 def whole(members, mix, tie):
     counts = Counter(component[1] for component in members)
     return counts[tie] > 0 and all(counts[master] >= count for master, count in mix.items())
@@ -332,6 +382,8 @@ def analyse(arguments):
     registers = registers_by_domain(design, library, spares)
 
     failures = mix_failures(clusters, mix, tie)
+    served, gate_failures = gate_service(design, library, clusters, tie)
+    failures += gate_failures
     domains = cluster_domains(design, library, clusters, failures)
     domains = {cluster: domain for cluster, domain in domains.items() if whole(clusters[cluster], mix, tie)}
     reach = measure_reach(registers, clusters, domains, sizes, units)
@@ -360,7 +412,7 @@ def analyse(arguments):
     lines.append(("FAIL" if failures else "PASS") + f" spares: {len(failures)} failures")
 
     if arguments.map:
-        write_map(arguments.map, clusters, domains, units)
+        write_map(arguments.map, clusters, domains, units, served)
     return lines, 1 if failures else 0
 
 
@@ -403,7 +455,8 @@ def analyse_eco(arguments):
     start_clusters = group_clusters(start)
     if not start_clusters:
         raise Unread(f"{arguments.start}: no spare clusters")
-    tie_nets = {net for net, pins in eco.nets.items() if any(eco.masters.get(inst) == tie for inst, _ in pins)}
+    tie_nets = tie_nets_of(eco, tie)
+    served, _ = gate_service(start, library, start_clusters, tie)
     failures = []
     lost = []
     used = {}
@@ -423,6 +476,20 @@ def analyse_eco(arguments):
                 failures.append(f"FAIL untied: {name}/{pin} is open, was on {start.pin_nets[name][pin]}")
             if pins:
                 used[name] = pins
+
+    # A used flip-flop runs only once the change opens its gate: the enable off the holding flip-flop and off the ties
+    for name in sorted(set(used) & set(served)):
+        gate = served[name]
+        enable = eco.pin_nets.get(gate, {}).get(library.gate_enables.get(eco.masters.get(gate)))
+        try:
+            driver = eco.driver(enable, library)[0] if enable else None
+        except Unread:
+            driver = None
+        closed = driver is None or eco.masters.get(driver) == tie or (
+            driver.startswith("spare_") and eco.masters.get(driver) in library.flop_clocks)
+        if closed:
+            failures.append(f"FAIL closed: {name} is used and its gate {gate} is not opened, its enable is on "
+                            f"{enable or 'no net'}" + (f" from {driver}" if driver else ""))
 
     # Clusters still whole: every cell of 2.0 there and in reserve, with the mix complete
     reserve = {name: component for name, component in ((c[0], c) for c in eco.components)
@@ -459,8 +526,8 @@ def analyse_eco(arguments):
     # The map of every 2.0 spare, marked in reserve or with the nets of a used cell
     if arguments.map:
         placed = {component[0]: component for component in eco.components}
-        rows = ["# cluster domain instance cell x_um y_um orientation use (lower left corner, from the routed DEF;",
-                "# a used cell lists each pin on its new net)"]
+        rows = ["# cluster domain instance cell x_um y_um orientation gate use (lower left corner, from the routed DEF;",
+                "# gate: the clock gate of a flip-flop, - for other cells; a used cell lists each pin on its new net)"]
         for cluster, members in sorted(start_clusters.items()):
             for member in sorted(members):
                 domain = cluster_of(member[0])[1]
@@ -468,17 +535,19 @@ def analyse_eco(arguments):
                 use = "used " + ",".join(pin.replace(" on ", "=") for pin in used[name]) if name in used else (
                     "gone" if name in lost else "reserve")
                 rows.append(f"{cluster} {domain} {name} {master} {x / eco.units:.3f} {y / eco.units:.3f} {orient} "
-                            + use.replace("; ", ","))
+                            f"{served.get(name, '-')} " + use.replace("; ", ","))
         Path(arguments.map).write_text("\n".join(rows) + "\n")
     return lines, 1 if failures else 0
 
 
-def write_map(path, clusters, domains, units):
-    rows = ["# cluster domain instance cell x_um y_um orientation (lower left corner, from the routed DEF)"]
+def write_map(path, clusters, domains, units, served):
+    rows = ["# cluster domain instance cell x_um y_um orientation gate (lower left corner, from the routed DEF;",
+            "# gate: the clock gate of a flip-flop, - for other cells)"]
     for cluster, members in sorted(clusters.items()):
         domain = domains.get(cluster, cluster_of(members[0][0])[1])
         for name, master, x, y, orient in sorted(members):
-            rows.append(f"{cluster} {domain} {name} {master} {x / units:.3f} {y / units:.3f} {orient}")
+            rows.append(f"{cluster} {domain} {name} {master} {x / units:.3f} {y / units:.3f} {orient} "
+                        f"{served.get(name, '-')}")
     Path(path).write_text("\n".join(rows) + "\n")
 
 
@@ -496,7 +565,8 @@ def check(arguments):
 
 
 def edit_nets(lines, connects, disconnects):
-    """Moves the listed pins onto other nets, or off every net, in the DEF's NETS section"""
+    """Moves the listed pins onto other nets, or off every net, in the DEF's NETS section; a net that is not there
+    is added"""
     pins = {(inst, pin) for inst, pin, _ in connects} | disconnects
     targets = defaultdict(list)
     for inst, pin, net in connects:
@@ -505,12 +575,17 @@ def edit_nets(lines, connects, disconnects):
     found_nets = set()
     inside = header = False
     net = None
+    added = []
     out = []
     for line in lines:
         if re.match(r"NETS \d+ ;", line):
             inside = True
         elif line.startswith("END NETS"):
             inside = False
+            for name in targets:
+                if name not in found_nets:
+                    out.append(f"- {name}" + "".join(f" ( {i} {p} )" for i, p in targets[name]) + " + USE SIGNAL ;\n")
+            added = [name for name in targets if name not in found_nets]
         stripped = line.strip()
         if inside and stripped.startswith("- "):
             header = True
@@ -528,7 +603,11 @@ def edit_nets(lines, connects, disconnects):
                 header = False
         out.append(line)
     missing = [f"{inst}/{pin}" for inst, pin in disconnects - found_pins]
-    missing += [name for name in targets if name not in found_nets]
+    if added:
+        text = "".join(out)
+        declared = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^NETS \d+ ;", f"NETS {declared + len(added)} ;", text, count=1, flags=re.M)
+        out = text.splitlines(keepends=True)
     return out, missing
 
 

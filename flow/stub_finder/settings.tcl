@@ -67,8 +67,12 @@ set place_density 0.45
 set spare_mix {
   sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
   sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 2
-  sg13g2_antennanp 2 sg13g2_sdfrbp_1 2
+  sg13g2_antennanp 2 sg13g2_sdfrbp_1 2 sg13g2_slgcp_1 1
 }
+# The flip-flops take their clock through the cluster's clock gate, which the
+# first of them holds closed and scan_en opens for shift. A metal change opens
+# it from the output of an inverter of the cluster, whose input is tied low.
+set spare_gate sg13g2_slgcp_1
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_rows 4
