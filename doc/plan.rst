@@ -648,3 +648,108 @@ spare plan must keep every register within 300 um of a whole cluster. The clock 
 registers already stands 119 ps (``clk_core``) and 712 ps (``clk_link``) later than the published figures at the
 slow corner in the baseline (``runs/revision_c_baseline.rst``), and step 2 must bring it back within 50 ps or
 announce it as a change at the pins.
+
+Partition clock tree
+--------------------
+
+In the baseline the tree builder chose the partition's tree afresh for every placement. Cells moved by a few
+microns gave another tree each time: over five slightly moved placements (``make tree-scatter-event_partition``)
+the tree had 434 to 581 buffers, its mix of ``buf_2``, ``buf_4`` and ``buf_8`` went from 141/207/86 to 147/99/335,
+and the estimated clock group spread from 2.41 to 3.65 mW. Revision C derives the settings of the tree from the
+sinks, so that every placement of the same netlist gives a tree of the same make. They stand under "Clock tree" in
+``flow/event_partition/settings.tcl``, and ``flow/cts.tcl`` appends the level's ``clock_tree_options`` to its
+call of the builder. The top sets none and builds its tree as before.
+
+The sinks are 1,888 clock pins: 1,880 flip-flops (24 of them spare) and the eight SRAM clock pins. 1,749 of the
+flip-flops sit behind the 28 clock gates, and each gate's output is a net of its own, so its registers form their
+own group of leaves. The groups run from 6 registers (``u_peak_finder.u_total``) to 246
+(``u_peak_finder.u_results`` and ``u_vote_generator.u_entries``). The root net carries the 131 ungated flip-flops,
+the macro pins and the gates.
+
+==================== ======================= ======================================================================
+Setting              Value                   Derivation
+==================== ======================= ======================================================================
+cluster size         8                       The Liberty limits every output to a fanout of 8, clock buffers too.
+                                             A group of n sinks needs at least n / 8 leaves, rounded up, which
+                                             makes 246 leaves for the 28 gate groups and the root group.
+leaf slew            154 ps at the slow      A full cluster loads its leaf with 8 x 2.94 fF of clock pins and
+                     corner (load ratio      about 10 fF of wire (leaf nets span 63 um on average, half
+                     1.0)                    perimeter, at 0.15 fF/um), so 34 fF. ``buf_2`` adds about 3.0 ps/fF
+                                             to its slew at the slow corner and ``buf_4`` 1.45 ps/fF. At the
+                                             builder's own aim of 92.5 ps ``buf_2`` drives only 24 fF, so full
+                                             clusters sat at the edge between ``buf_2``, ``buf_4`` and a split in
+                                             two, and a move of a few microns changed the choice. At 154 ps
+                                             ``buf_2`` drives 44 fF, a full cluster with about 100 um of wire.
+skew limit           0.30 ns                 Sign-off holds the port registers within 0.5 ns of the mean arrival
+                                             (3% of the period or 500 ps with macros), and routing adds about
+                                             0.15 ns to the estimated skew. At 0.15 ns the builder kept back 210 to
+                                             230 ps for legalizing and routing, more than the limit itself, and
+                                             found a different compromise on every placement (paths of 7 to 15
+                                             levels).
+buffers              ``buf_2`` to ``buf_8``, As before: drive-16 cells are barred, and the root needs the
+                     root ``buf_8``          strongest buffer left for the trunk from the pin on the south edge.
+==================== ======================= ======================================================================
+
+The slower leaves stay well inside sign-off's clock slew limit of 150 ps at the typical corner. Over nine moved
+placements the estimate put the worst register clock pin at 100 to 135 ps at typical (an SRAM clock pin in the
+worst cases), and sign-off read 93 ps on the routed partition. A slower aim gives still fewer buffers, but at a
+load ratio of 1.2 the estimate reached 153 ps. Fixing the leaf cell instead (``buf_2`` or ``buf_4`` for every
+leaf) split the clusters that a fixed cell could not drive and gave wider bands. The builder finds the levels
+above the leaves itself, and it has no setting for them.
+
+The settings were judged by the scatter stage on the baseline's netlist, on the five placements of
+``make tree-scatter-event_partition`` and four more moved the same way (seeds 5 to 8), with the activity of the
+sustained window:
+
+======================= ===================== ===================== ===================== =====================
+Figure                  Baseline, 5 placed    Revision C, 5 placed  Baseline, 9 placed    Revision C, 9 placed
+======================= ===================== ===================== ===================== =====================
+clock group (mW)        2.405 to 3.653        2.073 to 2.154        2.356 to 3.653        1.977 to 2.276
+clock buffers           434 to 581            409 to 443            434 to 581            392 to 458
+``buf_2`` in the tree   90 to 155             281 to 318            90 to 162             259 to 325
+insertion (ns)          1.755 to 2.194        1.506 to 2.393        1.692 to 2.508        1.506 to 2.393
+======================= ===================== ===================== ===================== =====================
+
+The clock group's band is 0.08 mW wide on the five placements (1.25 mW in the baseline) and 0.30 mW on nine, and
+its upper edge lies 1.4 to 1.5 mW below the baseline's. The insertion delay still moves, by up to 0.89 ns, because
+the builder still chooses the depth above the leaves for each placement: paths of 6 to 9 levels on one placement
+and 9 to 12 on another, with the gates reached 0.96 to 1.51 ns before their last register. Buffer distances of 100
+and 300 um, a tree built without timing and a ban on skew on purpose did not narrow it. On the routed partition sign-off reads the mean arrival at 1.951 ns at the
+slow corner (1.635 ns in the baseline). The top takes the partition's insertion from the views of the released
+layout, so only a new layout of the partition moves it.
+
+Sizing recovery
+---------------
+
+After setup repair, the layout spends the setup slack above a margin on smaller cells and fewer buffers
+(``power_recovery_margin`` in each level's settings, 0.55 ns), and hold is repaired after it, as before. Sign-off
+must still read at least 0.42 ns (5% of the period) at the slow corner in function mode, so that a metal-only change
+has room. The recovery aims about 0.1 ns past the margin on a placement, and extracted wires read the worst paths
+faster than the placement's estimate, so the margin leaves more than that at sign-off.
+
+The reset trees stay out of the recovery. The partition's ``rst_core_n`` reaches its flip-flops in shift mode
+through the test-mode bypass and 3.48 ns of buffers, after 3.74 ns of the top's, and only flat timing sees the whole
+path. Before the recovery the flow walks back from every reset and set pin, and from the partitions' reset pins at
+the top, through buffers and gates to a port or a flip-flop (the synchronizers), and marks those nets and their
+drivers don't-touch for that step alone. Nets and cells that were don't-touch before stay so. A reset pin takes
+4.8 fF in both sizes of the scan flip-flops, so sizing the flip-flops leaves the reset trees' load as it is. On the
+partition the walk holds 363 nets and 361 cells, and the reset tree's cells came out of the stage with the same
+masters as without the recovery.
+
+Each pair below is without and with the recovery on the same tree, or the baseline's sign-off run and that of
+revision C, whose tree also changed. The estimates are the scatter stage's on the unmoved placement.
+
+======================================================= ================ ================
+Figure                                                  Partition        Top
+======================================================= ================ ================
+worst setup at placement, without and with (ns)         0.95, 0.77       2.35, 1.49
+combinational group, estimate, without and with (mW)    1.715, 1.679     2.939, 2.926
+worst setup at sign-off, baseline and revision C (ns)   0.968, 1.057     2.728, 1.797
+combinational at sign-off, baseline and revision C (mW) 1.692, 1.642     not measured
+======================================================= ================ ================
+
+The recovery is modest, 2% of the partition's combinational group and under 1% of the top's. A margin of 0.40 ns
+gave the partition the same power as 0.55 ns, so the margin is not what limits it. At the top it gave 0.013 mW for
+0.86 ns of setup slack at placement, so the top leaves it out (``power_recovery_paths`` 0) and keeps the slack for
+metal-only changes. The partition keeps it. Hold stays where it was
+(0.096 ns at the fast corner against the baseline's 0.088 ns in the partition, 0.095 against 0.086 ns at the top).

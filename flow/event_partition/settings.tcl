@@ -106,15 +106,27 @@ set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_buffer_distance 160.0
 set clock_layers Metal3-Metal5
-# Skew stays inside the 2% of the period (0.17 ns) that port registers may
-# stand from the mean arrival.
-set clock_max_skew 0.15
+# Sign-off lets port registers stand 0.5 ns from the mean arrival. At 0.15 ns
+# the builder kept back more for routing than the limit itself and balanced
+# each moved placement in its own way, so the limit is 0.30 ns.
+set clock_max_skew 0.30
+# Leaves aim at 154 ps at the slow corner instead of 92.5 ps, so that one
+# buf_2 drives a full cluster of 8 with about 100 um of wire. Register clock
+# pins then stay near 100 ps at typical, against sign-off's 150 ps.
+set clock_tree_options {-load_ratio 1.0}
 
 # Hold
 # The SRAM inputs need 0.85 to 1.4 ns of hold at the slow corner and the
 # extraction at sign-off reads about a tenth lower than ours, so hold is
 # repaired to 0.1 ns at both corners.
 set hold_margin 0.10
+
+# Power recovery
+# Setup slack above the margin goes to smaller cells after timing repair. The
+# margin keeps the 0.42 ns (5% of the period) that sign-off must still read at
+# the slow corner for metal-only changes, plus what routing takes.
+set power_recovery_paths 100
+set power_recovery_margin 0.55
 
 # Routing
 # Antenna repair keeps 15% below the rules' ratios, so that the strict deck's

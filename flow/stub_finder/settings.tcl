@@ -129,6 +129,13 @@ set clock_arrival_aim {
 # Hold
 set hold_margin 0.10
 
+# Power recovery
+# Left out at the top. On a trial build it took the setup slack from 2.35 to
+# 1.49 ns at placement for 0.013 mW of the 2.94 mW combinational group, too
+# little to pay for the room that a metal-only change needs.
+set power_recovery_paths 0
+set power_recovery_margin 0.55
+
 # Routing
 # Antenna repair keeps 15% below the rules' ratios, as in the partition
 set antenna_cell sg13g2_antennanp
