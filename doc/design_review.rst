@@ -7,7 +7,8 @@ signed-off block added H1 to H7. The review of release 1.0 added H8 to H11, and 
 of release 1.1, read against the released RTL, added E1. The review of the plan for revision B (release 2.0) added
 B1 to B5, and the review of release 1.1 added H12 to H16. The review of the plan for release 2.1 added C1 to C5, and
 the review of release 2.0 added H17 to H20. The review of the plan for revision C (release 3.0) added D1 to D5, and
-the review of release 2.1 added H21 and H22. Each row gives the failing
+the review of release 2.1 added H21 and H22. The review of the plan for release 3.0 added F1 to F3, and the
+review of revision C's baseline added H23 to H26. Each row gives the failing
 case, its severity, what changed, and the test, assertion or flow run that covers it. Runs of the testbench are
 named by their plusargs (``test=workload``).
 
@@ -428,6 +429,62 @@ Findings
        analysis is removed. On revision C's top the report lists only two partition outputs (12 and 10), whose
        extra loads are the diodes at the partitions.
      - ``runs/fanout_report.rst`` and ``electrical`` in the baseline run.
+   * - F1
+     - The peak finder's result store was enabled by the shift or the extract phase, which together cover all 12
+       cycles of a crossing, so it loaded in every cycle at full load. An enable limited to "cycles that load a
+       result" would have saved about nothing, not the 1.1 mW a partition of the first plan, and the phase register
+       moves in every cycle, so the first targets (9.2 and 61.0 mW) were out of reach.
+     - high
+     - The store is written by index: entry j loads only in its own load cycle and only when a word is present, an
+       extract opens only the entry that it takes, and a registered present bit marks an entry that got no word.
+       The phase register stays ungated, and the targets are 9.4 and 62.0 mW sustained, 3.2 and 20.5 mW idle.
+     - The paired power runs of the four windows and ``check-power-targets`` (``runs/release_3_0.rst``).
+   * - F2
+     - A gate enable formed from a bank's read data in the cycle it is read joins the partition's worst path, and
+       with the gate's early clock and a 32-bit test it would miss setup by about 0.6 ns.
+     - medium
+     - No new enable uses SRAM read data. The result store's enables come from the load phase and the registered
+       ``current_valid`` bit, and an extract's from the stored entries.
+     - Sign-off setup at the slow corner in function mode, held at 0.42 ns or more (``runs/release_3_0.rst``).
+   * - F3
+     - The flat shift-mode recovery path into ``u_partition3`` had +0.367 ns, because the top's reset reached it
+       through a chain of ``buf_2`` cells and the partition timed its own part against a 3.0 ns budget. Sizing
+       recovery in the partition could have used up the rest unseen.
+     - medium
+     - The top's resets are distributed by a script (``flow/reset_tree.tcl``), the partition's ``rst_core_n`` has
+       its real shift-mode arrival as a budget, and reset nets are kept out of sizing recovery.
+     - ``check-flat-timing`` in shift mode, which must read at least +1.5 ns.
+   * - H23
+     - Both levels' clock trees were left to the tree builder, which gave a different tree for every small move of
+       the placement, and the top's arrivals moved 712 ps (``clk_link``) and 119 ps (``clk_core``) from the
+       published figures.
+     - high
+     - The top's trunks are built by script with the balancing delay in one chain of delay cells
+       (``flow/clock_trunk.tcl``), and the partition's tree comes from settings derived from its sinks
+       (``doc/plan.rst``, clocking).
+     - ``check-clock-arrival`` and ``make tree-scatter-<level>`` on the release's layouts.
+   * - H24
+     - The reset to the east end of the strip ran through 3.74 ns of ``buf_2`` cells, which left the flat shift
+       recovery margin at +0.367 ns, against +1.522 ns in 2.1.
+     - medium
+     - As F3.
+     - ``check-flat-timing``.
+   * - H25
+     - Sign-off's exceptions covered 5,042 end points against 2.1's 5,030, and the 12 more were not traced.
+     - low
+     - They are six more spare flip-flops' clear pins, each under both shift-mode reset exceptions, since the spare
+       plan by clock domain has 32 clusters against 29. Spares share their domain's reset, so the exceptions
+       should cover them.
+     - ``runs/exceptions_c.rst``.
+   * - H26
+     - ``check-liberty-ports`` could mask a model fault where its timing session read a port too early, and two
+       further weak points stand while the bench is locked: ``filter_resets`` depends on the link phase, and the
+       receiver's counters and overrun are cleared in the slots around the event.
+     - medium
+     - The check refuses a session figure below sign-off's own line for an output, or below sign-off's line at the
+       end point of an input's path. Two planted cases (an 80 ps early read with a model fault) passed before and
+       fail now. The two bench weak points stay listed in the README.
+     - ``test-liberty-ports-early`` (``runs/liberty_ports.rst``).
 
 The review of release 1.1 also worked these cases through the plan and found them sound: the crossing-order rule (a
 write executed in slot n misses slot n - 1's entry and reaches slot n + 1's, also for writes in consecutive slots),

@@ -128,6 +128,18 @@ the 5% derate and up to 0.30 ns of clock offset make 2.2 ns, and we give the out
 merges at the west end of the strip, and we give the outside 5.0 ns, which leaves the partition 3.07 ns for a
 register and its wire to the pin.
 
+The reset takes another path in test mode. ``test_mode`` bypasses the synchronizers at both levels, so
+``rst_core_n`` runs from the top's pin along the top's reset trunk to the partition pin, and inside through the
+partition's bypass and its own reset tree to every register. The top bounds that whole path to one core period
+(8.3167 ns) with no clock latency, and it must keep 1.5 ns of that in hand, as release 2.1 did. The partition's
+shift constraints therefore give the pin the trunk's latest arrival plus those 1.5 ns, counted from the clock's
+edge, and bound the path as the top does, so that the partition's own timing fails before the flat path loses its
+margin. The trunk reaches the partitions at 0.91 to 1.62 ns at the slow corner (``u_partition2`` last, table
+below), and 1.62 + 1.5 = 3.12 ns is rounded up to 3.2 ns. The path inside to the last register takes 3.80 ns and
+that register's recovery time is 0.32 ns, so the partition keeps 8.3167 - 0.32 - 3.2 - 3.80 = 1.0 ns and the flat
+path 2.58 ns. As at the top's reset pins, shift mode has no hold relation on this pin, because the tester holds the
+reset steady while it shifts, and function mode keeps the removal check through the partition's synchronizer.
+
 Clocks, resets and test
 -----------------------
 
@@ -251,6 +263,41 @@ a core reset can reach it. Each partition passes the reset from the top through 
 because the buffer tree to its 1,900 flip-flops took 3.3 ns at placement and, behind the 3.0 ns input budget,
 missed the recovery check by 2.7 ns. The local stages give that tree a whole cycle and delay the partition's
 release by two cycles. ``test_mode`` bypasses every reset synchronizer.
+
+At the top the resets are distributed by trees that the place stage builds (``flow/reset_tree.tcl``), not by the
+layout tool's repairs, whose chains of ``sg13g2_buf_2`` took 3.75 ns to reach ``u_partition3`` at the slow corner.
+There is a tree for each reset pin and one for each bypass multiplexer that the pin reaches. The four partition
+pins hang on a trunk of their own, which carries nothing else: ``sg13g2_buf_8`` repeaters along the strip, and a
+driver below each partition's halo. The registers are gathered in groups of up to 8 within 300 um under
+``sg13g2_buf_4`` leaves, the groups again under ``sg13g2_buf_8`` while a level still halves the count, and a second
+trunk joins the top groups. A buffer is repeated after 600 um of wire, which a ``sg13g2_buf_8`` drives in about
+0.2 ns at the slow corner, and the distances to a buffer's loads add up to at most 1,200 um. With 800 um hops, or
+with no bound on a buffer's wire, the layout tool's crosstalk check found reset nets that switching neighbours could
+flip, and with these it finds none. The
+trees' cells and nets are marked dont_touch, so the later repairs and sizing recovery leave them as they are. Only
+the four nets from a pin driver to its partition stay free, because the route stage puts an antenna diode on each.
+
+================================= ======== ======= ==========================================
+Tree                              Loads    Buffers Loads in detail
+================================= ======== ======= ==========================================
+``rst_core_n`` pin                6        2       four synchronizer stages, two bypass muxes
+core reset (``u_core_reset``)     1,900    342     four partition pins, 1,896 top loads
+core queue reset                  96       19      FIFO write sides
+``rst_link_n`` pin                5        3       four synchronizer stages, one bypass mux
+link queue reset                  344      78      link registers
+================================= ======== ======= ==========================================
+
+The reset reaches the partition pins in test mode as follows (sign-off's extraction of the top, partitions as
+their timing views). Before the trees it took 2.48 to 3.75 ns at the slow corner.
+
+================ ======== ======== ========
+Pin              Slow     Typical  Fast
+================ ======== ======== ========
+``u_partition1`` 1.09 ns  0.68 ns  0.45 ns
+``u_partition3`` 0.91 ns  0.56 ns  0.37 ns
+``u_partition0`` 1.33 ns  0.82 ns  0.54 ns
+``u_partition2`` 1.62 ns  1.00 ns  0.66 ns
+================ ======== ======== ========
 
 Scan is full scan with ``sg13g2_sdfrbpq`` flip-flops, swapped in after the floorplan and stitched by location after
 the first global placement. Each partition has two chains of about 930 flip-flops. The top has nine: chains 0 to 7

@@ -63,7 +63,7 @@ $(call stage_rules,$1,2_3_grid,flow/power_grid.tcl,2_2_scan,,2_3_grid.odb)
 $(call stage_rules,$1,3_1_gplace,flow/global_place.tcl,2_3_grid,\
 	flow/spare_cells.tcl flow/scan_stitch.tcl $(call layout_constraints,$1),3_1_gplace.odb 3_1_gplace.def 3_1_gplace.v)
 $(call stage_rules,$1,3_2_place,flow/place.tcl,3_1_gplace,\
-	$(call layout_constraints,$1),3_2_place.odb 3_2_place.def 3_2_place.v)
+	flow/reset_tree.tcl $(call layout_constraints,$1),3_2_place.odb 3_2_place.def 3_2_place.v)
 $(call stage_rules,$1,4_cts,flow/cts.tcl,3_2_place,\
 	$(CTS_SCRIPTS_$1) $(call layout_constraints,$1),4_cts.odb 4_cts.def,CORNERS="slow fast")
 $(call stage_rules,$1,5_2_route,flow/route.tcl,4_cts,\

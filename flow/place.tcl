@@ -18,6 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
+if {[info exists reset_ports]} {source $flow_dir/reset_tree.tcl}
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

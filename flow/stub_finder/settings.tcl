@@ -96,6 +96,21 @@ set scan_band_height 20.0
 # Flops of a synchronizer, with the path of its sync_cell
 set sync_pattern {^(.*\mu_\w*sync[./])stage}
 
+# Resets
+# Each reset pin, and the test-mode bypass mux of each of its synchronizers, gets
+# a buffer tree built at placement (flow/reset_tree.tcl) that no later repair
+# changes. The partitions' pins hang on a trunk of their own. A buf_8 takes
+# 600 um of wire to the next buffer in about 0.2 ns at the slow corner. With
+# 800 um hops the layout tool's crosstalk check flagged reset nets that it could
+# not mend. Register groups stay within half a hop, and the Liberty limits every
+# output to a fanout of 8.
+set reset_ports {rst_core_n rst_link_n}
+set reset_buffer sg13g2_buf_8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_fanout 8
+set reset_repeat_distance 600.0
+set reset_group_reach 300.0
+
 # Clock tree
 # As in the partition: buf_2 to buf_8 in clusters of 8. The partitions' clock
 # pins are sinks whose insertion delay the tree takes from their timing views.
