@@ -17,6 +17,7 @@ COMPONENT = re.compile(
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ROTATED = {"E", "W", "FE", "FW"}
 LONGEST_CLOCK_PATH = 200
+NON_INVERTING = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 
 
 class Unread(Exception):
@@ -326,6 +327,28 @@ def tie_nets_of(design, tie):
     return {net for net, pins in design.nets.items() if any(design.masters.get(inst) == tie for inst, _ in pins)}
 
 
+# The tree builder may buffer a gate's output, so a flip-flop's clock is followed back through buffers
+def gate_behind(design, library, net):
+    """The clock gate whose output reaches this net through non-inverting buffers, or None"""
+    for _ in range(LONGEST_CLOCK_PATH):
+        if net is None:
+            return None
+        try:
+            driver, output = design.driver(net, library)
+        except Unread:
+            return None
+        if driver == "PIN":
+            return None
+        master = design.masters[driver]
+        if library.gate_outputs.get(master) == output:
+            return driver
+        inputs = library.inputs(master)
+        if not NON_INVERTING.match(master) or len(inputs) != 1:
+            return None
+        net = design.pin_nets[driver].get(inputs[0])
+    return None
+
+
 def gate_service(design, library, clusters, tie):
     """The gate that clocks each spare flip-flop, and the failures of the clusters' gates"""
     tie_nets = tie_nets_of(design, tie)
@@ -342,7 +365,7 @@ def gate_service(design, library, clusters, tie):
         gate_clock = design.pin_nets[gate].get(library.gate_outputs.get(gate_master))
         for flop in flops:
             clock = design.pin_nets[flop].get(library.flop_clocks[design.masters[flop]])
-            if gate_clock is None or clock != gate_clock:
+            if gate_clock is None or gate_behind(design, library, clock) != gate:
                 failures.append(f"FAIL gate: {flop} is clocked from {clock or 'no net'}, not from {gate}")
             else:
                 served[flop] = gate
