@@ -763,6 +763,77 @@ mutants, with the same seven survivors in both runs.
        written right before a one-cycle core reset outlive it, and the crossings after admission lose their
        one-vote stubs.
 
+Mutants after the revision C clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power changes of revision C gate more registers: the peak finder's result entries (each loaded in its own
+load cycle when a word is present, or by an extract that takes from it), the vote generator's dispatch entries
+(loaded together once a crossing and read out one per cycle), the drain sequencer's tag and step registers, and the
+receiver's tag, slot number, truncation and bus registers. The changes moved both draws. Sign-off's lock, design,
+bench, coverage and mutant checks ran at both levels on these RTL files (``make bench-event_partition`` and ``make
+bench-stub_finder``, ``-j 4``, in ``build/signoff/event_partition.bench`` and ``build/signoff/stub_finder.bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 16 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Control
+     - Survivors
+   * - Top
+     - 99.7% (619 of 621)
+     - 98.4% (242 of 246)
+     - 27 of 30, 2 more equivalent, 1 set aside
+     - 19 of 20
+     - 3, 26, 30, 109
+   * - Partition
+     - 100% (289 of 289)
+     - 98.9% (91 of 92)
+     - 28 of 30, 1 more equivalent
+     - 17 of 20, 1 set aside
+     - 11, 12, 92, 100, 108
+
+Both levels pass the bars, the top's draw with one mutant to spare. Top 3, 26 and 109 are the earlier 3, 26 and
+109 (the stub total register on the falling edge, port 1's FIFO written on the falling edge, the cluster store's
+word index not reset). The partition's 100 and 108 are the earlier 99 and 106 (the next-event register inverted,
+the last entry's compare of event 1's odd list stuck true), 11, 12 and 92 kept their numbers, and the set-aside
+control mutant 109 is the earlier 108 (a stage valid of the even update pipeline not reset). The reasons are those
+of the tables above.
+
+Two mutants are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - Top 23 (set aside)
+     - The drain sequencer's read step register in ``u_partition0`` is not reset.
+     - Sign-off sets it aside under its rule for reads that no output uses. The register is read only while
+       ``read_valid`` is high, which is reset, and every step that raises ``read_valid`` loads it.
+   * - Top 30
+     - In the saturating vote count of ``u_partition1``, one input of a two-vote term is stuck at 0, so that one
+       hit from each half of that node counts as one vote.
+     - The change is real and the bench misses it. The top's draw mutates one partition, so only every fourth
+       crossing passes through it, and the term needs two top clusters in particular slots voting for one bin. The
+       partition's draw mutates all four partitions, and its mutants of the same line (22 and 26) are caught by
+       ``test=truncation``. The bench is locked, so the mutant stays listed.
+
+No mutant of either draw holds one of the new gates open. Such a mutant would change power alone, because each
+register behind a new gate loads the value it holds when its gate opens outside its own cycles, or loads a value
+that nothing uses. A result entry keeps its count and position unless it loads or is taken from, and the dispatch
+entries take the same votes again, because the voted half of the cluster store holds still between two loads. The
+drain's step addresses are used only with their valid bits. The receiver's tag register then loads the slot number
+at every word, as it did before its gate, its truncation registers load counts that no one reads before a cluster
+slot restarts them, and its bus register loads the zero that it holds whenever it skips a word without clusters. Two
+gates are exceptions. Held open, the drain's event and tag register follows the next crossing before the stubs
+leave, and the receiver's slot number counts in every cycle, and the bench sees both.
+
 Weak points
 ~~~~~~~~~~~
 

@@ -85,13 +85,26 @@ module cluster_receiver
     if (!rst_n) begin
       locked <= 1'b0;
       position <= 2'd0;
-      slot_number <= '0;
     end else if (word_active) begin
       locked <= 1'b1;
       position <= (word_position == 2'd2) ? 2'd0 : word_position + 2'd1;
-      if (last_word) begin
-        slot_number <= slot_number + 12'd1;
-      end
+    end
+  end
+
+  logic number_gated_clk;
+
+  clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (in_reset | last_word),
+    .test_enable(scan_en),
+    .gated_clk  (number_gated_clk)
+  );
+
+  always_ff @(posedge number_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_number <= '0;
+    end else begin
+      slot_number <= slot_number + 12'd1;
     end
   end
 
@@ -176,6 +189,17 @@ module cluster_receiver
     end
   end
 
+  // A word of a cluster slot whose fields are all empty is sent as zero
+  logic word_clusters;
+
+  always_comb begin
+    word_clusters = 1'b0;
+    for (int i = 0; i < FIELDS; i++) begin
+      word_clusters = word_clusters | (in_word[50 - 12*i -: 3] != 3'd0);
+    end
+    word_clusters = word_clusters & carries_clusters;
+  end
+
   // Judgement
   logic slot_idle;
   logic third_start;
@@ -231,12 +255,23 @@ module cluster_receiver
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only the first word of a cluster slot and words with clusters move the count. Any other slot leaves the last
+  // slot's count behind, which is never read, since a cluster slot restarts the count at its first word.
+  logic truncation_gated_clk;
+
+  clock_gate u_truncation_gate (
+    .clk        (clk),
+    .enable     (in_reset | (word_active & carries_clusters & ((word_position == 2'd0) | word_clusters))),
+    .test_enable(scan_en),
+    .gated_clk  (truncation_gated_clk)
+  );
+
+  always_ff @(posedge truncation_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       top_count <= '0;
       top_room <= '0;
       removed_pending <= '0;
-    end else if (word_active) begin
+    end else begin
       top_count <= top_after;
       for (int k = 0; k < 3; k++) begin
         top_room[k] <= (top_after + 4'(k) < 4'(TOP_SLOTS));
@@ -259,22 +294,40 @@ module cluster_receiver
     end
   end
 
-  // Broadcast register
+  // Broadcast register. The tag moves only with the first word of a slot, and the data register is left alone
+  // while it holds zero and the word has no clusters.
+  logic bus_loaded;
+  logic tag_gated_clk;
   logic bus_gated_clk;
+
+  clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (in_reset | (word_send & first_word)),
+    .test_enable(scan_en),
+    .gated_clk  (tag_gated_clk)
+  );
+
+  always_ff @(posedge tag_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_tag <= '0;
+    end else begin
+      bus_tag <= slot_number;
+    end
+  end
 
   clock_gate u_bus_gate (
     .clk        (clk),
-    .enable     (in_reset | word_send),
+    .enable     (in_reset | (word_send & (word_clusters | bus_loaded))),
     .test_enable(scan_en),
     .gated_clk  (bus_gated_clk)
   );
 
   always_ff @(posedge bus_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_tag <= '0;
+      bus_loaded <= 1'b0;
       bus_data <= '0;
     end else begin
-      bus_tag <= slot_number;
+      bus_loaded <= word_clusters;
       bus_data <= word_data;
     end
   end

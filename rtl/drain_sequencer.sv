@@ -8,6 +8,7 @@
 module drain_sequencer import stub_finder_pkg::*; (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              prepare,
   input  logic                              active,
   input  logic                              crossing_event,
@@ -30,15 +31,16 @@ module drain_sequencer import stub_finder_pkg::*; (
 );
 
   // Event and tag of the crossing being drained
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_event <= 1'b0;
-      drain_tag <= '0;
-    end else if (prepare) begin
-      drain_event <= crossing_event;
-      drain_tag <= crossing_tag;
-    end
-  end
+  gated_register #(
+    .WIDTH(1 + TAG_BITS)
+  ) u_crossing (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(prepare),
+    .d({crossing_event, crossing_tag}),
+    .q({drain_event, drain_tag})
+  );
 
   // Merge of the two lists
   logic even_valid;
@@ -74,33 +76,47 @@ module drain_sequencer import stub_finder_pkg::*; (
     end
   end
 
-  // Read step, then clear step one cycle behind
+  // Read step, then clear step one cycle behind. The address registers are gated by the step valid, taken
+  // without the address compare to keep the enable shallow.
   logic read_adjacent;
+  logic step_any;
+
+  assign step_any = active & (even_valid | odd_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_parity <= 1'b0;
-      read_address <= '0;
       read_adjacent <= 1'b0;
       clear_valid <= 1'b0;
-      clear_parity <= 1'b0;
-      clear_address <= '0;
       clear_adjacent <= 1'b0;
     end else begin
       read_valid <= step_valid;
       read_adjacent <= step_adjacent;
-      if (step_valid) begin
-        read_parity <= step_parity;
-        read_address <= step_address;
-      end
       clear_valid <= read_valid;
       clear_adjacent <= read_adjacent;
-      if (read_valid) begin
-        clear_parity <= read_parity;
-        clear_address <= read_address;
-      end
     end
   end
+
+  gated_register #(
+    .WIDTH(1 + ADDRESS_BITS)
+  ) u_read_step (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(step_any),
+    .d({step_parity, step_address}),
+    .q({read_parity, read_address})
+  );
+
+  gated_register #(
+    .WIDTH(1 + ADDRESS_BITS)
+  ) u_clear_step (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(read_valid),
+    .d({read_parity, read_address}),
+    .q({clear_parity, clear_address})
+  );
 
 endmodule

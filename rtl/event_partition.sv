@@ -49,7 +49,7 @@ module event_partition import stub_finder_pkg::*; (
   // Schedule, in edges after T. The increments are registered at T+2 and dispatched one bottom cluster per
   // edge, so the last write lands at T+10 and the first drain read follows at T+11. A drained word reaches the
   // result array four edges after its read step, the stubs are selected from T+20 on after the threshold sampled
-  // at T+15, and the output registers follow one edge later. The next crossing, at T+12, first shifts the result
+  // at T+15, and the output registers follow one edge later. The next crossing, at T+12, first loads the result
   // array at T+26, after the last selection, and samples its configuration at T+27, after the last stub.
   localparam int VOTE_EDGE = 2;
   localparam int DRAIN_EDGE = VOTE_EDGE + BOTTOM_SLOTS + 2;
@@ -114,18 +114,20 @@ module event_partition import stub_finder_pkg::*; (
   assign crossing_phase = {phase_register, slot_complete};
 
   logic vote_load;
+  logic [BOTTOM_SLOTS-1:0] vote_dispatch;
   logic drain_prepare;
   logic drain_active;
-  logic result_shift;
+  logic [TOUCHED_DEPTH-1:0] result_load;
   logic select_active;
   logic select_first;
   logic config_sample;
   logic window_end;
 
   assign vote_load = crossing_phase[VOTE_EDGE - 1];
+  assign vote_dispatch = crossing_phase[VOTE_EDGE + BOTTOM_SLOTS - 1 : VOTE_EDGE];
   assign drain_prepare = crossing_phase[DRAIN_EDGE - 2];
   assign drain_active = |crossing_phase[DRAIN_EDGE + TOUCHED_DEPTH - 2 : DRAIN_EDGE - 1];
-  assign result_shift = |crossing_phase[RESULT_EDGE + TOUCHED_DEPTH - 2 : RESULT_EDGE - 1];
+  assign result_load = crossing_phase[RESULT_EDGE + TOUCHED_DEPTH - 2 : RESULT_EDGE - 1];
   assign select_active = |crossing_phase[SELECT_EDGE + STUB_CAP - 2 : SELECT_EDGE - 1];
   assign select_first = crossing_phase[SELECT_EDGE - 1];
   assign config_sample = crossing_phase[CONFIG_SAMPLE_DELAY - 1];
@@ -153,6 +155,7 @@ module event_partition import stub_finder_pkg::*; (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .load(vote_load),
+    .dispatch(vote_dispatch),
     .bottom_position(bottom_position),
     .bottom_present(bottom_present),
     .top_position(top_position),
@@ -269,6 +272,7 @@ module event_partition import stub_finder_pkg::*; (
   drain_sequencer u_drain_sequencer (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .prepare(drain_prepare),
     .active(drain_active),
     .crossing_event(accumulate_event),
@@ -342,7 +346,7 @@ module event_partition import stub_finder_pkg::*; (
     .step_address(clear_address),
     .step_adjacent(clear_adjacent),
     .read_data(bank_read_data[drain_event][clear_parity]),
-    .shift(result_shift),
+    .load(result_load),
     .extract(select_active),
     .extract_first(select_first),
     .vote_threshold(sampled_threshold),

@@ -15,7 +15,7 @@ module peak_finder import stub_finder_pkg::*; (
   input  logic [ADDRESS_BITS-1:0]  step_address,
   input  logic                     step_adjacent,
   input  logic [WORD_BITS-1:0]     read_data,
-  input  logic                     shift,
+  input  logic [TOUCHED_DEPTH-1:0] load,
   input  logic                     extract,
   input  logic                     extract_first,
   input  logic [VOTE_BITS-1:0]     vote_threshold,
@@ -112,42 +112,50 @@ module peak_finder import stub_finder_pkg::*; (
     end
   end
 
-  // Result array, entry 0 holds the lowest position once the six words are in
+  // Result array. The word drained in load cycle j goes to entry j, so entry 0 holds the lowest position. Each
+  // entry has its own gate, opened by its load cycle when a word is present or by an extract that takes from it,
+  // and an entry that got no word is marked empty instead of being cleared.
+  logic [ENTRIES-1:0] entry_present;
   logic [ENTRIES-1:0][BINS-1:0][VOTE_BITS-1:0] entry_count;
   logic [ENTRIES-1:0][POSITION_BITS-1:0] entry_position;
-  logic [ENTRIES-1:0][BINS-1:0][VOTE_BITS-1:0] next_count;
-  logic [ENTRIES-1:0][POSITION_BITS-1:0] next_entry_position;
   logic [ENTRIES-1:0][BINS-1:0] take;
+  logic [ENTRIES-1:0] first_entry;
 
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      if (shift) begin
-        if (k < ENTRIES - 1) begin
-          next_count[k] = entry_count[(k + 1) % ENTRIES];
-          next_entry_position[k] = entry_position[(k + 1) % ENTRIES];
-        end else begin
-          next_count[k] = peak_counts;
-          next_entry_position[k] = current_position;
-        end
-      end else begin
-        next_entry_position[k] = entry_position[k];
-        for (int b = 0; b < BINS; b++) begin
-          next_count[k][b] = take[k][b] ? '0 : entry_count[k][b];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_present <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (load[k]) begin
+          entry_present[k] <= current_valid;
         end
       end
     end
   end
 
-  gated_register #(
-    .WIDTH(ENTRIES * ENTRY_BITS)
-  ) u_results (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .enable(shift | extract),
-    .d({next_count, next_entry_position}),
-    .q({entry_count, entry_position})
-  );
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic [BINS-1:0][VOTE_BITS-1:0] next_count;
+    logic [POSITION_BITS-1:0] next_position;
+
+    always_comb begin
+      for (int b = 0; b < BINS; b++) begin
+        next_count[b] = load[k] ? peak_counts[VOTE_BITS * b +: VOTE_BITS]
+                                : (take[k][b] ? '0 : entry_count[k][b]);
+      end
+      next_position = load[k] ? current_position : entry_position[k];
+    end
+
+    gated_register #(
+      .WIDTH(ENTRY_BITS)
+    ) u_result (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .enable((load[k] & current_valid) | (first_entry[k] & extract)),
+      .d({next_count, next_position}),
+      .q({entry_count[k], entry_position[k]})
+    );
+  end
 
   // Threshold, a threshold of 0 acts as 1
   logic [VOTE_BITS-1:0] minimum_count;
@@ -158,7 +166,7 @@ module peak_finder import stub_finder_pkg::*; (
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       for (int b = 0; b < BINS; b++) begin
-        stub[k][b] = entry_count[k][b] >= minimum_count;
+        stub[k][b] = entry_present[k] & (entry_count[k][b] >= minimum_count);
       end
     end
   end
@@ -166,7 +174,6 @@ module peak_finder import stub_finder_pkg::*; (
   // First remaining stub in position and bin order. Each entry finds its own first bin, index and count in
   // parallel, and the first entry with a stub then selects among them.
   logic [ENTRIES-1:0] entry_any;
-  logic [ENTRIES-1:0] first_entry;
   logic [ENTRIES-1:0][BINS-1:0] first_bin;
   logic [ENTRIES-1:0][3:0] entry_index;
   logic [ENTRIES-1:0][VOTE_BITS-1:0] entry_first_count;

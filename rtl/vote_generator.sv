@@ -2,15 +2,16 @@
 //
 // In the cycle after a crossing is complete in the store, every bottom cluster is compared with every top
 // cluster. A pair whose bend lies in -8..+7 votes for bin bend+8 of the bottom position, so each bottom cluster
-// gives one increment vector of saturating 2-bit fields for one memory word. The six vectors are loaded into a
-// shift register whose head feeds the bank update pipelines, one bottom cluster per cycle in bus order. A bottom
-// cluster without a pair in the window sends nothing.
+// gives one increment vector of saturating 2-bit fields for one memory word. The six vectors are registered together
+// and sent to the bank update pipelines one bottom cluster per cycle in bus order, on the partition's schedule. A
+// bottom cluster without a pair in the window sends nothing.
 
 module vote_generator import stub_finder_pkg::*; (
   input  logic                                       clk,
   input  logic                                       rst_n,
   input  logic                                       scan_en,
   input  logic                                       load,
+  input  logic [BOTTOM_SLOTS-1:0]                    dispatch,
   input  logic [BOTTOM_SLOTS-1:0][POSITION_BITS-1:0] bottom_position,
   input  logic [BOTTOM_SLOTS-1:0]                    bottom_present,
   input  logic [TOP_SLOTS-1:0][POSITION_BITS-1:0]    top_position,
@@ -98,47 +99,39 @@ module vote_generator import stub_finder_pkg::*; (
     end
   end
 
-  // Dispatch shift register, head is entry 0
+  // Dispatch entries. All six are loaded together and read out one per cycle in bus order, entry i in the cycle
+  // that dispatch[i] marks.
   logic [BOTTOM_SLOTS-1:0][ENTRY_BITS-1:0] entry;
-  logic [BOTTOM_SLOTS-1:0][ENTRY_BITS-1:0] next_entry;
+  logic [BOTTOM_SLOTS-1:0][ENTRY_BITS-1:0] new_entry;
   logic [BOTTOM_SLOTS-1:0] entry_valid;
-  logic [BOTTOM_SLOTS-1:0] next_entry_valid;
 
   always_comb begin
     for (int i = 0; i < BOTTOM_SLOTS; i++) begin
-      if (load) begin
-        next_entry[i] = {bottom_position[i][0], bottom_position[i][POSITION_BITS-1:1], increment[i]};
-        next_entry_valid[i] = bottom_votes[i];
-      end else if (i < BOTTOM_SLOTS - 1) begin
-        next_entry[i] = entry[i + 1];
-        next_entry_valid[i] = entry_valid[i + 1];
-      end else begin
-        next_entry[i] = entry[i];
-        next_entry_valid[i] = 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= next_entry_valid;
+      new_entry[i] = {bottom_position[i][0], bottom_position[i][POSITION_BITS-1:1], increment[i]};
     end
   end
 
   gated_register #(
-    .WIDTH(BOTTOM_SLOTS * ENTRY_BITS)
+    .WIDTH(BOTTOM_SLOTS * (ENTRY_BITS + 1))
   ) u_entries (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .enable(load | (|entry_valid)),
-    .d(next_entry),
-    .q(entry)
+    .enable(load),
+    .d({bottom_votes, new_entry}),
+    .q({entry_valid, entry})
   );
 
-  assign head_valid = entry_valid[0];
-  assign {head_parity, head_address, head_increment} = entry[0];
+  logic [ENTRY_BITS-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < BOTTOM_SLOTS; i++) begin
+      head = head | (entry[i] & {ENTRY_BITS{dispatch[i]}});
+    end
+  end
+
+  assign head_valid = |(entry_valid & dispatch);
+  assign {head_parity, head_address, head_increment} = head;
 
 endmodule
