@@ -384,7 +384,9 @@ The core is therefore 702.8 + 2 x 55.2 = 813.6 um wide (the macro width fixes it
 The core height follows from the required 53% starting utilization. With the synthesized cells counted as their
 scan twins (236,618 um2 at ``TOP_SLOTS`` = 9) and the four macros (385,067 um2), the core is
 (236,618 + 385,067) / 0.53 / 813.6 = 1,442 um high, rounded to 1,443.96 um of whole rows, and the partition die
-823.2 x 1,451.5 um with its margins. The floorplan stage reports 52.9%. Each channel holds one
+823.2 x 1,451.5 um with its margins. The floorplan stage reports 52.9%. That outline was frozen with the RTL, so
+revision C keeps the core height (``core_height_frozen``) and its smaller netlist (233,847 um2 as scan twins) fills
+the core to 52.7%, within the half point that ``check-floorplan`` allows around 53%. Each channel holds one
 parity's pipeline and the hold buffers of about 100 macro inputs, about 25,000 um2, which fills the 15 rows inside
 the halos to about 65%.
 

@@ -39,7 +39,9 @@ set bank_cell [$db findMaster $bank_master]
 set macro_width [microns [$bank_cell getWidth]]
 set macro_height [microns [$bank_cell getHeight]]
 set core_width [snap_up [expr {$macro_width + 2 * $macro_end_width}] $site_width]
-set core_height [snap_up [expr {($cell_area + $macro_area) / $core_utilization / $core_width}] $row_height]
+# The outline is frozen, so the core keeps its height and the utilization
+# follows the netlist. check-floorplan holds it within half a point of 53%.
+set core_height $core_height_frozen
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \

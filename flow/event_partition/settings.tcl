@@ -6,6 +6,9 @@ set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Floorplan
 set core_utilization 0.53
+# Core height of the outline frozen with the RTL (823.20 x 1,451.52 um die).
+# Revision C's netlist fills it to 52.7%.
+set core_height_frozen 1443.96
 set die_margin_x 4.80
 set die_margin_y 3.78
 set macro_halo 4.0
