@@ -192,8 +192,15 @@ A script in the tree stage (``flow/clock_trunk.tcl``, settings under "Clock tree
 every 400 um and the same number of cells on every branch of a level. The tree builder then builds only the leaves
 below the trunk's taps and below the clock gates that hang from them. It balances a tree against the trees that
 already stand behind its gates, but not against those that it builds in the same call, so the gates' own nets are
-built first, the deepest first, and the taps last. Its buffers may stand 320 um apart there. At the flow's 160 um the
-link tree below a single tap came out eight levels deep, about 1.0 ns.
+built first, the deepest first, and the taps last. Its buffers may stand 600 um apart there. At the flow's 160 um the
+link tree below a single tap came out eight levels deep on the baseline's placement, and at 320 um it came out ten
+levels deep on revision C's (1.50 ns at the slow corner in the estimate, 1.407 ns in sign-off, 212 ps over the
+published figure). At 600 um the same placement gave 1.17 ns in the estimate.
+
+The trunk aims at the published figures on the placement estimate's scale. On that run sign-off's extraction read
+the ``clk_link`` tree 94 ps (slow) and 88 ps (fast) earlier than the estimate, and the ``clk_core`` tree 13 and
+36 ps earlier. The link's aim therefore carries 90, 80 and 88 ps more (1.285, 0.829 and 0.594 ns), and the core's,
+whose offset lies well inside the 50 ps, is the published figure itself.
 
 The ``clk_core`` trunk starts with a common delay chain at the pin and then splits. One branch runs north to a
 buffer under the middle of the partition row and on to the four partition clock pins, which lie 843 um apart, as a

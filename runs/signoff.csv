@@ -15,18 +15,19 @@ event_partition,bench_power_quarter_to_ns,14147.6
 event_partition,bench_power_sustained_from_ns,36002
 event_partition,bench_power_sustained_middle_ns,42189.1
 event_partition,bench_power_sustained_to_ns,48376.3
-event_partition,cell_area_um2,276275
+event_partition,cell_area_um2,272144
 event_partition,core_area_um2,1.05794e+06
 event_partition,die_area_um2,1.19489e+06
-event_partition,excepted_endpoints,0
-event_partition,exceptions,4
-event_partition,hold_slack_ns,0.087749
+event_partition,excepted_endpoints,3780
+event_partition,exceptions,6
+event_partition,hold_slack_ns,0.106953
+event_partition,max_delays_ns,8.3167
 event_partition,period_ns,8.3167
-event_partition,power_mw,10.5371
-event_partition,setup_slack_ns,0.968446
-event_partition,synth_cells,14722
-event_partition,timed_endpoints,11786
-event_partition,wire_length_um,903966
+event_partition,power_mw,7.74836
+event_partition,setup_slack_ns,1.46972
+event_partition,synth_cells,14405
+event_partition,timed_endpoints,11882
+event_partition,wire_length_um,912860
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_drops,1315
 stub_finder,bench_fifo_drops_setting0,769
@@ -48,19 +49,19 @@ stub_finder,bench_power_quarter_to_ns,14147.6
 stub_finder,bench_power_sustained_from_ns,36002
 stub_finder,bench_power_sustained_middle_ns,42189.1
 stub_finder,bench_power_sustained_to_ns,48376.3
-stub_finder,cell_area_um2,280027
+stub_finder,cell_area_um2,283400
 stub_finder,core_area_um2,2.11679e+06
 stub_finder,die_area_um2,7.0677e+06
-stub_finder,excepted_endpoints,5042
+stub_finder,excepted_endpoints,5058
 stub_finder,exceptions,10
-stub_finder,hold_slack_ns,0.08643
+stub_finder,hold_slack_ns,0.092135
 stub_finder,max_delays_ns,8.3167
 stub_finder,period_ns,8.3167
-stub_finder,power_mw,67.0145
-stub_finder,setup_slack_ns,2.7279
-stub_finder,synth_cells,7898
-stub_finder,timed_endpoints,16369
-stub_finder,wire_length_um,1.46748e+06
+stub_finder,power_mw,55.7169
+stub_finder,setup_slack_ns,2.74604
+stub_finder,synth_cells,7866
+stub_finder,timed_endpoints,16465
+stub_finder,wire_length_um,1.45644e+06
 stub_finder_eco2,bench_crossing_cycles,3
 stub_finder_eco2,bench_drops,1179
 stub_finder_eco2,bench_fifo_drops_setting0,769

@@ -126,7 +126,10 @@ set clock_max_skew 0.15
 set clock_trunk 1
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 400.0
-set leaf_buffer_distance 320.0
+# With the revision C netlist the tree builder made the link tree below its
+# one tap 10 levels deep at 320 um (1.50 ns at the slow corner in the
+# estimate); at 600 um it came to 1.17 ns.
+set leaf_buffer_distance 600.0
 set trunk_root_clearance 5.0
 set partition_pin_clearance 15.0
 set clock_group_size {clk_core 150 clk_link 400}
@@ -135,10 +138,13 @@ set trunk_delay_counts {8 2 2 3}
 set trunk_rounds 3
 set trunk_steps 3
 
-# Mean clock arrival at the registers that the integration notes publish
+# Mean clock arrival at the registers that the integration notes publish,
+# on the placement estimate's scale. Sign-off's extraction read the link tree
+# 94 ps (slow) and 88 ps (fast) earlier than the estimate, so its aim carries
+# that much more. The core tree read 13 and 36 ps earlier, inside its margin.
 set clock_arrival_aim {
   clk_core {slow 3.937 typ 2.443 fast 1.642}
-  clk_link {slow 1.195 typ 0.749 fast 0.506}
+  clk_link {slow 1.285 typ 0.829 fast 0.594}
 }
 
 # Hold
