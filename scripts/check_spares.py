@@ -374,8 +374,16 @@ def gate_service(design, library, clusters, tie):
         if enable is None:
             failures.append(f"FAIL gate: {gate}/{enable_pin} is open")
             continue
+        # Repair may buffer the enable on its way from the flip-flop
         try:
-            holder, output = design.driver(enable, library)
+            net = enable
+            for _ in range(LONGEST_CLOCK_PATH):
+                holder, output = design.driver(net, library)
+                master = design.masters.get(holder)
+                inputs = library.inputs(master) if master else []
+                if holder == "PIN" or not NON_INVERTING.match(master) or len(inputs) != 1:
+                    break
+                net = design.pin_nets[holder].get(inputs[0])
         except Unread as error:
             failures.append(f"FAIL gate: {gate}/{enable_pin}: {error}")
             continue

@@ -89,7 +89,9 @@ set spare_tie_fanout 8
 # clusters left gcell edges a track over capacity at global route.
 set spare_rows 5
 set spare_reach 300.0
-set spare_margin 20.0
+# Revision C's first layout left a bank pipeline register 29 um past the
+# 280 um that a margin of 20 um keeps (309.2 um from the nearest cluster).
+set spare_margin 40.0
 set spare_domains {}
 
 # Scan: chain index, clock domain, partition chain it passes first
