@@ -16,11 +16,24 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
-Main holds revision C's baseline, which is not handed off; the chip takes release 2.1. Where a figure below is the
-baseline's, it names the baseline run (``runs/revision_c_baseline.rst``, commits 12538a0 and 1cc4712, same GDS and
-figures); the others name the
-release run that gave them. The baseline keeps the outlines, pins, pin order, supply straps, port budgets and
-clocks, and its clock arrival at the top's registers is later than published (Clocks).
+Release 3.0 is revision C of both levels, built for power (``runs/release_3_0.rst``). Nothing changes at the pins:
+the outlines, every pin shape and layer, the pin order, the supply straps and pins, the keep-outs, the chip's feed
+points, the port budgets, the clocks and modes, and the function and register map (``revision`` reads 0x0300) are
+those of release 2.1. Every view of both levels is new. What the chip sees of it:
+
+* Power at the typical corner, from pairs of sign-off runs on the bench's four windows: 56.04 mW for the block at
+  full load (67.01 mW in revision C's baseline), 44.72 mW at half load, 28.59 mW at a quarter and 15.10 mW idle,
+  a partition 7.70, 4.91, 3.44 and 1.88 mW (Power below).
+* The mean clock arrival at the top's registers holds the published figures within 28 ps at every corner (Clocks
+  below), so the chip's balancing of its interface registers is unchanged.
+* The hand-off constraints come one file a mode and corner, each naming sign-off's reference register of that
+  corner (Constraints below).
+* Every spare cluster has a clock gate, and the spare map names the gate of each spare flip-flop. A metal-only
+  change that uses a spare flip-flop must also open its gate.
+
+The figures below name the run that gave them. Those of release 3.0 come from its candidate run (``runs/release_3_0.rst``); the clean release run is still to
+be made, the baseline's from ``runs/revision_c_baseline.rst`` (commits 12538a0 and 1cc4712,
+same GDS and figures).
 
 Release 2.0 changes nothing at the pins. The outlines, every pin shape and layer, the pin order, the supply straps
 and pins, the keep-outs and the chip's feed points are those of releases 1.0 and 1.1, and both levels keep their
@@ -324,10 +337,21 @@ Insertion delay (ns)                                slow                       f
 ``clk_link`` at the top's 332 registers             1.104..1.285, mean 1.195   0.467..0.542, mean 0.506
 =================================================== ========================== ==========================
 
-In revision C's baseline (hand-off clock report of the run at 2ca5786, the baseline's layout) the means are
-4.056 ns slow and 1.679 ns fast for ``clk_core`` and 1.907 and 0.791 ns for ``clk_link``, 119, 37, 712 and 285 ps
-later than the table. That is more than the 50 ps that release 3.0 may move them without announcing a change at
-the pins, and it is open (``runs/revision_c_baseline.rst``).
+In revision C's baseline the means were 4.056 ns slow and 1.679 ns fast for ``clk_core`` and 1.907 and 0.791 ns
+for ``clk_link``, up to 712 ps later than the table (``runs/revision_c_baseline.rst``). Release 3.0 builds the
+top's trunks by script and places the delay that balances the top's registers against the partitions in one chain
+of delay cells (``doc/plan.rst``, clock trunks of the top). Its sign-off means are:
+
+============ ================== ================== ==================
+Clock        slow (ns)          typ (ns)           fast (ns)
+============ ================== ================== ==================
+``clk_core`` 3.942 (+6 ps)      2.467 (+24 ps)     1.656 (+14 ps)
+``clk_link`` 1.169 (-26 ps)     0.727 (-22 ps)     0.479 (-27 ps)
+============ ================== ================== ==================
+
+Each is within the 50 ps that ``check-clock-arrival`` holds, so nothing changes at the pins. Inside a partition the
+tree now takes 1.87 ns from the pin on average at the slow corner (1.64 ns before), and the trunk reaches the
+partitions' pins that much earlier.
 
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
 through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.497 to 4.313 ns at the
@@ -433,20 +457,24 @@ The power comes from sign-off's power check on the workload run (``test=workload
 corner), with activity from a simulation without cell delays, so glitch power is left out. The top's figure counts
 each partition with the power of the partition's own run. The currents are the power over the typical corner's
 1.20 V. Release 2.0's release run (b756318, also 2.1's at d569250) took the whole run of 45,625.7 ns. Revision C's
-baseline run (12538a0, and 1cc4712 with the same figures) takes the bench's sustained window, 36,002.0 to 48,376.3 ns, where both FIFOs are full, and
-``runs/power_analysis_c.rst`` gives the other windows:
+baseline run (12538a0, and 1cc4712 with the same figures) and release 3.0 take the bench's sustained window,
+36,002.0 to 48,376.3 ns, where both FIFOs are full. ``runs/power_analysis_c.rst`` gives the baseline's other
+windows and ``runs/release_3_0.rst`` those of release 3.0:
 
-==================================== ============= ============ ============= ============
-Part                                 2.0 and 2.1,  Current (mA) Baseline,     Current (mA)
-                                     whole run                  sustained
-                                     (mW)                       (mW)
-==================================== ============= ============ ============= ============
-one ``event_partition``              7.98          6.65         10.54         8.78
-four partitions                      31.93         26.61        42.15         35.12
-top logic and FIFOs                  18.74         15.61        24.87         20.72
-of which the FIFO SRAMs              not published              10.49         8.74
-whole block                          50.67         42.22        67.01         55.85
-==================================== ============= ============ ============= ============
+==================================== ============= ============ ============= ============ ============= ============
+Part                                 2.0 and 2.1,  Current (mA) Baseline,     Current (mA) 3.0,          Current (mA)
+                                     whole run                  sustained                  sustained
+                                     (mW)                       (mW)                       (mW)
+==================================== ============= ============ ============= ============ ============= ============
+one ``event_partition``              7.98          6.65         10.54         8.78         7.70          6.41
+four partitions                      31.93         26.61        42.15         35.12        30.78         25.65
+top logic and FIFOs                  18.74         15.61        24.87         20.72        25.26          21.05
+of which the FIFO SRAMs              not published              10.49         8.74         10.49          8.74
+whole block                          50.67         42.22        67.01         55.85        56.04          46.70
+==================================== ============= ============ ============= ============ ============= ============
+
+Release 3.0 draws 44.72 mW at half load, 28.59 mW at a quarter and 15.10 mW idle, a partition 4.91, 3.44
+and 1.88 mW.
 
 The static drop of each level is analysed with its supplies fed only at the TopVia2 cuts of the grid above, at the
 phase that leaves the longest strap end at the south edge fed from one side (``signoff/<level>.sources.toml``). At
@@ -475,16 +503,17 @@ which the layout stitched by location (``build/<level>/scan_chains.txt``). No ch
 ========= ============ ======================================== ==============
 Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 ========= ============ ======================================== ==============
-0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  940 + 264
-2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  940 + 264
-4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  940 + 265
-6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  940 + 264
-8         ``clk_link`` top link domain                          332
+0, 1      ``clk_core`` ``u_partition0`` chain 0 or 1, then top  946 + 264
+2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  946 + 263 or 264
+4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  946 + 264
+6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  946 + 264
+8         ``clk_link`` top link domain                          346
 ========= ============ ======================================== ==============
 
-The counts are those of release 2.0, with the stub class filter's 50 flip-flops and the spare flip-flops in the
-chains of their domain: 24 in each partition (12 a chain, from 12 clusters of 2), 54 in the top's core parts of chains 0
-to 7 and 4 in chain 8. Releases 1.0 and 1.1 had 928 flip-flops a partition chain and 251 to 275 in the top's parts.
+The counts are those of release 3.0's candidate run (``runs/release_3_0.rst``), with the spare flip-flops in the
+chains of their domain: 30 in each partition (15 a chain, from 15 clusters of 2), 50 in the top's core parts of
+chains 0 to 7 and 18 in chain 8. Release 2.0 had 940 flip-flops a partition chain, 264 or 265 in the top's parts and 332 in chain 8, and releases 1.0
+and 1.1 had 928 a partition chain and 251 to 275 in the top's parts.
 
 ``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that
 each register is clocked while it shifts. ``test_mode`` bypasses every reset synchronizer, the top's four and each

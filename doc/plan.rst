@@ -566,15 +566,20 @@ clusters. In all the top holds 32 clusters, 672 spare cells and 10,683 um2 (29, 
 The clock gate adds one cell to each cluster, 23 in the partition and 22 at the top. The partition's block keeps its
 5 rows of 20.16 x 18.90 um. The top's block grows to 24.48 x 15.12 um with e = 17.2 um, so r = 262.8 um, and the core
 lattice of 14 x 2 cells (262.3 um) still holds with 0.5 um to spare, so another cell in the top's mix would need a
-larger lattice. The partition then holds 276 spare cells in 4,463 um2 and the top 704 in 11,670 um2. The table
-gives the routed reach of the layouts with the gated clusters, from ``make check-spares``.
+larger lattice.
+
+Revision C's netlist moved the partition's registers. With the margin at 20 um, its first layout left a bank
+pipeline register (``g_parity[1].u_bank_update.u_sum_stage.q[65]``) 309.2 um from the nearest whole cluster, since
+the registers moved up to 29 um past the 280 um that the clusters' placement had kept. The partition's margin is
+therefore 40 um, which asks for a lattice of 3 x 5 cells of 210.9 x 255.8 um (half-diagonal 233.4 of 243.3 um) and
+15 clusters. The table gives the routed reach of release 3.0's layouts, from ``make check-spares``.
 
 ================================ ============ ====================== ==========================================
 Level and domain                 Registers    Lattice and clusters   Worst register to a whole cluster, routed
 ================================ ============ ====================== ==========================================
-``event_partition``, clk_core    1,856        2 x 6, 12              288.1 um
-``stub_finder``, clk_core        2,060        14 x 2, 25             270.7 um
-``stub_finder``, clk_link        328          4 x 2, 7               215.3 um
+``event_partition``, clk_core    1,862        3 x 5, 15              254.0 um
+``stub_finder``, clk_core        2,061        14 x 2, 25             274.1 um
+``stub_finder``, clk_link        328          9 clusters             209.0 um
 ================================ ============ ====================== ==========================================
 
 Clusters are named ``spare_<domain>_<number>``, each cell after its cluster, cell and index
@@ -704,6 +709,13 @@ spare plan must keep every register within 300 um of a whole cluster. The clock 
 registers already stands 119 ps (``clk_core``) and 712 ps (``clk_link``) later than the published figures at the
 slow corner in the baseline (``runs/revision_c_baseline.rst``), and step 2 must bring it back within 50 ps or
 announce it as a change at the pins.
+
+The first estimate of rank 1 was wrong: its gate is open in every cycle because the shift and the extract phases
+together cover the crossing, so a plain enable saves nothing at full load. Release 3.0 therefore writes the result
+store by index (each entry in its own load phase, only when a word is present), and loads the vote generator's
+dispatch entries once a crossing instead of gating each. It makes ranks 1 to 6, with rank 5 as the designed clock
+structure below and sizing recovery in the partition only, and ``runs/release_3_0.rst`` gives each lever's saving
+on its own group.
 
 Partition clock tree
 --------------------

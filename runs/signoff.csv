@@ -15,19 +15,19 @@ event_partition,bench_power_quarter_to_ns,14147.6
 event_partition,bench_power_sustained_from_ns,36002
 event_partition,bench_power_sustained_middle_ns,42189.1
 event_partition,bench_power_sustained_to_ns,48376.3
-event_partition,cell_area_um2,272144
+event_partition,cell_area_um2,272926
 event_partition,core_area_um2,1.05794e+06
 event_partition,die_area_um2,1.19489e+06
-event_partition,excepted_endpoints,3780
+event_partition,excepted_endpoints,3784
 event_partition,exceptions,6
-event_partition,hold_slack_ns,0.106953
+event_partition,hold_slack_ns,0.075771
 event_partition,max_delays_ns,8.3167
 event_partition,period_ns,8.3167
-event_partition,power_mw,7.74836
-event_partition,setup_slack_ns,1.46972
+event_partition,power_mw,7.69514
+event_partition,setup_slack_ns,1.4222
 event_partition,synth_cells,14405
-event_partition,timed_endpoints,11882
-event_partition,wire_length_um,912860
+event_partition,timed_endpoints,11892
+event_partition,wire_length_um,915024
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_drops,1315
 stub_finder,bench_fifo_drops_setting0,769
@@ -49,19 +49,19 @@ stub_finder,bench_power_quarter_to_ns,14147.6
 stub_finder,bench_power_sustained_from_ns,36002
 stub_finder,bench_power_sustained_middle_ns,42189.1
 stub_finder,bench_power_sustained_to_ns,48376.3
-stub_finder,cell_area_um2,283400
+stub_finder,cell_area_um2,286118
 stub_finder,core_area_um2,2.11679e+06
 stub_finder,die_area_um2,7.0677e+06
 stub_finder,excepted_endpoints,5058
 stub_finder,exceptions,10
-stub_finder,hold_slack_ns,0.092135
+stub_finder,hold_slack_ns,0.067538
 stub_finder,max_delays_ns,8.3167
 stub_finder,period_ns,8.3167
-stub_finder,power_mw,55.7169
-stub_finder,setup_slack_ns,2.74604
+stub_finder,power_mw,56.0425
+stub_finder,setup_slack_ns,3.02708
 stub_finder,synth_cells,7866
 stub_finder,timed_endpoints,16465
-stub_finder,wire_length_um,1.45644e+06
+stub_finder,wire_length_um,1.45925e+06
 stub_finder_eco2,bench_crossing_cycles,3
 stub_finder_eco2,bench_drops,1179
 stub_finder_eco2,bench_fifo_drops_setting0,769

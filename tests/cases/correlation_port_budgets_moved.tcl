@@ -1,7 +1,7 @@
 # Two port budgets 60 ps tighter in the flat sessions alone, written as the constraints write them: the setup
 # budget of cluster_in[1] (3.3 ns) and the hold budget of stub0_data[0] (0 ns). Both paths are among the worst
-# port paths of their check, and each must differ by more than the limit.
-# expect: FAIL func slow setup cluster_in[1] -> u_receiver.in_word[1]$_DFF_PP0_/D: flat
+# port paths of their check (cluster_in[1] at the fast corner only in release 3.0), and each must differ by more
+# than the limit.
 # expect: FAIL func fast setup cluster_in[1] -> u_receiver.in_word[1]$_DFF_PP0_/D: flat
 # expect: FAIL func slow hold u_port0.u_data.q[0]$_DFF_PP0_/Q -> stub0_data[0]: flat
 # expect: FAIL shift fast hold u_port0.u_data.q[0]$_DFF_PP0_/Q -> stub0_data[0]: flat
