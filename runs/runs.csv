@@ -90,7 +90,7 @@ test_checks_c2,both,checks,,,,,,,,1cc4712,make test-checks passed in the same cl
 liberty_ports_c2,stub_finder,handoff,,,,,,,,1cc4712,make handoff then check-liberty-ports passed (16 groups within 4 ps; each port within 10 ps of its own worst path) and test-liberty-ports named its three cases
 extra_drc_c2,both,drc,,,,,,,,1cc4712,make extra-drc: 862 extra rules clean on both final GDS files (partition 393 s; top 1487 s)
 ci_c2,all,ci,,,,,,,,7d60fed,.ci/run from a clean clone with an empty HOME passed in 470 s
-int1_c3,both,signoff,2.900,0.107,,,,,,a427650,trial with trunk and gated spares on the baseline RTL: check-spares refused 64 buffered spare clocks (check fixed in 34ab165) and flat shift recovery was -0.228 ns before the reset trees
+int1_c3,both,signoff,,,,,,,,a427650,trial with trunk and gated spares on the baseline RTL: check-spares refused 64 buffered spare clocks (check fixed in 34ab165) and flat shift recovery was -0.228 ns before the reset trees
 int3_c3,both,signoff,1.570,0.089,,,,1188700,,dd28179,first integration with the RTL levers: partition die-area goal failed (1.1887e6 um2; core height fixed in 714c800)
 int4_c3,both,signoff,2.746,0.092,,,,1194891,,25c41ea,SIGNOFF PASS both levels; clk_link 212 ps late at 320 um leaves before the 600 um fix; check-spares then found a partition register 309.2 um from its cluster
 candidate_c3,both,signoff,1.422,0.068,,,,1194891,272926,f28193d,release 3.0 candidate: make signoff --record SIGNOFF PASS both levels with 13 own checks; power 7.70/56.04 mW sustained and 1.88/15.10 mW idle; arrivals within 28 ps
