@@ -210,6 +210,24 @@ $(FLAT_SESSIONS:%=check-flat-timing-%): check-flat-timing-%:
 	$(call flat_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(CHECKS)/flat_timing/$*)
 	grep -q '^PASS flat timing' $(CHECKS)/flat_timing/$*/flat_timing.log
 
+# End points of the paths from the top's reset pins in one mode, for tracing the end points that the reset exceptions
+# cover (runs/exceptions_c.rst). It times the netlist and effective constraints of a top's sign-off run with the
+# partitions as their slow view, and writes one sorted line a reset pin and end point. A listing, not a check.
+RESET_ENDPOINTS_MODE ?= shift
+RESET_ENDPOINTS_SIGNOFF ?= $(FLAT_SIGNOFF_TOP)
+RESET_ENDPOINTS_VIEW ?= $(PARTITION_VIEWS)/event_partition_slow.lib
+RESET_ENDPOINTS ?= $(CHECKS)/reset_endpoints_$(RESET_ENDPOINTS_MODE).txt
+.PHONY: reset-endpoints
+
+reset-endpoints:
+	mkdir -p $(dir $(RESET_ENDPOINTS))
+	MODE=$(RESET_ENDPOINTS_MODE) DESIGN=$(TOP_MODULE) CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) OUT=$(RESET_ENDPOINTS) \
+		SDC=$(RESET_ENDPOINTS_SIGNOFF)/timing/$(RESET_ENDPOINTS_MODE)/slow_1p08V_125C/effective.sdc \
+		TOP_NETLIST=$(RESET_ENDPOINTS_SIGNOFF)/layout/final.v PARTITION_VIEW=$(RESET_ENDPOINTS_VIEW) \
+		$(LAYOUT_TOOL) -exit scripts/reset_endpoints.tcl > $(RESET_ENDPOINTS:.txt=.log) 2>&1 \
+		|| { tail -n 20 $(RESET_ENDPOINTS:.txt=.log); exit 1; }
+	grep '^reset end points' $(RESET_ENDPOINTS:.txt=.log)
+
 # The case delays the clock inside one partition, and the func session at the slow corner must fail on it
 FLAT_TIMING_CASE := tests/cases/flat_timing_partition_clock_late.tcl
 

@@ -157,13 +157,14 @@ removal). On a path through a partition the model's arc is one cell delay, while
 clock tree in the launch clock and its logic in cell and wire delay, so these parts move against each other there.
 A difference over 50 ps fails unless ``runs/correlation_explained.csv`` lists the path with its reason, and an
 entry there that matches no compared path fails too. A modelling fault is fixed, not listed.
-``test-correlation`` moves the clock-to-output arcs of ``stub_data[12]`` in a copy of the partition's slow model
+``test-correlation`` moves the clock-to-output arcs of ``ready`` in a copy of the partition's slow model
 80 ps later and holds flat timing to the hierarchical session on that copy
 (``tests/cases/correlation_partition_output_late.txt``), and in the flat sessions it tightens the budgets of
-``cluster_in[1]`` and ``stub0_data[0]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
-must fail on the hold paths out of ``u_partition1/stub_data[12]`` and on the paths through both ports. A planted
+``cluster_in[38]`` and ``stub0_data[0]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
+must fail on the setup paths out of ``u_partition1/ready`` and on the paths through both ports. A planted
 fault counts only on the paths that the check compares, the worst of each kind in sign-off's lists, so the cases
-name the worst partition output and the worst ports of the revision C baseline's top. On the 2.0 top's choices
+name the worst partition output and the worst ports of release 3.0's top, where the baseline's choices
+(``stub_data[12]``, ``cluster_in[1]``) are no longer among the compared paths. On the 2.0 top's choices
 (``stub_data[4]``, ``cluster_in[27]``, ``stub1_data[14]``) the baseline's check still failed, but on other lines
 than the cases expected. The runs on
 release 1.0's and 2.0's data are recorded in ``runs/correlation.rst``.
@@ -229,9 +230,10 @@ via ratio of the level, with the hash of the GDS it read, to ``build/checks/ante
 give a silently weaker deck, and the check also fails on a missing or unreadable report, on a ratio marker without
 its ratio, on a crash and after a time-out of three hours.
 
-``test-antenna`` takes the diodes at the loads of ``u_partition2``'s outputs out of the routed top DEF
+``test-antenna`` takes the diodes at the loads of ``u_partition3``'s outputs out of the routed top DEF
 (``tests/cases/antenna_partition_outputs.txt``), streams the GDS as the flow does, and requires the check to fail
-on the buffer that ``stub_data[17]`` drives, whose input then reaches a Metal3 ratio of 206.7 against 200. The net
+on the gate that ``stub_data[30]`` drives, whose input then reaches a Metal4 ratio of 424.0 against 200 in
+release 3.0's top. The net
 that breaks the limit follows the routing, so the case names the one of the current layout. Streaming the unchanged
 DEF the same way gives a GDS identical to the flow's.
 
@@ -323,7 +325,7 @@ Case                                    Mode  Change to the routed DEF          
 ======================================= ===== ================================================ ====================
 ``spares_event_partition_moved``        check ``spare_core_00`` 700 um north, the XOR gate of  fails on both
                                               ``spare_core_03`` removed
-``spares_stub_finder_link_moved``       check ``spare_link_28`` 1,400 um east, among the core  fails on 13 link
+``spares_stub_finder_link_moved``       check ``spare_link_29`` 1,400 um east, among the core  fails on 6 link
                                               clusters                                         registers with only
                                                                                                core clusters in
                                                                                                reach
@@ -335,8 +337,8 @@ Case                                    Mode  Change to the routed DEF          
                                               NOR gate of ``spare_core_07`` off its tie net
 ======================================= ===== ================================================ ====================
 
-In the link case ``u_fifo1.g_buffer[1].u_entry.q[1]``, 121.3 um from ``spare_core_00`` and 193.5 um from
-``spare_link_28`` before the move, ends 347.9 um from a link cluster.
+In the link case on release 3.0's top ``u_fifo1.g_buffer[0].u_entry.q[0]``, 202.3 um from ``spare_link_29``
+before the move, ends 327.0 um from a link cluster.
 
 Partition views
 ---------------

@@ -75,3 +75,42 @@ on the way to them.
 The bound holds with room. In the baseline's shift session at the slow corner the link spares' clear pins meet it by
 5.383 ns at the least (``spare_link_30``), against 4.918 ns for 2.1's link spares, and the core spares by 3.637 ns
 (``spare_core_21``), which is also the top's worst shift setup figure.
+
+Release 3.0: 16 more end points
+-------------------------------
+
+Release 3.0's top reads 5,058 excepted end points, 16 more than the baseline. The function mode is unchanged
+(11 under each reset exception), and in the shift mode each reset exception covers 2,370 end points against the
+baseline's 2,362. ``make reset-endpoints`` (``scripts/reset_endpoints.tcl``) lists the end points of every path from
+``rst_core_n`` and ``rst_link_n`` on a top's sign-off netlist and effective constraints, with the partitions as
+their slow view. On release 3.0's run it gives 2,370 in the shift mode and 11 in the function mode, and on the
+baseline's run at 1cc4712, rebuilt in a clean clone, 2,362 in the shift mode: sign-off's counts in each case.
+
+The two shift-mode lists differ in 22 names on the baseline's side and 30 on the release's. Of these, 21 are the
+same registers of the receiver under new names, since their flip-flops are now gated and synthesis names them by
+the kind of register (``removed_pending``, ``slot_number``, ``top_count`` and ``top_room``), and one is the antenna
+diode on a partition's reset net that the new placement numbers afresh (``partition_antenna_690`` is now ``_692``).
+The eight end points that the release has more are all reached from the core reset, but for the link spares:
+
+=============================================================== ========== =====================================
+End point                                                       Reset pin  What it is
+=============================================================== ========== =====================================
+``u_receiver.bus_loaded`` ``RESET_B``                           rst_core_n the receiver's new bus-loaded flag
+                                                                           (lever 4)
+``u_receiver.u_number_gate.u_cell`` ``GATE``                    rst_core_n enable of the slot number's new gate
+``u_receiver.u_tag_gate.u_cell`` ``GATE``                       rst_core_n enable of the bus register's new gate
+``u_receiver.u_truncation_gate.u_cell`` ``GATE``                rst_core_n enable of the truncation register's new
+                                                                           gate
+``spare_link_32_sdfrbp_1_0``, ``_1_1`` ``RESET_B``              rst_link_n clear pins of the link spare cluster L32
+``spare_link_33_sdfrbp_1_0``, ``_1_1`` ``RESET_B``              rst_link_n clear pins of the link spare cluster L33
+=============================================================== ========== =====================================
+
+Each counts once under the ``set_max_delay`` of line 69 and once under the ``set_false_path -hold`` of line 71,
+which gives the 16. The clear pins are covered for the reason given above for every clear pin. The three gate
+enables are like the 94 that the baseline already had: each of the receiver's gates opens while its domain is in
+reset (``in_reset | ...`` in ``rtl/cluster_receiver.sv``), so the reset net reaches the enable through one gate
+(a ``nand2``, an ``or2`` after two inverters and a ``nand3b`` in the release's netlist). In the shift mode that
+net is the raw pin through the test-mode multiplexer, which the tester holds steady while it shifts, so the enable
+has no hold relation to the pin (line 71), and the bound of one core period holds with 6.78 ns to spare at the
+least (``u_tag_gate``, slow corner, no parasitics). In the function mode the same enables are reached from the
+reset synchronizers and are timed as any register path.
