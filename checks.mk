@@ -228,6 +228,24 @@ reset-endpoints:
 		|| { tail -n 20 $(RESET_ENDPOINTS:.txt=.log); exit 1; }
 	grep '^reset end points' $(RESET_ENDPOINTS:.txt=.log)
 
+# Arrival of the core reset at the partitions' rst_core_n pins in the shift mode at each corner, from the top's
+# sign-off run, for the partition's shift budget (doc/plan.rst, resets). A listing, not a check.
+RESET_ARRIVAL_CORNERS := slow typ fast
+RESET_ARRIVAL := $(CHECKS)/reset_arrival
+.PHONY: reset-arrival
+
+reset-arrival:
+	mkdir -p $(RESET_ARRIVAL)
+	for corner in $(RESET_ARRIVAL_CORNERS); do \
+		case $$corner in slow) full=slow_1p08V_125C;; typ) full=typ_1p20V_25C;; fast) full=fast_1p32V_m40C;; esac; \
+		MODE=shift CORNER=$$corner DESIGN=$(TOP_MODULE) CELL_LIB_DIR=$(SIGNOFF_CELL_LIB_DIR) \
+			OUT=$(RESET_ARRIVAL)/$$corner.txt SDC=$(FLAT_SIGNOFF_TOP)/timing/shift/$$full/effective.sdc \
+			TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v TOP_SPEF=$(FLAT_SIGNOFF_TOP)/parasitics/$$full.spef \
+			PARTITION_VIEWS=$(PARTITION_VIEWS) $(LAYOUT_TOOL) -exit scripts/reset_arrival.tcl \
+			> $(RESET_ARRIVAL)/$$corner.log 2>&1 || { tail -n 20 $(RESET_ARRIVAL)/$$corner.log; exit 1; }; \
+		grep '^reset arrival' $(RESET_ARRIVAL)/$$corner.log; \
+	done
+
 # The case delays the clock inside one partition, and the func session at the slow corner must fail on it
 FLAT_TIMING_CASE := tests/cases/flat_timing_partition_clock_late.tcl
 
