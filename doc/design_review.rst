@@ -453,7 +453,7 @@ Findings
      - medium
      - The top's resets are distributed by a script (``flow/reset_tree.tcl``), the partition's ``rst_core_n`` has
        its real shift-mode arrival as a budget, and reset nets are kept out of sizing recovery.
-     - ``check-flat-timing`` in shift mode, which must read at least +1.5 ns.
+     - ``check-flat-timing`` in shift mode, which must read at least +1.5 ns (+3.302 ns in release 3.0's run).
    * - H23
      - Both levels' clock trees were left to the tree builder, which gave a different tree for every small move of
        the placement, and the top's arrivals moved 712 ps (``clk_link``) and 119 ps (``clk_core``) from the
@@ -462,7 +462,8 @@ Findings
      - The top's trunks are built by script with the balancing delay in one chain of delay cells
        (``flow/clock_trunk.tcl``), and the partition's tree comes from settings derived from its sinks
        (``doc/plan.rst``, clocking).
-     - ``check-clock-arrival`` and ``make tree-scatter-<level>`` on the release's layouts.
+     - ``check-clock-arrival`` (within 27 ps in release 3.0's run) and ``make tree-scatter-<level>`` on the
+       release's layouts (``runs/release_3_0.rst``).
    * - H24
      - The reset to the east end of the strip ran through 3.74 ns of ``buf_2`` cells, which left the flat shift
        recovery margin at +0.367 ns, against +1.522 ns in 2.1.
@@ -474,8 +475,10 @@ Findings
      - low
      - They are six more spare flip-flops' clear pins, each under both shift-mode reset exceptions, since the spare
        plan by clock domain has 32 clusters against 29. Spares share their domain's reset, so the exceptions
-       should cover them.
-     - ``runs/exceptions_c.rst``.
+       should cover them. Release 3.0 covers 16 more again (5,058): the clear pins of the four flip-flops of two
+       new link spare clusters and of the receiver's ``bus_loaded`` register, and the enables of the receiver's
+       three new clock gates, which open during reset as the other 94 gates do; each counts under both exceptions.
+     - ``runs/exceptions_c.rst``, with ``make reset-endpoints`` on the baseline's and the release's runs.
    * - H26
      - ``check-liberty-ports`` could mask a model fault where its timing session read a port too early, and two
        further weak points stand while the bench is locked: ``filter_resets`` depends on the link phase, and the

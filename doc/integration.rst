@@ -24,16 +24,16 @@ those of release 2.1. Every view of both levels is new. What the chip sees of it
 * Power at the typical corner, from pairs of sign-off runs on the bench's four windows: 56.04 mW for the block at
   full load (67.01 mW in revision C's baseline), 44.72 mW at half load, 28.59 mW at a quarter and 15.10 mW idle,
   a partition 7.70, 4.91, 3.44 and 1.88 mW (Power below).
-* The mean clock arrival at the top's registers holds the published figures within 28 ps at every corner (Clocks
+* The mean clock arrival at the top's registers holds the published figures within 27 ps at every corner (Clocks
   below), so the chip's balancing of its interface registers is unchanged.
 * The hand-off constraints come one file a mode and corner, each naming sign-off's reference register of that
   corner (Constraints below).
 * Every spare cluster has a clock gate, and the spare map names the gate of each spare flip-flop. A metal-only
   change that uses a spare flip-flop must also open its gate.
 
-The figures below name the run that gave them. Those of release 3.0 come from its candidate run (``runs/release_3_0.rst``); the clean release run is still to
-be made, the baseline's from ``runs/revision_c_baseline.rst`` (commits 12538a0 and 1cc4712,
-same GDS and figures).
+The figures below name the run that gave them. Those of release 3.0 come from its clean release run at 4c44990 and
+the paired power runs on its layouts (``runs/release_3_0.rst``), the baseline's from ``runs/revision_c_baseline.rst``
+(commits 12538a0 and 1cc4712, same GDS and figures).
 
 Release 2.0 changes nothing at the pins. The outlines, every pin shape and layer, the pin order, the supply straps
 and pins, the keep-outs and the chip's feed points are those of releases 1.0 and 1.1, and both levels keep their
@@ -79,8 +79,8 @@ Spare-cell map     ``<level>_spares.txt``           every spare cell with its cl
 Each level carries clusters of spare cells for a fix in the metal layers alone (``doc/plan.rst``, spare cells). The
 map gives one line a cell, from the routed DEF, as in these lines of the top's map::
 
-    spare_core_00 clk_core spare_core_00_nand2_2_0 sg13g2_nand2_2 331.680 287.280 FS -
-    spare_core_00 clk_core spare_core_00_sdfrbp_1_1 sg13g2_sdfrbp_1 316.800 279.720 FS spare_core_00_slgcp_1_0
+    spare_core_00 clk_core spare_core_00_nand2_2_0 sg13g2_nand2_2 341.280 287.280 FS -
+    spare_core_00 clk_core spare_core_00_sdfrbp_1_1 sg13g2_sdfrbp_1 326.400 279.720 FS spare_core_00_slgcp_1_0
 
 The place is the lower left corner in um, and the last field names the clock gate that serves a spare flip-flop
 (``-`` for the other cells). The gates' inputs are tied low and their outputs are open. The two ``sdfrbp_1`` of a
@@ -88,8 +88,8 @@ cluster are on their domain's reset and scan chain with D tied low, and take the
 ``slgcp_1``, which is on the domain's clock. The gate's enable is held low by the first flip-flop
 (``spare_core_00_sdfrbp_1_0``), and ``scan_en`` opens it for shift, so the spare flip-flops shift with their chain
 and stay still in function mode. A fix that uses a spare flip-flop rewires its D and Q and moves the gate's enable
-onto the output of one of the cluster's inverters, whose input is tied low. The partition's map holds 12 clusters of
-23 cells and the top's 32 of 22 (25 on ``clk_core``, 7 on ``clk_link``). The spares are part of the netlists and
+onto the output of one of the cluster's inverters, whose input is tied low. In release 3.0 the partition's map holds 15 clusters of
+23 cells and the top's 34 of 22 (25 on ``clk_core``, 9 on ``clk_link``). The spares are part of the netlists and
 the timing models (the logical netlist leaves out their diodes, as it does every diode), and the chip needs to do
 nothing with them. ``make handoff`` writes the map only if ``check-spares`` passes on that level.
 
@@ -354,9 +354,10 @@ tree now takes 1.87 ns from the pin on average at the slow corner (1.64 ns befor
 partitions' pins that much earlier.
 
 The top's tree delivers each partition's clock pin early by the partition's own insertion delay. Timed flat
-through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.497 to 4.313 ns at the
-slow corner (``check-targets``). Sign-off's own mean arrivals agree with the table: 3.938 ns (``clk_core``) and
-1.195 ns (``clk_link``) at the slow corner, 1.642 and 0.506 ns at the fast corner.
+through the partitions' netlists, the registers of the whole block see ``clk_core`` at 3.587 to 4.560 ns at the
+slow corner in release 3.0 (``check-targets``; 3.497 to 4.313 ns in releases 2.0 and 2.1, whose sign-off means were the
+table's: 3.938 ns for ``clk_core`` and 1.195 ns for ``clk_link`` at the slow corner, 1.642 and 0.506 ns at the fast
+corner).
 
 The port budgets are not referenced to the clock pin. Each is referenced to the clock pin of the top's own register
 nearest the mean arrival of its clock at each corner, which sign-off picks and each corner's standalone SDC names
@@ -510,7 +511,7 @@ Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 8         ``clk_link`` top link domain                          346
 ========= ============ ======================================== ==============
 
-The counts are those of release 3.0's candidate run (``runs/release_3_0.rst``), with the spare flip-flops in the
+The counts are those of release 3.0's release run (``runs/release_3_0.rst``), with the spare flip-flops in the
 chains of their domain: 30 in each partition (15 a chain, from 15 clusters of 2), 50 in the top's core parts of
 chains 0 to 7 and 18 in chain 8. Release 2.0 had 940 flip-flops a partition chain, 264 or 265 in the top's parts and 332 in chain 8, and releases 1.0
 and 1.1 had 928 a partition chain and 251 to 275 in the top's parts.

@@ -1,7 +1,7 @@
 Release 3.0
 ===========
 
-Release 3.0 is revision C of both levels. This record holds its candidate run; the release run is still to be made. The function, register map, pins, pin order, outlines, supply straps,
+Release 3.0 is commit 4c44990, revision C of both levels. The function, register map, pins, pin order, outlines, supply straps,
 port budgets, clocks and modes are the baseline's (``runs/revision_c_baseline.rst``), and the locked bench judges
 every change. What changed is where the power goes and how the clocks and resets are built:
 
@@ -23,34 +23,72 @@ every change. What changed is where the power goes and how the clocks and resets
 * Sizing recovery runs in the partition with a 0.55 ns margin. At the top it paid 0.013 mW and is left out.
 * The hand-off SDCs name sign-off's reference register for each mode and corner.
 
-The candidate run
------------------
+The release run
+---------------
 
-Release 3.0 has not been made yet: the clean ``make signoff SIGNOFF_FLAGS=--release`` from a clone beside the lock,
-with ``make test-checks``, ``make handoff`` and ``make extra-drc`` at the same commit, is still to run. The figures
-below come from the candidate run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 LAYOUT_THREADS=4`` in the
-working checkout's build at f28193d (29 min 18 s), which gave::
+A clean clone of 4c44990 stood beside the locked limits, with ``build`` a link to an empty folder, and ran::
 
-    SIGNOFF PASS event_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS stub_finder: 30 passed; not applicable: frozen, rebuilt, faults, record
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 LAYOUT_THREADS=4
+    make handoff
+    make check-liberty-ports
+    make -k test-checks
+    make power-windows -j2 POWER_PAIR_CORES=3
+    make tree-scatter-event_partition
+    make tree-scatter-stub_finder
+    make check-power-targets
+    make -o build/event_partition/6_final.gds -o build/stub_finder/6_final.gds extra-drc
+
+``make signoff`` took both levels from the checkout to GDS and ran their release sign-off and own checks in
+31 min 18 s of wall time::
+
+    SIGNOFF PASS event_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS stub_finder: 31 passed; not applicable: frozen, rebuilt, faults
     signoff-checks: all 13 passed
 
-and recorded ``runs/signoff.csv``. The paired power runs of the four windows (``make power-windows``) and the
-scatter stage (``make tree-scatter-<level>``) ran on that build's layouts. A clean clone of 25c41ea (before the
-partition's spare margin was raised) gave SIGNOFF PASS for ``event_partition`` with all 30 checks, ``lock`` and
-``record`` included, and was stopped once ``check-spares`` had shown the reach miss below on the same layout.
+Both runs passed ``lock`` (7 locked files) and ``record`` against ``runs/signoff.csv``. The final GDS files are
+``c2c16acdf37f`` (partition) and ``767232ab2fe2`` (top), the same bytes as the working checkout's build of 0327e0f made
+before the release run. The ``record`` check found every figure as the candidate run at f28193d recorded it, since
+the commits between them changed only test cases, documents, the recorded figures and a listing script. Excerpts of both reports and of the own checks are in ``signoff/reports/release_3_0/``.
 
-``make test-checks`` on the candidate's layouts fails at five targets whose planted cases name the layout: the scan
-case's shift counts (updated, 946 flip-flops a partition chain), the antenna case (without its diodes
-``u_partition2``'s outputs now reach 186.5 of 200, so the planted fault no longer fails the check), a correlation
-case whose ``cluster_in[1]`` path is no longer among the compared ones, the spare gate case, and the views case's
-recorded hash. Each planted fault of the other targets was found. These cases must be set on the release's
-layouts before its run.
+The other runs at the same commit, in the same build:
+
+* ``make handoff`` wrote both levels' views and ``build/handoff/MANIFEST.txt`` (commit 4c44990, tree clean, both
+  sign-off runs SIGNOFF PASS with every input they list unchanged) in 80 s, and ``make check-liberty-ports``
+  passed (16 group checks within 50 ps of sign-off).
+* ``make -k test-checks`` passed in 10 min 54 s, every planted case failing its check as its case file expects
+  (20 targets, the antenna, correlation, spare and views cases set on this layout among them).
+* ``make power-windows -j2 POWER_PAIR_CORES=3`` ran the paired power runs of the four windows in 10 min 56 s,
+  ``make tree-scatter-event_partition`` and ``make tree-scatter-stub_finder`` the scatter stage in 67 s and 119 s,
+  and ``make check-power-targets`` passed with all eight targets met.
+* ``make extra-drc`` ran the kit's extra DRC rule groups on both final GDS files (below).
+
+The release script started ``make extra-drc``, ``make power-windows`` and ``make handoff`` at once in that build.
+Two of them brought the synthesis stamp of the partition up to date at the same moment, and ``make extra-drc``
+stopped before it ran anything, on the other's stamp file, and deleted that stamp as make deletes a failed target.
+The partition was then synthesized again by the makes that followed (``make handoff`` and ``make test-checks``),
+into the netlist that the release's layout was built from (SHA-256 ``fea8bcb2e7b8``, as in the working checkout's
+build). Every layout stage is stamped by content,
+so none ran again: the GDS, DEF and database files kept their bytes and times. The partition views were written
+again from a parasitics-only run into the same bytes (LEF ``0cd07ddc2738``, slow view ``31f40ce03b49``), which
+``check-views`` in ``make test-checks`` then found equal to what the top's stages and sign-off read. ``make
+extra-drc`` then ran again on its own with both GDS files marked as up to date (``-o``), so that it could not
+start a stage.
+
+
+Layout
+------
+
+.. image:: ../doc/images/stub_finder.png
+
+The routed top of release 3.0 (``doc/images/stub_finder.png``) and partition (``doc/images/event_partition.png``),
+drawn by ``make doc-pictures`` from the routed DEFs of the working checkout's build, which are the release's byte for
+byte (``f0d01b2a2421`` and ``5a8cd34454b3``). The labels mark the top's spare clusters, S0 to S24 on the core clock
+and L25 to L33 on the link clock.
 
 Figures against the baseline
 ----------------------------
 
-The baseline's figures are those of its clean run at 1cc4712. Release 3.0's come from the candidate run at f28193d,
+The baseline's figures are those of its clean run at 1cc4712. Release 3.0's come from the release run at 4c44990,
 the power by window from its pairs.
 
 ============================================ ============================ ============================
@@ -60,9 +98,9 @@ partition setup, func slow                   +0.968 ns                    +1.422
 partition hold, fast                         +0.088 ns                    +0.076 ns
 top setup, func slow / typ / fast            +2.728 / +3.515 / +3.970 ns  +3.027 / +3.699 / +4.067 ns
 top hold, func fast / slow                   +0.086 / +0.239 ns           +0.068 / +0.269 ns
-top setup, shift slow                        +3.637 ns                    +5.542 ns
-flat timing, func slow setup                 +0.967 ns                    see signoff-checks
-flat timing, shift slow setup                +0.367 ns                    passed (check-flat-timing)
+top setup, shift slow                        +3.637 ns                    +5.556 ns
+flat timing, func slow setup                 +0.967 ns                    +1.417 ns (inside a partition)
+flat timing, shift slow setup                +0.367 ns                    +3.302 ns (reset recovery)
 power, sustained window, partition           10.54 mW                     7.70 mW
 power, sustained window, block               67.01 mW                     56.04 mW
 power, idle window, partition                4.06 mW                      1.88 mW
@@ -86,7 +124,11 @@ filled to 52.7%, within the half point that ``check-floorplan`` allows.
 The top's 16 more excepted end points are eight more reset end points in shift mode, each under both reset
 exceptions (``runs/exceptions_c.rst``). Five of them are the reset pins of the four flip-flops of the two link spare
 clusters that the new placement added (L32 and L33) and of the receiver's new ``bus_loaded`` register, which both
-exceptions should cover as they cover every clear pin. The other three were not traced.
+exceptions should cover as they cover every clear pin. The other three are the enables of the receiver's three new
+clock gates, which open while the core domain is in reset and so are reached from the reset net, as the enables of
+the baseline's 94 gates are. ``make reset-endpoints`` lists the end points of the reset pins' paths on the
+release's and the baseline's sign-off runs (2,370 and 2,362 in shift mode, sign-off's counts), and the two lists
+differ in exactly these eight beside renamed registers and one renumbered diode.
 
 Power by window
 ---------------
@@ -111,8 +153,12 @@ event_partition half      4.908    0.473             5.381       7.680       pas
 stub_finder     half      44.715   1.892             46.607      55.547      pass   build/signoff/power_windows/half/event_partition/report.json
 =============== ========= ======== ================= =========== =========== ====== =================================================================
 
-Power in mW by window, level and group, before (revision C baseline, 12538a0) and after (release 3.0 candidate,
-f28193d). The top's own logic is its run's total less the partitions that it counted, and its macro column holds its
+Power in mW by window, level and group, before (revision C baseline, 1cc4712) and after (release 3.0, 4c44990),
+from ``make power-table`` over the release's pairs and the baseline's pairs, which a clean clone of 1cc4712 built
+again here (``make signoff``, whose two sign-off runs passed and whose own checks were stopped as not needed, and
+``make power-windows``: its eight totals equal the recorded ones,
+``signoff/reports/revision_c_baseline/power_windows.txt``, and its GDS files are the baseline's,
+``158574b2b84d`` and ``a7d8d4a8d73c``). The top's own logic is its run's total less the partitions that it counted, and its macro column holds its
 SRAMs. The block adds the partitions to it group by group. The spare cells' power lies inside the other groups.
 
 ============== ========= ====== ====== ====== ====== ====== ====== ====== ===== ====== ====== ====== ====== =======
@@ -143,24 +189,26 @@ pairs (``runs/power_analysis_c.rst``), from the unit tables of ``make power-anal
 Lever and unit (mW a partition, or the top)  Sustained,         Sustained,         Idle,              Idle,
                                              baseline           release            baseline           release
 ============================================ ================== ================== ================== ==================
-1 result store, ``u_peak_finder``            2.178              0.984              1.380              0.154
-2 dispatch entries, ``u_vote_generator``     1.030              0.285              0.261              0.130
+1 result store, ``u_peak_finder``            2.178              0.978              1.380              0.154
+2 dispatch entries, ``u_vote_generator``     1.030              0.275              0.261              0.131
 4 ``u_drain_sequencer``                      0.233              0.221              0.182              0.039
-4 ``u_receiver`` (top)                       2.494              2.445              1.079              0.672
-3 spares, partition                          0.127              0.027              0.124              0.025
+4 ``u_receiver`` (top)                       2.494              2.476              1.079              0.671
+3 spares, partition                          0.127              0.029              0.124              0.027
 3 spares, top                                0.316              0.067              0.308              0.056
-5 clock tree, partition (buffers)            2.155              1.463              1.360              0.825
-5 clock tree, top (buffers)                  4.768              5.100              4.111              4.043
+5 clock tree, partition (buffers)            2.155              1.397              1.360              0.758
+5 clock tree, top (buffers)                  4.768              5.638              4.111              4.459
 ============================================ ================== ================== ================== ==================
 
-The peak finder's sequential power fell from 1.776 to 0.691 mW at full load and from 1.302 to 0.080 mW at idle,
-where no entry loads. The vote generator's fell from 0.835 to 0.149 mW. In the receiver the saving is at idle,
-where the bus register's flip-flops went from 0.316 to 0.001 mW, since every word carries clusters in the sustained
-window. The spares' remaining 0.021 mW a partition is the closed gates' clock pins. The partition's tree fell with
-the smaller register load and the new leaf settings. The top's tree rose by 0.33 mW at full load with the trunk's
-delay cells and the buffers that the leaf builder puts behind each spare gate, and it is the same at idle. Sizing
-recovery took the partition's combinational group from 1.715 to 1.679 mW in the layout's estimate on a trial build
-(``doc/plan.rst``, sizing recovery).
+The baseline's unit tables are those of the baseline's pairs rebuilt at 1cc4712, which equal the ones that
+``runs/power_analysis_c.rst`` gives. The peak finder's sequential power fell from 1.776 to 0.688 mW at full load and
+from 1.302 to 0.080 mW at idle, where no entry loads. The vote generator's fell from 0.835 to 0.148 mW. In the
+receiver the saving is at idle (1.079 to 0.671 mW), since every word carries clusters in the sustained window and the
+gated registers load in every word. The spares' remaining 0.027 mW a partition is the closed gates' clock pins. The
+partition's tree fell with the smaller register load and the new leaf settings. The top's tree rose by 0.87 mW at
+full load and 0.35 mW at idle, with the trunk's delay cells and the buffers that the leaf builder puts behind each
+spare gate; the released top's tree is also the costliest of the five trees of its scatter stage (below), by 0.46 to
+0.68 mW over the moved placements'. Sizing recovery took the partition's combinational group from 1.715 to 1.679 mW in the
+layout's estimate on a trial build (``doc/plan.rst``, sizing recovery).
 
 Left ungated: the partition's ``u_memory_clear`` (0.053 mW), whose enable would need the reset and put a reset path
 into a gate's enable, and which locked up the bench's random-start runs when gated on a trial build; the
@@ -171,17 +219,18 @@ register moves in every cycle and stays as it is.
 Clock arrival
 -------------
 
-Sign-off's mean arrival at each clock's reference registers, in function mode:
+Sign-off's mean arrival at each clock's reference registers in function mode, as ``check-clock-arrival`` read it
+from the release run's report:
 
 ============ ======= =========== =========== ======== ========
 Clock        Corner  Published   Baseline    Release  Move
 ============ ======= =========== =========== ======== ========
-``clk_core`` slow    3.937 ns    4.056 ns    3.940 ns +3 ps
+``clk_core`` slow    3.937 ns    4.056 ns    3.943 ns +5 ps
 ``clk_core`` typ     2.443 ns    2.510 ns    2.467 ns +24 ps
-``clk_core`` fast    1.642 ns    1.679 ns    1.659 ns +17 ps
-``clk_link`` slow    1.195 ns    1.907 ns    1.184 ns -11 ps
-``clk_link`` typ     0.749 ns    1.183 ns    0.737 ns -12 ps
-``clk_link`` fast    0.506 ns    0.791 ns    0.486 ns -20 ps
+``clk_core`` fast    1.642 ns    1.679 ns    1.656 ns +14 ps
+``clk_link`` slow    1.195 ns    1.907 ns    1.169 ns -26 ps
+``clk_link`` typ     0.749 ns    1.183 ns    0.728 ns -22 ps
+``clk_link`` fast    0.506 ns    0.791 ns    0.479 ns -27 ps
 ============ ======= =========== =========== ======== ========
 
 Every figure is within the 50 ps that ``check-clock-arrival`` holds, so nothing changes at the pins. It took two
@@ -195,41 +244,56 @@ Scatter of the trees
 --------------------
 
 ``make tree-scatter-<level>`` built each level's tree stage again on four slightly moved placements of the
-release's layouts, with the release's sign-off activity:
+release's layouts, with the release's sign-off activity (``build/<level>/scatter/band.txt`` of the release build;
+the baseline's from ``runs/power_analysis_c.rst``):
 
 =========================== ======================= ======================= ======================= =======================
 Figure                      Partition, baseline     Partition, release      Top, baseline           Top, release
 =========================== ======================= ======================= ======================= =======================
-clock group (mW)            2.405 to 3.653 (1.248)  1.708 to 1.940 (0.232)  5.017 to 5.952 (0.935)  5.594 to 5.766 (0.172)
-clock buffers               434 to 581              423 to 542              not given               876 to 913
-``clk_core`` insertion (ns) 1.755 to 2.194          1.873 to 2.986           4.054 to 4.581           4.072 to 4.149
-``clk_link`` insertion (ns) none                    none                    1.710 to 2.478           1.305 to 1.353
+clock group (mW)            2.405 to 3.653 (1.248)  1.624 to 2.123 (0.499)  5.017 to 5.952 (0.935)  5.451 to 6.130 (0.679)
+release's own tree (mW)                             1.650                                           6.130
+clock buffers               434 to 581              422 to 539              not given               851 to 1,070
+``clk_core`` insertion (ns) 1.755 to 2.194          1.687 to 2.291          4.054 to 4.581          4.084 to 4.159
+``clk_link`` insertion (ns) none                    none                    1.710 to 2.478          1.308 to 1.402
 =========================== ======================= ======================= ======================= =======================
 
-On that first integration layout the bands of clock power were a fifth of the baseline's at both levels. On the
-candidate they are 40% (partition) and 73% (top) of the baseline's, still inside the targets with the band added. The
-top's insertion holds within 77 ps (``clk_core``) and 48 ps (``clk_link``). The partition's insertion does not: the
-tree builder still picks the depth for each placement (seven to twelve levels). The top's trunk reads the views of
-the partition actually built, so the published arrival holds for the released layouts, but a re-placed partition
-must be followed by the top's tree stage.
+The bands of clock power are 40% (partition) and 73% (top) as wide as the baseline's, and the targets are met with
+the distance to each band's upper edge added: 0.473 mW a partition and, since the top's own tree stands at its
+band's upper edge, 4 x 0.473 = 1.892 mW for the block. On the first integration layout (25c41ea) the bands had been
+a fifth of the baseline's at both levels. The top's insertion holds within 75 ps (``clk_core``) and 94 ps (``clk_link``). The partition's does
+not: it spans 0.60 ns over the moved placements, since the tree builder still picks the depth for each placement.
+The top's trunk reads the views of the partition actually built, so the published arrival holds for the released
+layouts, but a re-placed partition must be followed by the top's tree stage.
 
 Resets
 ------
 
-The flat shift-mode recovery margin into every partition came back from +0.367 ns to at least +2.5 ns at the slow
-corner on a trial build of the reset trees, and ``check-flat-timing`` reads +4.057 ns of shift-mode setup on the
-release, where the worst shift path is no longer a reset. The top's reset now reaches the partition pins at 0.91 to
-1.62 ns in test mode at the slow corner (2.48 to 3.75 ns before), and the partition's ``rst_core_n`` budget of
-3.2 ns in shift mode is that arrival plus the 1.5 ns that the whole path keeps (``doc/plan.rst``).
+The flat shift-mode margin, which the reset's recovery into a partition sets, came back from +0.367 ns to
++3.302 ns at the slow corner (``check-flat-timing`` on the release: the reset's recovery into ``u_partition1``'s
+bank update registers is the worst shift path). The top's reset reaches the partition pins at 1.00 to 1.46 ns in
+test mode at the slow corner (2.48 to 3.75 ns before; ``make reset-arrival``), inside the partition's ``rst_core_n``
+budget of 3.2 ns in shift mode, which a trial build's 1.62 ns plus the 1.5 ns that the whole path keeps set
+(``doc/plan.rst``). Inside the partition that budget leaves +1.497 ns of shift-mode recovery slack (the partition's
+release run).
+
+Extra DRC
+---------
+
+The release runs check the kit's main rules only, as for a release above 10,000 cells. The configurations that
+``make extra-drc`` writes, which differ from the committed ones only in ``extra_rules = true`` and a patience of 8,
+ran the kit's extra rule groups as well (862 rules) on the release's final GDS files in the release build::
+
+    signoff run build/signoff/extra_rules/event_partition.toml --only drc -j 4    PASS drc, 368 s
+    signoff run build/signoff/extra_rules/stub_finder.toml --only drc -j 4        PASS drc, 1,490 s
+
+Both found no marker. The top's run takes the partition as a black box, checked in its own run, and the SRAMs as
+the kit's; density was not checked in either, as in the release runs. The whole ``make extra-drc`` took 31 min 1 s.
 
 What failed or was not run
 --------------------------
 
-* The clean release run, ``make handoff``, ``check-liberty-ports`` and ``make extra-drc`` on the candidate's layouts
-  were not run.
-* Five ``make test-checks`` targets fail on the candidate's layouts because their cases name the old layout (above).
-* The lever table above comes from the first integration layout (25c41ea); the candidate's units were not tabled
-  again.
-* The scatter figures below are those of the first integration layout; on the candidate the bands are 1.624 to
-  2.123 mW (partition) and 5.451 to 6.130 mW (top), with the top's own tree at the upper edge.
-* Three of the top's 16 more excepted end points were not traced.
+* The first start of ``make extra-drc`` stopped on the stamp file of a make running beside it, as described above;
+  its second start ran to the end.
+* The partition's clock insertion still varies with the placement (0.60 ns over the scatter stage's placements),
+  and the released top's tree is the costliest of its scatter stage. Both are listed in the README.
+* The lever of sizing recovery was measured on a trial build only.

@@ -95,3 +95,6 @@ int3_c3,both,signoff,1.570,0.089,,,,1188700,,dd28179,first integration with the 
 int4_c3,both,signoff,2.746,0.092,,,,1194891,,25c41ea,SIGNOFF PASS both levels; clk_link 212 ps late at 320 um leaves before the 600 um fix; check-spares then found a partition register 309.2 um from its cluster
 candidate_c3,both,signoff,1.422,0.068,,,,1194891,272926,f28193d,release 3.0 candidate: make signoff --record SIGNOFF PASS both levels with 13 own checks; power 7.70/56.04 mW sustained and 1.88/15.10 mW idle; arrivals within 28 ps
 power_pairs_c3,both,power,,,,,,,,f28193d,make power-windows and tree-scatter on the candidate: check-power-targets 8 of 8 met at the band edge
+release_3_0,both,signoff,1.422,0.068,,,,1194891,272926,4c44990,release 3.0: clean clone make signoff --release SIGNOFF PASS both levels with 13 own checks in 31 min 18 s; GDS c2c16acdf37f and 767232ab2fe2; test-checks handoff check-liberty-ports passed
+release_3_0_power,both,power,,,,,,,,4c44990,make power-windows and tree-scatter on the release layouts: check-power-targets 8 of 8 met at the band edge (7.70/56.04 mW sustained; 1.88/15.10 mW idle)
+baseline_c_rebuilt,both,power,,,,,,,,1cc4712,clean clone of the baseline: make signoff (SIGNOFF PASS both levels; own checks stopped unneeded) and make power-windows gave the recorded eight totals and GDS 158574b2b84d and a7d8d4a8d73c for the before-and-after table
