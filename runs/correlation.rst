@@ -236,6 +236,25 @@ the whole ``clk_link`` path with the reference register and read the same either
 figure is 0.0898 ns of hold on ``stub*_data`` at the fast corner, and the shift mode's are the same at hold and
 larger at setup (40 ns period).
 
+On release 3.0's layout and release run at 4c44990 the check passed in the run's own checks with all 640 paths
+(within 5 ps of sign-off) and all 600 output readings, and ``runs/correlation_stub_finder.txt`` holds that run's
+table. The capture side now reads at most 157 ps below the data side (330 ps on the baseline):
+
+============================ ====== ====== ============ ============ ================
+Outputs                      Corner Check  Data side    Capture side Capture - data
+============================ ====== ====== ============ ============ ================
+``scan_out[7:0]``            slow   setup  4.4396       4.3131       -157 to -126
+``scan_out[8]``              slow   setup  8.9066       8.8551       -52
+``stub*_data``               slow   setup  5.5166       5.4451       -71
+``stub*_valid``              slow   setup  5.6305       5.5596       -71
+``scan_out[7:0]``            fast   hold   0.2548       0.1894       -66 to -54
+``scan_out[8]``              fast   hold   0.3329       0.3029       -30
+``stub*_data``               fast   hold   0.1346       0.1047       -30
+``stub*_valid``              fast   hold   0.2079       0.1780       -30 to -6
+============================ ====== ====== ============ ============ ================
+
+The tightest capture-side figure is 0.1047 ns of hold on ``stub*_data`` at the fast corner.
+
 ``make test-correlation-outputs`` plants ``tests/cases/correlation_output_capture_side.tcl`` in both sessions: the
 setup budget of ``scan_out[0]`` 4.6 ns tighter. Flat timing is held to the hierarchical session, which carries the
 same budget, so the reading is the only thing that can fail. At the slow corner in the function mode the output then
