@@ -98,3 +98,6 @@ power_pairs_c3,both,power,,,,,,,,f28193d,make power-windows and tree-scatter on 
 release_3_0,both,signoff,1.422,0.068,,,,1194891,272926,4c44990,release 3.0: clean clone make signoff --release SIGNOFF PASS both levels with 13 own checks in 31 min 18 s; GDS c2c16acdf37f and 767232ab2fe2; test-checks handoff check-liberty-ports passed
 release_3_0_power,both,power,,,,,,,,4c44990,make power-windows and tree-scatter on the release layouts: check-power-targets 8 of 8 met at the band edge (7.70/56.04 mW sustained; 1.88/15.10 mW idle)
 baseline_c_rebuilt,both,power,,,,,,,,1cc4712,clean clone of the baseline: make signoff (SIGNOFF PASS both levels; own checks stopped unneeded) and make power-windows gave the recorded eight totals and GDS 158574b2b84d and a7d8d4a8d73c for the before-and-after table
+working_build_c3,both,signoff,1.422,0.068,,,,1194891,272926,0327e0f,working-checkout make signoff before the release: SIGNOFF PASS both levels and 13 own checks; GDS bytes equal to the release run's; test-check cases then set on this layout
+antenna_case_trials_c3,stub_finder,antenna,,,,,,,,0327e0f,strict antenna on the top with one partition's output diodes removed: u_partition0 passes (164.7 at its outputs) and u_partition1 fails at 227.4 and u_partition3 at 424.0 (chosen for tests/cases/antenna_partition_outputs.txt)
+ci_c3,all,ci,,,,,,,,1155c17,.ci/run from a clean clone with an empty HOME passed in 543 s (c6c9a5f in 645 s)
