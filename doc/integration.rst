@@ -393,7 +393,8 @@ Resets
 ------
 
 Each reset is active low, asserts asynchronously and is released through a two-stage synchronizer in its own
-domain. Each domain's synchronized reset is synchronized again into the other domain, so either pin empties both
+domain. Each domain's synchronized reset is synchronized again into the other domain, and the core reset enters
+the link domain through a flip-flop that ``rst_core_n`` clears at once, so either pin, at any width, empties both
 sides of the FIFOs and the reply queue (``rtl/stub_finder.sv``). The chip may release a reset at any time
 relative to the clocks. In shift mode ``test_mode`` takes the pins straight to the registers, and the tester holds
 them steady while it shifts.
@@ -403,10 +404,12 @@ Event                          Behaviour
 ============================== ==================================================================================
 ``rst_core_n`` falls           The receiver ignores ``cluster_in``, registers and counters return to their reset
                                values and every crossing in flight is lost. Both FIFOs and the reply queue are
-                               emptied. ``stub0_valid`` and ``stub1_valid`` fall at the second or third link edge.
+                               emptied, whatever the pulse's width. ``stub0_valid`` and ``stub1_valid`` fall at the
+                               second or third link edge.
 ``rst_core_n`` rises           The core logic is released two core edges later, and each partition two edges after
                                that through its own two stages (``rtl/event_partition.sv``). The receiver looks for
-                               the first start at once, and configuration packets are executed from slot 0 on.
+                               the first start at once, and configuration packets are executed from slot 0 on. The
+                               link side is released at the third or fourth link edge after the core logic.
 Partitions ready               Each partition clears its vote memories and raises ``ready`` 260 core edges after
                                the core logic is released.
 First admitted cluster slot    The first slot whose number is a multiple of 4, once all four partitions are ready

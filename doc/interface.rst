@@ -296,9 +296,11 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While ``rst_core_n`` is low, the receiver ignores ``cluster_in``, the registers and counters return to their reset
-values, and every crossing in flight is lost. Both stub FIFOs and the reply queue are emptied. In the link domain
-the core reset acts only through a two-stage synchronizer on ``clk_link`` edges, so ``stub0_valid`` and
-``stub1_valid`` fall at the second or third link edge after ``rst_core_n`` falls, and never between two edges. Stub valid stays low while either domain is held.
+values, and every crossing in flight is lost. A core reset of any width empties both sides of both stub FIFOs and
+of the reply queue. The link domain catches it at once in a flip-flop that ``rst_core_n`` clears, and acts on it
+through a two-stage synchronizer on ``clk_link`` edges, so ``stub0_valid`` and ``stub1_valid`` fall at the second or
+third link edge after ``rst_core_n`` falls, and never between two edges. Stub valid stays low while either domain
+is held. The link side is released at the third or fourth link edge after the core logic.
 
 After ``rst_core_n`` rises, the synchronizer releases the core logic two core edges later. The receiver then looks
 for the first start, exactly as after power-up. A word sampled in the first cycle after the release can be that

@@ -263,11 +263,17 @@ Clock        slow (ns)      typ (ns)       fast (ns)      Skew at port registers
 Setup slack is 3.03 ns and hold slack 0.096 ns there, and the clock slew at typical is 55 ps. The moves are
 against the published figures, and ``make check-clock-arrival`` holds each within 50 ps.
 
-Each reset is synchronized in its own domain and also into the other one. The core logic is released two core edges
-after ``rst_core_n`` rises, and the link side two link edges after both resets are high. The FIFO and reply queue
-write sides are released two core edges after the link side. The write-pointer synchronizers into the link domain
-have three stages, one more than the reset synchronizer there, so the link side is held before a pointer cleared by
-a core reset can reach it. Each partition passes the reset from the top through two local stages of its own,
+Each reset is synchronized in its own domain and also into the other one. The link reset reaches the core side
+through two core stages, and it is low there for at least a link period, which is longer than a core period. The
+core reset reaches the link side through a flip-flop on ``clk_link`` (``u_core_reset_catch``) that ``rst_core_n``
+clears at once and that reloads the core domain's synchronized reset, ahead of two link stages. That flip-flop
+stays low until the first link edge after the core logic's release, so even a pulse whose synchronized copy falls
+between two link edges holds the link side. The core logic is released two core edges after ``rst_core_n`` rises.
+The link side is released two link edges after ``rst_link_n`` rises, and at the third or fourth link edge after the
+core logic. The FIFO and reply queue write sides are released two core edges after the link domain's own reset
+synchronizer. The write-pointer synchronizers into the link domain have three stages, as many as the core
+reset's path there, whose first flip-flop is cleared at once, so the link side is held no later than the edge at
+which a pointer cleared by a core reset can reach it. Each partition passes the reset from the top through two local stages of its own,
 because the buffer tree to its 1,900 flip-flops took 3.3 ns at placement and, behind the 3.0 ns input budget,
 missed the recovery check by 2.7 ns. The local stages give that tree a whole cycle and delay the partition's
 release by two cycles. ``test_mode`` bypasses every reset synchronizer.

@@ -95,8 +95,9 @@ module stub_fifo (
   logic [31:0]             buffer [2];
   logic [POINTER_BITS-1:0] read_pointer_next;
 
-  // One more stage than the core reset synchronizer of this domain, so the read side is held before a write
-  // pointer cleared by a core reset can arrive.
+  // A core reset clears the write pointer at once, and reaches the read side through a flop that it clears at once
+  // followed by two synchronizer stages. With three stages here, the read side is held no later than the link
+  // edge at which the cleared pointer can arrive.
   sync_cell #(
     .STAGES(3),
     .WIDTH (POINTER_BITS)

@@ -31,6 +31,7 @@ module stub_finder (
   // Resets
   logic core_rst_n;
   logic core_synced_n;
+  logic core_caught_n;
   logic link_synced_n;
   logic core_queue_rst_n;
   logic link_queue_rst_n;
@@ -60,9 +61,9 @@ module stub_finder (
     .rst_out_n(unused_link_rst_n)
   );
 
-  // Both sides of the FIFOs and the reply queue stay held until both domains are out of reset. Each side samples
-  // the other domain's synchronized reset, which is low for at least two of that domain's cycles, so even a
-  // short pulse on either pin reaches both sides.
+  // Both sides of the FIFOs and the reply queue stay held until both domains are out of reset, and either pin, at
+  // any width and phase, empties both sides. The core side samples the link domain's synchronized reset, which is
+  // low for at least one link period and so over at least one whole core period.
   reset_sync #(
     .STAGES(2)
   ) u_core_queue_reset (
@@ -74,12 +75,25 @@ module stub_finder (
     .rst_out_n(core_queue_rst_n)
   );
 
+  // The link side is reached through a flop on clk_link that rst_core_n clears at once and that reloads
+  // core_synced_n, so it stays low from the fall of rst_core_n until the first link edge after the core side's
+  // release, however short the pulse. u_link_queue_reset samples it on link edges: the read sides and the ports are
+  // held from the second or third link edge after rst_core_n falls, and released on link edges only.
+  sync_cell #(
+    .STAGES(1)
+  ) u_core_reset_catch (
+    .clk  (clk_link),
+    .rst_n(rst_core_n),
+    .d    (core_synced_n),
+    .q    (core_caught_n)
+  );
+
   reset_sync #(
     .STAGES(2)
   ) u_link_queue_reset (
     .clk      (clk_link),
     .rst_n    (rst_link_n),
-    .release_n(core_synced_n),
+    .release_n(core_caught_n),
     .test_mode(test_mode),
     .synced_n (unused_link_queue_synced_n),
     .rst_out_n(link_queue_rst_n)

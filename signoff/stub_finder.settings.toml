@@ -44,14 +44,14 @@ reason = "Gray-coded FIFO and reply queue pointers, one bit changing per step, t
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_link_n"]
-to = ["u_core_reset.u_sync.stage", "u_core_queue_reset.u_sync.stage", "u_link_reset.u_sync.stage", "u_link_queue_reset.u_sync.stage"]
+to = ["u_core_reset.u_sync.stage", "u_core_queue_reset.u_sync.stage", "u_core_reset_catch.stage", "u_link_reset.u_sync.stage", "u_link_queue_reset.u_sync.stage"]
 reason = "outside reset pins, asserted at once and released through a synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.u_sync.stage[1]", "u_link_reset.u_sync.stage[1]"]
-reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset empties both sides of the FIFOs and the reply queue"
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset empties both sides of the FIFOs and the reply queue. The link reset is low there for over a link period, longer than a core period. The core reset enters the link domain through u_core_reset_catch, which rst_core_n clears at once, so a pulse of any width reaches the link side"
 
 [[crossing]]
 scheme = "qualified"
