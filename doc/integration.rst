@@ -410,11 +410,12 @@ Event                          Behaviour
                                that through its own two stages (``rtl/event_partition.sv``). The receiver looks for
                                the first start at once, and configuration packets are executed from slot 0 on. The
                                link side is released at the third or fourth link edge after the core logic.
-Partitions ready               Each partition clears its vote memories and raises ``ready`` 260 core edges after
-                               the core logic is released.
-First admitted cluster slot    The first slot whose number is a multiple of 4, once all four partitions are ready
-                               (``rtl/cluster_receiver.sv``). Good cluster slots before it count in ``count_lost``
-                               and produce no stubs.
+Partitions ready               Each partition clears its vote memories and then raises ``ready``. Counting the
+                               first rising edge of ``clk_core`` at which ``rst_core_n`` is high as edge 1, the
+                               partitions are ready for every slot whose first word is sampled at edge 261 or later.
+First admitted cluster slot    The first slot whose number is a multiple of 4 and whose first word is sampled at
+                               edge 261 or later (``rtl/cluster_receiver.sv``). Good cluster slots before it count
+                               in ``count_lost`` and produce no stubs.
 ``rst_link_n`` falls           Both ports hold valid low, and both FIFOs and the reply queue are emptied. The core
                                keeps running. Stubs that meet a held FIFO count in its drop counter, and replies
                                that meet the held queue count as overruns.

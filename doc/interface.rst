@@ -20,7 +20,8 @@ Port           Direction Description
 ============== ========= =====================================================================
 
 Both resets are synchronized in their own domain before release. Every input is sampled on the rising edge of its
-clock, and every output changes only after a rising edge of its clock.
+clock, and every output changes only after a rising edge of its clock, except that ``stub0_valid`` and
+``stub1_valid`` fall as soon as ``rst_link_n`` falls.
 
 Cluster bus
 -----------
@@ -46,7 +47,7 @@ A cluster field holds the half-strip position in bits 11:3 (strip in 11:4, half-
 strips in bits 2:0. Width 0 marks an empty field. A word with valid low carries no clusters, also inside a good
 slot. The packet type of a slot is taken from its first word. In a
 configuration packet, the first word carries the register address in bits 23:16 and the data in bits 15:0, and
-the rest of the slot is ignored. A good slot of the reserved type is an empty crossing and has no other effect.
+the rest of the slot, bits 59:24 of the first word included, is ignored, as is the data field of a read. A good slot of the reserved type is an empty crossing and has no other effect.
 
 Framing
 ~~~~~~~
@@ -91,10 +92,10 @@ truncated and have no counter.
 Admission after reset
 ~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset each partition clears its vote memories (256 cycles) and then reports ready, 260 core edges
-after the core logic is released. Until all four
-partitions are ready, and after that until the first slot whose number is a multiple of 4, cluster slots are not
-admitted: each good cluster slot in that time increments the lost crossing counter and produces no stubs.
+After a core reset each partition clears its vote memories (256 cycles) and then reports ready. Counting the first
+rising edge of ``clk_core`` at which ``rst_core_n`` is high as edge 1, the partitions are ready for every slot whose
+first word is sampled at edge 261 or later. Until then, and after that until the first slot whose number is a
+multiple of 4, cluster slots are not admitted: each good cluster slot in that time increments the lost crossing counter and produces no stubs.
 Configuration packets are executed from slot 0 on, also while the partitions clear. From the first admitted slot on
 every slot is admitted.
 
@@ -115,7 +116,9 @@ A bin at position p and bin b with count c is a stub when both of these hold:
   511 or bins 0 to 15 counts as 0. Against a neighbour at a lower position, or at the same position and a lower
   bin, c must be greater; against the others it must be greater or equal.
 
-Ties therefore go to the lower position and then to the lower bin, and a plateau of equal counts yields one stub.
+Ties therefore go to the lower position and then to the lower bin. A plateau can still give more than one stub where
+two of its bins are not neighbours: bottom clusters at p and p + 1 with top clusters at q and q + 2 give stubs at
+(p, b) and (p, b + 2), where b = q - p + 8.
 
 The stubs of a crossing are ordered by position, then by bin. The first six are sent. Every further stub is dropped
 and counted in the over-cap counter.
@@ -154,7 +157,8 @@ Ready may be held high, and then a port sends one word per link cycle.
 
 Crossings with an even tag leave on port 0, odd ones on port 1, each port in crossing order, and within a crossing
 in the stub order above. A stub that finds its port's FIFO full is dropped and counted in that FIFO's drop counter.
-The ports sustain 4 stubs per crossing each. The FIFOs (512 words each) absorb bursts up to six stubs per crossing,
+The ports sustain 4 stubs per crossing each. Replies share port 0 with the stubs of even crossings, one word per link
+cycle in all, so each reply takes the place of a stub. The FIFOs (512 words each) absorb bursts up to six stubs per crossing,
 and sustained traffic above four stubs per crossing fills them. A stalled port holds up to 515 stubs before the
 first drop: 512 in the FIFO, two in its read buffer and one in the port register.
 
@@ -179,7 +183,7 @@ crossing's first word is sampled at ``cluster_in``. Consecutive admitted crossin
 full load.
 
 A stub written into an empty FIFO becomes valid at its port no earlier than five link periods (62.4 ns, 7.5 core
-cycles) after the write, because the write pointer passes a three-stage synchronizer and the word passes a read
+cycles) and no later than seven after the write, because the write pointer passes a three-stage synchronizer and the word passes a read
 register and the port register. Seen from the ports, the time from a crossing's first word to its last stub at
 the port, less those 7.5 core cycles, is therefore an upper bound of the FIFO latency above.
 
@@ -215,6 +219,11 @@ Register             Address     Access   Reset     Contents
 ``revision``         0x4E        r        0x0300    bits 15:8 major, bits 7:0 minor revision
 ``clear_counters``   0x4F        w        0x0000    a write of any value clears 0x40 to 0x48
 ==================== =========== ======== ========= ==============================================
+
+Counting the edge that samples a slot's first word as edge 1, a packet is executed at edge 4. ``count_framing``
+steps two edges after each word with a misplaced or missing start, ``count_truncated``, ``count_voided``,
+``count_lost`` and ``count_overrun`` step at edge 5, ``count_over_cap`` at edge 34, and the drop and filter counters
+at edge 30 + j, the FIFO write of the crossing's stub j.
 
 Unused bits of a register read as 0, and writes to them are ignored. Any other address reads as 0 and ignores
 writes. The counters are 16 bits wide and saturate at 0xFFFF. Writing any value to a counter (access rc) clears it.
@@ -262,9 +271,10 @@ Read-back
 
 The reply to a read is the word {1, 7'b0, address, data}. Replies pass through an 8-entry reply queue into the link
 domain and leave on port 0 in the order of the reads. Together with port 0's output register, nine replies can wait
-before an overrun. When port 0 loads its next word, a waiting reply goes before
-the next stub of the FIFO. One read per slot is sustained. A read that finds the reply queue full, which happens
-only under link backpressure, is dropped and counted in ``count_overrun``.
+before an overrun (eight while the register holds a stub). When port 0 loads its next word, a waiting reply goes
+before every stub that is not yet in the port register. One read per slot is sustained. A read that finds the reply
+queue full, which happens only under link backpressure or while ``rst_link_n`` holds the queue, is dropped and
+counted in ``count_overrun``.
 
 Where requests meet
 -------------------
