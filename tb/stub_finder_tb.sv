@@ -2433,8 +2433,16 @@ module stub_finder_tb;
     foreach (slots[s])
       for (int w = 0; w < 3; w++)
         drive_queue.insert(skip + 3 * s + w, '{word: slots[s][w], reset_n: 1'b1, label: 16'(slot_label)});
-    repeat (skip + 1)
+
+    // Release 1 ps after the core edge that opens that cycle, not at its falling edge. The link side then takes the
+    // release at a link edge before the middle of the first word's cycle, so the reply queue's write side is open
+    // for the reply of a read in the first slot at any phase but a sliver of a few ps. Released at the falling
+    // edge, that reply was dropped at about half the phases, which the specification allows but the scoreboard
+    // does not expect.
+    repeat (skip)
       @(negedge clk_core);
+    @(posedge clk_core);
+    #0.001;
     rst_link_n = 1'b1;
     link_release_cycles[slot_label] = core_cycle;
   endtask
