@@ -212,8 +212,13 @@ module stub_finder_tb;
     drive_reset_n <= entry.reset_n;
   end
 
+  // Keep the stream's level off rst_core_n while a timed core reset drives it, or the next falling core edge would
+  // end the pulse
+  bit core_reset_timed;
+
   always @(negedge clk_core)
-    rst_core_n = drive_reset_n;
+    if (!core_reset_timed)
+      rst_core_n = drive_reset_n;
 
   // Model feed: the core logic runs from the second edge after the reset rises
   always @(posedge clk_core) begin
@@ -243,9 +248,11 @@ module stub_finder_tb;
     end
   end
 
+  // Restart the release count here as well, since a short pulse may fall between two core edges and none samples it
   always @(negedge rst_core_n) begin
     reset_seen = 1;
     core_released_edges = 0;
+    release_count = 0;
     if (model != null) begin
       $display("NOTE core reset asserted at core cycle %0d", core_cycle);
       model.core_reset();
@@ -634,6 +641,135 @@ module stub_finder_tb;
     repeat (delay_cycles)
       @(posedge clk_core);
     link_reset_pulse(held_link_cycles);
+  endtask
+
+  // Timed core resets
+  localparam real PULSE_AFTER_LINK_NS = 0.2;
+  localparam real PULSE_BEFORE_CORE_NS = 0.4;
+  localparam real PULSE_MINIMUM_WIDTH_NS = 0.5;
+  localparam real RELEASE_MARGIN_NS = 0.5;
+  localparam real SPAN_NS = 0.5;
+  localparam real QUIET_WINDOW_NS = 2500.0;
+
+  real timed_reset_fall;
+  real timed_reset_rise;
+
+  // rst_core_n falls just after a link edge and rises just before the next core edge, so the core side's
+  // synchronized reset is high again before the next link edge. That needs a core edge early in the link period,
+  // which some phases never give, so lock the phase first: every second link edge then has one a quarter core
+  // period behind it.
+  task automatic core_pulse_between_link_edges();
+    real link_edge;
+    real core_edge;
+    real fall;
+    real rise;
+    real release_edge;
+    longint fall_cycle;
+    int tries = 0;
+    bit fits;
+
+    // Link edge with room
+    lock_link_phase();
+    do begin
+      @(posedge clk_link);
+      link_edge = $realtime;
+      core_edge = last_core_rise + core_period_ns;
+      while (core_edge <= link_edge)
+        core_edge += core_period_ns;
+      fits = core_edge - link_edge >= PULSE_AFTER_LINK_NS + PULSE_MINIMUM_WIDTH_NS + PULSE_BEFORE_CORE_NS &&
+             core_edge + core_period_ns <= link_edge + LINK_PERIOD_NS - RELEASE_MARGIN_NS;
+      tries++;
+    end while (!fits && tries < 4);
+    expect_model(fits, "a link edge with room for a short core reset");
+
+    // Pulse
+    #(PULSE_AFTER_LINK_NS);
+    fall = $realtime;
+    fall_cycle = core_cycle;
+    core_reset_timed = 1;
+    rst_core_n = 1'b0;
+    #(core_edge - PULSE_BEFORE_CORE_NS - fall);
+    rst_core_n = 1'b1;
+    core_reset_timed = 0;
+    rise = $realtime;
+    timed_reset_fall = fall;
+    timed_reset_rise = rise;
+    expect_model(core_cycle == fall_cycle, "no core edge samples the short core reset low");
+
+    // Core side release
+    repeat (2)
+      @(posedge clk_core);
+    release_edge = $realtime;
+    expect_model(last_link_rise == link_edge, "core side released before the next link edge");
+    @(posedge clk_link);
+    $display("NOTE short core reset: link edge at %.3f ns, rst_core_n low from %.3f to %.3f ns (%.3f ns wide)",
+             link_edge, fall, rise, rise - fall);
+    $display("NOTE short core reset: core edges at %.3f and %.3f ns, the next link edge at %.3f ns", core_edge,
+             release_edge, $realtime);
+  endtask
+
+  // Pulse over one link edge
+  task automatic core_pulse_over_link_edge();
+    real fall;
+    real link_edge;
+    real rise;
+    longint fall_link_cycle;
+    longint fall_core_cycle;
+
+    lock_link_phase();
+    #(LINK_PERIOD_NS - SPAN_NS);
+    fall = $realtime;
+    fall_link_cycle = link_cycle;
+    fall_core_cycle = core_cycle;
+    core_reset_timed = 1;
+    rst_core_n = 1'b0;
+    @(posedge clk_link);
+    link_edge = $realtime;
+    #(SPAN_NS);
+    rst_core_n = 1'b1;
+    core_reset_timed = 0;
+    rise = $realtime;
+    timed_reset_fall = fall;
+    timed_reset_rise = rise;
+    expect_model(link_cycle == fall_link_cycle + 1, "one link edge inside the short core reset");
+    $display("NOTE core reset over one link edge: rst_core_n low from %.3f to %.3f ns (%.3f ns wide)", fall, rise,
+             rise - fall);
+    $display("NOTE core reset over one link edge: link edge at %.3f ns, %0d core edges inside", link_edge,
+             core_cycle - fall_core_cycle);
+  endtask
+
+  // Quiet ports after a timed reset
+  task automatic expect_quiet_ports(string name);
+    real start = $realtime;
+    int transfers [2] = '{0, 0};
+    int rises [2] = '{0, 0};
+    logic was_valid [2] = '{1'b0, 1'b0};
+
+    // Port samples
+    while (timed_reset_rise < start || $realtime < timed_reset_rise + QUIET_WINDOW_NS) begin
+      @(posedge clk_link);
+      for (int p = 0; p < 2; p++) begin
+        logic valid = p == 0 ? stub0_valid : stub1_valid;
+        logic ready = p == 0 ? stub0_ready : stub1_ready;
+        logic [31:0] data = p == 0 ? stub0_data : stub1_data;
+        if (valid === 1'b1 && transfers[p] == 0 && rises[p] == 0)
+          bench_error($sformatf("port %0d raised valid with %08h at %.3f ns, %.3f ns after the %s fell", p, data,
+                                $realtime, $realtime - timed_reset_fall, name));
+        if (valid === 1'b1 && was_valid[p] !== 1'b1)
+          rises[p]++;
+        if (valid === 1'b1 && ready === 1'b1)
+          transfers[p]++;
+        was_valid[p] = valid;
+      end
+    end
+
+    // Verdict
+    $display("NOTE %s: ports 0 and 1 sent %0d and %0d words and raised valid %0d and %0d times from %.3f to %.3f ns",
+             name, transfers[0], transfers[1], rises[0], rises[1], start, $realtime);
+    for (int p = 0; p < 2; p++)
+      if (transfers[p] != 0 || rises[p] != 0)
+        bench_error($sformatf("port %0d sent %0d words and raised valid %0d times within %.0f ns after the %s", p,
+                              transfers[p], rises[p], QUIET_WINDOW_NS, name));
   endtask
 
   // Idle until every expected word has left or nothing has moved for a while
@@ -1864,6 +2000,8 @@ module stub_finder_tb;
     settle(2000);
   endtask
 
+  localparam bit [7:0] ADDRESS_UNMAPPED = 8'h88;
+
   // Core reset alone in mid-traffic
   task automatic test_core_reset();
     initial_reset();
@@ -1936,6 +2074,59 @@ module stub_finder_tb;
     test_mode = 1'b0;
     for (int n = 0; n < 8; n++)
       push_slot(isolated_crossing(3, 0));
+
+    // Short core resets, after a long one that empties both sides of every queue so each case counts from there
+    settle(1500);
+    core_reset_pulse(8);
+    wait_admission();
+    short_reset_case("short core reset after reads", 1'b1, 1'b0);
+    short_reset_case("short core reset after stubs alone", 1'b0, 1'b0);
+    short_reset_case("core reset over one link edge", 1'b1, 1'b1);
+
+    // Traffic after the short resets
+    for (int n = 0; n < 40; n++) begin
+      push_slot(isolated_crossing(3, 0));
+      if (n % 8 == 3)
+        read_register(ADDRESS_UNMAPPED);
+      if (n % 8 == 6)
+        read_register(ADDRESS_REGION_LIMIT + 8'(n / 8));
+    end
+    settle(1500);
+  endtask
+
+  // Short core reset case
+  task automatic short_reset_case(string name, bit with_reads, bit over_link_edge);
+    int earlier [3];
+    int carried [3];
+
+    // Words through every queue
+    for (int q = 0; q < 3; q++)
+      earlier[q] = board.observed_count(q);
+    for (int n = 0; n < 12; n++) begin
+      push_slot(isolated_crossing(3, 0));
+      if (with_reads && n % 4 == 1)
+        read_register(ADDRESS_UNMAPPED);
+    end
+    settle(1500);
+    for (int q = 0; q < 3; q++)
+      carried[q] = board.observed_count(q) - earlier[q];
+    $display("NOTE %s: %0d and %0d stubs and %0d replies taken since the last reset", name, carried[QUEUE_STUBS0],
+             carried[QUEUE_STUBS1], carried[QUEUE_REPLIES]);
+    expect_model(board.pending_count() == 0, {name, ": every word gone"});
+    expect_model(carried[QUEUE_STUBS0] > 0 && carried[QUEUE_STUBS1] > 0, {name, ": stubs through both FIFOs"});
+    expect_model(!with_reads || carried[QUEUE_REPLIES] > 0, {name, ": replies through the reply queue"});
+
+    // Timed reset, nothing behind it
+    timed_reset_fall = -1.0;
+    timed_reset_rise = -1.0;
+    fork
+      expect_quiet_ports(name);
+      if (over_link_edge)
+        core_pulse_over_link_edge();
+      else
+        core_pulse_between_link_edges();
+    join
+    wait_admission();
   endtask
 
   // Bottom clusters in bus order from the first field
