@@ -752,9 +752,14 @@ module stub_finder_tb;
         logic valid = p == 0 ? stub0_valid : stub1_valid;
         logic ready = p == 0 ? stub0_ready : stub1_ready;
         logic [31:0] data = p == 0 ? stub0_data : stub1_data;
-        if (valid === 1'b1 && transfers[p] == 0 && rises[p] == 0)
-          bench_error($sformatf("port %0d raised valid with %08h at %.3f ns, %.3f ns after the %s fell", p, data,
-                                $realtime, $realtime - timed_reset_fall, name));
+        if (valid === 1'b1 && transfers[p] == 0 && rises[p] == 0) begin
+          if (timed_reset_fall < start)
+            bench_error($sformatf("port %0d raised valid with %08h at %.3f ns, before the %s", p, data, $realtime,
+                                  name));
+          else
+            bench_error($sformatf("port %0d raised valid with %08h at %.3f ns, %.3f ns after the %s fell", p, data,
+                                  $realtime, $realtime - timed_reset_fall, name));
+        end
         if (valid === 1'b1 && was_valid[p] !== 1'b1)
           rises[p]++;
         if (valid === 1'b1 && ready === 1'b1)
@@ -2075,29 +2080,22 @@ module stub_finder_tb;
     for (int n = 0; n < 8; n++)
       push_slot(isolated_crossing(3, 0));
 
-    // Short core resets, after a long one that empties both sides of every queue so each case counts from there
+    // Short core resets
     settle(1500);
-    core_reset_pulse(8);
-    wait_admission();
     short_reset_case("short core reset after reads", 1'b1, 1'b0);
     short_reset_case("short core reset after stubs alone", 1'b0, 1'b0);
     short_reset_case("core reset over one link edge", 1'b1, 1'b1);
-
-    // Traffic after the short resets
-    for (int n = 0; n < 40; n++) begin
-      push_slot(isolated_crossing(3, 0));
-      if (n % 8 == 3)
-        read_register(ADDRESS_UNMAPPED);
-      if (n % 8 == 6)
-        read_register(ADDRESS_REGION_LIMIT + 8'(n / 8));
-    end
-    settle(1500);
   endtask
 
   // Short core reset case
   task automatic short_reset_case(string name, bit with_reads, bit over_link_edge);
     int earlier [3];
     int carried [3];
+
+    // Start from a long core reset, which empties both sides of every queue, so that the case counts its words from
+    // there and is clear of whatever an earlier case left behind
+    core_reset_pulse(8);
+    wait_admission();
 
     // Words through every queue
     for (int q = 0; q < 3; q++)
@@ -2126,7 +2124,17 @@ module stub_finder_tb;
       else
         core_pulse_between_link_edges();
     join
+
+    // Traffic after the reset
     wait_admission();
+    for (int n = 0; n < 16; n++) begin
+      push_slot(isolated_crossing(3, 0));
+      if (n % 8 == 3)
+        read_register(ADDRESS_UNMAPPED);
+      if (n % 8 == 6)
+        read_register(ADDRESS_REGION_LIMIT + 8'(n / 8));
+    end
+    settle(1500);
   endtask
 
   // Bottom clusters in bus order from the first field
