@@ -17,11 +17,14 @@ The bench has three parts.
   ``rst_core_n``, so a reset can be placed on an exact word of the stream. The core clock runs at the period that
   sign-off passes in (``+period_ns``), the link clock at 12.475 ns with a phase drawn from the seed, and each
   port's ready is drawn every link cycle at a set percentage. A case can lock the link clock to the core clock by
-  stretching one low phase, after which link rising edges fall a quarter core period from a core rising edge.
+  stretching one low phase, after which link rising edges fall a quarter core period from a core rising edge. A
+  case can also drive ``rst_core_n`` itself, for a pulse timed in ns against the clock edges, while the stream's
+  level is kept off the pin.
 * The model (``tb/stub_model.sv``) samples ``cluster_in`` from the second core edge after each release, as the core
-  logic does. It locks on the first valid start, judges every slot and records what the slot must produce: the
-  stubs in port order with their tag, the reply of a read, its counter events and the configuration in crossing
-  order.
+  logic does. The bench restarts its count of those edges at every fall of ``rst_core_n``, so a pulse that no core
+  edge samples low counts as a reset too. The model locks on the first valid start, judges every slot and records
+  what the slot must produce: the stubs in port order with their tag, the reply of a read, its counter events and
+  the configuration in crossing order.
 * The scoreboard (``tb/stub_scoreboard.sv``) keeps the expected words in three queues (port 0 stubs, port 1 stubs
   and replies), matches every word taken at a port, and at the end of a run holds every counter read against the
   events that must and may have counted by then.
@@ -83,8 +86,9 @@ The four-state simulator takes 0.5 to 1.9 s for each of them.
    * - ``+test=core_reset``
      - Core reset in traffic with a read just before it, a write and read-back in the first slot after release,
        lost crossings through the memory clear, a reset while port 0 holds a word, a short reset in a block read,
-       two resets that land while four partitions hold votes of a crossing not yet drained, and test mode with both
-       resets high.
+       two resets that land while four partitions hold votes of a crossing not yet drained, test mode with both
+       resets high, and three short core resets timed in ns with no input behind them (see short core resets
+       below).
      - 3,328
      - 0.18
    * - ``+test=link_reset``
@@ -152,6 +156,8 @@ Check            Fails when
 Known values     valid, or data with valid high, is unknown at a link edge
 Link reset       valid is high while ``rst_link_n`` is low, or in the first three link edges after it rises
 Core reset       valid is high four or more link edges into a core reset
+Quiet ports      a port raises valid or sends a word within 2,500 ns after a short core reset with no input behind
+                 it (``test=core_reset``)
 Handshake        a word is dropped or changed before it was taken
 Link edges only  valid or data changes between link edges (review R8)
 Port of a tag    a stub leaves on the port of the other tag parity, or a reply leaves on port 1
@@ -847,8 +853,54 @@ Weak points
   of the two clocks there, the read can find the reply queue still held, which the specification allows. With two
   cases added at the end of ``core_reset``, which shifted the phase there, the read was dropped and the scoreboard
   paired the next reply of the same address with it (256 read where 270 to 292 was due, and a later reply missing).
-  Those cases now sit at the end of ``clear_edges`` instead, and the fragility remains. Locking the link phase
-  before that reset would make the outcome fixed.
+  Those cases moved to the end of ``clear_edges``. With the link reset released at a falling core edge, 8 of 16
+  seeds of ``+test=core_reset,filter_resets,clear_edges`` failed that way. Both link resets of ``filter_resets``
+  are now released 1 ps after the core edge that opens the cycle before the first slot, and the link side then
+  takes the release before the middle of the first word's cycle, in time for the reply, at any phase but a sliver
+  of a few ps. With that change alone seeds 1 to 24 of the run pass, and with the short core resets of
+  ``core_reset`` added, ``filter_resets`` passes at seeds 1 to 12 on either RTL below.
 * The twelve runs take 30 to 36 s of the 40 s allowed, most of it in ``test=framing,filter_saturation``.
 * At ``TOP_SLOTS`` = 6 the nine-stub crossing of ``filter_settings`` cannot be built, so the filter's order
   against the cap is shown at 9 only.
+
+Short core resets
+-----------------
+
+``test=core_reset`` ends with three core resets that the bench times in ns against the clock edges rather than
+placing them on the word stream. Each case starts from a long core reset, which empties both sides of every queue.
+Twelve crossings then go through both stub FIFOs, in two cases with three reads of the unused address 0x88 through
+the reply queue, and every word leaves, so the queues stand away from their first entries when the short reset
+comes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Case
+     - Pulse on ``rst_core_n``
+     - Before it
+   * - After reads
+     - With the link phase locked, low from 0.2 ns after a link edge to 0.4 ns before the next core edge
+       (1.48 ns). No core edge samples it, and the core side's synchronized reset rises at the second core edge
+       after it, 2.1 ns before the next link edge.
+     - crossings and reads
+   * - After stubs alone
+     - The same.
+     - crossings only
+   * - Over one link edge
+     - With the link phase locked, low from 0.5 ns before a link edge to 0.5 ns after it (1 ns), with no core
+       edge inside.
+     - crossings and reads
+
+No input follows a pulse (idle words, both ports ready). From just before the pulse to 2,500 ns after it the bench
+counts the transfers and the rises of valid on both ports, and any one is an error. After admission 16 crossings
+and four reads go through the scoreboard, so only words sent after the reset may leave after it. Each pulse prints
+its link and core edge times, and the bench checks that it met its case: a link edge with room for it, no core
+edge inside and the release before the next link edge, or one link edge inside.
+
+On the RTL in which the link side learns of a core reset only by sampling the core side's synchronized reset at
+link edges, the two pulses between link edges fail, each on its own. Port 0 raises valid 62 ns after the first one
+with a stale reply (802a0502), and 87 ns after the second one with an old stub (00f55ff9), and each port sends
+about 195 stale words in the window. The pulse over one link edge passes there. With a flop on ``clk_link`` that
+``rst_core_n`` clears at once in front of the link side's reset synchronizer, all three pass, at seeds 1 to 12 in
+the four-state simulator and in the sign-off bench check.
