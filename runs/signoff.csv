@@ -49,19 +49,19 @@ stub_finder,bench_power_quarter_to_ns,14147.6
 stub_finder,bench_power_sustained_from_ns,36002
 stub_finder,bench_power_sustained_middle_ns,42189.1
 stub_finder,bench_power_sustained_to_ns,48376.3
-stub_finder,cell_area_um2,286118
+stub_finder,cell_area_um2,282916
 stub_finder,core_area_um2,2.11679e+06
 stub_finder,die_area_um2,7.0677e+06
-stub_finder,excepted_endpoints,5058
+stub_finder,excepted_endpoints,5062
 stub_finder,exceptions,10
-stub_finder,hold_slack_ns,0.067538
+stub_finder,hold_slack_ns,0.098329
 stub_finder,max_delays_ns,8.3167
 stub_finder,period_ns,8.3167
-stub_finder,power_mw,56.0425
-stub_finder,setup_slack_ns,3.02708
-stub_finder,synth_cells,7866
-stub_finder,timed_endpoints,16465
-stub_finder,wire_length_um,1.45925e+06
+stub_finder,power_mw,55.4939
+stub_finder,setup_slack_ns,2.89076
+stub_finder,synth_cells,7847
+stub_finder,timed_endpoints,16461
+stub_finder,wire_length_um,1.46193e+06
 stub_finder_eco2,bench_crossing_cycles,3
 stub_finder_eco2,bench_drops,1179
 stub_finder_eco2,bench_fifo_drops_setting0,769

@@ -133,17 +133,19 @@ set leaf_buffer_distance 600.0
 set trunk_root_clearance 5.0
 set partition_pin_clearance 15.0
 set clock_group_size {clk_core 150 clk_link 400}
-set trunk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set trunk_delay_counts {8 2 2 3}
+# buf_8 (104 ps at the slow corner) is the finest step; buf_2 takes 115 ps
+set trunk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
+set trunk_delay_counts {8 2 2 3 2}
 set trunk_rounds 3
 set trunk_steps 3
 
 # Mean clock arrival at the registers that the integration notes publish,
 # on the placement estimate's scale. Sign-off's extraction read the link tree
-# 94 ps (slow) and 88 ps (fast) earlier than the estimate, so its aim carries
-# that much more. The core tree read 13 and 36 ps earlier, inside its margin.
+# 94 ps (slow) and 88 ps (fast) earlier than the estimate, and the core tree
+# about 10 and 36 ps earlier, so each aim carries that much more. Aimed at
+# the published figures, the core tree came out 44 ps early at the slow corner.
 set clock_arrival_aim {
-  clk_core {slow 3.937 typ 2.443 fast 1.642}
+  clk_core {slow 3.947 typ 2.443 fast 1.678}
   clk_link {slow 1.285 typ 0.829 fast 0.594}
 }
 
