@@ -290,15 +290,17 @@ with no bound on a buffer's wire, the layout tool's crosstalk check found reset 
 flip, and with these it finds none. The
 trees' cells and nets are marked dont_touch, so the later repairs and sizing recovery leave them as they are. Only
 the four nets from a pin driver to its partition stay free, because the route stage puts an antenna diode on each.
+On release 3.0.1's layout the trees are these (the place stage's log, buffers counted in its DEF):
 
 ================================= ======== ======= ==========================================
 Tree                              Loads    Buffers Loads in detail
 ================================= ======== ======= ==========================================
-``rst_core_n`` pin                6        2       four synchronizer stages, two bypass muxes
-core reset (``u_core_reset``)     1,900    342     four partition pins, 1,896 top loads
+``rst_core_n`` pin                7        2       four synchronizer stages, the catch flip-flop, two
+                                                   bypass muxes
+core reset (``u_core_reset``)     1,901    337     four partition pins, 1,897 top loads
 core queue reset                  96       19      FIFO write sides
-``rst_link_n`` pin                5        3       four synchronizer stages, one bypass mux
-link queue reset                  344      78      link registers
+``rst_link_n`` pin                5        2       four synchronizer stages, one bypass mux
+link queue reset                  346      84      link registers
 ================================= ======== ======= ==========================================
 
 The reset reaches the partition pins in test mode as follows on release 3.0's layout, the later of the rising and

@@ -849,16 +849,18 @@ Weak points
 * The FIFO write edges come from the plan's schedule and the over-cap edge from the RTL's own ports. A later
   revision that adds a register stage within the 40-cycle limit fails the edge cases although the specification
   allows it, and the constants must then move with the schedule.
-* ``filter_resets`` reads ``count_filtered`` in the first slot after a short link reset. Depending on the phase
-  of the two clocks there, the read can find the reply queue still held, which the specification allows. With two
-  cases added at the end of ``core_reset``, which shifted the phase there, the read was dropped and the scoreboard
-  paired the next reply of the same address with it (256 read where 270 to 292 was due, and a later reply missing).
-  Those cases moved to the end of ``clear_edges``. With the link reset released at a falling core edge, 8 of 16
-  seeds of ``+test=core_reset,filter_resets,clear_edges`` failed that way. Both link resets of ``filter_resets``
-  are now released 1 ps after the core edge that opens the cycle before the first slot, and the link side then
-  takes the release before the middle of the first word's cycle, in time for the reply, at any phase but a sliver
-  of a few ps. With that change alone seeds 1 to 24 of the run pass, and with the short core resets of
-  ``core_reset`` added, ``filter_resets`` passes at seeds 1 to 12 on either RTL below.
+* ``filter_resets`` reads ``count_filtered`` in the first slot after a short link reset. The read finds the reply
+  queue open only if the link side takes the release before the middle of the first word's cycle, so both link
+  resets are released 1 ps after the core edge that opens the cycle before the first slot. A sliver of a few ps of
+  link phase still finds the queue held, which the specification allows but the scoreboard does not expect: the
+  read is dropped and the next reply of the same address is paired with it (``runs/core_reset_mend.rst``).
+* After a core reset much shorter than a core period, the reply queue's write side is released before its read
+  side is cleared, and for one core cycle it compares its cleared write pointer with the old read pointer (full at
+  an old pointer of 8). A read in the first slot after the release writes its reply two core edges after that
+  cycle at the nominal periods: a probe over old pointers 8 to 11 and 12 pulse timings at both locked link phases
+  saw every reply and no overrun, with 10.4 ns to spare at the worst phase. A synchronizer that resolves a core
+  period late takes 8.3 ns of that, and the read side's reset tree some more. The probe is not part of the bench,
+  and at a core period of 5.5 ns it saw the refusal (``runs/core_reset_mend.rst``).
 * The twelve runs take 30 to 36 s of the 40 s allowed, most of it in ``test=framing,filter_saturation``.
 * At ``TOP_SLOTS`` = 6 the nine-stub crossing of ``filter_settings`` cannot be built, so the filter's order
   against the cap is shown at 9 only.
@@ -898,9 +900,5 @@ and four reads go through the scoreboard, so only words sent after the reset may
 its link and core edge times, and the bench checks that it met its case: a link edge with room for it, no core
 edge inside and the release before the next link edge, or one link edge inside.
 
-On the RTL in which the link side learns of a core reset only by sampling the core side's synchronized reset at
-link edges, the two pulses between link edges fail, each on its own. Port 0 raises valid 62 ns after the first one
-with a stale reply (802a0502), and 87 ns after the second one with an old stub (00f55ff9), and each port sends
-about 195 stale words in the window. The pulse over one link edge passes there. With a flop on ``clk_link`` that
-``rst_core_n`` clears at once in front of the link side's reset synchronizer, all three pass, at seeds 1 to 12 in
-the four-state simulator and in the sign-off bench check.
+The two pulses between link edges fail on a design whose link side learns of a core reset only by sampling the
+core side's synchronized reset at link edges (``runs/core_reset_mend.rst``).
