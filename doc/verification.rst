@@ -853,14 +853,14 @@ Weak points
   queue open only if the link side takes the release before the middle of the first word's cycle, so both link
   resets are released 1 ps after the core edge that opens the cycle before the first slot. A sliver of a few ps of
   link phase still finds the queue held, which the specification allows but the scoreboard does not expect: the
-  read is dropped and the next reply of the same address is paired with it (``runs/core_reset_mend.rst``).
+  read is dropped and the next reply of the same address is paired with it (``runs/release_3_0_1.rst``).
 * After a core reset much shorter than a core period, the reply queue's write side is released before its read
   side is cleared, and for one core cycle it compares its cleared write pointer with the old read pointer (full at
   an old pointer of 8). A read in the first slot after the release writes its reply two core edges after that
   cycle at the nominal periods: a probe over old pointers 8 to 11 and 12 pulse timings at both locked link phases
   saw every reply and no overrun, with 10.4 ns to spare at the worst phase. A synchronizer that resolves a core
   period late takes 8.3 ns of that, and the read side's reset tree some more. The probe is not part of the bench,
-  and at a core period of 5.5 ns it saw the refusal (``runs/core_reset_mend.rst``).
+  and at a core period of 5.5 ns it saw the refusal (``runs/release_3_0_1.rst``).
 * The twelve runs take 30 to 36 s of the 40 s allowed, most of it in ``test=framing,filter_saturation``.
 * At ``TOP_SLOTS`` = 6 the nine-stub crossing of ``filter_settings`` cannot be built, so the filter's order
   against the cap is shown at 9 only.
@@ -901,4 +901,4 @@ its link and core edge times, and the bench checks that it met its case: a link 
 edge inside and the release before the next link edge, or one link edge inside.
 
 The two pulses between link edges fail on a design whose link side learns of a core reset only by sampling the
-core side's synchronized reset at link edges (``runs/core_reset_mend.rst``).
+core side's synchronized reset at link edges (``runs/release_3_0_1.rst``).
