@@ -237,8 +237,8 @@ figure is 0.0898 ns of hold on ``stub*_data`` at the fast corner, and the shift 
 larger at setup (40 ns period).
 
 On release 3.0's layout and release run at 4c44990 the check passed in the run's own checks with all 640 paths
-(within 5 ps of sign-off) and all 600 output readings, and ``runs/correlation_stub_finder.txt`` holds that run's
-table. The capture side now reads at most 157 ps below the data side (330 ps on the baseline):
+(within 5 ps of sign-off) and all 600 output readings, and ``runs/correlation_stub_finder.txt`` held that run's
+table. The capture side read at most 157 ps below the data side (330 ps on the baseline):
 
 ============================ ====== ====== ============ ============ ================
 Outputs                      Corner Check  Data side    Capture side Capture - data
@@ -254,6 +254,25 @@ Outputs                      Corner Check  Data side    Capture side Capture - d
 ============================ ====== ====== ============ ============ ================
 
 The tightest capture-side figure is 0.1047 ns of hold on ``stub*_data`` at the fast corner.
+
+On release 3.0.1's layout and release run at b371aad the check passed again with all 640 paths within 5 ps of
+sign-off and all 600 output readings, and ``runs/correlation_stub_finder.txt`` now holds that run's table. The
+capture side reads at most 148 ps below the data side. In the function mode:
+
+============================ ====== ====== ============ ============ ================
+Outputs                      Corner Check  Data side    Capture side Capture - data
+============================ ====== ====== ============ ============ ================
+``scan_out[7:0]``            slow   setup  4.6136       4.4928       -147 to -121
+``scan_out[8]``              slow   setup  8.8869       8.8253       -62
+``stub*_data``               slow   setup  5.3367       5.2555       -81
+``stub*_valid``              slow   setup  5.4044       5.3866       -81 to -18
+``scan_out[7:0]``            fast   hold   0.2668       0.2057       -61 to -49
+``scan_out[8]``              fast   hold   0.3432       0.3179       -25
+``stub*_data``               fast   hold   0.1384       0.1051       -33
+``stub*_valid``              fast   hold   0.1723       0.1389       -33 to -8
+============================ ====== ====== ============ ============ ================
+
+The tightest capture-side figure is 0.1051 ns of hold on ``stub*_data`` at the fast corner.
 
 ``make test-correlation-outputs`` plants ``tests/cases/correlation_output_capture_side.tcl`` in both sessions: the
 setup budget of ``scan_out[0]`` 4.6 ns tighter. Flat timing is held to the hierarchical session, which carries the

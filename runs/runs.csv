@@ -101,3 +101,9 @@ baseline_c_rebuilt,both,power,,,,,,,,1cc4712,clean clone of the baseline: make s
 working_build_c3,both,signoff,1.422,0.068,,,,1194891,272926,0327e0f,working-checkout make signoff before the release: SIGNOFF PASS both levels and 13 own checks; GDS bytes equal to the release run's; test-check cases then set on this layout
 antenna_case_trials_c3,stub_finder,antenna,,,,,,,,0327e0f,strict antenna on the top with one partition's output diodes removed: u_partition0 passes (164.7 at its outputs) and u_partition1 fails at 227.4 and u_partition3 at 424.0 (chosen for tests/cases/antenna_partition_outputs.txt)
 ci_c3,all,ci,,,,,,,,1155c17,.ci/run from a clean clone with an empty HOME passed in 543 s (c6c9a5f in 645 s)
+core_reset_first_layout,stub_finder,signoff,2.932,0.100,,,7067698,282610,,1d6cf32,top laid out with the catch flip-flop at release 3.0's trunk settings: sign-off failed record only (figures moved); check-clock-arrival then failed with clk_core -44 ps and clk_link -53 ps at the slow corner
+core_reset_trunk_trial,stub_finder,clocks,,,,,,,,704aa40,core aim with sign-off's offset and buf_8 among the trunk's delay cells; signoff --only clocks read clk_core -4/+18/+10 ps and clk_link +37/+15/-5 ps
+working_build_301,both,signoff,2.891,0.098,,,7067698,282916,,704aa40,working-checkout sign-off of both levels (top with --record) and 13 own checks passed; test-checks then failed the antenna correlation and spare cases that name places of 3.0's top (set again in 9c4d1f8)
+ci_301,all,ci,,,,,,,,79ed0b3,.ci/run from a clean clone with an empty HOME passed in 509 s
+release_3_0_1,both,signoff,2.891,0.098,,,7067698,282916,,b371aad,clean clone beside the lock: make signoff --release in 1367 s gave SIGNOFF PASS both levels and 13 own checks; handoff; check-liberty-ports; test-checks in 445 s; extra-drc in 2019 s (partition 399 s; top 1617 s); GDS c2c16acdf37f and 46c83250fdf5
+release_3_0_1_power,both,power,,,,,,,,b371aad,paired power runs of the four windows and scatter stages on the release layouts: block 55.49/14.67/44.21/28.13 mW (sustained/idle/half/quarter); 8 of 8 targets met with the band edges (+0.473 partition; +2.259 block)
