@@ -16,6 +16,13 @@ Views
 SHA-256, the commit and whether the checkout differed from it, and the sign-off run of each level. The target
 fails if a run did not pass or if any file that the run read has changed since.
 
+Release 3.0.1 mends the core reset's path into the link domain (``runs/release_3_0_1.rst``): a ``rst_core_n``
+pulse of any width now empties both sides of both FIFOs and of the reply queue (Resets below). The partition's
+files are 3.0's byte for byte. The top's netlist, layout and views are new, and nothing changes at the pins, in the
+timing budgets or in the register map (``revision`` still reads 0x0300). Its mean clock arrivals hold the published
+figures within 37 ps (Clocks below), and the block draws 55.49 mW at full load and 14.67 mW idle (Power below).
+The top's spare map holds one link cluster fewer, and chain 8 one flip-flop fewer (Test below).
+
 Release 3.0 is revision C of both levels, built for power (``runs/release_3_0.rst``). Nothing changes at the pins:
 the outlines, every pin shape and layer, the pin order, the supply straps and pins, the keep-outs, the chip's feed
 points, the port budgets, the clocks and modes, and the function and register map (``revision`` reads 0x0300) are
@@ -31,7 +38,9 @@ those of release 2.1. Every view of both levels is new. What the chip sees of it
 * Every spare cluster has a clock gate, and the spare map names the gate of each spare flip-flop. A metal-only
   change that uses a spare flip-flop must also open its gate.
 
-The figures below name the run that gave them. Those of release 3.0 come from its clean release run at 4c44990 and
+The figures below name the run that gave them. Those of release 3.0.1 come from its clean release run at b371aad
+and the paired power runs on its layouts (``runs/release_3_0_1.rst``). Those of release 3.0 come from its clean
+release run at 4c44990 and
 the paired power runs on its layouts (``runs/release_3_0.rst``), the baseline's from ``runs/revision_c_baseline.rst``
 (commits 12538a0 and 1cc4712, same GDS and figures).
 
@@ -88,8 +97,8 @@ cluster are on their domain's reset and scan chain with D tied low, and take the
 ``slgcp_1``, which is on the domain's clock. The gate's enable is held low by the first flip-flop
 (``spare_core_00_sdfrbp_1_0``), and ``scan_en`` opens it for shift, so the spare flip-flops shift with their chain
 and stay still in function mode. A fix that uses a spare flip-flop rewires its D and Q and moves the gate's enable
-onto the output of one of the cluster's inverters, whose input is tied low. In release 3.0 the partition's map holds 15 clusters of
-23 cells and the top's 34 of 22 (25 on ``clk_core``, 9 on ``clk_link``). The spares are part of the netlists and
+onto the output of one of the cluster's inverters, whose input is tied low. In release 3.0.1 the partition's map holds 15 clusters
+of 23 cells and the top's 33 of 22 (25 on ``clk_core``, 8 on ``clk_link``; 34 with 9 on ``clk_link`` in 3.0). The spares are part of the netlists and
 the timing models (the logical netlist leaves out their diodes, as it does every diode), and the chip needs to do
 nothing with them. ``make handoff`` writes the map only if ``check-spares`` passes on that level.
 
@@ -349,6 +358,16 @@ Clock        slow (ns)          typ (ns)           fast (ns)
 ``clk_link`` 1.169 (-26 ps)     0.727 (-22 ps)     0.479 (-27 ps)
 ============ ================== ================== ==================
 
+Release 3.0.1's top is laid out anew, with the same trunks and aims that carry sign-off's offset for both clocks.
+Its sign-off means are:
+
+============ ================== ================== ==================
+Clock        slow (ns)          typ (ns)           fast (ns)
+============ ================== ================== ==================
+``clk_core`` 3.933 (-4 ps)      2.461 (+18 ps)     1.652 (+10 ps)
+``clk_link`` 1.232 (+37 ps)     0.764 (+15 ps)     0.501 (-5 ps)
+============ ================== ================== ==================
+
 Each is within the 50 ps that ``check-clock-arrival`` holds, so nothing changes at the pins. Inside a partition the
 tree now takes 1.87 ns from the pin on average at the slow corner (1.64 ns before), and the trunk reaches the
 partitions' pins that much earlier.
@@ -479,7 +498,8 @@ whole block                          50.67         42.22        67.01         55
 ==================================== ============= ============ ============= ============ ============= ============
 
 Release 3.0 draws 44.72 mW at half load, 28.59 mW at a quarter and 15.10 mW idle, a partition 4.91, 3.44
-and 1.88 mW.
+and 1.88 mW. Release 3.0.1's top, with the same partition runs, draws 55.49 mW for the block at full load (top logic
+and FIFOs 24.71 mW, 20.59 mA), 44.21 mW at half load, 28.13 mW at a quarter and 14.67 mW idle.
 
 The static drop of each level is analysed with its supplies fed only at the TopVia2 cuts of the grid above, at the
 phase that leaves the longest strap end at the south edge fed from one side (``signoff/<level>.sources.toml``). At
@@ -512,12 +532,12 @@ Chain     Clock        Path from ``scan_in`` to ``scan_out``    Flip-flops
 2, 3      ``clk_core`` ``u_partition1`` chain 0 or 1, then top  946 + 263 or 264
 4, 5      ``clk_core`` ``u_partition2`` chain 0 or 1, then top  946 + 264
 6, 7      ``clk_core`` ``u_partition3`` chain 0 or 1, then top  946 + 264
-8         ``clk_link`` top link domain                          346
+8         ``clk_link`` top link domain                          345
 ========= ============ ======================================== ==============
 
-The counts are those of release 3.0's release run (``runs/release_3_0.rst``), with the spare flip-flops in the
+The counts are those of release 3.0.1's release run (``runs/release_3_0_1.rst``), with the spare flip-flops in the
 chains of their domain: 30 in each partition (15 a chain, from 15 clusters of 2), 50 in the top's core parts of
-chains 0 to 7 and 18 in chain 8. Release 2.0 had 940 flip-flops a partition chain, 264 or 265 in the top's parts and 332 in chain 8, and releases 1.0
+chains 0 to 7 and 16 in chain 8. Release 3.0 had 346 in chain 8, with 18 spare flip-flops and no catch flip-flop. Release 2.0 had 940 flip-flops a partition chain, 264 or 265 in the top's parts and 332 in chain 8, and releases 1.0
 and 1.1 had 928 a partition chain and 251 to 275 in the top's parts.
 
 ``scan_en`` selects the scan data of every flip-flop and enables every clock gate (``sg13g2_slgcp_1``), so that

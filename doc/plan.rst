@@ -135,8 +135,8 @@ partition's bypass and its own reset tree to every register. The top bounds that
 shift constraints therefore give the pin the trunk's latest arrival plus those 1.5 ns, counted from the clock's
 edge, and bound the path as the top does, so that the partition's own timing fails before the flat path loses its
 margin. On the trial build that set the budget the trunk reached the partitions at 0.91 to 1.62 ns at the slow
-corner (``u_partition2`` last), and 1.62 + 1.5 = 3.12 ns was rounded up to 3.2 ns. On release 3.0's layout it
-reaches them at 1.00 to 1.46 ns (``u_partition1`` last, table below), within the budget. The path inside to the last register takes 3.80 ns and
+corner (``u_partition2`` last), and 1.62 + 1.5 = 3.12 ns was rounded up to 3.2 ns. On release 3.0.1's layout it
+reaches them at 1.00 to 1.52 ns (``u_partition1`` last, table below), within the budget. The path inside to the last register takes 3.80 ns and
 that register's recovery time is 0.32 ns, so the partition keeps 8.3167 - 0.32 - 3.2 - 3.80 = 1.0 ns and the flat
 path 2.58 ns. As at the top's reset pins, shift mode has no hold relation on this pin, because the tester holds the
 reset steady while it shifts, and function mode keeps the removal check through the partition's synchronizer.
@@ -303,17 +303,17 @@ core queue reset                  96       19      FIFO write sides
 link queue reset                  346      84      link registers
 ================================= ======== ======= ==========================================
 
-The reset reaches the partition pins in test mode as follows on release 3.0's layout, the later of the rising and
+The reset reaches the partition pins in test mode as follows on release 3.0.1's layout, the later of the rising and
 falling arrival (``make reset-arrival``: sign-off's netlist, constraints and extraction of the top, partitions as
 their timing views). Before the trees it took 2.48 to 3.75 ns at the slow corner.
 
 ================ ======== ======== ========
 Pin              Slow     Typical  Fast
 ================ ======== ======== ========
-``u_partition1`` 1.46 ns  0.92 ns  0.60 ns
-``u_partition3`` 1.00 ns  0.63 ns  0.42 ns
-``u_partition0`` 1.18 ns  0.74 ns  0.49 ns
-``u_partition2`` 1.33 ns  0.84 ns  0.56 ns
+``u_partition1`` 1.52 ns  0.95 ns  0.62 ns
+``u_partition3`` 1.00 ns  0.63 ns  0.41 ns
+``u_partition0`` 1.22 ns  0.76 ns  0.49 ns
+``u_partition2`` 1.40 ns  0.88 ns  0.58 ns
 ================ ======== ======== ========
 
 Scan is full scan with ``sg13g2_sdfrbpq`` flip-flops, swapped in after the floorplan and stitched by location after

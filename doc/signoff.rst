@@ -160,10 +160,10 @@ entry there that matches no compared path fails too. A modelling fault is fixed,
 ``test-correlation`` moves the clock-to-output arcs of ``ready`` in a copy of the partition's slow model
 80 ps later and holds flat timing to the hierarchical session on that copy
 (``tests/cases/correlation_partition_output_late.txt``), and in the flat sessions it tightens the budgets of
-``cluster_in[38]`` and ``stub0_data[0]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
+``cluster_in[13]`` and ``stub0_data[0]`` by 60 ps (``tests/cases/correlation_port_budgets_moved.tcl``). The check
 must fail on the setup paths out of ``u_partition1/ready`` and on the paths through both ports. A planted
 fault counts only on the paths that the check compares, the worst of each kind in sign-off's lists, so the cases
-name the worst partition output and the worst ports of release 3.0's top, where the baseline's choices
+name the worst partition output and the worst ports of release 3.0.1's top, where the baseline's choices
 (``stub_data[12]``, ``cluster_in[1]``) are no longer among the compared paths. On the 2.0 top's choices
 (``stub_data[4]``, ``cluster_in[27]``, ``stub1_data[14]``) the baseline's check still failed, but on other lines
 than the cases expected. The runs on
@@ -232,8 +232,8 @@ its ratio, on a crash and after a time-out of three hours.
 
 ``test-antenna`` takes the diodes at the loads of ``u_partition3``'s outputs out of the routed top DEF
 (``tests/cases/antenna_partition_outputs.txt``), streams the GDS as the flow does, and requires the check to fail
-on the gate that ``stub_data[30]`` drives, whose input then reaches a Metal4 ratio of 424.0 against 200 in
-release 3.0's top. The net
+on the gate that ``stub_data[28]`` drives, whose input then reaches a Metal4 ratio of 325.3 against 200 in
+release 3.0.1's top. The net
 that breaks the limit follows the routing, so the case names the one of the current layout. Streaming the unchanged
 DEF the same way gives a GDS identical to the flow's.
 
@@ -325,7 +325,7 @@ Case                                    Mode  Change to the routed DEF          
 ======================================= ===== ================================================ ====================
 ``spares_event_partition_moved``        check ``spare_core_00`` 700 um north, the XOR gate of  fails on both
                                               ``spare_core_03`` removed
-``spares_stub_finder_link_moved``       check ``spare_link_29`` 1,400 um east, among the core  fails on 6 link
+``spares_stub_finder_link_moved``       check ``spare_link_29`` 1,400 um east, among the core  fails on 3 link
                                               clusters                                         registers with only
                                                                                                core clusters in
                                                                                                reach
@@ -337,8 +337,8 @@ Case                                    Mode  Change to the routed DEF          
                                               NOR gate of ``spare_core_07`` off its tie net
 ======================================= ===== ================================================ ====================
 
-In the link case on release 3.0's top ``u_fifo1.g_buffer[0].u_entry.q[0]``, 202.3 um from ``spare_link_29``
-before the move, ends 327.0 um from a link cluster.
+In the link case on release 3.0.1's top three FIFO registers end past 300 um from a link cluster once
+``spare_link_29`` has moved, the worst ``u_fifo1.g_buffer[1].u_entry.q[6]`` at 308.3 um.
 
 Partition views
 ---------------
