@@ -107,3 +107,4 @@ working_build_301,both,signoff,2.891,0.098,,,7067698,282916,,704aa40,working-che
 ci_301,all,ci,,,,,,,,79ed0b3,.ci/run from a clean clone with an empty HOME passed in 509 s
 release_3_0_1,both,signoff,2.891,0.098,,,7067698,282916,,b371aad,clean clone beside the lock: make signoff --release in 1367 s gave SIGNOFF PASS both levels and 13 own checks; handoff; check-liberty-ports; test-checks in 445 s; extra-drc in 2019 s (partition 399 s; top 1617 s); GDS c2c16acdf37f and 46c83250fdf5
 release_3_0_1_power,both,power,,,,,,,,b371aad,paired power runs of the four windows and scatter stages on the release layouts: block 55.49/14.67/44.21/28.13 mW (sustained/idle/half/quarter); 8 of 8 targets met with the band edges (+0.473 partition; +2.259 block)
+ci_301_release,all,ci,,,,,,,,5bfe59a,.ci/run from a clean clone with an empty HOME passed in 683 s
