@@ -108,3 +108,6 @@ ci_301,all,ci,,,,,,,,79ed0b3,.ci/run from a clean clone with an empty HOME passe
 release_3_0_1,both,signoff,2.891,0.098,,,7067698,282916,,b371aad,clean clone beside the lock: make signoff --release in 1367 s gave SIGNOFF PASS both levels and 13 own checks; handoff; check-liberty-ports; test-checks in 445 s; extra-drc in 2019 s (partition 399 s; top 1617 s); GDS c2c16acdf37f and 46c83250fdf5
 release_3_0_1_power,both,power,,,,,,,,b371aad,paired power runs of the four windows and scatter stages on the release layouts: block 55.49/14.67/44.21/28.13 mW (sustained/idle/half/quarter); 8 of 8 targets met with the band edges (+0.473 partition; +2.259 block)
 ci_301_release,all,ci,,,,,,,,5bfe59a,.ci/run from a clean clone with an empty HOME passed in 683 s
+core_reset_bench_before,stub_finder,bench,,,,,,,,360c533,sign-off bench with the new core_reset cases on the unmended RTL: the core_reset run failed (old reply 802a0502 at port 0 62 ns after the first short pulse; about 195 stale words a port); the pulse over one link edge passed
+core_reset_bench_after,both,bench,,,,,,,,1d6cf32,the same cases with the catch flip-flop: passed at seeds 1 to 12 in the four-state simulator and in the sign-off bench of both levels
+reply_queue_probe,stub_finder,bench,,,,,,,,1d6cf32,scratch probe test kept out of the bench: old reply pointers 8 to 11 and 12 pulse timings at two locked link phases; all 48 first replies passed with count_overrun 0 (10.4 ns to spare at worst); at a 5.5 ns core period one reply was refused and counted
